@@ -1,0 +1,174 @@
+============================
+Bourget-RDP design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was checked against the plan and the kit's data, and the plan
+was corrected before the RTL was written. A second review of the corrected
+plan found three further cases, listed as S1 to S3. A covering run marked
+planned does not exist yet, and no row claims a result that has not been run.
+
+The table below gives every finding with its failing case, severity, fix and
+covering test or run. Sections cited are those of the Bourget-RDP
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - L = 8 in continuous mode, with ``m_axis_tready`` low for about 2,100
+       cycles from combining pass 28. The result FIFO fills and combining pass
+       30 waits, but correlator passes 30 and 31 and the next capture go on.
+       The next dwell's passes 0 and 1 had no guard and overwrite the unread
+       sums of passes 30 and 31, so bins 240 to 255 go out with the next
+       dwell's data, a correct TLAST and no error.
+     - serious
+     - Passes are numbered across dwells, and passes 0 and 1 wait for cycle
+       480 of the previous dwell's last two combining passes (section 2.4).
+       No cost in steady state.
+     - Bench run ``stalls`` (planned): long result-stream stalls at the end of
+       a dwell in continuous mode, checked bit-exact against the model.
+   * - R2
+     - L = 8 with a FIFO of 16 words. A pass starts when 8 entries are free
+       while the last two words of the previous pass are still in the
+       multiplier and peak pipeline. If the sink stalls, the FIFO needs 18
+       words (36 of 32 at L = 16) and words are lost.
+     - serious
+     - A credit counter reserves L entries when a combining pass starts and
+       counts words in the pipeline as well as in the FIFO (section 2.7).
+     - Bench run ``stalls`` (planned): ``m_axis_tready`` dropped at every phase
+       of a combining pass, with an overflow assertion in the result unit.
+   * - R3
+     - L = 8. Pass p uses words p to p+512, 513 words in 512 cycles, and
+       needs two new words in its first cycle. With one word per cycle and no
+       gap, every pass after the first starts with a stale word and its
+       segment-0 sums are wrong.
+     - serious
+     - Each pass starts with one refill cycle, two at L = 16 (section 2.3).
+       The dwell interval becomes 544 + (256/L)(512 + b) plus latency, within
+       the 700-cycle overhead limit (section 2.8).
+     - Bench runs ``workload`` and ``random`` (planned), which check every bin of
+       every pass, and the ``dwell_cycles`` figure of ``workload``.
+   * - R4
+     - Eight samples and the sum make nine rows, the limit of a four-level
+       full-adder tree. The eight +1 carry-ins of the negations put 17 bits in
+       column 0 and need five or six levels, at 0.5 to 0.75 ns each without a
+       full-adder cell, which takes the loop to 7.21 to 8.00 ns against
+       7.28 ns.
+     - serious
+     - The loop adds ones' complements, and the unload path adds the
+       segment's count of -1 chips outside the loop (sections 2.3 and 8.2).
+     - Bench run ``extreme`` (planned) with every chip -1 and samples of -128.
+       Routed lag-loop timing at the slow corner, recorded in runs/ after the
+       trial placement.
+   * - R5
+     - The turned 256x48 macro is 596.48 um tall and its region was 590 um.
+       Lowered to fit, it overlapped the register block, the west pins and the
+       clock pins, and the combiner and lag array reached into macro halos.
+     - serious
+     - The sum SRAMs sit flush with the core top at y 503.5 to 1,100 um, the
+       west pins and register block end below the halo, the clock pins enter
+       near y 250 um, and no regions overlap (section 9.3).
+     - Floorplan stage with its illegal-macro check and the floorplan check
+       script, recorded in runs/ after the trial placement.
+   * - R6
+     - At L = 8 the combiner needs about 120,000 to 135,000 um2, and its
+       region had about 125,000 um2 once the register block and code
+       generator took their parts, a local density near 100%.
+     - serious
+     - The combiner and peak region is x 180 to 1,100 um, y 140 to 400 um,
+       239,200 um2, disjoint from the other regions (section 9.3).
+     - Global placement density and congestion of the trial netlist,
+       recorded in runs/ after the trial placement.
+   * - R7
+     - At 8.25 ns in ``func``, ``scan_in`` to the first flip-flop and the last
+       flip-flop to ``scan_out`` lose about 1.3 ns, because they are
+       ``core_clk`` paths of 7.5 ns. Holding ``scan_en`` by case analysis in
+       both modes gives it one value in every mode, which sign-off rejects.
+     - serious
+     - In ``func`` the scan ports are timed against ``core_clk`` at 4.125 ns and
+       ``scan_en`` and ``test_mode`` are held low. In ``shift`` ``scan_en`` is a
+       live input with 22 ns and a buffer tree, and ``test_mode`` is held high
+       (section 7).
+     - Sign-off timing in both modes and the early check in CI, recorded in
+       runs/ after the trial placement.
+   * - R8
+     - ``axi_rst_n`` falls 0.3 to 0.5 ns before the ``core_clk`` edge at which
+       the core copies TAPS, SEED and CONTINUOUS. The cleared bits reach the
+       core inside its setup and hold window, so the copies can mix programmed
+       and default values and the control can split. The reverse holds for
+       ``core_rst_n`` and the event pulses.
+     - serious
+     - Each reset is asserted and released through its domain's two-stage
+       synchronizer, and the minimum length includes the synchronizer
+       (sections 6.1 and 6.3).
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (planned):
+       each reset at its minimum length, at every cycle of a crossing
+       transfer and from a random start state. The sign-off crossing check.
+   * - R9
+     - ``core_rst_n`` is asserted alone and software writes CTRL.START, which
+       gets OKAY. The one-cycle command reaches an edge detector held in reset
+       and is lost, so BUSY never rises and software waiting for DONE hangs.
+     - serious
+     - CTRL.START sets a PENDING bit that the core clears with an acknowledge
+       when it arms, so a START during a core reset takes effect after it
+       (section 6.4).
+     - Bench run ``start_reset`` (planned): START during a core reset and in
+       the first cycle after it.
+   * - R10
+     - The plan used the ``A_ADDR`` hold (0.85 ns slow, 0.34 ns fast), but
+       ``A_DIN``, most of the about 570 SRAM inputs, needs about 1.0 ns at the
+       slow corner. The early SRAM clock then leaves a shortfall on every pin.
+     - minor
+     - The figures are restated from the kit's Liberty, and one delay cell per
+       SRAM input (about 9,300 um2) is in the area estimate (sections 8.4 and
+       9.1).
+     - Hold at both corners in sign-off and the SRAM hold-margin figure,
+       recorded in runs/ after the trial placement.
+   * - S1
+     - The two clocks enter on separate pins after separate branches at the
+       top, and the block times them as aligned. A core-to-register path that
+       closes with zero hold slack at the fast corner misses hold by about
+       0.15 ns if ``axi_clk`` arrives 0.2 ns after ``core_clk``, at any
+       frequency. The opposite skew breaks START and the code registers. Block
+       sign-off passes, and so does the top with the delivered Liberty model.
+     - serious
+     - The pins may differ by at most 0.2 ns. The ``func`` constraints add
+       0.2 ns to the setup and hold uncertainty of the crossings in both
+       directions, and the bound is handed to the top as a required check
+       (sections 4 and 5.2).
+     - Sign-off timing of ``func`` with the crossing uncertainty, recorded in
+       runs/ after the trial placement. The skew check itself runs at the top.
+   * - S2
+     - With axi edges on even ``core_clk`` edges and PENDING set, the core arms
+       at edge 10 and a core reset takes effect at edge 11, clearing the
+       acknowledge. Edge 12 samples zero, PENDING stays set, and after the
+       reset the core arms a dwell that was not requested. A reset one cycle
+       later behaves correctly.
+     - serious
+     - PENDING is also cleared at the first axi edge that sees the core enter
+       reset, and a START at that edge or later stays pending (section 6.4).
+     - Bench run ``start_reset`` (planned): a core reset at each cycle of the
+       acknowledge, then a check that no dwell starts without a new START.
+   * - S3
+     - CONTINUOUS is set and a frame arrives with TLAST on beat 300. The plan
+       said only that the dwell is aborted, the same words it used for a core
+       reset, after which software must start a new dwell. If the core went
+       idle, the sample stream would stall and one bad frame would stop the
+       radar.
+     - serious
+     - After an early TLAST the core arms again if CONTINUOUS is set, and
+       otherwise returns to idle and waits for START (section 6.5). The model
+       of the result words is unaffected.
+     - Bench run ``tlast`` (planned): early TLAST with CONTINUOUS at 1 and at
+       0, then a full dwell checked bit-exact.

@@ -1,0 +1,718 @@
+==============================
+Bourget-RDP specification
+==============================
+
+1. Design
+=========
+
+Bourget-RDP is the binary-phase-coded range-Doppler correlator of a 77 GHz
+corner radar. The radar sends one 4,095-chip m-sequence per dwell. At high
+closing speed the Doppler phase turns through the code and smears the
+correlation peak, so the block splits the code into 16 segments of 256 chips
+and combines the 16 segment sums under eight Doppler hypotheses. For each of
+256 range bins it reports the strongest hypothesis and its magnitude.
+
+The block is one flat level, ``rdp``, built in IHP SG13G2 with eight SRAM
+macros and about 30,000 standard cells. It runs at 7.5 ns on ``core_clk`` at
+the slow corner (1.08 V, 125 C) and has its register port on ``axi_clk`` at
+15 ns.
+
+A dwell has three phases. The capture writes 544 beats of
+eight samples into six 256x64 SRAMs. The lag correlator then makes 256/L
+passes over the stored samples, each forming the segment sums of L range lags,
+and writes them into one of two 256x48 SRAMs. The Doppler combiner reads the
+sums of the previous pass from the other SRAM, and the peak unit sends L
+result words per pass. L is the parameter ``LAGS`` (4, 8 or 16), and the
+block is built at 8.
+
+The ports, the register map and every handshake are given in the Bourget-RDP
+interface.
+
+2. Function
+===========
+
+2.1 Dwell and capture
+---------------------
+
+A dwell holds 4,352 complex samples x[n] (n = 0 to 4,351), with I and Q each
+an 8-bit two's complement value. Beat w carries samples 8w to 8w+7, and the
+bit layout of a beat is given in the Bourget-RDP interface, section 2.1.
+Samples up to x[4,350] enter a sum, and x[4,350] only ever meets chip slot
+4,095, which has zero weight. Samples 4,350 and 4,351 are therefore stored
+but never affect a result.
+
+Beat w is written to SRAM pair w div 256 at address w mod 256. The low macro
+of a pair holds samples 0 to 3 of the beat and the high macro samples 4 to 7.
+Pair 2 holds only beats 512 to 543.
+
+2.2 Code generator
+------------------
+
+The code is a 12-bit Fibonacci LFSR with state s[11:0]. The state is loaded
+from SEED at the start of every pass. Each step emits the chip bit s[0] and
+then updates the state as follows::
+
+    s <= { parity(s & TAPS), s[11:1] }
+
+Chip m (m = 0 to 4,094) is the bit emitted by step m. A chip bit of 0 stands
+for +1 and a bit of 1 for -1. Chip slot 4,095 has weight zero and is not
+counted as a -1 chip. The defaults TAPS = 0x053 and SEED = 0x001 give a
+period of 4,095. Any 12-bit values are accepted. SEED = 0 gives +1 for every
+chip, and TAPS = 0x001 with SEED = 0xFFF gives -1 for every chip.
+
+The generator makes eight steps in each cycle. The chips of the eight steps
+are s[7:0] of the state at the start of the cycle, chip 8t+j being bit j in
+pass cycle t. The next state is {f8, f7, ..., f1, s[11:8]}, where feedback bit
+fj = parity(s & Mj). The masks are formed from TAPS as below, with M1 = TAPS::
+
+    M(k+1) = ((Mk << 1) & 0xFFF) ^ (Mk[11] ? TAPS : 0)
+
+The masks are formed one per cycle in eight cycles during the capture, from
+the copy of TAPS taken at arming. A serial unroll of eight steps with
+programmable taps would not meet the period. For the default taps the masks
+M1 to M8 are 0x053, 0x0A6, 0x14C, 0x298, 0x530, 0xA60, 0x493 and 0x926, and
+with the default seed the chip bits of cycles 0, 1 and 2 are 0x01, 0x10 and
+0x94.
+
+2.3 Lag correlator
+------------------
+
+For range lag r (0 to 255) and segment s (0 to 15) the segment sum is the
+exact sum below, formed separately for I and Q, where c[m] is +1, -1 or 0 as
+section 2.2 gives::
+
+    S[r][s] = sum over k = 0..255 of  c[256s + k] * x[256s + k + r]
+
+Pass p covers the lags r = pL to pL+L-1. In pass cycle t (0 to 511) the chips
+are 8t to 8t+7, and lag r adds x[8t+r+j] times chip j for j = 0 to 7.
+Segment s takes cycles 32s to 32s+31. Each lag adds its eight code-signed
+samples to its own I and Q sums once per cycle, register to register, and
+starts from zero in the first cycle of a segment. No partial sum or
+carry-save state is carried into the next cycle.
+
+For a -1 chip the loop adds the ones' complement of the sample instead of its
+negative, to keep the eight +1 carry-ins out of the adder tree. The missing
++1 per such chip is the same for every lag of a segment, so the code generator
+counts the segment's -1 chips and the unload path adds that count to each
+sum. Chip slot 4,095 forces its operand to zero and is not counted. The loop
+then adds nine operands (eight samples and the sum) in a four-level
+full-adder tree and a carry-propagate adder.
+
+The window holds the sample words that the L lags need, two words at L = 4
+and 8 and three at L = 16, and shifts by one word per cycle. A pass reads 513
+words (514 at L = 16) in its 512 accumulating cycles, so it starts with b
+refill cycles (b = 1, or 2 at L = 16) in which the window loads its first
+words. Sample reads run ahead across pass boundaries, so the refill cycles are
+the only gap between passes. Each lag has its own registered copy of the eight
+chips and of the segment clear, so no control net drives more than one lag.
+
+2.4 Sum store and ping-pong rule
+--------------------------------
+
+At each segment end the L sums move into an unload register and are written
+one per cycle to the sum store at address i*16+s, where i = r - pL is the lag
+within the pass. A sum word holds I in bits [16:0] and Q in bits [33:17], and
+bits [47:34] are zero.
+
+Passes are numbered across dwells. Every dwell has an even number of passes
+(64, 32 or 16), and pass p writes buffer p mod 2. The correlator starts pass
+p only when the combiner has reached cycle 480 of pass p-2, and this holds
+across the dwell boundary as well. The first write of a pass comes at least 32
+cycles after it starts, when the combiner has finished pass p-2, so the two
+units never meet on one buffer. The combiner starts pass p when the last sum
+of pass p has been written and it can reserve L entries of the result FIFO.
+Both units thus wait only at pass boundaries, and in steady state with the
+result stream ready neither waits.
+
+2.5 Doppler combiner
+--------------------
+
+For bin r, hypothesis h (0 to 7) and segment s, the phasor index is
+k = s(2h-7) mod 32, taken as the non-negative remainder. Hypothesis h thus
+turns the phase by (2h-7) times pi/16 per segment. The table entries are
+C[k] = round(511 cos(pi k/16)) and Sn[k] = round(511 sin(pi k/16)), each a
+10-bit signed value. The table below gives every entry.
+
+=====  =====  =====      =====  =====  =====
+k      C      Sn         k      C      Sn
+=====  =====  =====      =====  =====  =====
+0      511    0          16     -511   0
+1      501    100        17     -501   -100
+2      472    196        18     -472   -196
+3      425    284        19     -425   -284
+4      361    361        20     -361   -361
+5      284    425        21     -284   -425
+6      196    472        22     -196   -472
+7      100    501        23     -100   -501
+8      0      511        24     0      -511
+9      -100   501        25     100    -501
+10     -196   472        26     196    -472
+11     -284   425        27     284    -425
+12     -361   361        28     361    -361
+13     -425   284        29     425    -284
+14     -472   196        30     472    -196
+15     -501   100        31     501    -100
+=====  =====  =====      =====  =====  =====
+
+The product of a sum I + jQ and a phasor C + jSn is formed exactly, with
+re = I*C - Q*Sn and im = I*Sn + Q*C. Each part is rounded half up as
+(v + 256) >>> 9, an arithmetic shift that gives floor((v + 256) / 512), and
+added into the 22-bit signed accumulators AccI[h] and AccQ[h] over s = 0 to
+15.
+
+Lane j (0 to L/4-1) takes the lags j, j+L/4, j+2L/4 and j+3L/4 of the pass.
+For each lag and segment it reads one sum and applies the eight hypotheses
+in eight cycles, so a combining pass takes 512 cycles. The multiplier has two
+pipeline stages ahead of the accumulator.
+
+2.6 Widths and rounding
+-----------------------
+
+The widths follow from the sample range of -128 to 127 and the table above.
+The table below gives the bound of each quantity and the width that holds it.
+
+=============================  ======================  ================  ==========
+Quantity                       Bound                   Reached by        Width
+=============================  ======================  ================  ==========
+Segment sum S                  -32,768 to +32,768      all -1 chips,     17 signed
+                                                       samples -128
+Loop sum before the count      -32,768 to +32,512      operands -128     16 signed
+                                                       to 127
+Count of -1 chips              0 to 256                                  9 unsigned
+Phasor entry                   -511 to 511                               10 signed
+Product part (re or im)        23,658,496              largest phasor    26 signed
+Rounded product part           46,208                                    17 signed
+Accumulator                    739,328                 16 parts          21 signed
+Magnitude                      1,016,576               11/8 of the       20 unsigned
+                                                       accumulator
+=============================  ======================  ================  ==========
+
+A segment sum reaches +32,768 when every chip is -1 and every sample is
+-128, which a 16-bit value cannot hold, so the sums are 17 bits. Segment 15
+has 255 weighted chips and its bound is 32,640. A loop operand is either the
+sample or its ones' complement, both within -128 to 127, so the loop sum stays
+within -32,768 to +32,512 and the count correction brings it to the exact sum.
+
+The largest sum of abs(C) and abs(Sn) in the table is 722 (k = 4, 12, 20
+and 28), so each product part is at most 32,768 x 722 = 23,658,496 in
+magnitude, and after rounding at most 46,208. Sixteen of them give at most 739,328, which needs 21
+bits signed. The 22-bit accumulators therefore cannot overflow, and they
+would wrap in 22 bits if they did. The magnitude is at most 739,328 x 11/8 =
+1,016,576, which needs 20 bits, and is carried in a 22-bit field. The model's
+``extreme_positive`` case reaches 661,479 in an accumulator, 89% of the
+bound.
+
+2.7 Peak merge and result word
+------------------------------
+
+For each hypothesis the magnitude is mag = max(a, b) + floor(3 min(a, b) / 8),
+with a = abs(AccI[h]) and b = abs(AccQ[h]). The largest of the eight magnitudes
+wins, and a tie goes to the lower h. Every 128 cycles the L/4 lanes finish
+L/4 consecutive range bins, which enter the result FIFO in bin order into
+entries reserved when the combining pass started. The FIFO holds 2L words,
+and a credit counter counts the entries that are full or reserved for words
+still in the multiplier and peak pipeline. The result word carries mag and h
+as the Bourget-RDP interface, section 3, gives.
+
+2.8 Dwell sequencing and throughput
+-----------------------------------
+
+The capture of a dwell ends at beat 543, and its first correlator pass then
+starts. The capture of the next dwell can start as soon as the correlator has
+finished the last pass of the previous one, because the sample store is then
+free. It overlaps the combining and sending of that last pass. The arming
+rules are given in the Bourget-RDP interface, section 5.2.
+
+In continuous mode, with the sample stream always valid and the result stream
+always ready, the interval between the result TLASTs of consecutive dwells is
+therefore as below, plus a pipeline latency of a few cycles::
+
+    N = 544 + (256/L)(512 + b)
+
+The table below gives the interval at each legal L against the specification's
+limit of N - 131,072/L <= 700.
+
+=====  =====  ==========  ===========  =================
+L      b      N           131,072/L    Overhead
+=====  =====  ==========  ===========  =================
+4      1      33,376      32,768       608 plus latency
+8      1      16,960      16,384       576 plus latency
+16     2      8,768       8,192        576 plus latency
+=====  =====  ==========  ===========  =================
+
+At L = 8 this leaves 124 cycles for the arming, the last pass's combining
+pipeline and the result FIFO.
+
+3. Registers
+============
+
+The register block holds the code setup (CODE_TAPS, CODE_SEED), the dwell
+control (CTRL.START and CTRL.CONTINUOUS), the status (BUSY, ARMED, CORE_RESET,
+PENDING), the interrupt status and enable (DONE, FRAME_ERROR), a count of
+finished dwells and a read-only CONFIG that reports L. The map, reset values,
+field rules and collision outcomes are given in the Bourget-RDP interface,
+section 4. The core copies CODE_TAPS and CODE_SEED into its own registers when
+it arms, so a dwell is never affected by a register write made while it runs.
+
+4. Clocks
+=========
+
+``core_clk`` runs at 7.5 ns and ``axi_clk`` at 15 ns. The two are divided from
+one source at the top and are synchronous and edge-aligned, so every rising
+edge of ``axi_clk`` coincides with a rising edge of ``core_clk``. Both enter on
+the west edge near y 250 um. The capture, the correlator and the combiner each
+sit behind a clock gate (``rdp_clock_gate`` on ``sg13g2_slgcp_1``), placed at
+the centre of its load.
+
+The clock uncertainty is 3% of the period for setup and 50 ps for hold. The
+table below gives the values for each path group in ``func``, including the
+pin skew of section 5.2.
+
+=====================  =================  ==========  ==========
+Launch                 Capture            Setup (ns)  Hold (ns)
+=====================  =================  ==========  ==========
+``core_clk``           ``core_clk``       0.225       0.05
+``axi_clk``            ``axi_clk``        0.45        0.05
+``axi_clk``            ``core_clk``       0.425       0.25
+``core_clk``           ``axi_clk``        0.65        0.25
+=====================  =================  ==========  ==========
+
+In ``shift`` both clock ports run at 40 ns from the tester, with 1.2 ns of
+setup and 50 ps of hold uncertainty.
+
+5. Clock-domain crossings
+=========================
+
+5.1 Crossing signals
+--------------------
+
+Every crossing is a plain register-to-register path of one ``core_clk`` period
+(7.5 ns), with no synchronizer for data. This is possible because the clocks
+are edge-aligned, and it is timed as an ordinary path. A value launched at an
+axi edge is captured at the next core edge. A value launched at a core edge is
+captured at the next axi edge, 7.5 ns or 15 ns later, and is timed at the
+shorter of the two. The sign-off configuration lists the pair under
+``related_clocks``. The table below lists the crossing signals.
+
+====================  ===========  ===========================================
+Signal                Direction    Form
+====================  ===========  ===========================================
+TAPS, SEED            axi to core  level, copied by the core when it arms
+CONTINUOUS            axi to core  level, read at the end of a dwell's last pass
+PENDING               axi to core  level, cleared by the acknowledge
+DONE                  core to axi  pulse of two core_clk cycles
+FRAME_ERROR           core to axi  pulse of two core_clk cycles
+START acknowledge     core to axi  pulse of two core_clk cycles
+BUSY, ARMED           core to axi  level, read into STATUS
+CORE_RESET            core to axi  level, read into STATUS and the PENDING clear
+====================  ===========  ===========================================
+
+A pulse of two ``core_clk`` cycles spans exactly one axi edge, so the register
+block sees each event once and cannot miss it. Commands from the register
+block are levels that the core clears by an event, so a command is taken once
+however many core edges see it.
+
+5.2 Clock pin skew
+------------------
+
+The two clock pins may differ in arrival by at most 0.2 ns at the block
+boundary, in either direction and at every corner. Inside the block the
+``axi_clk`` tree is balanced to the ``core_clk`` tree, but a skew at the pins
+moves every crossing by the same amount. A path from the core to the register
+block that closes with zero hold slack at the fast corner would miss hold by
+the skew at the top, and the block's own sign-off, which assumes aligned
+pins, would not show it. The ``func`` constraints therefore add 0.2 ns to the
+setup and hold uncertainty of the crossing paths in both directions, as the
+table in section 4 gives.
+
+The bound is an integration requirement. The top must check that the arrival
+of ``axi_clk`` and ``core_clk`` at the block's pins differs by at most 0.2 ns at
+the slow and fast corners. The delivered Liberty model holds the port checks
+but no internal path between the two clock pins, so the top's timing alone
+will not catch a larger skew.
+
+6. Resets
+=========
+
+6.1 Reset synchronizers
+-----------------------
+
+Each reset pin passes through its own ``rdp_reset_sync``, two flip-flops clocked
+by the domain's clock, with the pin sampled as data. The synchronizer's output
+resets the domain, so a reset is both asserted and released on a clock edge of
+the domain. The domain's flip-flops may use the cell's asynchronous reset pin,
+driven by the synchronized signal. An asynchronous assertion would clear the
+crossing registers at an arbitrary phase of the other clock, which the
+single-cycle crossings cannot tolerate. The clocks must therefore run during
+reset. In test mode the internal reset follows the pin directly.
+
+6.2 Each reset alone
+--------------------
+
+A core reset alone aborts every dwell under way and empties the result FIFO.
+It holds ``s_axis_tready`` and ``m_axis_tvalid`` low for its whole length and
+leaves the register block and the configuration intact. Software must start a
+new dwell afterwards, since CONTINUOUS alone does not re-arm the core after a
+core reset.
+
+An AXI reset alone returns the registers to their defaults and holds the
+AXI4-Lite ready and valid outputs and ``irq`` low. The core is not reset. A
+dwell under way completes from the core's copies of TAPS and SEED, and its
+events that reach the register block during the reset are lost. CONTINUOUS
+returns to 0, so the core stops after the dwells that have armed.
+
+When both are asserted together, each domain behaves as it does alone. The
+outcome of each reset at every port, and which transfer is lost, are given in
+the Bourget-RDP interface, section 6.
+
+6.3 Minimum reset length
+------------------------
+
+Each reset pin must be held low for at least 4 ``axi_clk`` cycles (8
+``core_clk`` cycles, 60 ns), whether it is asserted alone or with the other.
+Shorter pulses are outside this specification, because they can reset one
+domain without the other seeing it.
+
+The length is set by the case of both resets together from an arbitrary start
+state. The register block must be in reset, with PENDING and CONTINUOUS at 0,
+for at least one ``axi_clk`` cycle before the core leaves reset. Otherwise the
+core could leave reset, read a PENDING or CONTINUOUS left by the start state,
+and arm a dwell that nobody requested. The table below gives the terms, with
+the pin asserted at time 0 and released at time T.
+
+=====================================================  ============
+Term                                                   ns
+=====================================================  ============
+Pin to the first ``axi_clk`` edge that samples it      up to 15
+First synchronizer stage resolving one edge late       15
+Second synchronizer stage                              15
+Register block in reset at the latest                  45
+Register block in reset for one ``axi_clk`` cycle      15
+Core leaves reset at the earliest                      T + 7.5
+Condition 45 + 15 <= T + 7.5                           T >= 52.5
+Rounded up to whole ``axi_clk`` cycles                 60
+=====================================================  ============
+
+The core leaves reset at the earliest 7.5 ns after the pin rises, when its
+first stage samples the pin high just after the release and the second stage
+follows one ``core_clk`` cycle later.
+
+Each reset alone needs less, and 60 ns covers both. A core reset must be seen
+by at least one axi edge, so that STATUS.CORE_RESET reads 1 and PENDING is
+cleared (section 6.4). Its internal reset must therefore last two ``core_clk``
+cycles, and with one cycle lost at each end to the synchronizer the pin needs
+4 ``core_clk`` cycles (30 ns). An AXI reset clears every register block
+flip-flop at the edge at which it is asserted. It needs one ``axi_clk`` cycle
+inside, and with the same losses 3 ``axi_clk`` cycles (45 ns) at the pin. The
+two-cycle event pulses need no extra length, since a pulse that reaches the
+register block during its reset is lost whole and one that arrives after is
+taken whole.
+
+6.4 START pending
+-----------------
+
+A write of 1 to CTRL.START sets the PENDING bit in the register block. The
+core clears it with an acknowledge when it arms. A START written while the core
+is in reset therefore stays pending and takes effect when the core leaves
+reset.
+
+A core reset can cut off the acknowledge, however. Let the axi edges fall on
+even ``core_clk`` edges, let PENDING be set, and let the core arm at edge 10.
+Its acknowledge should stay high until edge 12, where the register block
+samples it. If a core reset takes effect at edge 11, it clears the
+acknowledge, edge 12 samples zero and PENDING stays set. When the reset ends
+the core would arm again, although the dwell was aborted and software is told
+to start a new one. Software would then write START as instructed, queue a
+second dwell, and take the first DONE for a dwell it never requested. A reset
+one cycle later behaves correctly, so ordinary reset tests miss this case.
+
+PENDING is therefore also cleared at the first axi edge that sees
+STATUS.CORE_RESET rise. A START that commits at that edge or later during the
+reset stays pending, because a set wins over a clear at the same edge. A
+START that commits before that edge is cleared with it, so software that
+starts a dwell around a core reset should write START after STATUS.CORE_RESET
+reads 1 or after the reset has ended. The same set-wins rule applies when a
+START commits at the edge at which an acknowledge clears PENDING.
+
+After an acknowledge, the core does not take PENDING again before the third
+core edge after the acknowledge falls. The acknowledge is seen at the first
+axi edge after the arming edge, one or two ``core_clk`` cycles later, and the
+cleared PENDING reaches the core one cycle after that. The gap makes sure that
+every PENDING that the core takes has been updated by the register block after
+the previous acknowledge, so a stale PENDING never re-arms the core.
+
+6.5 Early TLAST in continuous mode
+----------------------------------
+
+An early TLAST aborts its dwell and sets FRAME_ERROR. If CONTINUOUS is set,
+the core then arms again at once for the next frame, and otherwise it returns
+to idle and waits for START. A core reset also aborts a dwell, but after a core
+reset the core waits for START even in continuous mode. The distinction
+matters to software, which in continuous mode logs the frame error and waits
+for the next DONE. If the core went idle instead, the sample stream would
+stall and one bad frame would stop the radar.
+
+7. Scan and test mode
+=====================
+
+Every flip-flop is a scan flip-flop on one of eight chains, with ``scan_in[i]``
+and ``scan_out[i]`` at the ends of chain i. The chains are stitched by location
+after global placement, so ``scan_out`` is tied low in the RTL and driven by the
+chains in the netlist. No chain mixes the two clocks without a lockup latch,
+and no chain ends on the first stage of a reset synchronizer. With about 3,400
+flip-flops at L = 8 the chains hold about 425 each.
+
+The block has two modes. In ``func`` ``test_mode`` and ``scan_en`` are held low.
+In ``shift`` both clock ports run at 25 MHz (40 ns), ``test_mode`` is held high,
+and ``scan_en`` is a live input, timed with its 22 ns budget through a buffer
+tree to every scan flip-flop. In test mode each internal reset follows its pin
+directly and the clock gates pass the clock while ``scan_en`` is high.
+
+The scan ports carry no function in ``func``, but their paths start or end at
+``core_clk`` registers. They are therefore timed against ``core_clk`` with the
+west edge's fraction of 55% (4.125 ns), because a budget of 8.25 ns on a
+7.5 ns path would fail by about 1.3 ns.
+
+8. Timing
+=========
+
+8.1 Port budgets
+----------------
+
+The budgets are fractions of the period of the port's clock, measured from the
+mean clock arrival at the block's registers, and apply to both directions of
+an interface. Every input is driven by ``sg13g2_buf_4`` and every output drives
+20 fF. The table below gives the budgets. The resets are asynchronous inputs
+bounded by a maximum delay.
+
+==================================  =====  ========================
+Interface                           Mode   Input and output delay
+==================================  =====  ========================
+Sample stream (``s_axis_*``)        func   40% of 7.5 ns (3.0 ns)
+Result stream (``m_axis_*``)        func   50% of 7.5 ns (3.75 ns)
+Register port, ``irq``              func   55% of 15 ns (8.25 ns)
+Scan ports                          func   55% of 7.5 ns (4.125 ns)
+All ports                           shift  55% of 40 ns (22 ns)
+==================================  =====  ========================
+
+8.2 Lag loop
+------------
+
+The lag loop sets the period. The budget below is recomputed from the kit's
+slow-corner Liberty at about 0.1 ns input slew and 20 fF load, with the scan
+flip-flop ``sg13g2_sdfrbpq_1``. SG13G2 has no full-adder cell, so a
+full-adder level is two XOR stages of about 0.24 ns each plus wire, and is
+taken at 0.75 ns.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Scan flip-flop clock to output                      0.44
+Wire and buffering from the window to the lag       0.40
+Code sign (XOR)                                     0.40
+Nine-operand carry-save tree, four levels           3.00
+17-bit carry-propagate adder                        1.60
+Scan flip-flop setup                                0.37
+Sum                                                 6.21
+Sum with 5% derate                                  6.52
+Available, 7.5 ns less 0.225 ns uncertainty         7.28
+Margin                                              0.76
+==================================================  ==========
+
+The Liberty gives 0.32 to 0.37 ns of setup for the scan flip-flop, depending
+on slew, and the budget takes the larger value. The margin of 0.76 ns leaves
+nothing to spare for wire beyond the 0.40 ns allowed. Adding the eight +1 carry-ins of the
+negations would put 17 bits in column 0 and need five or six levels, which is
+why the count is added outside the loop (section 2.3). Placed and routed
+figures are recorded in runs/.
+
+8.3 SRAM read path
+------------------
+
+Every SRAM read lands in a register at once, beside the macro's pins. The
+kit's slow-corner Liberty gives 5.15 to 5.23 ns from ``A_CLK`` to ``A_DOUT`` at
+0.1 ns clock slew and 5 to 34 fF, and the budget takes 5.3 ns for slower clock
+edges. The table below gives the path.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+``A_CLK`` to ``A_DOUT``, with 5% derate             5.57
+Wire to the landing register                        0.10
+Landing register setup                              0.37
+Sum                                                 6.04
+Available, 7.5 ns less 0.225 ns uncertainty         7.28
+Margin with aligned clocks                          1.24
+Margin with the SRAM clock 0.4 ns early             1.64
+==================================================  ==========
+
+The margin leaves no room for routing the read data across the block, so the
+landing registers must sit at the pins. A second register after the pair
+select carries the word to the correlator. These are estimates from the kit's
+Liberty and are replaced by routed figures in runs/.
+
+8.4 SRAM input hold
+-------------------
+
+The SRAM inputs need long hold times. The table below gives the kit's
+Liberty at about 0.1 ns data and clock slew.
+
+==========  ==============  ==============  ==============  ==============
+Input       256x64 slow     256x48 slow     256x64 fast     256x48 fast
+==========  ==============  ==============  ==============  ==============
+``A_DIN``   0.99 ns         1.02 ns         0.34 ns         0.35 ns
+``A_ADDR``  0.85 ns         0.85 ns         0.34 ns         0.34 ns
+``A_MEN``   0.38 ns         0.38 ns         0.17 ns         0.17 ns
+==========  ==============  ==============  ==============  ==============
+
+``A_DIN`` is most of the about 570 SRAM data and address inputs. The SRAM clock
+pins are tapped about 0.4 ns ahead of the surrounding registers at the slow
+corner (about 0.16 ns at the fast one), which helps both the read path and this
+hold. At the slow corner a launching register gives about 0.44 ns clock to
+output, so the hold need per pin is 1.02 + 0.05 - 0.40 - 0.44 = 0.23 ns at
+worst. One delay cell (``sg13g2_dlygate4sd3_1``, 16.3 um2, about 0.67 ns at
+the slow corner) on each SRAM input covers it, and the 9,300 um2 of these cells
+is in the area estimate. These figures are estimates from the kit's Liberty.
+The hold margin into the SRAMs at both corners is measured after the clock tree
+and recorded in runs/.
+
+9. Area and floorplan
+=====================
+
+9.1 Area
+--------
+
+The table below gives the area. The macro figures are the kit's LEF sizes. The
+standard-cell figures are the plan's estimate at L = 8 after scan insertion
+and stand until the first synthesis measures them.
+
+=======================================  ==========  ============  ============
+Item                                     Count       Unit (um2)    Area (um2)
+=======================================  ==========  ============  ============
+256x64 SRAM, 784.48 x 118.78 um          6           93,180.5      559,083
+256x48 SRAM, 596.48 x 118.78 um          2           70,849.9      141,700
+Scan flip-flops                          3,400       63.5          215,900
+Other standard cells                     26,600      11            292,600
+Hold delay cells at the SRAM inputs      570         16.3          9,300
+Standard cells                                                     517,800
+Total                                                              1,218,583
+=======================================  ==========  ============  ============
+
+9.2 Outline
+-----------
+
+Utilization is the standard-cell area after placement, before the clock tree,
+plus the macro area, over the core area. At 52% the core is 1,218,583 / 0.52 =
+2,343,429 um2. With an aspect of 2:1 and the long edges north and south this is
+2,165 x 1,082 um, and the plan takes a core of 2,160 x 1,080 um (52.2%). The die
+is 2,200 x 1,120 um, with the core from (20, 20) to (2,180, 1,100) um so that
+the power ring fits 20 um inside the die. These figures rest on the plan's
+estimate. The outline is fixed at RTL freeze from the measured cell area and
+does not change after that.
+
+9.3 Regions
+-----------
+
+The floorplan follows the data flow counter-clockwise. The capture sits at the
+south-east under the sample pins, the sample SRAMs along the north, the lag
+array under them in the centre, the sum SRAMs in the north-west with the
+combiner under them, and the result FIFO at the south-west over the result
+pins. The table below gives the regions, with coordinates in um from the die's
+south-west corner.
+
+==========================  =============================================  =====================
+Region                      Contents                                       Place (um)
+==========================  =============================================  =====================
+Sum SRAMs                   SUM_A and SUM_B, turned 90 degrees, pins       x 40 to 159 and
+                            facing a 60 um register channel, flush with    219 to 338,
+                            the core top                                   y 503.5 to 1,100
+Sample row 1                pair 1, pins south, flush with the core top    x 380 to 1,949,
+                                                                           y 981 to 1,100
+Read channel                landing and write registers of pairs 1 and 2   y 901 to 981
+Sample row 2                pair 2, mirrored, pins north                   y 782 to 901
+Sample row 3                pair 0, pins south, 10 um below row 2          y 653 to 772
+Lag array                   window, lags, chip and clear copies, pair 0    x 700 to 1,700,
+                            landing registers                              y 400 to 633
+Code generator and control  code generator, correlator control, sum        x 380 to 700,
+                            write path                                     y 400 to 633
+Combiner and peak           lanes, phasor tables, peak unit                x 180 to 1,100,
+                                                                           y 140 to 400
+Register block              registers, reset synchronizers, clock entry    x 20 to 180,
+                                                                           y 140 to 480
+Result FIFO                 FIFO and stream registers over the result      x 40 to 700,
+                            pins                                           y 20 to 140
+Capture registers           capture and stream registers over the          x 700 to 2,010,
+                            sample pins                                    y 20 to 140
+Open area                   capture write path, repair buffers             x 1,100 to 1,969,
+                                                                           y 140 to 400
+East corridor               routes from the read channel and to rows 1     x 1,969 to 2,180
+                            and 2
+==========================  =============================================  =====================
+
+The turned 256x48 macro is 596.48 um tall, so the sum SRAMs fill y 503.5 to
+1,100 and their 20 um halo ends at y 483.5, above the register block and the
+west pins. A sample row is two 256x64 macros side by side, 1,568.96 um wide.
+Macros keep a 20 um halo, except at the core edge and 10 um inside the two
+register channels. The regions do not overlap. The combiner region holds
+239,200 um2 for an estimated 120,000 to 135,000 um2 of cells, a local density
+near 55%.
+
+9.4 Pins
+--------
+
+The south edge holds 166 pins at a 10 um pitch, in this order from west to
+east: ``m_axis_tdata[0]`` to ``[31]``, ``m_axis_tvalid``, ``m_axis_tready``,
+``m_axis_tlast``, ``s_axis_tdata[0]`` to ``[127]``, ``s_axis_tvalid``,
+``s_axis_tready``, ``s_axis_tlast``. The result pins span x 100 to 440 um and the
+sample pins x 700 to 2,000 um. The west edge holds the other 121 pins between
+y 40 and 460 um, below the sum SRAMs' halo, with both clock pins near y 250 um.
+The north and east edges hold none. A project script holds the placed design
+to these sides, this order and the keep-outs.
+
+9.5 Power grid
+--------------
+
+Signals use Metal1 to Metal5, and TopMetal2 is left to the top. The grid has
+Metal1 rails, horizontal Metal5 straps that cross the sample SRAMs' vertical
+Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply
+pins. The turned sum SRAMs have horizontal Metal4 supply pins, which the
+TopMetal1 straps reach through via stacks. Static IR drop is at most 3% on VDD
+and on VSS. Since a hierarchy adds its levels' drops, the top must allow for
+the block's 3% in its own share.
+
+10. Verification
+================
+
+The reference model computes the 256 result words of a dwell from its 544
+beats, TAPS and SEED, and exposes the segment sums, the loop sums, the counts
+of -1 chips and the accumulators of each bin. It and the dwell cases that it
+generates are kept with the design, and the testbench compares every result
+word against them. The table below lists the cases.
+
+====================  =====================================================
+Case                  What it exercises
+====================  =====================================================
+``random_1`` to       random samples, random taps of period 4,095 and a
+``random_3``          random nonzero seed
+``default_config``    random samples with the default TAPS and SEED
+``extreme_negative``  every chip -1 and every sample -128, the +32,768 sums
+                      and the count correction
+``extreme_positive``  every chip +1 and samples of +127 and -128 turned to
+                      follow hypothesis 7, near the accumulator bound
+``impulse``           one sample of -128 at n = 4,349, seen only by bin 255
+                      in segment 15, with bin 254 meeting chip slot 4,095
+``target``            the code delayed by 37 samples and turned by
+                      hypothesis 5, with noise, peak at bin 37
+``zero``              all samples zero, every word zero
+====================  =====================================================
+
+The ``impulse`` case can be checked by hand. With the default code, chip 4,094
+is -1, so S[255][15] = (128, 0) and every other sum of bin 255 is zero. Each
+rounded product part is then C/4 or Sn/4 rounded half up. For hypotheses 0, 3,
+4 and 7 the parts are 25 and 125 in magnitude and the magnitude is 134, and for
+1, 2, 5 and 6 they are 71 and 106 with magnitude 132. Hypothesis 0 wins the tie,
+so the word of bin 255 is 0x00000086, and every other word is zero.
+
+The sign-off level is ``rdp``, with the modes ``func`` and ``shift``. The
+testbench's workload run streams back-to-back dwells in continuous mode and
+prints ``FIGURE lags L`` and ``FIGURE dwell_cycles N``, with N as in section 2.8.
