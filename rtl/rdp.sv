@@ -54,19 +54,23 @@ module rdp #(
 
     logic core_reset_n;
     logic axi_reset_n;
+    logic core_released;
+    logic axi_released;
 
     rdp_reset_sync u_core_reset (
         .clk       (core_clk),
         .pin_rst_n (core_rst_n),
         .test_mode (test_mode),
-        .rst_n     (core_reset_n)
+        .rst_n     (core_reset_n),
+        .released  (core_released)
     );
 
     rdp_reset_sync u_axi_reset (
         .clk       (axi_clk),
         .pin_rst_n (axi_rst_n),
         .test_mode (test_mode),
-        .rst_n     (axi_reset_n)
+        .rst_n     (axi_reset_n),
+        .released  (axi_released)
     );
 
     // ------------------------------------------------------------------------
@@ -97,6 +101,7 @@ module rdp #(
     logic         capture_done;
     logic         capture_abort;
     logic         capture_frame_error;
+    logic         capture_armed;
     logic         capture_active;
     logic         sample_write_valid;
     logic [9:0]   sample_write_beat;
@@ -160,6 +165,7 @@ module rdp #(
     ) u_regs (
         .clk               (axi_clk),
         .rst_n             (axi_reset_n),
+        .released          (axi_released),
         .s_axil_awaddr     (s_axil_awaddr),
         .s_axil_awvalid    (s_axil_awvalid),
         .s_axil_awready    (s_axil_awready),
@@ -183,7 +189,7 @@ module rdp #(
         .core_frame_error  (event_frame_error),
         .core_busy         (status_busy),
         .core_armed        (status_armed),
-        .core_reset_n      (core_reset_n),
+        .core_released     (core_released),
         .taps              (taps),
         .seed              (seed),
         .continuous        (continuous),
@@ -205,6 +211,7 @@ module rdp #(
         .capture_done         (capture_done),
         .capture_abort        (capture_abort),
         .capture_frame_error  (capture_frame_error),
+        .capture_armed        (capture_armed),
         .capture_active       (capture_active),
         .pass_valid           (pass_valid),
         .pass_index           (pass_index),
@@ -274,6 +281,7 @@ module rdp #(
         .done           (capture_done),
         .abort          (capture_abort),
         .frame_error    (capture_frame_error),
+        .armed          (capture_armed),
         .active         (capture_active)
     );
 

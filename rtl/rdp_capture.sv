@@ -19,6 +19,7 @@ module rdp_capture (
     output logic         done,
     output logic         abort,
     output logic         frame_error,
+    output logic         armed,
     output logic         active
 );
 
@@ -39,7 +40,6 @@ module rdp_capture (
     logic       discarding_next;
     logic       done_next;
     logic       abort_next;
-    logic       frame_error_next;
 
     assign accept = s_axis_tvalid & s_axis_tready;
     assign take = accept & capturing & ~discarding;
@@ -53,7 +53,7 @@ module rdp_capture (
         discarding_next = discarding;
         done_next = 1'b0;
         abort_next = 1'b0;
-        frame_error_next = 1'b0;
+        frame_error = 1'b0;
 
         if (accept & discarding & s_axis_tlast) begin
             discarding_next = 1'b0;
@@ -65,12 +65,12 @@ module rdp_capture (
                 done_next = 1'b1;
                 if (!s_axis_tlast) begin
                     discarding_next = 1'b1;
-                    frame_error_next = 1'b1;
+                    frame_error = 1'b1;
                 end
             end else if (s_axis_tlast) begin
                 capturing_next = 1'b0;
                 abort_next = 1'b1;
-                frame_error_next = 1'b1;
+                frame_error = 1'b1;
             end
         end
     end
@@ -83,14 +83,12 @@ module rdp_capture (
             s_axis_tready <= 1'b0;
             done <= 1'b0;
             abort <= 1'b0;
-            frame_error <= 1'b0;
         end else begin
             capturing <= capturing_next;
             discarding <= discarding_next;
             s_axis_tready <= capturing_next | discarding_next;
             done <= done_next;
             abort <= abort_next;
-            frame_error <= frame_error_next;
             if (arm) begin
                 beat <= 10'd0;
             end else if (take) begin
@@ -117,6 +115,7 @@ module rdp_capture (
         write_data <= s_axis_tdata;
     end
 
-    assign active = capturing | discarding | write_valid | done | abort | frame_error;
+    assign armed = capturing;
+    assign active = capturing | discarding | write_valid | done | abort;
 
 endmodule

@@ -118,12 +118,10 @@ module rdp_correlator #(
     // ------------------------------------------------------------------------
 
     logic       accumulate;
-    logic [9:0] slot_group;
     logic [8:0] chip_group;
 
     assign accumulate = stage_valid[4] & (stage_slot[4] >= 10'(REFILL));
-    assign slot_group = stage_slot[4] - 10'(REFILL);
-    assign chip_group = slot_group[8:0];
+    assign chip_group = 9'(stage_slot[4] - 10'(REFILL));
 
     assign code_load = stage_valid[4] & (stage_slot[4] == 10'(REFILL - 1));
     assign code_step = accumulate;
@@ -263,6 +261,8 @@ module rdp_correlator #(
     // Sum store write
     // ------------------------------------------------------------------------
 
+    // Each sum gets the segment's count of -1 chips, the +1 terms that the
+    // lag loop leaves out.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;

@@ -15,6 +15,7 @@ module rdp_ctrl #(
     input  logic       capture_done,
     input  logic       capture_abort,
     input  logic       capture_frame_error,
+    input  logic       capture_armed,
     input  logic       capture_active,
 
     output logic       pass_valid,
@@ -70,18 +71,22 @@ module rdp_ctrl #(
     // Dwell state
     // ------------------------------------------------------------------------
 
+    // The arm is decided in the cycle before the arming edge, so that the
+    // capture, the code shadows and the acknowledge all load at that edge.
+    // CONTINUOUS is taken as seen at the edge that ended the capture or the
+    // correlation, one edge before the pulse that reports it is seen here.
     state_t state;
     state_t state_next;
-    logic   arm_now;
+    logic   continuous_seen;
     logic   take_pending;
 
     always_comb begin
         state_next = state;
-        arm_now = 1'b0;
+        arm = 1'b0;
         case (state)
             IDLE: begin
                 if (pending_usable) begin
-                    arm_now = 1'b1;
+                    arm = 1'b1;
                     state_next = CAPTURE;
                 end
             end
@@ -89,8 +94,8 @@ module rdp_ctrl #(
                 if (capture_done) begin
                     state_next = CORRELATE;
                 end else if (capture_abort) begin
-                    if (continuous) begin
-                        arm_now = 1'b1;
+                    if (continuous_seen) begin
+                        arm = 1'b1;
                     end else begin
                         state_next = IDLE;
                     end
@@ -98,8 +103,8 @@ module rdp_ctrl #(
             end
             CORRELATE: begin
                 if (dwell_finished) begin
-                    if (continuous) begin
-                        arm_now = 1'b1;
+                    if (continuous_seen) begin
+                        arm = 1'b1;
                         state_next = CAPTURE;
                     end else begin
                         state_next = IDLE;
@@ -112,15 +117,15 @@ module rdp_ctrl #(
         endcase
     end
 
-    assign take_pending = arm_now & pending_usable;
+    assign take_pending = arm & pending_usable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            arm <= 1'b0;
+            continuous_seen <= 1'b0;
         end else begin
             state <= state_next;
-            arm <= arm_now;
+            continuous_seen <= continuous;
         end
     end
 
@@ -189,8 +194,8 @@ module rdp_ctrl #(
     // Events to the register block
     // ------------------------------------------------------------------------
 
-    // Each event is held for two core_clk cycles, so exactly one axi_clk
-    // edge samples it.
+    // Each event loads at the edge at which it occurs and is held for two
+    // core_clk cycles, so exactly one axi_clk edge samples it.
     logic done_hold;
     logic frame_error_hold;
 
@@ -229,11 +234,11 @@ module rdp_ctrl #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_busy <= 1'b0;
-            status_armed <= 1'b0;
         end else begin
-            status_busy <= (state != IDLE) | correlator_active | (written != 2'd0) | combiner_active | peak_active | result_holding;
-            status_armed <= state == CAPTURE;
+            status_busy <= arm | (state != IDLE) | correlator_active | (written != 2'd0) | combiner_active | peak_active | result_holding;
         end
     end
+
+    assign status_armed = capture_armed;
 
 endmodule

@@ -16,8 +16,9 @@ module rdp_lag (
     // Chip and clear copies
     // ------------------------------------------------------------------------
 
-    // Chip 7 is stored as two select levels, so that its operand is one
-    // multiplexer deep like the others even when chip slot 4095 forces zero.
+    // Chip 7 is stored as the two values that its operand bits choose
+    // between, so the operand stays one multiplexer deep when chip slot 4095
+    // forces it to zero.
     logic [6:0] negate;
     logic       plus_last;
     logic       minus_last;
@@ -31,9 +32,10 @@ module rdp_lag (
     end
 
     // ------------------------------------------------------------------------
-    // Accumulators, I in component 0 and Q in component 1
+    // Accumulators
     // ------------------------------------------------------------------------
 
+    // Component 0 is I and component 1 is Q.
     logic [1:0][16:0] accumulator;
     logic [1:0][16:0] total;
 
@@ -92,7 +94,7 @@ module rdp_lag (
 
         // carry-propagate adder, Kogge-Stone prefix
         logic [4:0][16:0] group_generate;
-        logic [4:0][16:0] group_propagate;
+        logic [3:0][16:0] group_propagate;
 
         assign group_generate[0] = level4_sum & level4_carry;
         assign group_propagate[0] = level4_sum ^ level4_carry;
@@ -101,9 +103,12 @@ module rdp_lag (
             for (genvar b = 0; b < 17; b++) begin : node
                 if (b >= (1 << level)) begin : merge
                     assign group_generate[level+1][b] = group_generate[level][b] | (group_propagate[level][b] & group_generate[level][b - (1 << level)]);
-                    assign group_propagate[level+1][b] = group_propagate[level][b] & group_propagate[level][b - (1 << level)];
                 end else begin : hold
                     assign group_generate[level+1][b] = group_generate[level][b];
+                end
+                if (level < 3 && b >= (1 << level)) begin : merge_propagate
+                    assign group_propagate[level+1][b] = group_propagate[level][b] & group_propagate[level][b - (1 << level)];
+                end else if (level < 3) begin : hold_propagate
                     assign group_propagate[level+1][b] = group_propagate[level][b];
                 end
             end

@@ -71,8 +71,8 @@ module rdp_lane
 
     logic signed [27:0] real_part;
     logic signed [27:0] imaginary_part;
-    logic signed [27:0] real_rounded;
-    logic signed [27:0] imaginary_rounded;
+    logic signed [18:0] real_rounded;
+    logic signed [18:0] imaginary_rounded;
     logic signed [18:0] term_i;
     logic signed [18:0] term_q;
     logic               valid_2;
@@ -82,12 +82,12 @@ module rdp_lane
 
     assign real_part = product_ic - product_qs;
     assign imaginary_part = product_is + product_qc;
-    assign real_rounded = (real_part + 28'sd256) >>> 9;
-    assign imaginary_rounded = (imaginary_part + 28'sd256) >>> 9;
+    assign real_rounded = 19'((real_part + 28'sd256) >>> 9);
+    assign imaginary_rounded = 19'((imaginary_part + 28'sd256) >>> 9);
 
     always_ff @(posedge clk) begin
-        term_i <= real_rounded[18:0];
-        term_q <= imaginary_rounded[18:0];
+        term_i <= real_rounded;
+        term_q <= imaginary_rounded;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

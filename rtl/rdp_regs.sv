@@ -7,6 +7,7 @@ module rdp_regs #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        released,
 
     input  logic [7:0]  s_axil_awaddr,
     input  logic        s_axil_awvalid,
@@ -32,7 +33,7 @@ module rdp_regs #(
     input  logic        core_frame_error,
     input  logic        core_busy,
     input  logic        core_armed,
-    input  logic        core_reset_n,
+    input  logic        core_released,
 
     output logic [11:0] taps,
     output logic [11:0] seed,
@@ -77,17 +78,18 @@ module rdp_regs #(
         if (!rst_n) begin
             address_held <= 1'b0;
             data_held <= 1'b0;
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
             s_axil_bvalid <= 1'b0;
         end else begin
             address_held <= address_held_next;
             data_held <= data_held_next;
-            s_axil_awready <= ~address_held_next & ~bvalid_next;
-            s_axil_wready <= ~data_held_next & ~bvalid_next;
             s_axil_bvalid <= bvalid_next;
         end
     end
+
+    // The readies include the reset, so that they are low for its whole
+    // length and high in the first cycle after it.
+    assign s_axil_awready = released & ~address_held & ~s_axil_bvalid;
+    assign s_axil_wready = released & ~data_held & ~s_axil_bvalid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -127,7 +129,7 @@ module rdp_regs #(
 
     // PENDING also clears when the core is seen to enter reset, because a
     // reset can cut off the acknowledge. A START at that edge still wins.
-    assign core_in_reset = ~core_reset_n;
+    assign core_in_reset = ~core_released;
     assign core_reset_entry = core_in_reset & ~core_reset_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -213,17 +215,17 @@ module rdp_regs #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s_axil_arready <= 1'b0;
             s_axil_rvalid <= 1'b0;
             s_axil_rdata <= 32'd0;
         end else begin
-            s_axil_arready <= ~rvalid_next;
             s_axil_rvalid <= rvalid_next;
             if (read_accept) begin
                 s_axil_rdata <= read_value;
             end
         end
     end
+
+    assign s_axil_arready = released & ~s_axil_rvalid;
 
     assign s_axil_rresp = 2'b00;
 

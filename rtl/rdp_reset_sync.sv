@@ -6,7 +6,8 @@ module rdp_reset_sync (
     input  logic clk,
     input  logic pin_rst_n,
     input  logic test_mode,
-    output logic rst_n
+    output logic rst_n,
+    output logic released
 );
 
     logic first_stage;
@@ -18,6 +19,10 @@ module rdp_reset_sync (
         first_stage <= pin_rst_n;
         second_stage <= first_stage;
     end
+
+    // Logic that reads the reset as data takes the synchronizer output
+    // directly, so no functional path starts at the pin.
+    assign released = second_stage;
 
     // The bypass is a multiplexer cell, so that the reset cannot glitch when
     // test_mode and the pin change together.

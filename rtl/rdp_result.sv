@@ -97,16 +97,6 @@ module rdp_result #(
     assign room = credits <= 6'(LAGS);
     assign holding = credits != 6'd0;
 
-    // ------------------------------------------------------------------------
-    // End of dwell
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            done <= 1'b0;
-        end else begin
-            done <= transfer & entry[0][25];
-        end
-    end
+    assign done = transfer & entry[0][25];
 
 endmodule
