@@ -23,8 +23,9 @@ EQ_NAME  := $(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 EQ_RUN   := $(EQ_DIR)/$(EQ_NAME)
 EQ_REF   := $(EQ_DIR)/reference$(EQ_LAGS)
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
 eqcheck: $(EQ_RUN)/pass
+equivalence: eqcheck
 
 # ----------------------------------------------------------------------------
 # Reference from the RTL
