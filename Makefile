@@ -8,9 +8,11 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD   := build
-THREADS := 4
-PYTHON  ?= python3
+BUILD    := build
+THREADS  := 4
+PYTHON   ?= python3
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 
 # ----------------------------------------------------------------------------
 # Sources

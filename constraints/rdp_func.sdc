@@ -103,10 +103,10 @@ set_output_delay {*}$axi_reference -min 0.000 $register_outputs
 # its domain's two-stage synchronizer. Both are bounded at the 45% of a
 # core_clk period that a 55% west-edge budget leaves inside the block, so each
 # synchronizer sits as close to its pin as a timed register port would. The
-# bound ends at registers because the test bypass would otherwise carry it
-# through the reset net to the AXI4-Lite ready outputs.
+# bound ends at registers, so that the test bypass never carries it through a
+# reset net to an output port.
 set_max_delay 3.375 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -to [all_registers]
 
-# The pin has no timing relation to either clock, so it has no hold
+# Neither pin has a timing relation to a clock, so neither has a hold
 # requirement. The synchronizer resolves an edge that lands in its window.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -90,11 +90,11 @@ set_output_delay {*}$axi_reference -min 0.000  $register_outputs
 
 # Each reset pin is asynchronous. In test mode it drives its domain's reset
 # net directly as well as the synchronizer. The paths to registers are bounded
-# at the 18 ns that a 55% port budget leaves inside the 40 ns shift cycle. The
-# pin also reaches the AXI4-Lite ready outputs through the reset net, which
-# the tester does not time while it holds the resets still.
+# at the 18 ns that a 55% port budget leaves inside the 40 ns shift cycle. A
+# path on to an output port through a reset net is left untimed, because the
+# tester holds the resets still while it shifts.
 set_max_delay 18.000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}] -to [all_registers]
 
-# The pin has no timing relation to either clock, so it has no hold
+# Neither pin has a timing relation to a clock, so neither has a hold
 # requirement. The tester holds both resets still while it shifts.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
