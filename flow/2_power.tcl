@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# 2_power.tcl : power grid with SRAM connections
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] common.tcl]
+load_stage 1_floorplan
+
+# Supply nets
+connect_supplies
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid
+# TopMetal1 straps are the block's supply pins. A VDD strap every 75.6 um
+# at x 150 + k * 75.6 falls inside the 38.8 um periphery band of both sum
+# SRAMs (x 120 to 158.8 and 218.8 to 257.6), where their VDD! pins run.
+set strap_pitch  75.6
+set strap_width   2.2
+set vdd_strap_x 150.0
+set block [ord::get_db_block]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double([$block getDefUnits])}]
+set strap_offset [expr {fmod($vdd_strap_x - $core_x0, $strap_pitch)}]
+
+define_pdn_grid -name core -starts_with POWER -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Sample SRAMs
+# Metal5 straps 10 um apart cross the upright Metal4 pins. VDD straps fall
+# on both the periphery VDD! band and the VDDARRAY! band in R0 and MX.
+define_pdn_grid -name sample_sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist} -starts_with POWER
+add_pdn_stripe -grid sample_sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 9.0 -spacing 8.0
+add_pdn_connect -grid sample_sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sample_sram -layers {Metal5 TopMetal1}
+
+# Sum SRAMs
+# Turned, their Metal4 pins run across the core's TopMetal1 straps, which
+# reach them through via stacks.
+define_pdn_grid -name sum_sram -macro -cells {RM_IHPSG13_1P_256x48_c2_bm_bist}
+add_pdn_connect -grid sum_sram -layers {Metal4 TopMetal1}
+
+pdngen -failed_via_report $flow_out/reports/2_power.failed_vias.rpt
+
+# Checks
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning -error_file $flow_out/reports/2_power.$net.rpt} result]} {
+        write_def $flow_out/2_power.failed.def
+        flow_fail "power grid check failed on $net: $result"
+    }
+}
+
+# SRAM supply pins
+# The grid check sees only pins that are on its net, so a pin that
+# global_connect missed would pass it unseen.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            flow_fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+        }
+    }
+}
+
+save_stage 2_power
