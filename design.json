@@ -22,24 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "axi_clk", "period_ns": 15.0, "target_ns": 15.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rdp_tb",
-    "files": ["tb/rdp_tb.sv"],
+    "files": [
+      "tb/rdp_reference.sv",
+      "tb/rdp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=extreme",
+      "+test=stalls",
+      "+test=tlast",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +seed=1",
+      "+test=registers",
+      "+test=start_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rdp_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rdp_func.sdc"]},
-  "goal": {"figure": "dwell_overhead_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rdp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "dwell_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
