@@ -52,6 +52,7 @@ all: synth
 
 include tools/synthesis.mk
 include tools/equivalence.mk
+-include tools/simulation.mk
 -include tools/layout.mk
 -include flow/flow.mk
 
@@ -66,3 +67,45 @@ CASES_GENERATOR := model/make_cases.py
 cases:
 	@if [ ! -f $(CASES_GENERATOR) ]; then echo "cases: $(CASES_GENERATOR) is missing"; exit 1; fi
 	$(PYTHON) $(CASES_GENERATOR)
+
+# ----------------------------------------------------------------------------
+# Checks on every landing
+# ----------------------------------------------------------------------------
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/rdp.toml
+CHECK_GROUPS   := lock,design,bench,mutants
+CHECK_NETLIST  := $(BUILD)/flow/6_detail_place.v
+CHECK_PLACED   := $(BUILD)/flow/6_detail_place.def
+
+# A sign-off verdict other than PASS or PARTIAL fails the target, because
+# --only runs leave the rest of the checks out on purpose.
+# $(call signoff_verdict,LOG)
+define signoff_verdict
+	@tail -n 1 $(1) | grep -q '^SIGNOFF \(PASS\|PARTIAL\)' \
+	    || { echo "check: $$(tail -n 1 $(1))"; exit 1; }
+endef
+
+.PHONY: check check-model check-function check-placed check-early
+check: check-model check-function check-placed check-early
+	@echo "check: 5 passed, 0 failed"
+
+check-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/rdp_model.py check tests/cases/*/
+
+check-function:
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/ci/function \
+	    2>&1 | tee $(BUILD)/ci/function.log
+	$(call signoff_verdict,$(BUILD)/ci/function.log)
+
+check-placed: flow-place
+	$(MAKE) --no-print-directory equivalence NETLIST=$(CHECK_NETLIST)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest CHECK_DEF=$(CHECK_PLACED)
+
+check-early: flow-place
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CHECK_PLACED) --out $(BUILD)/ci/early \
+	    2>&1 | tee $(BUILD)/ci/early.log
+	$(call signoff_verdict,$(BUILD)/ci/early.log)

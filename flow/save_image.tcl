@@ -2,11 +2,11 @@
 # save_image.tcl : layout picture from a stage's DEF
 # ----------------------------------------------------------------------------
 
-set pdk_ref $::env(PDK_REF)
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach cell {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_lef $pdk_ref/sg13g2_sram/lef/$cell.lef
+    read_lef $platform/lef/$cell.lef
 }
 read_def $::env(FLOW_DEF)
 
@@ -20,4 +20,5 @@ foreach {control value} [list \
     Nets/Signal         false \
     Nets/Clock          false \
     Blockages/Placement true] { lappend options -display_option [list $control $value] }
-save_image -area [list 0 0 [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}] [expr {[[[ord::get_db_block] getDieArea] yMax] / 1000.0}]] -width 1600 {*}$options $::env(FLOW_IMAGE)
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+save_image -area [list 0 0 [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}] [expr {[[[ord::get_db_block] getDieArea] yMax] / 1000.0}]] -width $width {*}$options $::env(FLOW_IMAGE)
