@@ -4,20 +4,23 @@
 
 set flow_dir  [file dirname [info script]]
 set flow_out  $::env(FLOW_OUT)
-set pdk_ref   $::env(PDK_REF)
+set platform  $::env(PLATFORM_DIR)
 file mkdir $flow_out/logs $flow_out/reports
 
 set_thread_count $::env(FLOW_THREADS)
 
 # Views
-set tech_lef   $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef   $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The SRAM Liberty comes from the mended copies in liberty/ (see flow.mk).
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-set slow_libs  [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set slow_libs  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_lefs  {}
 foreach cell $sram_cells {
-    lappend sram_lefs $pdk_ref/sg13g2_sram/lef/$cell.lef
-    lappend slow_libs $pdk_ref/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+    lappend sram_lefs $platform/lef/$cell.lef
+    lappend slow_libs $flow_out/liberty/${cell}_slow_1p08V_125C.lib
+    lappend fast_libs $flow_out/liberty/${cell}_fast_1p32V_m55C.lib
 }
 
 proc flow_fail {message} {
@@ -29,9 +32,16 @@ proc read_slow_libs {} {
     foreach lib $::slow_libs { read_liberty $lib }
 }
 
-proc load_stage {name} {
+proc read_corner_libs {} {
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}
+
+# Stages from the clock tree on time both corners in one session.
+proc load_stage {name {corners slow}} {
     read_db $::flow_out/$name.odb
-    read_slow_libs
+    if {$corners eq "both"} { read_corner_libs } else { read_slow_libs }
 }
 
 proc save_stage {name} {
@@ -103,6 +113,18 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     add_global_connection -net VSS -pin_pattern {^VSS!$}
     global_connect
+}
+
+# Hold repair
+# The SRAM inputs keep more hold in hand than other endpoints, because
+# their hold of up to 1.04 ns moves most with the wires to them. During the
+# repair alone their clock pins carry the difference as hold uncertainty,
+# on top of the SDC's 0.05 ns.
+proc repair_hold {margin sram_margin} {
+    set sram_clock_pins [get_pins -hierarchical */A_CLK]
+    set_clock_uncertainty -hold [expr {0.05 + $sram_margin - $margin}] $sram_clock_pins
+    repair_timing -hold -hold_margin $margin
+    unset_clock_uncertainty -hold $sram_clock_pins
 }
 
 # Setup and hold slack by clock

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : layout stages from netlist to detailed placement
+# flow.mk : layout stages from netlist to GDS and hand-off views
 # ----------------------------------------------------------------------------
 
 # The router's command line comes from tools/layout.mk. OpenROAD takes the
@@ -12,26 +12,43 @@ FLOW_THREADS ?= 6
 FLOW_OUT     ?= build/flow
 FLOW_NETLIST ?= build/synth/rdp.v
 FLOW_SDC     ?= constraints/rdp_func.sdc
-PDK_ROOT     ?= /opt/pdk
-PDK_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Layer settings
 FLOW_SIGNAL_LAYERS ?= Metal2-Metal5
 FLOW_CLOCK_LAYERS  ?= Metal2-Metal5
 
-export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC PDK_REF FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
+export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC PLATFORM_DIR FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
 export FLOW_SOUTH_PINS := flow/south_pins.txt
 export QT_QPA_PLATFORM := offscreen
 export OMP_NUM_THREADS := $(FLOW_THREADS)
 
+# Views
+# The layout reads the platform's LEFs and Liberty, which sign-off reads
+# too. The kit's own technology LEF names its via rules differently, so a
+# DEF written from it does not load there.
 FLOW_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-FLOW_VIEWS := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-              $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-              $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(foreach cell,$(FLOW_SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(cell).lef \
-                  $(PDK_REF)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+FLOW_SRAM_LIBS := $(foreach cell,$(FLOW_SRAMS),$(FLOW_OUT)/liberty/$(cell)_slow_1p08V_125C.lib \
+                      $(FLOW_OUT)/liberty/$(cell)_fast_1p32V_m55C.lib)
+FLOW_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+              $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef) \
+              $(FLOW_SRAM_LIBS)
 
-FLOW_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place
+# SRAM Liberty
+# The platform's SRAM views give the read data's capacitance limit as
+# 6.4e-14 in a library whose unit is pF, which the repair takes as no load
+# at all. The run-time copies give the kit's 0.064 pF.
+$(FLOW_OUT)/liberty/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/\(max_capacitance *: *\)"6\.4e-14"/\10.064/' $< > $@
+	@grep -q "max_capacitance *: *0.064 *;" $@ || { echo "flow: no capacitance limit mended in $@"; rm -f $@; exit 1; }
+
+FLOW_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+               7_clock_tree 8_cts_repair 9_global_route 10_detail_route 11_final
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -46,6 +63,11 @@ stamp_inputs_3_scan_swap    := flow/3_scan_swap.tcl flow/common.tcl $(FLOW_OUT)/
 stamp_inputs_4_global_place := flow/4_global_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/3_scan_swap.odb
 stamp_inputs_5_scan_stitch  := flow/5_scan_stitch.tcl flow/common.tcl $(FLOW_OUT)/4_global_place.odb
 stamp_inputs_6_detail_place := flow/6_detail_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/5_scan_stitch.odb
+stamp_inputs_7_clock_tree   := flow/7_clock_tree.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/6_detail_place.odb
+stamp_inputs_8_cts_repair   := flow/8_cts_repair.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/7_clock_tree.odb
+stamp_inputs_9_global_route := flow/9_global_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/8_cts_repair.odb
+stamp_inputs_10_detail_route := flow/10_detail_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/9_global_route.odb
+stamp_inputs_11_final       := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/10_detail_route.odb
 
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
@@ -77,28 +99,133 @@ $(FLOW_OUT)/3_scan_swap.odb:    $(FLOW_OUT)/2_power.odb
 $(FLOW_OUT)/4_global_place.odb: $(FLOW_OUT)/3_scan_swap.odb
 $(FLOW_OUT)/5_scan_stitch.odb:  $(FLOW_OUT)/4_global_place.odb
 $(FLOW_OUT)/6_detail_place.odb: $(FLOW_OUT)/5_scan_stitch.odb
+$(FLOW_OUT)/7_clock_tree.odb:   $(FLOW_OUT)/6_detail_place.odb
+$(FLOW_OUT)/8_cts_repair.odb:   $(FLOW_OUT)/7_clock_tree.odb
+$(FLOW_OUT)/9_global_route.odb: $(FLOW_OUT)/8_cts_repair.odb
+$(FLOW_OUT)/10_detail_route.odb: $(FLOW_OUT)/9_global_route.odb
+
+# Detailed routing takes most of the run and is given the most threads.
+$(FLOW_OUT)/10_detail_route.odb: FLOW_THREADS = 8
+
+# The last stage writes the final database, DEF, netlist and extraction.
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/stamps/11_final.sum $(FLOW_OUT)/10_detail_route.odb
+	@mkdir -p $(FLOW_OUT)/logs
+	$(PNR) -log $(FLOW_OUT)/logs/11_final.log flow/11_final.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/11_final.log; rm -f $@; exit 1; }
+	@grep -h "FLOW-\|11_final slack" $(FLOW_OUT)/logs/11_final.log || true
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final_slow.spef $(FLOW_OUT)/final_fast.spef: $(FLOW_OUT)/final.odb
+	@test -f $@
 
 # Pictures from the DEF, in OpenROAD, since the router draws none
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.odb flow/save_image.tcl
 	FLOW_DEF=$(FLOW_OUT)/$*.def FLOW_IMAGE=$@ FLOW_IMAGE_GRID=$(if $(findstring power,$*),1,0) \
 	    $(OPENROAD) flow/save_image.tcl > $(FLOW_OUT)/logs/$*.image.log 2>&1
 
+# Clock reports, one corner a session
+$(FLOW_OUT)/reports/7_clock_tree.clocks_%.rpt: $(FLOW_OUT)/7_clock_tree.odb flow/report_clocks.tcl
+	FLOW_STAGE=7_clock_tree FLOW_CORNER=$* \
+	    $(PNR) -log $(FLOW_OUT)/logs/7_clock_tree.clocks_$*.log flow/report_clocks.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/7_clock_tree.clocks_$*.log; exit 1; }
+
+$(FLOW_OUT)/reports/final.clocks_%.rpt: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_%.spef flow/report_clocks.tcl
+	FLOW_STAGE=final FLOW_CORNER=$* FLOW_SPEF=$(FLOW_OUT)/final_$*.spef \
+	    $(PNR) -log $(FLOW_OUT)/logs/final.clocks_$*.log flow/report_clocks.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/final.clocks_$*.log; exit 1; }
+
+FLOW_CLOCK_REPORTS := $(foreach stage,7_clock_tree final,$(foreach corner,slow fast,$(FLOW_OUT)/reports/$(stage).clocks_$(corner).rpt))
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# KLayout streams the routed DEF with the platform's layer map and puts the
+# cells' and SRAMs' own layouts in place of their abstracts.
+KLAYOUT      ?= klayout
+GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef)
+GDS_LAYOUTS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/gds/$(cell).gds)
+
+$(FLOW_OUT)/rdp.gds: $(FLOW_OUT)/final.def flow/merge_gds.py $(GDS_LEFS) $(GDS_LAYOUTS)
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" > $(FLOW_OUT)/logs/rdp.gds.log 2>&1 \
+	    || { tail -5 $(FLOW_OUT)/logs/rdp.gds.log; rm -f $@; exit 1; }
+	@grep -h "^merge_gds" $(FLOW_OUT)/logs/rdp.gds.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS_OUT ?= build/views
+export VIEWS_OUT
+
+$(VIEWS_OUT)/rdp.gds: $(FLOW_OUT)/rdp.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/rdp.v: $(FLOW_OUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/rdp_%.spef: $(FLOW_OUT)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/rdp_func.sdc $(VIEWS_OUT)/rdp_shift.sdc: $(VIEWS_OUT)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written from the functional SDC without its
+# driving cells, which would add the clock port's buffer to every arc.
+$(VIEWS_OUT)/model_func.sdc: constraints/rdp_func.sdc
+	@mkdir -p $(@D)
+	grep -v "^ *set_driving_cell" $< > $@
+
+$(VIEWS_OUT)/rdp_%.lib: $(FLOW_OUT)/final.odb $(VIEWS_OUT)/rdp_%.spef $(VIEWS_OUT)/model_func.sdc flow/write_views.tcl
+	FLOW_CORNER=$* VIEWS_SDC=$(VIEWS_OUT)/model_func.sdc \
+	    $(PNR) -log $(FLOW_OUT)/logs/views_$*.log flow/write_views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/views_$*.log; rm -f $@; exit 1; }
+
+# The slow session writes the abstract too.
+$(VIEWS_OUT)/rdp.lef: $(VIEWS_OUT)/rdp_slow.lib
+	@test -f $@
+
+VIEWS := $(addprefix $(VIEWS_OUT)/,rdp.gds rdp.lef rdp_slow.lib rdp_fast.lib rdp.v \
+             rdp_slow.spef rdp_fast.spef rdp_func.sdc rdp_shift.sdc)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
 .PHONY: flow-floorplan flow-power flow-scan-swap flow-global-place flow-scan-stitch flow-place flow-images
+.PHONY: flow-cts flow-cts-repair flow-global-route flow-detail-route flow-final flow-route gds views
 .PHONY: south-pins flow-clean
-flow-floorplan:    $(FLOW_OUT)/1_floorplan.odb
-flow-power:        $(FLOW_OUT)/2_power.odb
-flow-scan-swap:    $(FLOW_OUT)/3_scan_swap.odb
-flow-global-place: $(FLOW_OUT)/4_global_place.odb
-flow-scan-stitch:  $(FLOW_OUT)/5_scan_stitch.odb
-flow-place:        $(FLOW_OUT)/6_detail_place.odb
-flow-images:       $(FLOW_OUT)/1_floorplan.png $(FLOW_OUT)/2_power.png $(FLOW_OUT)/4_global_place.png $(FLOW_OUT)/6_detail_place.png
+flow-floorplan:     $(FLOW_OUT)/1_floorplan.odb
+flow-power:         $(FLOW_OUT)/2_power.odb
+flow-scan-swap:     $(FLOW_OUT)/3_scan_swap.odb
+flow-global-place:  $(FLOW_OUT)/4_global_place.odb
+flow-scan-stitch:   $(FLOW_OUT)/5_scan_stitch.odb
+flow-place:         $(FLOW_OUT)/6_detail_place.odb
+flow-cts:           $(FLOW_OUT)/7_clock_tree.odb $(filter %7_clock_tree.clocks_slow.rpt %7_clock_tree.clocks_fast.rpt,$(FLOW_CLOCK_REPORTS))
+flow-cts-repair:    $(FLOW_OUT)/8_cts_repair.odb
+flow-global-route:  $(FLOW_OUT)/9_global_route.odb
+flow-detail-route:  $(FLOW_OUT)/10_detail_route.odb
+flow-final:         $(FLOW_OUT)/final.odb
+flow-route:         $(FLOW_OUT)/final.odb $(FLOW_OUT)/rdp.gds $(FLOW_OUT)/final.png $(FLOW_CLOCK_REPORTS)
+flow-images:        $(FLOW_OUT)/1_floorplan.png $(FLOW_OUT)/2_power.png $(FLOW_OUT)/4_global_place.png \
+                    $(FLOW_OUT)/6_detail_place.png $(FLOW_OUT)/final.png
+gds:                $(FLOW_OUT)/rdp.gds
+views:              $(VIEWS)
+
+all: flow-route views
 
 south-pins:
 	tclsh flow/make_south_pins.tcl
 
 flow-clean:
 	rm -rf $(foreach stage,$(FLOW_STAGES),$(FLOW_OUT)/$(stage).*) $(FLOW_OUT)/stamps $(FLOW_OUT)/logs \
-	    $(FLOW_OUT)/reports $(FLOW_OUT)/selftest $(FLOW_OUT)/scan_chains.txt
+	    $(FLOW_OUT)/reports $(FLOW_OUT)/selftest $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/final.* \
+	    $(FLOW_OUT)/final_*.spef $(FLOW_OUT)/rdp.gds $(FLOW_OUT)/liberty $(VIEWS_OUT)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check

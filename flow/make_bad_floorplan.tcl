@@ -2,11 +2,11 @@
 # make_bad_floorplan.tcl : one known fault in a copy of a placed DEF
 # ----------------------------------------------------------------------------
 
-set pdk_ref $::env(PDK_REF)
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach cell {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    read_lef $pdk_ref/sg13g2_sram/lef/$cell.lef
+    read_lef $platform/lef/$cell.lef
 }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
