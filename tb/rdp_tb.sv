@@ -1637,8 +1637,9 @@ module rdp_tb;
   // ==========================================================================
 
   task automatic run_reset_core();
+    int words;
     power_up();
-    watchdog_limit = core_cycle + 6 * dwell_estimate;
+    watchdog_limit = core_cycle + 8 * dwell_estimate + 16 * 2000;
     check_reference("default_config");
     configure(12'h9a5, 12'h3c1);
     write_register(IRQ_ENABLE, 32'h3);
@@ -1663,6 +1664,21 @@ module rdp_tb;
     read_all_registers();
     if (dwells_lost != 2 || dwells_delivered != 1)
       fail($sformatf("%0d dwells lost and %0d delivered, 2 and 1 expected", dwells_lost, dwells_delivered));
+
+    // At each cycle of two hypothesis loops in the first combining pass
+    for (int offset = 0; offset < 16; offset++) begin
+      fill_frame(FILL_RANDOM);
+      push_normal_frame();
+      words = words_accepted;
+      write_ctrl(1'b1, 1'b0);
+      while (words_accepted == words && core_cycle < watchdog_limit) @(negedge core_clk);
+      reset_at(0, core_cycle + offset);
+      settle(1'b0);
+    end
+    fill_frame(FILL_MIXED);
+    push_normal_frame();
+    write_ctrl(1'b1, 1'b0);
+    wait_dwells(2);
   endtask
 
   // ==========================================================================
@@ -1825,14 +1841,13 @@ module rdp_tb;
       write_ctrl(1'b1, 1'b1);
       cycles(test_random.below(int'(dwell_estimate)));
       random_reads(2);
-      kind = k < 3 ? k : 2;
       if (k == 3) begin
         fork
           reset_at(0, core_cycle + 1);
           reset_at(1, core_cycle + 2 + test_random.below(7));
         join
       end else begin
-        reset_at(kind, core_cycle + 1);
+        reset_at(k, core_cycle + 1);
       end
       note($sformatf("reset kind %0d from traffic, %0d dwells delivered so far", k, dwells_delivered));
       write_ctrl(1'b0, 1'b0);
