@@ -9,8 +9,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below was checked against the plan and the kit's data, and the plan
 was corrected before the RTL was written. A second review of the corrected
-plan found three further cases, listed as S1 to S3. A covering run marked
-planned does not exist yet, and no row claims a result that has not been run.
+plan found three further cases, listed as S1 to S3. Every bench run named
+below ends in BENCH PASS under the sign-off's bench check (run
+``signoff-bench`` of 2026-12-23). Flow and sign-off rows name the run record
+in runs/ that holds their figures, and a row whose run has not been made
+says so.
 
 The table below gives every finding with its failing case, severity, fix and
 covering test or run. Sections cited are those of the Bourget-RDP
@@ -36,7 +39,7 @@ specification.
      - Passes are numbered across dwells, and passes 0 and 1 wait for cycle
        480 of the previous dwell's last two combining passes (section 2.4).
        No cost in steady state.
-     - Bench run ``stalls`` (planned): long result-stream stalls at the end of
+     - Bench run ``stalls``: long result-stream stalls at the end of
        a dwell in continuous mode, checked bit-exact against the model.
    * - R2
      - L = 8 with a FIFO of 16 words. A pass starts when 8 entries are free
@@ -46,8 +49,10 @@ specification.
      - serious
      - A credit counter reserves L entries when a combining pass starts and
        counts words in the pipeline as well as in the FIFO (section 2.7).
-     - Bench run ``stalls`` (planned): ``m_axis_tready`` dropped at every phase
-       of a combining pass, with an overflow assertion in the result unit.
+     - Bench run ``stalls``: ``m_axis_tready`` dropped at each of the 512
+       phases of a combining pass and then held low in 16 stalls of 1,200
+       cycles, every word checked. The overflow assertion sits in the result
+       unit, because the bench sees only the ports.
    * - R3
      - L = 8. Pass p uses words p to p+512, 513 words in 512 cycles, and
        needs two new words in its first cycle. With one word per cycle and no
@@ -57,7 +62,7 @@ specification.
      - Each pass starts with one refill cycle, two at L = 16 (section 2.3).
        The dwell interval becomes 544 + (256/L)(512 + b) plus latency, within
        the 700-cycle overhead limit (section 2.8).
-     - Bench runs ``workload`` and ``random`` (planned), which check every bin of
+     - Bench runs ``workload`` and ``random``, which check every bin of
        every pass, and the ``dwell_cycles`` figure of ``workload``.
    * - R4
      - Eight samples and the sum make nine rows, the limit of a four-level
@@ -68,9 +73,10 @@ specification.
      - serious
      - The loop adds ones' complements, and the unload path adds the
        segment's count of -1 chips outside the loop (sections 2.3 and 8.2).
-     - Bench run ``extreme`` (planned) with every chip -1 and samples of -128.
-       Routed lag-loop timing at the slow corner, recorded in runs/ after the
-       trial placement.
+     - Bench run ``extreme`` with every chip -1 and samples of -128.
+       Lag-loop slack at placement (+0.677 ns, run record ``place_trial``).
+       Routed slack at the slow corner is recorded with the first whole
+       sign-off run.
    * - R5
      - The turned 256x48 macro is 596.48 um tall and its region was 590 um.
        Lowered to fit, it overlapped the register block, the west pins and the
@@ -79,8 +85,9 @@ specification.
      - The sum SRAMs sit flush with the core top at y 503.5 to 1,100 um, the
        west pins and register block end below the halo, the clock pins enter
        near y 250 um, and no regions overlap (section 9.3).
-     - Floorplan stage with its illegal-macro check and the floorplan check
-       script, recorded in runs/ after the trial placement.
+     - Floorplan stage with its illegal-macro check and the floorplan and
+       scan check, which pass on the placed design (run records
+       ``floorplan_grid`` and ``place_trial``).
    * - R6
      - At L = 8 the combiner needs about 120,000 to 135,000 um2, and its
        region had about 125,000 um2 once the register block and code
@@ -88,8 +95,9 @@ specification.
      - serious
      - The combiner and peak region is x 180 to 1,100 um, y 140 to 400 um,
        239,200 um2, disjoint from the other regions (section 9.3).
-     - Global placement density and congestion of the trial netlist,
-       recorded in runs/ after the trial placement.
+     - Global placement of the trial netlist: 58 overflowing global-route
+       edges after global placement and none after detailed placement, at
+       52.1% utilization (run record ``place_trial``).
    * - R7
      - At 8.25 ns in ``func``, ``scan_in`` to the first flip-flop and the last
        flip-flop to ``scan_out`` lose about 1.3 ns, because they are
@@ -100,8 +108,9 @@ specification.
        ``scan_en`` and ``test_mode`` are held low. In ``shift`` ``scan_en`` is a
        live input with 22 ns and a buffer tree, and ``test_mode`` is held high
        (section 7).
-     - Sign-off timing in both modes and the early check in CI, recorded in
-       runs/ after the trial placement.
+     - The early sign-off check on the placed design passes its sdc and
+       constrained items in both modes (run in CI). Slack in both modes is
+       recorded with the first whole sign-off run.
    * - R8
      - ``axi_rst_n`` falls 0.3 to 0.5 ns before the ``core_clk`` edge at which
        the core copies TAPS, SEED and CONTINUOUS. The cleared bits reach the
@@ -112,7 +121,7 @@ specification.
      - Each reset is asserted and released through its domain's two-stage
        synchronizer, and the minimum length includes the synchronizer
        (sections 6.1 and 6.3).
-     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (planned):
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``:
        each reset at its minimum length, at every cycle of a crossing
        transfer and from a random start state. The sign-off crossing check.
    * - R9
@@ -123,7 +132,7 @@ specification.
      - CTRL.START sets a PENDING bit that the core clears with an acknowledge
        when it arms, so a START during a core reset takes effect after it
        (section 6.4).
-     - Bench run ``start_reset`` (planned): START during a core reset and in
+     - Bench run ``start_reset``: START during a core reset and in
        the first cycle after it.
    * - R10
      - The plan used the ``A_ADDR`` hold (0.85 ns slow, 0.34 ns fast), but
@@ -133,8 +142,8 @@ specification.
      - The figures are restated from the kit's Liberty, and one delay cell per
        SRAM input (about 9,300 um2) is in the area estimate (sections 8.4 and
        9.1).
-     - Hold at both corners in sign-off and the SRAM hold-margin figure,
-       recorded in runs/ after the trial placement.
+     - Hold at both corners in sign-off and the project's SRAM hold-margin
+       figure, recorded with the first whole sign-off run.
    * - S1
      - The two clocks enter on separate pins after separate branches at the
        top, and the block times them as aligned. A core-to-register path that
@@ -147,8 +156,10 @@ specification.
        0.2 ns to the setup and hold uncertainty of the crossings in both
        directions, and the bound is handed to the top as a required check
        (sections 4 and 5.2).
-     - Sign-off timing of ``func`` with the crossing uncertainty, recorded in
-       runs/ after the trial placement. The skew check itself runs at the top.
+     - The crossing uncertainty is in the ``func`` constraints, and the early
+       sign-off check reads them. Hold on the crossings at the fast corner is
+       recorded with the first whole sign-off run. The skew check itself runs
+       at the top.
    * - S2
      - With axi edges on even ``core_clk`` edges and PENDING set, the core arms
        at edge 10 and a core reset takes effect at edge 11, clearing the
@@ -158,7 +169,7 @@ specification.
      - serious
      - PENDING is also cleared at the first axi edge that sees the core enter
        reset, and a START at that edge or later stays pending (section 6.4).
-     - Bench run ``start_reset`` (planned): a core reset at each cycle of the
+     - Bench run ``start_reset``: a core reset at each cycle of the
        acknowledge, then a check that no dwell starts without a new START.
    * - S3
      - CONTINUOUS is set and a frame arrives with TLAST on beat 300. The plan
@@ -170,5 +181,5 @@ specification.
      - After an early TLAST the core arms again if CONTINUOUS is set, and
        otherwise returns to idle and waits for START (section 6.5). The model
        of the result words is unaffected.
-     - Bench run ``tlast`` (planned): early TLAST with CONTINUOUS at 1 and at
+     - Bench run ``tlast``: early TLAST with CONTINUOUS at 1 and at
        0, then a full dwell checked bit-exact.
