@@ -55,6 +55,8 @@ include tools/equivalence.mk
 -include tools/simulation.mk
 -include tools/layout.mk
 -include flow/flow.mk
+-include tools/checks.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
