@@ -111,3 +111,23 @@ check-early: flow-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CHECK_PLACED) --out $(BUILD)/ci/early \
 	    2>&1 | tee $(BUILD)/ci/early.log
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# One whole run of the sign-off command in both modes at every corner, then
+# the project's own checks on the same layout. A verdict other than PASS
+# leaves the target failed, with each miss listed in signoff/pending.
+SIGNOFF_OUT := $(BUILD)/signoff/rdp
+
+.PHONY: signoff signoff-run
+signoff: flow-route views
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory check-own check-own-selftest
+
+signoff-run:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/rdp.log
+	@tail -n 1 $(BUILD)/signoff/rdp.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp.log)"; exit 1; }
