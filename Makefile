@@ -76,7 +76,7 @@ cases:
 
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/rdp.toml
-CHECK_GROUPS   := lock,design,bench,mutants
+CHECK_GROUPS   := lock,design,bench,coverage,mutants
 CHECK_NETLIST  := $(BUILD)/flow/6_detail_place.v
 CHECK_PLACED   := $(BUILD)/flow/6_detail_place.def
 

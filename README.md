@@ -54,7 +54,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
     make check
 
 This runs the reference model's self-test and case check, the sign-off
-groups lock, design, bench and mutants, the layout flow through detailed
+groups lock, design, bench, coverage and mutants, the layout flow through detailed
 placement (whose stages fail on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), the equivalence
 check of the placed netlist against the RTL, the floorplan and scan check
