@@ -1920,7 +1920,7 @@ module rdp_tb;
     int          first;
     int          dwell;
     power_up();
-    watchdog_limit = core_cycle + 5 * dwell_estimate;
+    watchdog_limit = core_cycle + 12 * dwell_estimate;
     check_reference("impulse");
 
     // Every field with all ones and all zeros, CONTINUOUS alone arming nothing
@@ -2112,6 +2112,73 @@ module rdp_tb;
     cycles(passes * 520 + 500);
     if (arm_edges.size() != first + 2) fail($sformatf("%0d arms for two STARTs of one dwell and one while busy",
                                                       arm_edges.size() - first));
+    read_all_registers();
+
+    // Code writes one axi edge before a re-arm after an early TLAST, and at its edge
+    write_register(IRQ_ENABLE, 32'h0);
+    for (int code = 0; code < 4; code++) begin
+      configure(12'h053, 12'h001);
+      fill_frame(FILL_RANDOM);
+      first = arm_edges.size();
+      write_ctrl(1'b1, 1'b1);
+      wait_arms(first + 1);
+      cycles(10);
+      @(negedge core_clk);
+      base = next_axi_edge(core_cycle + 4);
+      fork
+        begin
+          wait_until(base + 4 + 2 * (code % 2));
+          void'(queue_write(code < 2 ? CODE_TAPS : CODE_SEED, code < 2 ? 32'h0000_08e1 : 32'h0000_0b5a));
+        end
+        begin
+          wait_until(base + 8);
+          source_beats.push_back('{last: 1'b1, data: frame[0]});
+        end
+      join
+      wait_writes(writes_issued);
+      wait_arms(first + 2);
+      if (arm_edges[first + 1] != base + 10 || commits[commits.size() - 1].cycle != base + 8 + 2 * (code % 2))
+        fail($sformatf("the code write did not meet the re-arm as planned: arm %0d (%0d), commit %0d (%0d)",
+                       arm_edges[first + 1], base + 10, commits[commits.size() - 1].cycle, base + 8 + 2 * (code % 2)));
+      push_normal_frame();
+      wait_beats(first + 2, 48);
+      write_ctrl(1'b0, 1'b0);
+      wait_dwells(dwells_delivered + 1);
+    end
+
+    // CONTINUOUS cleared at the edge of an early TLAST, and one axi edge before it
+    for (int step = 0; step < 2; step++) begin
+      first = arm_edges.size();
+      write_ctrl(1'b1, 1'b1);
+      wait_arms(first + 1);
+      cycles(10);
+      @(negedge core_clk);
+      base = next_axi_edge(core_cycle + 4);
+      fork
+        begin
+          wait_until(base + 4 - 2 * step);
+          void'(queue_write(CTRL, 32'h0));
+        end
+        begin
+          wait_until(base + 7);
+          source_beats.push_back('{last: 1'b1, data: frame[0]});
+        end
+      join
+      wait_writes(writes_issued);
+      cycles(20);
+      if (abort_edges[abort_edges.size() - 1] != base + 8 || commits[commits.size() - 1].cycle != base + 8 - 2 * step)
+        fail("the CONTINUOUS clear did not meet the early TLAST as planned");
+      if (arm_edges.size() != first + 2 - step)
+        fail($sformatf("%0d arms after a CONTINUOUS clear %0d axi edges before an early TLAST, %0d expected",
+                       arm_edges.size() - first, step, 2 - step));
+      if (step == 0) begin
+        fill_frame(FILL_MIXED);
+        push_normal_frame();
+        wait_dwells(dwells_delivered + 1);
+        cycles(passes * 520);
+        if (arm_edges.size() != first + 2) fail("the core armed again after CONTINUOUS was cleared");
+      end
+    end
     read_all_registers();
   endtask
 
