@@ -2,10 +2,8 @@
 # 10_detail_route.tcl : filler cells and detailed routes
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
-load_stage 9_global_route both
-
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC) 10_detail_route
+load_stage 9_global_route scenes
+read_scenes 10_detail_route
 set_wire_estimates
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
 read_guides $flow_out/9_global_route.guide

@@ -2,10 +2,8 @@
 # 11_final.tcl : final database, extraction and routed timing
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
-load_stage 10_detail_route both
-
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC) 11_final
+load_stage 10_detail_route scenes
+read_scenes 11_final
 check_constrained 11_final
 
 # Final files
@@ -59,17 +57,18 @@ proc scale_capacitance {source target factor} {
 }
 scale_capacitance $flow_out/final.spef $flow_out/final_slow.spef 1.12
 scale_capacitance $flow_out/final.spef $flow_out/final_fast.spef 0.88
-read_spef -corner slow $flow_out/final_slow.spef
-read_spef -corner fast $flow_out/final_fast.spef
+foreach scene $flow_scenes {
+    read_spef -corner $scene $flow_out/final_[lindex [split $scene _] end].spef
+}
 
 # Routed timing
-report_clock_slacks 11_final
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+report_clock_slacks 11_final $flow_scenes
+foreach scene $flow_scenes {
+    report_checks -path_delay max -corner $scene -group_path_count 10 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
-        > $flow_out/reports/11_final.paths_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -digits 3 > $flow_out/reports/11_final.hold_$corner.rpt
+        > $flow_out/reports/11_final.paths_$scene.rpt
+    report_checks -path_delay min -corner $scene -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 3 > $flow_out/reports/11_final.hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/11_final.electrical.rpt
 
@@ -77,7 +76,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out
 set lag_ends [get_pins -hierarchical {u_correlator.lag*.u_lag.accumulator*/D}]
 set srams    [get_cells {u_sample_store.pair?*?.u_*.u_macro u_sum_store.buffer?*?.u_macro.u_macro}]
 if {[llength $lag_ends] == 0 || [llength $srams] != 8} { flow_fail "lag accumulators or SRAMs not found" }
-report_checks -path_delay max -corner slow -to $lag_ends -group_path_count 3 -format full_clock_expanded \
+report_checks -path_delay max -corner func_slow -to $lag_ends -group_path_count 3 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $flow_out/reports/11_final.lag_loop.rpt
-report_checks -path_delay max -corner slow -from $srams -group_path_count 3 -fields {slew capacitance fanout} \
+report_checks -path_delay max -corner func_slow -from $srams -group_path_count 3 -fields {slew capacitance fanout} \
     -digits 3 > $flow_out/reports/11_final.sram_read.rpt

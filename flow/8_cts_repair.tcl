@@ -2,14 +2,119 @@
 # 8_cts_repair.tcl : setup and hold repair behind the clock tree
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
-load_stage 7_clock_tree both
+load_stage 7_clock_tree scenes
 
-# The port budgets follow the built tree, so the SDC is read again.
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC) 8_cts_repair
+# The port budgets follow the built tree, so both SDCs are read again.
+read_scenes 8_cts_repair
 check_constrained 8_cts_repair
 set_wire_estimates
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+
+set block [ord::get_db_block]
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# ============================================================================
+# Constant nets
+# ============================================================================
+
+# Synthesis gives the reset pins of the flip-flops without a reset one tie
+# cell, and the placement repairs buffered that net into a tree of some
+# hundred buffers and inverters. Sign-off judges the slew of a constant net
+# like any other, while the repairs pass it by. The tree is taken out and
+# every load is tied by a cell of its own beside it. A buffer in front of a
+# port stays, as the port's own buffer.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
+}
+set removed 0
+foreach tie $ties {
+    set master [[$tie getMaster] getName]
+    set own  [expr {$master eq "sg13g2_tiehi"}]
+    set root [[output_iterm $tie] getNet]
+    set queue [list [list $root $own]]
+    set leaves {}
+    set tree {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net value
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set out  [output_iterm $inst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]
+                && ![llength [[$out getNet] getBTerms]]} {
+                lappend tree $inst
+                lappend queue [list [$out getNet] [expr {$kind eq "inv" ? !$value : $value}]]
+            } else {
+                lappend leaves [list $iterm $value]
+            }
+        }
+    }
+    if {![llength $tree]} continue
+
+    # Loads of the other value hang on a tie cell of that value.
+    set other NULL
+    foreach entry $leaves {
+        lassign $entry iterm value
+        $iterm disconnect
+        if {$value == $own} {
+            $iterm connect $root
+            continue
+        }
+        if {$other eq "NULL"} {
+            set name [$tie getName]_other
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$own ? "sg13g2_tielo" : "sg13g2_tiehi"}]] $name]
+            $cell setLocation {*}[$tie getLocation]
+            $cell setPlacementStatus PLACED
+            set other [odb::dbNet_create $block $name]
+            [output_iterm $cell] connect $other
+        }
+        $iterm connect $other
+    }
+    foreach inst $tree {
+        set net [[output_iterm $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "removed $removed buffers and inverters from constant nets"
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+connect_supplies
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches meets a buffer first. The repairs leave these in
+# place, so that the port timing does not hang on the logic behind it.
+buffer_ports -inputs -outputs
+
+# Every input that the logic reads must now meet a buffer and nothing else.
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk axi_clk}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    lappend bare [$bterm getName]
+}
+if {[llength $bare]} { flow_fail "[llength $bare] inputs without a port buffer, such as [lrange $bare 0 4]" }
+connect_supplies
+detailed_placement
+
+# ============================================================================
+# Repairs
+# ============================================================================
 
 # Electrical repair
 estimate_parasitics -placement
@@ -32,15 +137,18 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
-# Timing
+# ============================================================================
+# Reports
+# ============================================================================
+
 estimate_parasitics -placement
-report_clock_slacks 8_cts_repair
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+report_clock_slacks 8_cts_repair $flow_scenes
+foreach scene $flow_scenes {
+    report_checks -path_delay max -corner $scene -group_path_count 10 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
-        > $flow_out/reports/8_cts_repair.paths_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
-        -format full_clock_expanded -digits 3 > $flow_out/reports/8_cts_repair.hold_$corner.rpt
+        > $flow_out/reports/8_cts_repair.paths_$scene.rpt
+    report_checks -path_delay min -corner $scene -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 3 > $flow_out/reports/8_cts_repair.hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/8_cts_repair.electrical.rpt
 report_design_area

@@ -2,10 +2,8 @@
 # 9_global_route.tcl : global routes, routed timing and antenna repair
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
-load_stage 8_cts_repair both
-
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC) 9_global_route
+load_stage 8_cts_repair scenes
+read_scenes 9_global_route
 set_wire_estimates
 set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
 
@@ -24,24 +22,25 @@ global_route -congestion_report_file $flow_out/reports/9_global_route.congestion
 
 # Hold repair on the routes
 # Hold at the fast corner reads about 0.05 ns worse once extracted than on
-# the global routes, so every endpoint keeps 0.08 ns here.
+# the global routes, and up to 0.09 ns worse at the SRAM data inputs, so
+# every endpoint keeps 0.08 ns here and the SRAM inputs 0.15 ns.
 estimate_parasitics -global_routing
-report_clock_slacks 9_global_route.before
+report_clock_slacks 9_global_route.before $flow_scenes
 global_route -start_incremental
-repair_hold 0.08 0.10
+repair_hold 0.08 0.15
 connect_supplies
 detailed_placement
 global_route -end_incremental
 
 # Timing on the routes
 estimate_parasitics -global_routing
-report_clock_slacks 9_global_route
-foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+report_clock_slacks 9_global_route $flow_scenes
+foreach scene $flow_scenes {
+    report_checks -path_delay max -corner $scene -group_path_count 10 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 \
-        > $flow_out/reports/9_global_route.paths_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
-        -digits 3 > $flow_out/reports/9_global_route.hold_$corner.rpt
+        > $flow_out/reports/9_global_route.paths_$scene.rpt
+    report_checks -path_delay min -corner $scene -group_path_count 10 -endpoint_path_count 1 \
+        -digits 3 > $flow_out/reports/9_global_route.hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/9_global_route.electrical.rpt
 

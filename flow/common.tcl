@@ -38,10 +38,32 @@ proc read_corner_libs {} {
     foreach lib $::fast_libs { read_liberty -corner fast $lib }
 }
 
-# Stages from the clock tree on time both corners in one session.
+# The clock tree stage times both corners in one session.
 proc load_stage {name {corners slow}} {
     read_db $::flow_out/$name.odb
-    if {$corners eq "both"} { read_corner_libs } else { read_slow_libs }
+    switch $corners {
+        both    { read_corner_libs }
+        scenes  { foreach lib [concat $::slow_libs $::fast_libs] { read_liberty $lib } }
+        default { read_slow_libs }
+    }
+}
+
+# Scenes
+# Behind the tree every stage times both modes at both corners. The
+# functional SDC holds scan_en and test_mode constant, which leaves the
+# scan enable tree and the test resets unrepaired in that mode alone.
+set flow_modes  {func shift}
+set flow_scenes {func_slow func_fast shift_slow shift_fast}
+
+proc read_scenes {stage} {
+    set ::clock_tree_built 1
+    read_constraints $::env(FLOW_SDC)       $stage      func
+    read_constraints $::env(FLOW_SHIFT_SDC) $stage.shift shift
+    foreach mode $::flow_modes {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    }
+    set_mode func
 }
 
 proc save_stage {name} {
@@ -52,10 +74,10 @@ proc save_stage {name} {
 
 # Reads an SDC and fails on any name that matches nothing, since the timer
 # only warns and the constraint is then silently lost.
-proc read_constraints {sdc stage} {
+proc read_constraints {sdc stage {mode ""}} {
     set log $::flow_out/logs/$stage.sdc.log
     log_begin $log
-    read_sdc $sdc
+    if {$mode eq ""} { read_sdc $sdc } else { read_sdc -mode $mode $sdc }
     log_end
     set lost {}
     set file [open $log]
@@ -95,7 +117,7 @@ proc check_constrained {stage} {
         if {[regexp {^Warning} $line] || [string trim $line] eq ""} continue
         set name [string trim $line]
         set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\*} $name]]
-        if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]] == 1} continue
+        if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]] >= 1} continue
         lappend open_ends $name
     }
     if {[llength $open_ends]} {
@@ -122,30 +144,45 @@ proc connect_supplies {} {
 # on top of the SDC's 0.05 ns.
 proc repair_hold {margin sram_margin} {
     set sram_clock_pins [get_pins -hierarchical */A_CLK]
-    set_clock_uncertainty -hold [expr {0.05 + $sram_margin - $margin}] $sram_clock_pins
+    foreach mode $::flow_modes {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $sram_margin - $margin}] $sram_clock_pins
+    }
     repair_timing -hold -hold_margin $margin
-    unset_clock_uncertainty -hold $sram_clock_pins
+    foreach mode $::flow_modes {
+        set_mode $mode
+        unset_clock_uncertainty -hold $sram_clock_pins
+    }
+    set_mode func
 }
 
-# Setup and hold slack by clock
-proc report_clock_slacks {stage} {
+# Setup and hold slack by clock, and by scene where the session has them
+proc report_clock_slacks {stage {scenes {}}} {
     set report [open $::flow_out/reports/$stage.slack.rpt w]
-    puts $report [format "%-10s %10s %10s %10s %10s" clock wns_ns tns_ns failing hold_ns]
-    foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
-        set worst [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
-        set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-        set tns 0.0
-        set failing 0
-        foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max 0] {
-            set tns [expr {$tns + [get_property $path slack]}]
-            incr failing
+    if {[llength $scenes]} {
+        puts $report [format "%-10s %-10s %10s %10s %10s %10s" scene clock wns_ns tns_ns failing hold_ns]
+    } else {
+        puts $report [format "%-10s %10s %10s %10s %10s" clock wns_ns tns_ns failing hold_ns]
+    }
+    foreach scene [expr {[llength $scenes] ? $scenes : [list {}]}] {
+        set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
+        foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+            set worst [find_timing_paths {*}$where -path_delay max -path_group $clock -group_path_count 1]
+            set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+            set tns 0.0
+            set failing 0
+            foreach path [find_timing_paths {*}$where -path_delay max -path_group $clock -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max 0] {
+                set tns [expr {$tns + [get_property $path slack]}]
+                incr failing
+            }
+            set early [find_timing_paths {*}$where -path_delay min -path_group $clock -group_path_count 1]
+            set hold [expr {[llength $early] ? [get_property [lindex $early 0] slack] : 0.0}]
+            set line [format "%-10s %10.3f %10.3f %10d %10.3f" $clock $wns $tns $failing $hold]
+            if {$scene ne ""} { set line [format "%-10s %s" $scene $line] }
+            puts $report $line
+            puts "$stage slack $line"
         }
-        set early [find_timing_paths -path_delay min -path_group $clock -group_path_count 1]
-        set hold [expr {[llength $early] ? [get_property [lindex $early 0] slack] : 0.0}]
-        set line [format "%-10s %10.3f %10.3f %10d %10.3f" $clock $wns $tns $failing $hold]
-        puts $report $line
-        puts "$stage slack $line"
     }
     close $report
 }

@@ -12,6 +12,7 @@ FLOW_THREADS ?= 6
 FLOW_OUT     ?= build/flow
 FLOW_NETLIST ?= build/synth/rdp.v
 FLOW_SDC     ?= constraints/rdp_func.sdc
+FLOW_SHIFT_SDC ?= constraints/rdp_shift.sdc
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -19,7 +20,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SIGNAL_LAYERS ?= Metal2-Metal5
 FLOW_CLOCK_LAYERS  ?= Metal2-Metal5
 
-export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC PLATFORM_DIR FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
+export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC PLATFORM_DIR FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
 export FLOW_SOUTH_PINS := flow/south_pins.txt
 export QT_QPA_PLATFORM := offscreen
 export OMP_NUM_THREADS := $(FLOW_THREADS)
@@ -64,10 +65,14 @@ stamp_inputs_4_global_place := flow/4_global_place.tcl flow/common.tcl $(FLOW_SD
 stamp_inputs_5_scan_stitch  := flow/5_scan_stitch.tcl flow/common.tcl $(FLOW_OUT)/4_global_place.odb
 stamp_inputs_6_detail_place := flow/6_detail_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/5_scan_stitch.odb
 stamp_inputs_7_clock_tree   := flow/7_clock_tree.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/6_detail_place.odb
-stamp_inputs_8_cts_repair   := flow/8_cts_repair.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/7_clock_tree.odb
-stamp_inputs_9_global_route := flow/9_global_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/8_cts_repair.odb
-stamp_inputs_10_detail_route := flow/10_detail_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/9_global_route.odb
-stamp_inputs_11_final       := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/10_detail_route.odb
+stamp_inputs_8_cts_repair   := flow/8_cts_repair.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                               $(FLOW_OUT)/7_clock_tree.odb
+stamp_inputs_9_global_route := flow/9_global_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                               $(FLOW_OUT)/8_cts_repair.odb
+stamp_inputs_10_detail_route := flow/10_detail_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                               $(FLOW_OUT)/9_global_route.odb
+stamp_inputs_11_final       := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                               $(FLOW_OUT)/10_detail_route.odb
 
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
