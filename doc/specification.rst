@@ -582,33 +582,35 @@ and recorded in runs/.
 9.1 Area
 --------
 
-The table below gives the area. The macro figures are the kit's LEF sizes. The
-standard-cell figures are the plan's estimate at L = 8 after scan insertion
-and stand until the first synthesis measures them.
+The table below gives the area measured at RTL freeze, on the placed design
+before the clock tree (run record ``place_trial`` and the layout-target
+check of the first routed run). The macro figures are the kit's LEF sizes.
+The standard cells are the 8-lag netlist after the scan flip-flop swap,
+electrical repair and setup repair, with 4,179 scan flip-flops. The plan
+estimated 517,800 um2 for them.
 
 =======================================  ==========  ============  ============
 Item                                     Count       Unit (um2)    Area (um2)
 =======================================  ==========  ============  ============
 256x64 SRAM, 784.48 x 118.78 um          6           93,180.5      559,083
 256x48 SRAM, 596.48 x 118.78 um          2           70,849.9      141,700
-Scan flip-flops                          3,400       63.5          215,900
-Other standard cells                     26,600      11            292,600
-Hold delay cells at the SRAM inputs      570         16.3          9,300
-Standard cells                                                     517,800
-Total                                                              1,218,583
+Standard cells, placed                                             518,895
+Total                                                              1,219,678
 =======================================  ==========  ============  ============
 
 9.2 Outline
 -----------
 
 Utilization is the standard-cell area after placement, before the clock tree,
-plus the macro area, over the core area. At 52% the core is 1,218,583 / 0.52 =
-2,343,429 um2. With an aspect of 2:1 and the long edges north and south this is
-2,165 x 1,082 um, and the plan takes a core of 2,160 x 1,080 um (52.2%). The die
-is 2,200 x 1,120 um, with the core from (20, 20) to (2,180, 1,100) um so that
-the power ring fits 20 um inside the die. These figures rest on the plan's
-estimate. The outline is fixed at RTL freeze from the measured cell area and
-does not change after that.
+plus the macro area, over the core area. At 52% the core is 1,219,678 / 0.52 =
+2,345,535 um2, which at an aspect of 2:1 with the long edges north and south
+is 2,166 x 1,083 um. The outline keeps the plan's die of 2,200 x 1,120 um
+(2,464,000 um2), whose rows give a core of 2,159.52 x 1,077.30 um
+(2,326,451 um2) from (20.16, 22.68) to (2,179.68, 1,099.98) um. That core is
+0.8% smaller than the derived one and gives 52.4% utilization, within half a
+point of the target, while the pin spans, the region table and the macro
+places stay as planned. The 20 um margin carries no ring, since the grid is
+fed over its TopMetal1 straps. The outline is fixed from RTL freeze on.
 
 9.3 Regions
 -----------

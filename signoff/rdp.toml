@@ -92,3 +92,17 @@ reason = "result word bits 31:25 are zero and every register response is OKAY, a
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word-aligned and at most 12 bits wide, so the byte address bits, the upper data bits and their strobes are ignored"
+
+# =============================================================================
+# Outline, fixed at RTL freeze
+# =============================================================================
+
+[[goal]]
+figure = "die_width_um"
+min    = 2200
+max    = 2200
+
+[[goal]]
+figure = "die_height_um"
+min    = 1120
+max    = 1120
