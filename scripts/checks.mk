@@ -14,7 +14,7 @@ TARGETS_SDC        ?= constraints/rdp_func.sdc
 TARGETS_SOUTH_PINS ?= flow/south_pins.txt
 TARGETS_SPEF_slow  ?= build/flow/final_slow.spef
 TARGETS_SPEF_fast  ?= build/flow/final_fast.spef
-RTL_FROZEN         ?= no
+RTL_FROZEN         ?= yes
 
 PYTHON          ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit
