@@ -32,6 +32,17 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+proc register_latencies {clock} {
+    set latencies {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [get_property $pin instance]
+        if {![string match sg13g2_sdf* [get_property [get_property $inst liberty_cell] name]]} continue
+        if {[lsearch -exact [lmap object [get_property $pin clocks] { get_name $object }] $clock] < 0} continue
+        lappend latencies [get_property $pin arrival_max_rise]
+    }
+    return $latencies
+}
+
 # ============================================================================
 # Clock gates
 # ============================================================================
@@ -74,17 +85,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC) 7_clock_tree.propagated
 estimate_parasitics -placement
 
-# Register latencies
-proc register_latencies {clock} {
-    set latencies {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        set inst [get_property $pin instance]
-        if {![string match sg13g2_sdf* [get_property [get_property $inst liberty_cell] name]]} continue
-        if {[lsearch -exact [lmap object [get_property $pin clocks] { get_name $object }] $clock] < 0} continue
-        lappend latencies [get_property $pin arrival_max_rise]
-    }
-    return $latencies
-}
 
 # ============================================================================
 # SRAM clock taps
@@ -165,8 +165,7 @@ foreach sram [$block getInsts] {
     $input disconnect
     $input connect $best_net
     estimate_parasitics -placement
-    set after [clock_arrival $sram A_CLK]
-    lappend sram_report [list $name [llength $neighbours] $target $before $after]
+    lappend sram_report [list $name [llength $neighbours] $target $before]
 }
 
 # Buffers that the moves left without loads
@@ -215,9 +214,10 @@ estimate_parasitics -placement
 set report [open $flow_out/reports/7_clock_tree.sram_taps.rpt w]
 puts $report [format "%-44s %10s %10s %10s %10s %10s" sram registers target_ns before_ns after_ns lead_ns]
 foreach entry $sram_report {
-    lassign $entry name count target before after
+    lassign $entry name count target before
+    set after [clock_arrival [$block findInst $name] A_CLK]
     puts $report [format "%-44s %10d %10.3f %10.3f %10.3f %10.3f" [string map {\\ {}} $name] $count $target $before \
-                      [clock_arrival [$block findInst $name] A_CLK] [expr {$target + $sram_lead - [clock_arrival [$block findInst $name] A_CLK]}]]
+                      $after [expr {$target + $sram_lead - $after}]]
 }
 close $report
 

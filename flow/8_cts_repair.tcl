@@ -20,25 +20,14 @@ proc output_iterm {inst} {
 }
 
 # ============================================================================
-# Constant nets
+# Buffer trees of constant and reset nets
 # ============================================================================
 
-# Synthesis gives the reset pins of the flip-flops without a reset one tie
-# cell, and the placement repairs buffered that net into a tree of some
-# hundred buffers and inverters. Sign-off judges the slew of a constant net
-# like any other, while the repairs pass it by. The tree is taken out and
-# every load is tied by a cell of its own beside it. A buffer in front of a
-# port stays, as the port's own buffer.
-set ties {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
-}
-set removed 0
-foreach tie $ties {
-    set master [[$tie getMaster] getName]
-    set own  [expr {$master eq "sg13g2_tiehi"}]
-    set root [[output_iterm $tie] getNet]
-    set queue [list [list $root $own]]
+# Cells that a net reaches through buffers and inverters, each with the
+# value or polarity that it sees, and the buffers and inverters between. A
+# buffer in front of a port is a leaf, as the port's own buffer.
+proc buffer_tree {root value} {
+    set queue [list [list $root $value]]
     set leaves {}
     set tree {}
     while {[llength $queue]} {
@@ -57,6 +46,32 @@ foreach tie $ties {
             }
         }
     }
+    list $tree $leaves
+}
+
+proc remove_cells {cells} {
+    foreach inst $cells {
+        set net [[output_iterm $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+# Constant nets
+# Synthesis gives the reset pins of the flip-flops without a reset one tie
+# cell, and the placement repairs buffered that net into a tree of some
+# hundred buffers and inverters. Sign-off judges the slew of a constant net
+# like any other, while the repairs pass it by. The tree is taken out and
+# every load is tied by a cell of its own beside it.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
+}
+set removed 0
+foreach tie $ties {
+    set own  [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi"}]
+    set root [[output_iterm $tie] getNet]
+    lassign [buffer_tree $root $own] tree leaves
     if {![llength $tree]} continue
 
     # Loads of the other value hang on a tie cell of that value.
@@ -78,24 +93,39 @@ foreach tie $ties {
         }
         $iterm connect $other
     }
-    foreach inst $tree {
-        set net [[output_iterm $inst] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-    }
+    remove_cells $tree
+    incr removed [llength $tree]
 }
 puts "removed $removed buffers and inverters from constant nets"
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+
+# Reset nets
+# The placement repairs strung the core reset's 1,067 loads on buffers up to
+# 44 deep, and the reset recovery path became the worst of the block. The
+# buffers are taken out, and the electrical repair below builds the tree
+# again from the synchronizer's output.
+foreach driver {u_core_reset.u_bypass u_axi_reset.u_bypass} {
+    set root [[output_iterm [$block findInst $driver]] getNet]
+    lassign [buffer_tree $root 1] tree leaves
+    foreach entry $leaves {
+        lassign $entry iterm value
+        if {!$value} { flow_fail "the reset net of $driver passes an inverter" }
+        $iterm disconnect
+        $iterm connect $root
+    }
+    remove_cells $tree
+    puts "removed [llength $tree] buffers from the reset net of $driver, [llength $leaves] loads"
+}
 connect_supplies
 
 # ============================================================================
 # Port buffers
 # ============================================================================
 
-# Every port that switches meets a buffer first. The repairs leave these in
-# place, so that the port timing does not hang on the logic behind it.
+# Every port that switches gets a buffer of its own ahead of the logic, so
+# that its load and drive do not depend on what lies behind it. The repairs
+# leave these buffers in place.
 buffer_ports -inputs -outputs
 
 # Every input that the logic reads must now meet a buffer and nothing else.
@@ -117,8 +147,10 @@ detailed_placement
 # ============================================================================
 
 # Electrical repair
+# Limits keep a 10% margin, as the extracted wires of the slow corner carry
+# 12% more capacitance than the nominal rules.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 connect_supplies
 detailed_placement
 

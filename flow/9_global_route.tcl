@@ -20,14 +20,17 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Routes
 global_route -congestion_report_file $flow_out/reports/9_global_route.congestion.rpt -verbose
 
-# Hold repair on the routes
+# Repair on the routes
 # Hold at the fast corner reads about 0.05 ns worse once extracted than on
-# the global routes, and up to 0.09 ns worse at the SRAM data inputs, so
-# every endpoint keeps 0.08 ns here and the SRAM inputs 0.15 ns.
+# the global routes. At the SRAM inputs it reads up to 0.15 ns worse,
+# because the estimates price the clock wires high and the launching
+# registers sit three to four levels deeper in the tree than the early
+# SRAM taps. Every endpoint keeps 0.08 ns here and the SRAM inputs 0.25 ns.
 estimate_parasitics -global_routing
 report_clock_slacks 9_global_route.before $flow_scenes
 global_route -start_incremental
-repair_hold 0.08 0.15
+repair_design -slew_margin 10 -cap_margin 10
+repair_hold 0.08 0.25
 connect_supplies
 detailed_placement
 global_route -end_incremental
@@ -43,6 +46,19 @@ foreach scene $flow_scenes {
         -digits 3 > $flow_out/reports/9_global_route.hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/9_global_route.electrical.rpt
+
+# Detailed routing starts only from routes that nearly meet setup and that
+# meet hold, because it gains little and each later repair costs a route.
+foreach delay {max min} {
+    set worst($delay) 1e9
+    foreach scene $flow_scenes {
+        set path [lindex [find_timing_paths -corner $scene -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+        if {$path ne ""} { set worst($delay) [expr {min($worst($delay), [get_property $path slack])}] }
+    }
+}
+if {$worst(max) < -0.10 || $worst(min) < 0.0} {
+    flow_fail [format "global routes give setup %.3f ns and hold %.3f ns, short of -0.10 and 0" $worst(max) $worst(min)]
+}
 
 # Antennas
 # Diodes keep a 30% margin below the ratios, so that the detailed routes,

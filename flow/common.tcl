@@ -38,7 +38,8 @@ proc read_corner_libs {} {
     foreach lib $::fast_libs { read_liberty -corner fast $lib }
 }
 
-# The clock tree stage times both corners in one session.
+# Placement reads the slow corner alone, the clock tree both corners, and
+# the stages behind it every library for the scenes of read_scenes.
 proc load_stage {name {corners slow}} {
     read_db $::flow_out/$name.odb
     switch $corners {

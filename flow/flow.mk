@@ -6,15 +6,15 @@
 # same stage scripts but cannot read the router's databases, so a change of
 # tool reruns every stage. OpenROAD itself draws the pictures and runs the
 # floorplan check from the DEFs.
-PNR          ?= openroad -no_init -no_splash -threads 6 -exit
-OPENROAD     ?= openroad -no_init -no_splash -exit
-FLOW_THREADS ?= 6
-FLOW_OUT     ?= build/flow
-FLOW_NETLIST ?= build/synth/rdp.v
-FLOW_SDC     ?= constraints/rdp_func.sdc
+PNR            ?= openroad -no_init -no_splash -threads 6 -exit
+OPENROAD       ?= openroad -no_init -no_splash -exit
+FLOW_THREADS   ?= 6
+FLOW_OUT       ?= build/flow
+FLOW_NETLIST   ?= build/synth/rdp.v
+FLOW_SDC       ?= constraints/rdp_func.sdc
 FLOW_SHIFT_SDC ?= constraints/rdp_shift.sdc
-FLOW_HOME    ?= /opt/orfs/flow
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Layer settings
 FLOW_SIGNAL_LAYERS ?= Metal2-Metal5
@@ -25,19 +25,19 @@ export FLOW_SOUTH_PINS := flow/south_pins.txt
 export QT_QPA_PLATFORM := offscreen
 export OMP_NUM_THREADS := $(FLOW_THREADS)
 
-# Views
+# Libraries
 # The layout reads the platform's LEFs and Liberty, which sign-off reads
 # too. The kit's own technology LEF names its via rules differently, so a
 # DEF written from it does not load there.
-FLOW_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+FLOW_SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 FLOW_SRAM_LIBS := $(foreach cell,$(FLOW_SRAMS),$(FLOW_OUT)/liberty/$(cell)_slow_1p08V_125C.lib \
                       $(FLOW_OUT)/liberty/$(cell)_fast_1p32V_m55C.lib)
-FLOW_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-              $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-              $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-              $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef) \
-              $(FLOW_SRAM_LIBS)
+FLOW_VIEWS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef) \
+                  $(FLOW_SRAM_LIBS)
 
 # SRAM Liberty
 # The platform's SRAM views give the read data's capacitance limit as
@@ -57,22 +57,22 @@ FLOW_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_de
 
 # A stage reruns when the sum of its inputs changes, not their dates. The
 # stamp keeps its date while the sum holds.
-stamp_inputs_1_floorplan    := flow/1_floorplan.tcl flow/common.tcl flow/floorplan_plan.tcl \
-                               $(FLOW_SOUTH_PINS) $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_VIEWS)
-stamp_inputs_2_power        := flow/2_power.tcl flow/common.tcl $(FLOW_OUT)/1_floorplan.odb
-stamp_inputs_3_scan_swap    := flow/3_scan_swap.tcl flow/common.tcl $(FLOW_OUT)/2_power.odb
-stamp_inputs_4_global_place := flow/4_global_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/3_scan_swap.odb
-stamp_inputs_5_scan_stitch  := flow/5_scan_stitch.tcl flow/common.tcl $(FLOW_OUT)/4_global_place.odb
-stamp_inputs_6_detail_place := flow/6_detail_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/5_scan_stitch.odb
-stamp_inputs_7_clock_tree   := flow/7_clock_tree.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/6_detail_place.odb
-stamp_inputs_8_cts_repair   := flow/8_cts_repair.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-                               $(FLOW_OUT)/7_clock_tree.odb
-stamp_inputs_9_global_route := flow/9_global_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-                               $(FLOW_OUT)/8_cts_repair.odb
+stamp_inputs_1_floorplan     := flow/1_floorplan.tcl flow/common.tcl flow/floorplan_plan.tcl \
+                                $(FLOW_SOUTH_PINS) $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_VIEWS)
+stamp_inputs_2_power         := flow/2_power.tcl flow/common.tcl $(FLOW_OUT)/1_floorplan.odb
+stamp_inputs_3_scan_swap     := flow/3_scan_swap.tcl flow/common.tcl $(FLOW_OUT)/2_power.odb
+stamp_inputs_4_global_place  := flow/4_global_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/3_scan_swap.odb
+stamp_inputs_5_scan_stitch   := flow/5_scan_stitch.tcl flow/common.tcl $(FLOW_OUT)/4_global_place.odb
+stamp_inputs_6_detail_place  := flow/6_detail_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/5_scan_stitch.odb
+stamp_inputs_7_clock_tree    := flow/7_clock_tree.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/6_detail_place.odb
+stamp_inputs_8_cts_repair    := flow/8_cts_repair.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                                $(FLOW_OUT)/7_clock_tree.odb
+stamp_inputs_9_global_route  := flow/9_global_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                                $(FLOW_OUT)/8_cts_repair.odb
 stamp_inputs_10_detail_route := flow/10_detail_route.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-                               $(FLOW_OUT)/9_global_route.odb
-stamp_inputs_11_final       := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-                               $(FLOW_OUT)/10_detail_route.odb
+                                $(FLOW_OUT)/9_global_route.odb
+stamp_inputs_11_final        := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+                                $(FLOW_OUT)/10_detail_route.odb
 
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)

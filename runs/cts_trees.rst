@@ -23,10 +23,10 @@ final database uses its extraction.
 Tree        Corner   Stage 7     Stage 7      Final       Final
                      mean (ns)   skew (ns)    mean (ns)   skew (ns)
 ==========  =======  ==========  ===========  ==========  ===========
-core_clk    slow     1.687       0.118        1.601       0.194
-core_clk    fast     0.830       0.116        0.690       0.104
-axi_clk     slow     1.766       0.003        1.777       0.011
-axi_clk     fast     0.769       0.004        0.751       0.004
+core_clk    slow     1.687       0.118        1.629       0.212
+core_clk    fast     0.830       0.116        0.702       0.124
+axi_clk     slow     1.766       0.003        1.775       0.008
+axi_clk     fast     0.769       0.004        0.750       0.004
 ==========  =======  ==========  ===========  ==========  ===========
 
 The ``core_clk`` tree has 4,057 register sinks, 8 SRAM clock pins and 683
@@ -88,22 +88,23 @@ lead of each SRAM over those registers.
 SRAM                                        Slow, st.7  Slow,       Fast,
                                             (ns)        final (ns)  final (ns)
 ==========================================  ==========  ==========  ==========
-``u_sample_store.pair[0].u_high.u_macro``   0.447       0.438       0.178
-``u_sample_store.pair[0].u_low.u_macro``    0.443       0.440       0.193
-``u_sample_store.pair[1].u_high.u_macro``   0.417       0.422       0.179
-``u_sample_store.pair[1].u_low.u_macro``    0.417       0.405       0.153
-``u_sample_store.pair[2].u_high.u_macro``   0.417       0.420       0.177
-``u_sample_store.pair[2].u_low.u_macro``    0.420       0.409       0.155
-``u_sum_store.buffer[0].u_macro.u_macro``   0.365       0.385       0.143
-``u_sum_store.buffer[1].u_macro.u_macro``   0.375       0.400       0.150
+``u_sample_store.pair[0].u_high.u_macro``   0.447       0.440       0.179
+``u_sample_store.pair[0].u_low.u_macro``    0.443       0.443       0.197
+``u_sample_store.pair[1].u_high.u_macro``   0.417       0.417       0.175
+``u_sample_store.pair[1].u_low.u_macro``    0.417       0.383       0.139
+``u_sample_store.pair[2].u_high.u_macro``   0.417       0.414       0.173
+``u_sample_store.pair[2].u_low.u_macro``    0.420       0.387       0.141
+``u_sum_store.buffer[0].u_macro.u_macro``   0.365       0.364       0.128
+``u_sum_store.buffer[1].u_macro.u_macro``   0.375       0.375       0.135
 ==========================================  ==========  ==========  ==========
 
 Before the move each SRAM was clocked with the registers, at 1.62 to 1.66 ns
-against targets of 1.27 to 1.31 ns. The sum SRAMs stop short of 0.4 ns
-because the next tap up would have clocked them 0.15 ns too early. With the
-early clocks, hold at the SRAM inputs went from -1.14 ns (first trial tree,
-before any hold repair) to -0.18 ns worst over all endpoints after stage 7,
-and the stage 8 hold repair needed 223 delay cells.
+against targets of 1.27 to 1.31 ns. The sum SRAMs end 0.03 to 0.05 ns
+short of their targets, because the next tap up lay further from them. With the
+early clocks the worst hold of the block went from -1.14 ns (first trial
+tree, SRAMs on the registers' leaves) to -0.18 ns after stage 7, before any
+hold repair. The repairs of stages 8 and 9 then added 99 and 361 delay
+cells, most of them at the SRAM inputs.
 
 5 Balance of the two trees
 ==========================
@@ -115,8 +116,8 @@ so a late capture on ``core_clk`` would eat the hold of every ``axi_clk`` to
 until its mean latency reaches that of ``core_clk`` less 0.04 ns. Twelve
 ``sg13g2_buf_2`` were needed. The buffers track the ``core_clk`` tree
 across corners only roughly, as the table in section 1 shows: on the final
-layout ``axi_clk`` is 0.18 ns later than ``core_clk`` at the slow corner
-and 0.06 ns later at the fast one. The inter-clock hold uncertainty of the
+layout ``axi_clk`` is 0.15 ns later than ``core_clk`` at the slow corner
+and 0.05 ns later at the fast one. The inter-clock hold uncertainty of the
 SDC (0.25 ns) holds at both.
 
 6 Not checked

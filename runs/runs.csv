@@ -13,3 +13,10 @@ place_fence_units,2026-12-23,,6_detail_place,8,,,,0.961,0.000,,0,,capture/result
 place_fence_channel,2026-12-23,,6_detail_place,8,32797,29949,542810,1.001,0.000,-0.678,0,,read channel fence on the 04:28 netlist; first of three placements (+1.001 +0.777 +0.603 against +0.721 +0.900 +0.917 free); wire +46%; dropped
 place_trial_0500_gp,2026-12-23,,4_global_place,8,32007,29268,517610,0.591,0.000,-0.366,58,,netlist of 05:00 after global placement and electrical repair; axi_clk +2.187
 place_trial_0500,2026-12-23,,6_detail_place,8,31471,29057,512272,0.677,0.000,-0.356,0,,netlist of 05:00; lag loop worst; axi_clk +1.839; utilization 52.1%; floorplan check passes
+platform_views_place,2026-12-23,,6_detail_place,8,32157,29442,518895,0.984,0.000,-0.445,0,,flow reads the platform's LEFs and Liberty with the SRAM read-data load limit mended; netlist of 05:03; signoff --early on 4_global_place.def passes; floorplan check passes
+cts_trees,2026-12-23,,7_clock_tree,8,32852,29442,535963,0.919,0.000,-0.177,,,placement estimates; core_clk skew 0.118 ns slow and 0.116 fast at means of 1.687 and 0.830; SRAM lead 0.37 to 0.45 ns slow; axi_clk balanced by 12 root buffers
+route_hold_margin,2026-12-23,,final,8,33141,29646,,0.608,0.000,-0.027,0,0,first routed pass; hold margin 0.03 ns after the tree only; hold missed by axi_clk at fast on 4 endpoints (flow extraction)
+route_timing_fail,2026-12-23,,final,8,,,,0.726,0.000,-0.143,0,0,sign-off slack/electrical/clocks; electrical 13 of 19 (slew on the tie-net tree and scan_en; shift-mode loads; 105 ports without buffer); shift hold at scan_en to SCE
+route_modes_ties_ports,2026-12-23,,final,8,,,,1.099,0.000,0.007,0,0,sign-off slack/electrical/clocks pass; both modes timed in repair; tie-net trees removed; port buffers; SRAM A_DIN hold tightest
+signoff_first,2026-12-23,,final,8,32914,,540107,1.089,0.000,0.047,0,0,whole sign-off FAIL with 26 passed; bench (registers test) coverage structure and record fail; DRC 0; LVS pass; IR 0.12%; 59.8 mW; wire 2.087 m
+route_first,2026-12-23,,final,8,33204,29875,543460,1.046,0.000,0.079,0,0,reset net rebuilt; SRAM inputs 0.25 ns hold margin on the global routes; 10% slew and load margins; sign-off slack/electrical/clocks pass; flow extraction +0.974 and +0.069; wire 2.168 m

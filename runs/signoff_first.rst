@@ -112,10 +112,25 @@ the register port. The record check passes once a run with ``--record``
 writes its row. The ``registers`` test of the testbench does not end and
 stops the coverage check with it.
 
-6 Not checked
-=============
+6 Later layout
+==============
 
-The run took the layout as it was at 05:48. The stage 8 script has since
-stopped putting buffers on inputs that the logic never reads (26 such
-buffers drove nothing in this layout), and that layout was checked by the
-timing, electrical and clock checks alone.
+The run took the layout as it stood at 05:48. The flow has since rebuilt
+the core reset net, stopped putting buffers on inputs that the logic never
+reads, kept 0.25 ns of hold at the SRAM inputs on the global routes and
+repaired with 10% margins (route_first). That layout was checked by parts
+of the sign-off alone, as the table below gives. The structure check passes
+there because ``signoff/rdp.toml`` now lists the latches, tied outputs and
+unread inputs.
+
+==================================================================  ==========================================
+Checks (``--only``)                                                 Result on the later layout
+==================================================================  ==========================================
+slack, electrical, clocks                                           pass, setup +1.046 ns, hold +0.079 ns
+placement, macros, grid, routing, antenna, equiv, structure         pass, wire 2.168 m
+drc, lvs, ir, power                                                 pass, 0 DRC markers, IR 1.40 mV (0.12%)
+                                                                    and 59.9 mW
+==================================================================  ==========================================
+
+The function checks (bench, coverage, mutants, gate simulation), the
+crossings, the RTL comparison and the record were not run again on it.
