@@ -75,8 +75,9 @@ specification.
        segment's count of -1 chips outside the loop (sections 2.3 and 8.2).
      - Bench run ``extreme`` with every chip -1 and samples of -128.
        Lag-loop slack at placement (+0.677 ns, run record ``place_trial``).
-       Routed slack at the slow corner is recorded with the first whole
-       sign-off run.
+       Routed lag-loop slack at the slow corner +1.029 ns, and the whole
+       sign-off's worst setup slack +1.046 ns (run record
+       ``signoff_release``).
    * - R5
      - The turned 256x48 macro is 596.48 um tall and its region was 590 um.
        Lowered to fit, it overlapped the register block, the west pins and the
@@ -109,8 +110,9 @@ specification.
        live input with 22 ns and a buffer tree, and ``test_mode`` is held high
        (section 7).
      - The early sign-off check on the placed design passes its sdc and
-       constrained items in both modes (run in CI). Slack in both modes is
-       recorded with the first whole sign-off run.
+       constrained items in both modes (run in CI). The whole sign-off meets
+       setup and hold in both modes at every corner, with ``shift`` setup
+       +10.518 ns and hold +0.079 ns (run record ``signoff_release``).
    * - R8
      - ``axi_rst_n`` falls 0.3 to 0.5 ns before the ``core_clk`` edge at which
        the core copies TAPS, SEED and CONTINUOUS. The cleared bits reach the
@@ -142,8 +144,9 @@ specification.
      - The figures are restated from the kit's Liberty, and one delay cell per
        SRAM input (about 9,300 um2) is in the area estimate (sections 8.4 and
        9.1).
-     - Hold at both corners in sign-off and the project's SRAM hold-margin
-       figure, recorded with the first whole sign-off run.
+     - Hold at both corners in sign-off, worst +0.079 ns at the fast corner
+       on an SRAM data input, and the project's SRAM hold-margin figure
+       (run records ``signoff_release`` and ``check_own_first``).
    * - S1
      - The two clocks enter on separate pins after separate branches at the
        top, and the block times them as aligned. A core-to-register path that
@@ -156,10 +159,10 @@ specification.
        0.2 ns to the setup and hold uncertainty of the crossings in both
        directions, and the bound is handed to the top as a required check
        (sections 4 and 5.2).
-     - The crossing uncertainty is in the ``func`` constraints, and the early
-       sign-off check reads them. Hold on the crossings at the fast corner is
-       recorded with the first whole sign-off run. The skew check itself runs
-       at the top.
+     - The crossing uncertainty is in the ``func`` constraints, and the whole
+       sign-off meets hold with it at every corner, worst +0.079 ns (run
+       record ``signoff_release``). The skew check itself runs at the top,
+       as the integration notes require.
    * - S2
      - With axi edges on even ``core_clk`` edges and PENDING set, the core arms
        at edge 10 and a core reset takes effect at edge 11, clearing the

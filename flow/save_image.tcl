@@ -12,13 +12,16 @@ read_def $::env(FLOW_DEF)
 
 # Cells, halos and, for the grid stage, the straps
 set grid [expr {$::env(FLOW_IMAGE_GRID) ? "true" : "false"}]
+set routes [expr {[info exists ::env(FLOW_IMAGE_ROUTES)] && $::env(FLOW_IMAGE_ROUTES) ? "true" : "false"}]
 set options {}
 foreach {control value} [list \
-    Layers/*            false \
-    Layers/Metal5       $grid \
+    Layers/*            $routes \
+    Layers/Metal5       [expr {$grid || $routes}] \
     Layers/TopMetal1    $grid \
-    Nets/Signal         false \
-    Nets/Clock          false \
+    Nets/Signal         $routes \
+    Nets/Clock          $routes \
+    Nets/Power          false \
+    Nets/Ground         false \
     Blockages/Placement true] { lappend options -display_option [list $control $value] }
 set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
 save_image -area [list 0 0 [expr {[[[ord::get_db_block] getDieArea] xMax] / 1000.0}] [expr {[[[ord::get_db_block] getDieArea] yMax] / 1000.0}]] -width $width {*}$options $::env(FLOW_IMAGE)

@@ -1,22 +1,23 @@
 run,date,commit,stage,lags,cells,cells_no_buffers,area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,note
-synth_first,2026-12-23,,synthesis,8,28046,27315,439796,0.02,,,,,earlier RTL with a write-data register per SRAM pair; slack by the synthesis estimate; area of standard cells
-synth_reset_bound_before,2026-12-23,,synthesis,8,27367,25725,427347,-0.59,,,,,reset bound reached the ready outputs through the test bypass; slack by the synthesis estimate
-synth_l8,2026-12-23,,synthesis,8,27168,26506,420689,0.007,,,,,RTL default and chosen size; slack by the synthesis estimate; area of standard cells
-synth_size_l4,2026-12-23,,synthesis,4,16102,15626,268018,0.04,,,,,size trial; slack by the synthesis estimate
-synth_size_l16,2026-12-23,,synthesis,16,50054,48742,740194,0.15,,,,,size trial; slack by the synthesis estimate
-equiv_synth,2026-12-23,,equivalence,8,27168,26506,420689,,,,,,synthesized netlist equal to the RTL (exit 0 in 4 s)
-floorplan_grid,2026-12-23,,2_power,8,27168,26506,420816,,,,,,eight SRAMs placed and turned per the region table; halos and pins placed; check_power_grid passes on VDD and VSS; netlist of 05:00
-place_trial_0428,2026-12-23,,6_detail_place,8,32152,29470,536351,0.999,0.000,-0.664,0,,netlist of 04:28; core_clk figures (axi_clk +2.101); ideal clocks; hold at SRAM inputs
-place_trial_0439,2026-12-23,,6_detail_place,8,31650,29264,516933,1.177,0.000,-0.563,0,,netlist of 04:39; axi_clk +2.031; stage 4 overflow 203
-place_trial_0450,2026-12-23,,6_detail_place,8,31640,29168,515186,0.480,0.000,-0.621,0,,netlist of 04:50; combiner product worst; axi_clk +2.272; stage 4 overflow 154
-place_fence_units,2026-12-23,,6_detail_place,8,,,,0.961,0.000,,0,,capture/result/register fences on the 04:28 netlist; first of three placements (+0.961 +0.728 +0.833 against +0.837 +0.878 +0.933 free); wire +5%; dropped
-place_fence_channel,2026-12-23,,6_detail_place,8,32797,29949,542810,1.001,0.000,-0.678,0,,read channel fence on the 04:28 netlist; first of three placements (+1.001 +0.777 +0.603 against +0.721 +0.900 +0.917 free); wire +46%; dropped
-place_trial_0500_gp,2026-12-23,,4_global_place,8,32007,29268,517610,0.591,0.000,-0.366,58,,netlist of 05:00 after global placement and electrical repair; axi_clk +2.187
-place_trial_0500,2026-12-23,,6_detail_place,8,31471,29057,512272,0.677,0.000,-0.356,0,,netlist of 05:00; lag loop worst; axi_clk +1.839; utilization 52.1%; floorplan check passes
-platform_views_place,2026-12-23,,6_detail_place,8,32157,29442,518895,0.984,0.000,-0.445,0,,flow reads the platform's LEFs and Liberty with the SRAM read-data load limit mended; netlist of 05:03; signoff --early on 4_global_place.def passes; floorplan check passes
-cts_trees,2026-12-23,,7_clock_tree,8,32852,29442,535963,0.919,0.000,-0.177,,,placement estimates; core_clk skew 0.118 ns slow and 0.116 fast at means of 1.687 and 0.830; SRAM lead 0.37 to 0.45 ns slow; axi_clk balanced by 12 root buffers
-route_hold_margin,2026-12-23,,final,8,33141,29646,,0.608,0.000,-0.027,0,0,first routed pass; hold margin 0.03 ns after the tree only; hold missed by axi_clk at fast on 4 endpoints (flow extraction)
-route_timing_fail,2026-12-23,,final,8,,,,0.726,0.000,-0.143,0,0,sign-off slack/electrical/clocks; electrical 13 of 19 (slew on the tie-net tree and scan_en; shift-mode loads; 105 ports without buffer); shift hold at scan_en to SCE
-route_modes_ties_ports,2026-12-23,,final,8,,,,1.099,0.000,0.007,0,0,sign-off slack/electrical/clocks pass; both modes timed in repair; tie-net trees removed; port buffers; SRAM A_DIN hold tightest
-signoff_first,2026-12-23,,final,8,32914,,540107,1.089,0.000,0.047,0,0,whole sign-off FAIL with 26 passed; bench (registers test) coverage structure and record fail; DRC 0; LVS pass; IR 0.12%; 59.8 mW; wire 2.087 m
-route_first,2026-12-23,,final,8,33204,29875,543460,1.046,0.000,0.079,0,0,reset net rebuilt; SRAM inputs 0.25 ns hold margin on the global routes; 10% slew and load margins; sign-off slack/electrical/clocks pass; flow extraction +0.974 and +0.069; wire 2.168 m
+synth_first,2026-12-23,b3e512b,synthesis,8,28046,27315,439796,0.02,,,,,earlier RTL with a write-data register per SRAM pair; slack by the synthesis estimate; area of standard cells
+synth_reset_bound_before,2026-12-23,b3e512b,synthesis,8,27367,25725,427347,-0.59,,,,,reset bound reached the ready outputs through the test bypass; slack by the synthesis estimate
+synth_l8,2026-12-23,b3e512b,synthesis,8,27168,26506,420689,0.007,,,,,RTL default and chosen size; slack by the synthesis estimate; area of standard cells
+synth_size_l4,2026-12-23,b3e512b,synthesis,4,16102,15626,268018,0.04,,,,,size trial; slack by the synthesis estimate
+synth_size_l16,2026-12-23,b3e512b,synthesis,16,50054,48742,740194,0.15,,,,,size trial; slack by the synthesis estimate
+equiv_synth,2026-12-23,b3e512b,equivalence,8,27168,26506,420689,,,,,,synthesized netlist equal to the RTL (exit 0 in 4 s)
+floorplan_grid,2026-12-23,a9efc4f,2_power,8,27168,26506,420816,,,,,,eight SRAMs placed and turned per the region table; halos and pins placed; check_power_grid passes on VDD and VSS; netlist of 05:00
+place_trial_0428,2026-12-23,a9efc4f,6_detail_place,8,32152,29470,536351,0.999,0.000,-0.664,0,,netlist of 04:28; core_clk figures (axi_clk +2.101); ideal clocks; hold at SRAM inputs
+place_trial_0439,2026-12-23,a9efc4f,6_detail_place,8,31650,29264,516933,1.177,0.000,-0.563,0,,netlist of 04:39; axi_clk +2.031; stage 4 overflow 203
+place_trial_0450,2026-12-23,a9efc4f,6_detail_place,8,31640,29168,515186,0.480,0.000,-0.621,0,,netlist of 04:50; combiner product worst; axi_clk +2.272; stage 4 overflow 154
+place_fence_units,2026-12-23,a9efc4f,6_detail_place,8,,,,0.961,0.000,,0,,capture/result/register fences on the 04:28 netlist; first of three placements (+0.961 +0.728 +0.833 against +0.837 +0.878 +0.933 free); wire +5%; dropped
+place_fence_channel,2026-12-23,a9efc4f,6_detail_place,8,32797,29949,542810,1.001,0.000,-0.678,0,,read channel fence on the 04:28 netlist; first of three placements (+1.001 +0.777 +0.603 against +0.721 +0.900 +0.917 free); wire +46%; dropped
+place_trial_0500_gp,2026-12-23,a9efc4f,4_global_place,8,32007,29268,517610,0.591,0.000,-0.366,58,,netlist of 05:00 after global placement and electrical repair; axi_clk +2.187
+place_trial_0500,2026-12-23,a9efc4f,6_detail_place,8,31471,29057,512272,0.677,0.000,-0.356,0,,netlist of 05:00; lag loop worst; axi_clk +1.839; utilization 52.1%; floorplan check passes
+platform_views_place,2026-12-23,be9ba00,6_detail_place,8,32157,29442,518895,0.984,0.000,-0.445,0,,flow reads the platform's LEFs and Liberty with the SRAM read-data load limit mended; netlist of 05:03; signoff --early on 4_global_place.def passes; floorplan check passes
+cts_trees,2026-12-23,be9ba00,7_clock_tree,8,32852,29442,535963,0.919,0.000,-0.177,,,placement estimates; core_clk skew 0.118 ns slow and 0.116 fast at means of 1.687 and 0.830; SRAM lead 0.37 to 0.45 ns slow; axi_clk balanced by 12 root buffers
+route_hold_margin,2026-12-23,be9ba00,final,8,33141,29646,,0.608,0.000,-0.027,0,0,first routed pass; hold margin 0.03 ns after the tree only; hold missed by axi_clk at fast on 4 endpoints (flow extraction)
+route_timing_fail,2026-12-23,cb50fe1,final,8,,,,0.726,0.000,-0.143,0,0,sign-off slack/electrical/clocks; electrical 13 of 19 (slew on the tie-net tree and scan_en; shift-mode loads; 105 ports without buffer); shift hold at scan_en to SCE
+route_modes_ties_ports,2026-12-23,cb50fe1,final,8,,,,1.099,0.000,0.007,0,0,sign-off slack/electrical/clocks pass; both modes timed in repair; tie-net trees removed; port buffers; SRAM A_DIN hold tightest
+signoff_first,2026-12-23,cb50fe1,final,8,32914,,540107,1.089,0.000,0.047,0,0,whole sign-off FAIL with 26 passed; bench (registers test) coverage structure and record fail; DRC 0; LVS pass; IR 0.12%; 59.8 mW; wire 2.087 m
+route_first,2026-12-23,5aeb4d1,final,8,33204,29875,543460,1.046,0.000,0.079,0,0,reset net rebuilt; SRAM inputs 0.25 ns hold margin on the global routes; 10% slew and load margins; sign-off slack/electrical/clocks pass; flow extraction +0.974 and +0.069; wire 2.168 m
+signoff_release,2026-12-23,5aeb4d1,final,8,33197,,543398,1.046,0.000,0.079,0,0,clean checkout; whole sign-off PASS in both modes at every corner; IR 0.12%; 59.86 mW; wire 2.168 m; own checks pass
