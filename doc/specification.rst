@@ -459,8 +459,11 @@ Every flip-flop is a scan flip-flop on one of eight chains, with ``scan_in[i]``
 and ``scan_out[i]`` at the ends of chain i. The chains are stitched by location
 after global placement, so ``scan_out`` is tied low in the RTL and driven by the
 chains in the netlist. No chain mixes the two clocks without a lockup latch,
-and no chain ends on the first stage of a reset synchronizer. With about 3,400
-flip-flops at L = 8 the chains hold about 425 each.
+and no chain ends on the first stage of a reset synchronizer. The 4,179
+flip-flops at L = 8 and three lockup latches make seven chains of 523 cells
+and one of 518. Each chain starts with the ``axi_clk`` flip-flops of its part
+of the block, where it has any, and passes one lockup latch into the
+``core_clk`` flip-flops.
 
 The block has two modes. In ``func`` ``test_mode`` and ``scan_en`` are held low.
 In ``shift`` both clock ports run at 25 MHz (40 ns), ``test_mode`` is held high,
