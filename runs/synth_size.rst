@@ -71,7 +71,7 @@ pair and each sum buffer had its own write-data register. The RTL then moved
 to one write-data register for all six sample SRAMs and one for both sum
 SRAMs, which removed 290 flops, and the register block and the arming logic
 changed. The reset bound in the constraints was also narrowed to end at
-registers (runs/synth_reset_bound.rst). The table compares the two 8-lag
+registers (run record ``synth_reset_bound``). The table compares the two 8-lag
 runs.
 
 =====================  ===========  ===========
@@ -89,5 +89,5 @@ Estimated slack (ns)         +0.02       +0.007
 
 The counts are taken before the scan swap, the clock tree and timing repair,
 which all add cells. Hold is not timed by synthesis. Only the 8-lag netlist
-was proved equal to the RTL (runs/equiv_synth.rst) and taken on to placement.
+was proved equal to the RTL (run record ``equiv_synth``) and taken on to placement.
 The 4-lag and 16-lag netlists were neither proved nor placed.
