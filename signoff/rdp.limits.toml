@@ -81,3 +81,13 @@ load_ff = 20
 figure = "dwell_overhead_cycles"
 value  = "bench_dwell_cycles - 131072 / bench_lags"
 max    = 700
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# Die of 2,200 x 1,120 um, from 52% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 2463000
+max    = 2465000
