@@ -50,6 +50,7 @@ all: synth
 # Stages
 # ----------------------------------------------------------------------------
 
+include flow/libraries.mk
 include tools/synthesis.mk
 include tools/equivalence.mk
 -include tools/simulation.mk

@@ -10,7 +10,7 @@ file mkdir $flow_out/logs $flow_out/reports
 set_thread_count $::env(FLOW_THREADS)
 
 # Views
-# The SRAM Liberty comes from the mended copies in liberty/ (see flow.mk).
+# The SRAM Liberty comes from the mended copies of flow/libraries.mk.
 set tech_lef   $platform/lef/sg13g2_tech.lef
 set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
@@ -19,8 +19,8 @@ set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_lefs  {}
 foreach cell $sram_cells {
     lappend sram_lefs $platform/lef/$cell.lef
-    lappend slow_libs $flow_out/liberty/${cell}_slow_1p08V_125C.lib
-    lappend fast_libs $flow_out/liberty/${cell}_fast_1p32V_m55C.lib
+    lappend slow_libs $::env(LIBERTY_DIR)/${cell}_slow_1p08V_125C.lib
+    lappend fast_libs $::env(LIBERTY_DIR)/${cell}_fast_1p32V_m55C.lib
 }
 
 proc flow_fail {message} {

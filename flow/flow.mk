@@ -13,40 +13,22 @@ FLOW_OUT       ?= build/flow
 FLOW_NETLIST   ?= build/synth/rdp.v
 FLOW_SDC       ?= constraints/rdp_func.sdc
 FLOW_SHIFT_SDC ?= constraints/rdp_shift.sdc
-FLOW_HOME      ?= /opt/orfs/flow
-PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Layer settings
 FLOW_SIGNAL_LAYERS ?= Metal2-Metal5
 FLOW_CLOCK_LAYERS  ?= Metal2-Metal5
 
-export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC PLATFORM_DIR FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
+export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
 export FLOW_SOUTH_PINS := flow/south_pins.txt
 export QT_QPA_PLATFORM := offscreen
 export OMP_NUM_THREADS := $(FLOW_THREADS)
 
 # Libraries
-# The layout reads the platform's LEFs and Liberty, which sign-off reads
+# The layout reads the views of flow/libraries.mk, which sign-off reads
 # too. The kit's own technology LEF names its via rules differently, so a
 # DEF written from it does not load there.
-FLOW_SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-FLOW_SRAM_LIBS := $(foreach cell,$(FLOW_SRAMS),$(FLOW_OUT)/liberty/$(cell)_slow_1p08V_125C.lib \
-                      $(FLOW_OUT)/liberty/$(cell)_fast_1p32V_m55C.lib)
-FLOW_VIEWS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-                  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef) \
-                  $(FLOW_SRAM_LIBS)
-
-# SRAM Liberty
-# The platform's SRAM views give the read data's capacitance limit as
-# 6.4e-14 in a library whose unit is pF, which the repair takes as no load
-# at all. The run-time copies give the kit's 0.064 pF.
-$(FLOW_OUT)/liberty/%.lib: $(PLATFORM_DIR)/lib/%.lib
-	@mkdir -p $(@D)
-	sed -e 's/\(max_capacitance *: *\)"6\.4e-14"/\10.064/' $< > $@
-	@grep -q "max_capacitance *: *0.064 *;" $@ || { echo "flow: no capacitance limit mended in $@"; rm -f $@; exit 1; }
+FLOW_SRAMS := $(LIB_SRAMS)
+FLOW_VIEWS := $(LEF_ALL) $(LIB_SLOW) $(LIB_FAST)
 
 FLOW_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
                7_clock_tree 8_cts_repair 9_global_route 10_detail_route 11_final
@@ -230,7 +212,7 @@ south-pins:
 flow-clean:
 	rm -rf $(foreach stage,$(FLOW_STAGES),$(FLOW_OUT)/$(stage).*) $(FLOW_OUT)/stamps $(FLOW_OUT)/logs \
 	    $(FLOW_OUT)/reports $(FLOW_OUT)/selftest $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/final.* \
-	    $(FLOW_OUT)/final_*.spef $(FLOW_OUT)/rdp.gds $(FLOW_OUT)/liberty $(VIEWS_OUT)
+	    $(FLOW_OUT)/final_*.spef $(FLOW_OUT)/rdp.gds $(VIEWS_OUT)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check

@@ -19,17 +19,11 @@ RTL_FROZEN         ?= yes
 PYTHON          ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit
 CHECKS_PLATFORM ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)
-CHECKS_LIBERTY  ?= $(or $(FLOW_OUT),build/flow)/liberty
+CHECKS_LIBERTY  ?= $(or $(LIBERTY_DIR),build/liberty)
 CHECKS_TIMEOUT  ?= 900
 
-# Kit models
-CHECKS_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECKS_MODELS := \
-    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-    $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Cell and SRAM models of flow/libraries.mk
+CHECKS_MODELS := $(SIM_CELL_MODELS)
 
 SCAN_BENCH   := tb/scan/rdp_scan_tb.sv
 XSTATE_BENCH := tb/xstate/rdp_xstate_tb.sv
@@ -110,7 +104,7 @@ define targets_part
 endef
 
 # Every part runs, and the target fails at the end if any part failed.
-check-targets:
+check-targets: $(TARGETS_LIBERTY)
 	$(call checks_need,$@,$(TARGETS_DEF) $(TARGETS_PLACED_DEF) $(TARGETS_SDC) $(TARGETS_SOUTH_PINS) $(TARGETS_LIBERTY) $(TARGETS_SPEF_slow) $(TARGETS_SPEF_fast))
 	@mkdir -p $(CHECKS_OUT)/targets
 	@failed=""; \
@@ -176,3 +170,26 @@ check-targets-selftest:
 	done
 	@grep -h '^south_order\|TARGETS FAIL' $(CHECKS_OUT)/selftest/targets/layout.rpt $(CHECKS_OUT)/selftest/targets/clocks_*.rpt
 	@echo "$@: swapped pins and a missing tree fail the check"
+
+# ============================================================================
+# Unit placement
+# ============================================================================
+
+UNIT_PLACEMENT_DEF  ?= build/flow/6_detail_place.def
+UNIT_PLACEMENT_LEFS := $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+                       $(foreach cell,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(CHECKS_PLATFORM)/lef/$(cell).lef)
+
+.PHONY: unit-placement
+
+# Fails on a DEF that cannot be read and on a unit without cells.
+unit-placement:
+	$(call checks_need,$@,$(UNIT_PLACEMENT_DEF) $(UNIT_PLACEMENT_LEFS))
+	@mkdir -p $(CHECKS_OUT)
+	@$(PYTHON) scripts/report_unit_placement.py $(addprefix --lef ,$(UNIT_PLACEMENT_LEFS)) \
+	    --tsv $(CHECKS_OUT)/unit_placement.tsv $(UNIT_PLACEMENT_DEF) > $(CHECKS_OUT)/unit_placement.rpt \
+	    || { echo "$@: FAIL on $(UNIT_PLACEMENT_DEF)"; exit 1; }
+	@$(PYTHON) scripts/draw_unit_placement.py $(addprefix --lef ,$(UNIT_PLACEMENT_LEFS)) \
+	    $(UNIT_PLACEMENT_DEF) $(CHECKS_OUT)/unit_placement.png \
+	    || { echo "$@: FAIL, no picture of $(UNIT_PLACEMENT_DEF)"; exit 1; }
+	@sed -n '/^unit /,/^$$/p' $(CHECKS_OUT)/unit_placement.rpt
+	@echo "$@: $(CHECKS_OUT)/unit_placement.rpt and $(CHECKS_OUT)/unit_placement.png from $(UNIT_PLACEMENT_DEF)"
