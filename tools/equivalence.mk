@@ -6,13 +6,10 @@ EQ_TOOL      := eqcheck
 EQ_VERSION   := $(shell $(EQ_TOOL) --version 2>/dev/null)
 EQ_DIR       := $(BUILD)/eq
 EQ_JOB       := tools/equivalence.yaml
-KIT_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_OUTPUTS := scan_out
 
-EQ_LIBS := \
-    $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+# Slow-corner views of flow/libraries.mk, as synthesis reads them
+EQ_LIBS := $(LIB_SLOW)
 
 # The netlist under test and the synthesis stages that guide the proof. A
 # netlist of a size trial needs its LAGS, so that the reference matches it.
@@ -33,8 +30,8 @@ equivalence: eqcheck
 
 # The scan outputs are tied low in the RTL and driven by the chains in the
 # layout, so they are left out of both sides.
-$(EQ_REF)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) tools/equivalence.mk,$(SYNTH_VERSION) LAGS=$(EQ_LAGS))
+$(EQ_REF)/inputs.sha256: FORCE $(EQ_LIBS)
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQ_LIBS) tools/equivalence.mk,$(SYNTH_VERSION) LAGS=$(EQ_LAGS))
 
 $(EQ_REF)/rdp_ref.v: $(EQ_REF)/inputs.sha256
 	$(SYNTH_TOOL) ref --top rdp $(addprefix --lib ,$(EQ_LIBS)) \

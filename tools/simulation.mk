@@ -4,17 +4,11 @@
 
 SIM_DIR    := $(BUILD)/sim
 SIM_PERIOD := 7.5
-SIM_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_TOP     := rdp_tb
 TB_FILES   := tb/rdp_reference.sv tb/rdp_tb.sv
 
-# The kit's models of the two SRAMs and of the clock-gate cell
-SIM_MODELS := \
-    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-    $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Cell and SRAM models of flow/libraries.mk
+SIM_MODELS := $(SIM_CELL_MODELS)
 SIM_DEFINES := FUNCTIONAL UNIT_DELAY=
 SIM_INPUTS  := $(RTL_LIST) $(RTL_FILES) $(TB_FILES) tools/simulation.mk
 

@@ -9,19 +9,15 @@ file mkdir $out_dir
 # Libraries
 # ----------------------------------------------------------------------------
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-
-# The cells come first because the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# The views are those of flow/libraries.mk, which every step reads. The
+# cells come first because the first library sets the units.
+foreach lib $::env(SYNTH_LIBERTY) {
+    read_liberty $lib
 }
 
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+read_lef -tech $::env(SYNTH_TECH_LEF)
+foreach lef $::env(SYNTH_LEF) {
+    read_lef $lef
 }
 
 # Scan flops are swapped in after the floorplan and need their scan pins free.

@@ -6,7 +6,13 @@ SYNTH_TOOL    := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_SDC     := constraints/rdp_func.sdc
-SYNTH_INPUTS  := $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synthesis.mk
+SYNTH_INPUTS  := $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synthesis.mk \
+                 $(LIB_SLOW) $(LEF_ALL)
+
+# Views of flow/libraries.mk, the cells' Liberty first
+export SYNTH_LIBERTY  := $(LIB_SLOW)
+export SYNTH_TECH_LEF := $(LEF_TECH)
+export SYNTH_LEF      := $(LEF_CELLS) $(LEF_SRAMS)
 SIZE_LAGS     := 4 8 16
 
 # The slack that synthesis built for, with its estimate of wires, clock tree
@@ -24,7 +30,7 @@ endef
 .PHONY: synth
 synth: $(SYNTH_DIR)/rdp.v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: FORCE $(LIB_SLOW)
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) threads=$(THREADS))
 
 $(SYNTH_DIR)/rdp.v: $(SYNTH_DIR)/inputs.sha256
@@ -51,7 +57,7 @@ synth-size: $(foreach lags,$(SIZE_LAGS),$(SYNTH_DIR)/lags$(lags)/rdp.v)
 	done
 
 .PRECIOUS: $(SYNTH_DIR)/lags%/inputs.sha256
-$(SYNTH_DIR)/lags%/inputs.sha256: FORCE
+$(SYNTH_DIR)/lags%/inputs.sha256: FORCE $(LIB_SLOW)
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) threads=$(THREADS) LAGS=$*)
 
 $(SYNTH_DIR)/lags%/rdp.v: $(SYNTH_DIR)/lags%/inputs.sha256
