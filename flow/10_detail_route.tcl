@@ -21,6 +21,17 @@ detailed_route -output_drc $flow_out/reports/10_detail_route.drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
 # Checks
+# The router only warns when it ends with violations left, so the stage
+# fails on any entry of its violation report.
+set violations 0
+set file [open $flow_out/reports/10_detail_route.drc.rpt]
+foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} { incr violations }
+}
+close $file
+puts "10_detail_route router violations $violations"
+if {$violations > 0} { flow_fail "$violations router violations left, see reports/10_detail_route.drc.rpt" }
+
 set antennas [check_antennas -report_file $flow_out/reports/10_detail_route.antenna.rpt]
 puts "10_detail_route antenna violations $antennas"
 report_wire_length -summary

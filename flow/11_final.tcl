@@ -16,6 +16,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Layout checks
 check_placement -verbose
 drt::check_drc -output_file $flow_out/reports/11_final.drc.rpt
+set violations 0
+set file [open $flow_out/reports/11_final.drc.rpt]
+foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} { incr violations }
+}
+close $file
+puts "11_final router check violations $violations"
+if {$violations > 0} { flow_fail "$violations violations in the routed database, see reports/11_final.drc.rpt" }
 set antennas [check_antennas -report_file $flow_out/reports/11_final.antenna.rpt]
 puts "11_final antenna violations $antennas"
 report_wire_length -summary

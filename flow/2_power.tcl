@@ -16,7 +16,8 @@ set strap_pitch  75.6
 set strap_width   2.2
 set vdd_strap_x 150.0
 set block [ord::get_db_block]
-set core_x0 [expr {[[$block getCoreArea] xMin] / double([$block getDefUnits])}]
+set dbu [$block getDefUnits]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set strap_offset [expr {fmod($vdd_strap_x - $core_x0, $strap_pitch)}]
 
 define_pdn_grid -name core -starts_with POWER -pins TopMetal1
@@ -24,6 +25,27 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 core straps
+# The straps run over rails of their own net, a VDD strap every 20 rows
+# and a VSS strap 9 rows above it, so that each Metal1 to TopMetal1 stack
+# under a strap lands on it and no stack meets a strap of the other net.
+# The first row's lower rail is VSS, so VDD rails lie an odd number of
+# rows above the core's edge. The straps form a grid of their own on the
+# same TopMetal1 straps, because the grid builder takes horizontal straps
+# over horizontal rails as unconnected channels and stops.
+set row_height 3.78
+set m5_pitch   [expr {20 * $row_height}]
+set m5_width   2.0
+set m5_offset  $row_height
+set m5_spacing [expr {9 * $row_height - $m5_width}]
+
+define_pdn_grid -name core_metal5 -starts_with POWER
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width $m5_width -pitch $m5_pitch \
+    -offset $m5_offset -spacing $m5_spacing -starts_with POWER
+add_pdn_stripe -grid core_metal5 -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # Sample SRAMs
 # Metal5 straps 10 um apart cross the upright Metal4 pins. VDD straps fall

@@ -8,14 +8,18 @@ design  = "design.json"
 
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The layout's build folder, which a trial run can point elsewhere
+[vars]
+flow_out = "build/flow"
+
 # =============================================================================
 # Built files
 # =============================================================================
 
 [files]
 synth = "build/synth/rdp.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/rdp.gds"
+def   = "$flow_out/final.def"
+gds   = "$flow_out/rdp.gds"
 
 # =============================================================================
 # Macros
