@@ -243,6 +243,86 @@ L      b      N           131,072/L    Overhead
 At L = 8 this leaves 124 cycles for the arming, the last pass's combining
 pipeline and the result FIFO.
 
+2.9 Clock gating
+----------------
+
+The capture, the correlator and the combiner each run on their own gated
+copy of ``core_clk``. A gate latches its enable while ``core_clk`` is low, so
+its clock pulses at a core edge exactly when the enable was high just before
+that edge. The edges of one dwell are named as follows: A is the arming edge,
+e the edge that accepts the capture's last beat (beat 543 or an early TLAST),
+Y the edge at which the last sum of the dwell's first pass is written into the
+sum store, X the edge at which the dwell's last sum is written, and D the edge
+that accepts the dwell's result word of bin 255.
+
+The table below gives each gate, its ``rdp_clock_gate`` instance in ``rdp``,
+the units on its clock and the core edges at which its clock pulses in
+``func``. At every other edge the clock must be stopped.
+
+==========  =====================  ============================  ================================================
+Clock       Instance               Units                         Pulses at
+==========  =====================  ============================  ================================================
+Capture     ``u_capture_gate``     ``rdp_capture``               A to e+1, or after a missing TLAST up to the
+                                                                 edge that accepts the TLAST ending the discard
+Correlator  ``u_correlator_gate``  ``rdp_codegen``,              A to A+7, while the masks are formed, and e+2
+                                   ``rdp_correlator``            to X-1
+Combiner    ``u_combiner_gate``    ``rdp_combiner``,             Y up to the edge at which the dwell's last
+                                   ``rdp_peak``                  result word enters the result FIFO, which is
+                                                                 D-1 at the latest
+==========  =====================  ============================  ================================================
+
+In continuous mode the next arm falls between e+2 and X-1 of the dwell
+before it, so the correlator clock runs on into the mask forming and then
+stops from X until the next capture ends. The combining of one dwell and of
+the next can overlap when the result stream stalls, and the combiner clock
+then runs through both. When no dwell is armed or under way, all three clocks
+are stopped.
+
+During a core reset, from the edge after the core enters reset up to the edge
+at which it leaves (Bourget-RDP interface, section 6.1), the combiner clock is
+stopped. The capture and correlator clocks pulse at every edge of the reset at
+which PENDING is 1, because the arm is decoded from PENDING while the core is
+held in reset. The registers that these pulses reach are all held in reset,
+so the pulses cost power and change no state. In ``shift`` the gates pass the
+clock while ``scan_en`` is high (section 7).
+
+These rules are observed at the ``GATE`` and ``GCLK`` pins of the gating
+cell ``u_cell`` in each of the three instances.
+
+2.10 SRAM accesses
+------------------
+
+Every SRAM is driven by pin registers beside it, so an access decided before
+one core edge reaches the pins after that edge and is taken by the macro at
+the next. A macro is enabled (``A_MEN`` high) only in a cycle in which it is
+written (``A_WEN``) or read (``A_REN``), and never both. An idle macro has
+``A_MEN``, ``A_WEN`` and ``A_REN`` low and holds ``A_ADDR`` at the last address
+used. The table below gives each SRAM, its wrapper instances in ``rdp`` and the
+edges at which it is written and read, with the edge names of section 2.9.
+
+===============  ====================================  =====================================  ======================================
+SRAM             Instances                             Written                                Read
+===============  ====================================  =====================================  ======================================
+Sample pair k    ``u_sample_store.pair[k].u_low`` and  beat w with w div 256 = k, at          from e+2 to X, where pass p reads its
+(k = 0 to 2)     ``u_sample_store.pair[k].u_high``     address w mod 256, at the second       512 + b words one per cycle from word
+                 (``rdp_sram_256x64``), accessed       edge after the edge that accepts       floor(pL/8) on, (256/L)(512 + b)
+                 together                              the beat                               reads in a dwell
+Sum buffer m     ``u_sum_store.buffer[m].u_macro``     from e+2 to X, by each pass p with     from Y to D-1, by the combining pass p
+(m = 0, 1)       (``rdp_sram_256x48``)                 p mod 2 = m, each of its 16L sums      of each pass with p mod 2 = m
+                                                       once at address i*16+s                 
+===============  ====================================  =====================================  ======================================
+
+A dwell therefore writes 4,096 sums, and the sum store is accessed at no
+other time. Every sum is read exactly once between its write and the next
+write of its address, so the combiner never reads a stale sum and the
+correlator never overwrites an unread one. A core reset abandons the sums
+that have not been read. Two reads of one sample macro in consecutive cycles
+are at consecutive addresses, and every beat is written at address 0 or one
+above the macro's last write. No SRAM is accessed while the core is in reset.
+
+These rules are observed at the ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR``
+pins of the macro ``u_macro`` in each of the eight wrapper instances.
+
 3. Registers
 ============
 
@@ -451,6 +531,53 @@ reset the core waits for START even in continuous mode. The distinction
 matters to software, which in continuous mode logs the frame error and waits
 for the next DONE. If the core went idle instead, the sample stream would
 stall and one bad frame would stop the radar.
+
+6.6 State after reset
+---------------------
+
+Every control register of the core has an asynchronous reset from the core's
+synchronizer, and every control register of the register block one from the
+AXI synchronizer, so each holds its reset value from the edge after its
+domain enters reset. The two synchronizers themselves sample their pins and
+have no reset. Data registers (the sample window, lag sums, unload and
+product registers, accumulator rings, SRAM data and landing registers and the
+peak unit's magnitudes) have none, because each is loaded before it is read.
+The table below gives the control registers of each core unit and their
+values after reset. The register block's fields take the reset values of the
+Bourget-RDP interface, section 4.3.
+
+====================  ==================================================================  ========
+Unit                  Control registers                                                   Value
+====================  ==================================================================  ========
+``rdp_ctrl``          dwell state (idle), CONTINUOUS copy, pass index, pass counters      0
+                      ``ahead`` and ``written``, mask timer, acknowledge gap, the three
+                      event registers and their holds, BUSY
+``rdp_ctrl``          ``started_all``, so that no pass starts before a capture ends       1
+``rdp_capture``       capture and discard flags, beat count, ``s_axis_tready``, done      0
+                      and abort, write valid and beat
+``rdp_sample_store``  pin registers of each pair (enable, write, read, address), pair     0
+                      select pipeline
+``rdp_codegen``       feedback masks, SEED copy, LFSR state, running and segment counts   0
+``rdp_correlator``    read issue, slot pipeline, unload and write sequence, write         0
+                      address and data, pass written, dwell finished
+``rdp_sum_store``     pin registers of each buffer, buffer select pipeline                0
+``rdp_combiner``      read sequence, buffer toggles, landing delay, lane control          0
+``rdp_lane``          valid, first, last and hypothesis of each pipeline stage            0
+``rdp_peak``          valid and hypothesis of each stage, best magnitude, best            0
+                      hypothesis, done, result valid and word
+``rdp_result``        FIFO occupancy and entries, bin count, credits                      0
+====================  ==================================================================  ========
+
+Seen at the wrapper instances of sections 2.9 and 2.10, a core reset
+therefore leaves every clock gate enable low, but for the PENDING case of
+section 2.9, and every SRAM with ``A_MEN``, ``A_WEN`` and ``A_REN`` low and
+``A_ADDR`` at 0. A control register behind a clock gate that misses its reset
+can be cleared by the first gated edge and leave no trace at the ports, but
+it shows at these pins in the cycle after the reset takes effect. Starting
+from unknown values, every gate enable and every SRAM control pin must
+therefore be known from the cycle after the core reset takes effect. The
+capture and correlator enables follow PENDING, so they must be known from
+the cycle after the register block's reset has taken effect as well.
 
 7. Scan and test mode
 =====================
@@ -662,6 +789,64 @@ register channels. The regions do not overlap. The combiner region holds
 239,200 um2 for an estimated 120,000 to 135,000 um2 of cells, a local density
 near 55%.
 
+Each SRAM read lands in a register placed at its ``A_DOUT`` pin, in the first
+two rows beyond the macro's halo, before global placement and fixed there.
+The pins are 11.24 um apart and a scan flip-flop is 16.8 um wide, so the
+registers of even and odd bits take alternate rows. These 452 registers (384
+of the sample pairs, 68 of the sum buffers) are the only cells that the
+flow places by script. Every other unit is placed by the timing-driven
+placer without fences.
+
+The table below gives where the units were placed, measured on the
+detailed-placement DEF of the layout that was signed off (run record
+``placement_units``). The box holds the central 90% of the unit's cells in
+x and in y, and the share is the part of the unit's cell area that lies in
+its planned region. Unnamed logic cells are counted with the unit whose
+registers they connect to.
+
+==========================  ===========  =====================  ==========  =======
+Unit                        Area (um2)   Central 90% (um)       Centroid    In plan
+==========================  ===========  =====================  ==========  =======
+Capture                     10,525       x 688 to 1,836,        1,109, 418  12%
+                                         y 111 to 607
+Sample-store landing and    57,903       x 457 to 1,888,        1,164, 784  52%
+write registers                          y 592 to 962
+Code generator and control  52,719       x 499 to 1,643,        1,023, 354  1%
+                                         y 168 to 561
+Lag array                   140,745      x 1,125 to 1,650,      1,388, 367  43%
+                                         y 149 to 569
+Sum store registers         10,945       x 177 to 961,          406, 642    59%
+                                         y 430 to 940
+Combiner lanes              144,920      x 199 to 844,          454, 391    42%
+                                         y 149 to 558
+Peak                        26,987       x 517 to 888,          717, 204    87%
+                                         y 115 to 308
+Result FIFO                 42,323       x 722 to 1,151,        930, 100    1%
+                                         y 36 to 172
+Register block              10,972       x 26 to 120,           77, 271     99%
+                                         y 176 to 350
+==========================  ===========  =====================  ==========  =======
+
+The placer follows the data flow of the plan but not all of its boxes. The
+lag array sits 150 um lower than planned, below the band under sample row 3
+that the pair 0 landing and write registers take, and the code generator and
+correlator control sit between the register block and the lags, whose chip
+and clear copies they feed. The result FIFO sits east of its region, between
+the peak unit and the result pins, and the capture spreads from the sample
+pins up to the write registers under row 3. Fences were tried for each of
+these at global route (run record ``placement_units``). A fence on the lag
+array's planned box pushed the pair 0 landing registers away from their pins
+and took the SRAM read path from +1.46 to +0.23 ns, and fences on the result
+FIFO and the capture cost 0.12 to 0.54 ns of ``core_clk`` slack and up to 2%
+more wire, so no fence is used. Placing the landing registers at their pins
+gained 0.20 ns of ``core_clk`` slack and 4% of wire at global route.
+
+The placer leaves the east corridor (x 1,969 to 2,180) nearly empty, since
+nothing there pulls cells: it holds no pins, the sample rows end at x 1,949
+and the target density of 0.6 is met further west. No blockage keeps cells
+out of it. The filler cells that fill its rows appear as a hatched grey strip
+in a picture of the routed design.
+
 9.4 Pins
 --------
 
@@ -678,12 +863,48 @@ to these sides, this order and the keep-outs.
 --------------
 
 Signals use Metal1 to Metal5, and TopMetal2 is left to the top. The grid has
-Metal1 rails, horizontal Metal5 straps that cross the sample SRAMs' vertical
-Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply
-pins. The turned sum SRAMs have horizontal Metal4 supply pins, which the
-TopMetal1 straps reach through via stacks. Static IR drop is at most 3% on VDD
-and on VSS. Since a hierarchy adds its levels' drops, the top must allow for
-the block's 3% in its own share.
+Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which
+are the block's supply pins. Static IR drop is at most 3% on VDD and on VSS.
+Since a hierarchy adds its levels' drops, the top must allow for the block's
+share in its own. The table below gives the grid.
+
+=====================  =====================================================
+Layer                  Shapes
+=====================  =====================================================
+Metal1                 rails of 0.44 um on every row boundary
+Metal5, core           VDD and VSS straps of 2.0 um every 75.6 um, the VSS
+                       strap 34.02 um above the VDD strap
+Metal5, sample SRAMs   VDD and VSS straps of 2.0 um every 20 um, 10 um apart,
+                       across the macros' vertical Metal4 supply pins
+TopMetal1              VDD and VSS straps of 2.2 um every 75.6 um, VDD at
+                       x = 150 + 75.6k um, VSS 37.8 um east of each
+=====================  =====================================================
+
+The rails are tied to every TopMetal1 strap of their net that crosses them,
+through a stack of Via1 to TopVia1, since TopMetal1 carries the supply. The
+core's Metal5 straps are tied to the TopMetal1 straps at each crossing. Each
+Metal5 strap lies over a rail of its own net, 20 rows apart for each net and
+9 rows between VDD and VSS, so that the stacks under it land on it and no
+stack meets a strap of the other net. Over the sample SRAMs their own Metal5
+straps take the place of the core's. The turned sum SRAMs have horizontal
+Metal4 supply pins, which the TopMetal1 straps reach through via stacks.
+
+The sizes follow from the current and from the Metal5 tracks. The block
+draws about 50 mA (59.9 mW at 1.2 V on the workload). With the logic's power
+spread over about 1.2 mm2 and three times that density at a hot spot, a rail
+segment between two TopMetal1 straps of its net, 75.6 um apart, carries up to
+0.035 mA into each stack. The rail then drops about 0.1 mV (0.307 ohm/um for
+the 0.44 um rail at 0.135 ohm/sq) and the stack about 0.6 mV (four levels of
+five 20 ohm cuts, and TopVia1), well within 3% (36 mV). The current per cut
+is 0.007 mA against the kit's limit of 0.4 mA for Via1. The drop is set by
+the rails and the stacks, so denser Metal5 straps would lower it little. The
+Metal5 straps spread the current between TopMetal1 straps, and each 2.0 um
+strap carries up to 4 mA at Metal5's limit of 2 mA/um. Each pair takes 12 of
+the 180 Metal5 tracks (0.42 um pitch) in a 75.6 um pitch, 6.7%, and two
+straps cross the 80 um read channel, whose horizontal buses use about 41% of
+its Metal5 tracks at global route. Over the sample rows signals use Metal5
+for under 3% of its tracks. The measured drop is recorded in the run record
+``power_grid_metal5`` and the last whole sign-off run.
 
 10. Verification
 ================

@@ -25,12 +25,15 @@ global_route -congestion_report_file $flow_out/reports/9_global_route.congestion
 # the global routes. At the SRAM inputs it reads up to 0.15 ns worse,
 # because the estimates price the clock wires high and the launching
 # registers sit three to four levels deeper in the tree than the early
-# SRAM taps. Every endpoint keeps 0.08 ns here and the SRAM inputs 0.25 ns.
+# SRAM taps. On the crossings from core_clk into the register block it
+# reads up to 0.16 ns worse, where the extracted axi_clk tree arrives
+# later than its estimate. Every endpoint keeps 0.08 ns here, the SRAM
+# inputs 0.25 ns and the crossings 0.20 ns.
 estimate_parasitics -global_routing
 report_clock_slacks 9_global_route.before $flow_scenes
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_hold 0.08 0.25
+repair_hold 0.08 0.25 0.20
 connect_supplies
 detailed_placement
 global_route -end_incremental

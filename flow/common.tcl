@@ -142,17 +142,29 @@ proc connect_supplies {} {
 # The SRAM inputs keep more hold in hand than other endpoints, because
 # their hold of up to 1.04 ns moves most with the wires to them. During the
 # repair alone their clock pins carry the difference as hold uncertainty,
-# on top of the SDC's 0.05 ns.
-proc repair_hold {margin sram_margin} {
+# on top of the SDC's 0.05 ns. Paths between the two clocks can keep more
+# in the same way, on top of the 0.25 ns that both SDCs give them.
+set crossing_hold_uncertainty 0.250
+
+proc repair_hold {margin sram_margin {crossing_margin 0.0}} {
     set sram_clock_pins [get_pins -hierarchical */A_CLK]
+    set crossing [expr {$::crossing_hold_uncertainty + $crossing_margin - $margin}]
     foreach mode $::flow_modes {
         set_mode $mode
         set_clock_uncertainty -hold [expr {0.05 + $sram_margin - $margin}] $sram_clock_pins
+        if {$crossing_margin > 0} {
+            set_clock_uncertainty -from core_clk -to axi_clk -hold $crossing
+            set_clock_uncertainty -from axi_clk -to core_clk -hold $crossing
+        }
     }
     repair_timing -hold -hold_margin $margin
     foreach mode $::flow_modes {
         set_mode $mode
         unset_clock_uncertainty -hold $sram_clock_pins
+        if {$crossing_margin > 0} {
+            set_clock_uncertainty -from core_clk -to axi_clk -hold $::crossing_hold_uncertainty
+            set_clock_uncertainty -from axi_clk -to core_clk -hold $::crossing_hold_uncertainty
+        }
     }
     set_mode func
 }
