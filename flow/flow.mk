@@ -173,11 +173,11 @@ $(VIEWS_OUT)/rdp_%.lib: $(FLOW_OUT)/final.odb $(VIEWS_OUT)/rdp_%.spef $(VIEWS_OU
 	    $(PNR) -log $(FLOW_OUT)/logs/views_$*.log flow/write_views.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/logs/views_$*.log; rm -f $@; exit 1; }
 
-# The slow session writes the abstract too.
-$(VIEWS_OUT)/rdp.lef: $(VIEWS_OUT)/rdp_slow.lib
+# The slow session writes the abstract and the netlist with supplies too.
+$(VIEWS_OUT)/rdp.lef $(VIEWS_OUT)/rdp_pg.v: $(VIEWS_OUT)/rdp_slow.lib
 	@test -f $@
 
-VIEWS := $(addprefix $(VIEWS_OUT)/,rdp.gds rdp.lef rdp_slow.lib rdp_fast.lib rdp.v \
+VIEWS := $(addprefix $(VIEWS_OUT)/,rdp.gds rdp.lef rdp_slow.lib rdp_fast.lib rdp.v rdp_pg.v \
              rdp_slow.spef rdp_fast.spef rdp_func.sdc rdp_shift.sdc)
 
 # ---------------------------------------------------------------------------

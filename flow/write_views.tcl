@@ -18,6 +18,11 @@ read_spef $views_out/rdp_$corner.spef
 
 write_timing_model -library_name rdp_$corner -cell_name rdp $views_out/rdp_$corner.lib
 
+# Abstract and netlist with supply connections
+# The top's LVS needs the supplies of every cell. Fill cells hold no
+# device and are left out, as in the timing netlist.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_out/rdp.lef
+    write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+        $views_out/rdp_pg.v
 }

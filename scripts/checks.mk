@@ -193,3 +193,52 @@ unit-placement:
 	    || { echo "$@: FAIL, no picture of $(UNIT_PLACEMENT_DEF)"; exit 1; }
 	@sed -n '/^unit /,/^$$/p' $(CHECKS_OUT)/unit_placement.rpt
 	@echo "$@: $(CHECKS_OUT)/unit_placement.rpt and $(CHECKS_OUT)/unit_placement.png from $(UNIT_PLACEMENT_DEF)"
+
+# ============================================================================
+# Hand-off views read back
+# ============================================================================
+
+VIEWS_DIR        ?= build/views
+READ_BACK_OUT    := $(CHECKS_OUT)/read_back
+READ_BACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+READ_BACK_VIEWS  := rdp.gds rdp.lef rdp.v rdp_pg.v rdp_slow.lib rdp_fast.lib \
+                    rdp_slow.spef rdp_fast.spef rdp_func.sdc rdp_shift.sdc
+
+.PHONY: read-back-views read-back-views-selftest
+
+# Reads each view once as the top would and records what it read. The
+# target stays out of check-own, because the views are made from the
+# routed layout and the record is kept with the run.
+read-back-views:
+	$(call checks_need,$@,$(addprefix $(VIEWS_DIR)/,$(READ_BACK_VIEWS)))
+	@mkdir -p $(READ_BACK_OUT)
+	@status=0; $(READ_BACK_PYTHON) scripts/read_back_views.py $(VIEWS_DIR) --report $(READ_BACK_OUT)/read_back.rpt \
+	    --platform $(CHECKS_PLATFORM) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT) \
+	    > $(READ_BACK_OUT)/read_back.log 2>&1 || status=$$?; \
+	if [ "$$status" -ne 0 ]; then \
+	    grep -h '  FAIL  \|^READ BACK' $(READ_BACK_OUT)/read_back.rpt 2>/dev/null || tail -n 12 $(READ_BACK_OUT)/read_back.log; \
+	    echo "$@: FAIL, exit $$status ($(READ_BACK_OUT)/read_back.rpt)"; exit 1; \
+	fi; \
+	tail -n 1 $(READ_BACK_OUT)/read_back.rpt
+
+# A copy of the LEF has one south pin moved 25 um east, past its two
+# neighbours, beside the other views as they are.
+READ_BACK_MOVED_PIN := s_axis_tdata[40]
+
+read-back-views-selftest:
+	$(call checks_need,$@,$(addprefix $(VIEWS_DIR)/,$(READ_BACK_VIEWS)))
+	@rm -rf $(READ_BACK_OUT)/selftest && mkdir -p $(READ_BACK_OUT)/selftest/views
+	@for view in $(READ_BACK_VIEWS); do ln -s $$(realpath $(VIEWS_DIR)/$$view) $(READ_BACK_OUT)/selftest/views/$$view; done
+	@rm $(READ_BACK_OUT)/selftest/views/rdp.lef
+	@awk -v pin='$(READ_BACK_MOVED_PIN)' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	    inside && $$1 == "RECT" { $$2 += 25; $$4 += 25 } $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
+	    $(VIEWS_DIR)/rdp.lef > $(READ_BACK_OUT)/selftest/views/rdp.lef
+	@cmp -s $(VIEWS_DIR)/rdp.lef $(READ_BACK_OUT)/selftest/views/rdp.lef \
+	    && { echo "$@: no pin $(READ_BACK_MOVED_PIN) to move in $(VIEWS_DIR)/rdp.lef"; exit 1; } || true
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) read-back-views VIEWS_DIR=$(READ_BACK_OUT)/selftest/views \
+	    CHECKS_OUT=$(READ_BACK_OUT)/selftest > $(READ_BACK_OUT)/selftest/read_back.log 2>&1; then \
+	    echo "$@: FAIL, a moved south pin passed"; exit 1; fi
+	@grep -q '^lef  *south_order  *FAIL' $(READ_BACK_OUT)/selftest/read_back/read_back.rpt \
+	    || { echo "$@: FAIL, south_order not failed"; exit 1; }
+	@grep -h '  FAIL  \|^READ BACK' $(READ_BACK_OUT)/selftest/read_back/read_back.rpt
+	@echo "$@: the moved pin fails the read-back"
