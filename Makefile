@@ -127,8 +127,39 @@ signoff: flow-route views
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory check-own check-own-selftest
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/rdp.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/rdp.log
 	@tail -n 1 $(BUILD)/signoff/rdp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp.log)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# From a clean checkout, every result is rebuilt, the sign-off command runs
+# at its release bars (every check, nothing pending, the figures against
+# runs/signoff.csv), and the project's own checks run on the same layout.
+# The critical paths are printed with sign-off's extraction and the views
+# are read back for the release record. Any failure fails the target.
+RELEASE_OUT := $(BUILD)/release/rdp
+
+.PHONY: release release-run
+release:
+	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
+	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
+	$(MAKE) --no-print-directory flow-route views
+	$(MAKE) --no-print-directory release-run
+	$(MAKE) --no-print-directory check-own check-own-selftest
+	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory read-back-views
+	@echo "release: SIGNOFF PASS, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+
+release-run:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) 2>&1 | tee $(BUILD)/release/rdp.log
+	@tail -n 1 $(BUILD)/release/rdp.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp.log)"; exit 1; }

@@ -122,6 +122,19 @@ $(FLOW_OUT)/reports/final.clocks_%.rpt: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_
 
 FLOW_CLOCK_REPORTS := $(foreach stage,7_clock_tree final,$(foreach corner,slow fast,$(FLOW_OUT)/reports/$(stage).clocks_$(corner).rpt))
 
+# Lag loop and SRAM read paths, printed in full at the slow corner. They read
+# sign-off's extraction where a sign-off run has left one, else the flow's.
+CRITICAL_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/rdp/parasitics/slow_1p08V_125C.spef) $(FLOW_OUT)/final_slow.spef)
+CRITICAL_OUT  ?= $(BUILD)/checks/critical
+
+.PHONY: critical-paths
+critical-paths: $(FLOW_OUT)/final.odb flow/report_critical.tcl
+	@test -r $(CRITICAL_SPEF) || { echo "critical-paths: no extraction $(CRITICAL_SPEF)"; exit 1; }
+	CRITICAL_SPEF=$(CRITICAL_SPEF) CRITICAL_OUT=$(CRITICAL_OUT) \
+	    $(PNR) -log $(CRITICAL_OUT).log flow/report_critical.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CRITICAL_OUT).log; exit 1; }
+	@grep -h "^critical " $(CRITICAL_OUT).log
+
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
