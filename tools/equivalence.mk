@@ -63,3 +63,9 @@ $(EQ_RUN)/pass: $(EQ_RUN)/inputs.sha256
 	    && echo "exit $$status after $$(( $$(date +%s) - start )) s" | tee result.txt \
 	    && tail -n 5 run.log && test $$status -eq 0
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Surviving mutants
+# ----------------------------------------------------------------------------
+
+include tools/mutant_equivalence.mk

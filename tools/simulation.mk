@@ -5,7 +5,7 @@
 SIM_DIR    := $(BUILD)/sim
 SIM_PERIOD := 7.5
 TB_TOP     := rdp_tb
-TB_FILES   := tb/rdp_reference.sv tb/rdp_tb.sv
+TB_FILES   := tb/rdp_reference.sv tb/rdp_pins.sv tb/rdp_watch.sv tb/rdp_tb.sv
 
 # Cell and SRAM models of flow/libraries.mk
 SIM_MODELS := $(SIM_CELL_MODELS)
