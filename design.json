@@ -49,6 +49,7 @@
     "top": "rdp_tb",
     "files": [
       "tb/rdp_reference.sv",
+      "tb/rdp_pins.sv",
       "tb/rdp_tb.sv"
     ],
     "inc": [],

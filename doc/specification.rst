@@ -282,9 +282,10 @@ During a core reset, from the edge after the core enters reset up to the edge
 at which it leaves (Bourget-RDP interface, section 6.1), the combiner clock is
 stopped. The capture and correlator clocks pulse at every edge of the reset at
 which PENDING is 1, because the arm is decoded from PENDING while the core is
-held in reset. The registers that these pulses reach are all held in reset,
-so the pulses cost power and change no state. In ``shift`` the gates pass the
-clock while ``scan_en`` is high (section 7).
+held in reset. These pulses reach only registers that are held in reset or
+are loaded again before they are read, so they cost power and change no
+result. In ``shift`` the gates pass the clock while ``scan_en`` is high
+(section 7).
 
 These rules are observed at the ``GATE`` and ``GCLK`` pins of the gating
 cell ``u_cell`` in each of the three instances.
@@ -303,13 +304,13 @@ edges at which it is written and read, with the edge names of section 2.9.
 ===============  ====================================  =====================================  ======================================
 SRAM             Instances                             Written                                Read
 ===============  ====================================  =====================================  ======================================
-Sample pair k    ``u_sample_store.pair[k].u_low`` and  beat w with w div 256 = k, at          from e+2 to X, where pass p reads its
+Sample pair k    ``u_sample_store.pair[k].u_low`` and  beat w with w div 256 = k, at          from e+2 to X-1, pass p reading its
 (k = 0 to 2)     ``u_sample_store.pair[k].u_high``     address w mod 256, at the second       512 + b words one per cycle from word
                  (``rdp_sram_256x64``), accessed       edge after the edge that accepts       floor(pL/8) on, (256/L)(512 + b)
                  together                              the beat                               reads in a dwell
-Sum buffer m     ``u_sum_store.buffer[m].u_macro``     from e+2 to X, by each pass p with     from Y to D-1, by the combining pass p
-(m = 0, 1)       (``rdp_sram_256x48``)                 p mod 2 = m, each of its 16L sums      of each pass with p mod 2 = m
-                                                       once at address i*16+s                 
+Sum buffer m     ``u_sum_store.buffer[m].u_macro``     from e+2 to X, by each pass p with     from Y to D-1, where the combining of
+(m = 0, 1)       (``rdp_sram_256x48``)                 p mod 2 = m, each of its 16L sums      each such pass reads each of its sums
+                                                       once at address i*16+s                 once
 ===============  ====================================  =====================================  ======================================
 
 A dwell therefore writes 4,096 sums, and the sum store is accessed at no
@@ -539,9 +540,10 @@ Every control register of the core has an asynchronous reset from the core's
 synchronizer, and every control register of the register block one from the
 AXI synchronizer, so each holds its reset value from the edge after its
 domain enters reset. The two synchronizers themselves sample their pins and
-have no reset. Data registers (the sample window, lag sums, unload and
-product registers, accumulator rings, SRAM data and landing registers and the
-peak unit's magnitudes) have none, because each is loaded before it is read.
+have no reset. Data registers have none, because each is loaded before it
+is read: the sample window, the lags' copies of the chips and the segment
+clear and their sums, the unload and product registers, the accumulator
+rings, the SRAM data and landing registers and the peak unit's magnitudes.
 The table below gives the control registers of each core unit and their
 values after reset. The register block's fields take the reset values of the
 Bourget-RDP interface, section 4.3.

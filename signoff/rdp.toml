@@ -44,6 +44,20 @@ name = "shift"
 sdc  = ["constraints/rdp_shift.sdc"]
 
 # =============================================================================
+# Pin checks
+# =============================================================================
+
+# The same testbench with checkers bound to the clock-gate and SRAM cells,
+# which judge the clock pulses and SRAM accesses against the rules of the
+# specification. The bench of design.json must stay at the ports, so the
+# binds stand in a bench of their own.
+[[extra_bench]]
+top       = "rdp_tb"
+files     = ["tb/rdp_reference.sv", "tb/rdp_pins.sv", "tb/rdp_watch.sv", "tb/rdp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=extreme", "+test=stalls", "+test=tlast", "+test=reset_core", "+test=reset_axi", "+test=reset_both +seed=1", "+test=registers", "+test=start_reset"]
+
+# =============================================================================
 # Crossings
 # =============================================================================
 

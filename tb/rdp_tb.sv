@@ -714,6 +714,161 @@ module rdp_tb;
   end
 
   // ==========================================================================
+  // Clock gate and SRAM activity
+  // ==========================================================================
+
+  // The checkers bound to the cells file every gated clock pulse and SRAM
+  // access under its core edge. Each edge is judged three edges later, once
+  // the arm that it may belong to has shown at the ports, against the
+  // windows below and the beats accepted. Nothing is judged where the
+  // checkers are not compiled in, as in the sign-off's bench check.
+  typedef struct packed {
+    longint first;
+    longint last;
+  } window_t;
+
+  typedef struct packed {
+    longint cycle;
+    int     pair;
+  } beat_write_t;
+
+  window_t     capture_windows   [$];
+  window_t     mask_windows      [$];
+  window_t     correlate_windows [$];
+  window_t     combine_windows   [$];
+  beat_write_t beat_writes       [$];
+  int          dwell_sum_writes   = 0;
+  int          dwell_sample_reads = 0;
+
+  function automatic void open_capture(input longint arm);
+    capture_windows.push_back('{first: arm, last: NEVER});
+    mask_windows.push_back('{first: arm, last: arm + 7});
+  endfunction
+
+  function automatic void close_open(ref window_t windows [$], input longint last);
+    foreach (windows[i]) if (windows[i].last == NEVER) windows[i].last = last;
+  endfunction
+
+  function automatic void close_oldest(ref window_t windows [$], input longint last);
+    foreach (windows[i]) begin
+      if (windows[i].last == NEVER) begin
+        windows[i].last = last;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void cut_at(ref window_t windows [$], input longint entry);
+    foreach (windows[i]) if (windows[i].first <= entry && windows[i].last > entry) windows[i].last = entry;
+  endfunction
+
+  // Edges are judged in order, so windows that ended before one are dropped
+  function automatic bit covered(ref window_t windows [$], input longint cycle);
+    while (windows.size() != 0 && windows[0].last < cycle) void'(windows.pop_front());
+    foreach (windows[i]) if (cycle >= windows[i].first && cycle <= windows[i].last) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Reset values act from the edge after the domain enters reset up to the
+  // edge at which it leaves
+  function automatic bit core_reset_acts(input longint cycle);
+    foreach (core_reset_enter[i]) begin
+      if (cycle > core_reset_enter[i] && (i >= core_reset_leave.size() || cycle <= core_reset_leave[i])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // In a core reset the arm follows PENDING, which the register block holds
+  // at an arbitrary value until its own reset has acted at edge 3. An arm at
+  // the entry edge is cut off by the reset before the ports show it.
+  function automatic bit reset_arm_allowed(input longint cycle);
+    return (core_reset_acts(cycle) || core_reset_acts(cycle + 1)) &&
+           (cycle <= 3 || pending_seen(cycle - 1) || pending_seen(cycle) || pending_seen(cycle + 1));
+  endfunction
+
+  function automatic void judge_edge(input longint cycle, input logic [15:0] seen);
+    logic [2:0] written;
+    int         reads;
+
+    // A core reset ends every window at its entry edge, and the beats of the
+    // last two edges before it are never written
+    if (core_reset_acts(cycle) && !core_reset_acts(cycle - 1)) begin
+      cut_at(capture_windows, cycle - 1);
+      cut_at(mask_windows, cycle - 1);
+      cut_at(correlate_windows, cycle - 1);
+      cut_at(combine_windows, cycle - 1);
+      for (int i = beat_writes.size() - 1; i >= 0; i--) if (beat_writes[i].cycle <= cycle + 1) beat_writes.delete(i);
+      dwell_sum_writes   = 0;
+      dwell_sample_reads = 0;
+    end
+
+    // Beat w accepted at edge c is written into pair w / 256 at edge c + 2
+    written = '0;
+    while (beat_writes.size() != 0 && beat_writes[0].cycle <= cycle) begin
+      if (beat_writes[0].cycle == cycle) written[beat_writes[0].pair] = 1'b1;
+      void'(beat_writes.pop_front());
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (seen[rdp_pins::PAIR_WRITE + k] && !written[k])
+        fail($sformatf("sample pair %0d written at cycle %0d with no beat to store", k, cycle));
+      if (!seen[rdp_pins::PAIR_WRITE + k] && written[k])
+        fail($sformatf("sample pair %0d not written at cycle %0d, two edges after its beat", k, cycle));
+    end
+
+    // Sum writes end the passes: the first pass at its 16L-th, the dwell at its 4,096th
+    for (int k = 0; k < 2; k++) begin
+      if (seen[rdp_pins::SUM_WRITE + k]) begin
+        if (!covered(correlate_windows, cycle))
+          fail($sformatf("sum buffer %0d written at cycle %0d, outside the passes", k, cycle));
+        dwell_sum_writes++;
+        if (dwell_sum_writes == 16 * lags) combine_windows.push_back('{first: cycle, last: NEVER});
+        if (dwell_sum_writes == 16 * BINS) begin
+          close_oldest(correlate_windows, cycle - 1);
+          reads = passes * (lags == 16 ? 514 : 513);
+          if (dwell_sample_reads != reads)
+            fail($sformatf("%0d sample words read in a dwell, %0d expected", dwell_sample_reads, reads));
+          dwell_sum_writes   = 0;
+          dwell_sample_reads = 0;
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (seen[rdp_pins::PAIR_READ + k]) begin
+        dwell_sample_reads++;
+        if (!covered(correlate_windows, cycle))
+          fail($sformatf("sample pair %0d read at cycle %0d, outside the passes", k, cycle));
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (seen[rdp_pins::SUM_READ + k] && !covered(combine_windows, cycle))
+        fail($sformatf("sum buffer %0d read at cycle %0d, outside the combining passes", k, cycle));
+    end
+
+    // Gated clocks
+    if (seen[rdp_pins::CAPTURE_PULSE] && !covered(capture_windows, cycle) && !reset_arm_allowed(cycle))
+      fail($sformatf("capture clock pulsed at cycle %0d, outside every capture", cycle));
+    if (seen[rdp_pins::CORRELATOR_PULSE] && !covered(mask_windows, cycle) && !covered(correlate_windows, cycle) &&
+        !reset_arm_allowed(cycle))
+      fail($sformatf("correlator clock pulsed at cycle %0d, outside the mask forming and the passes", cycle));
+    if (seen[rdp_pins::COMBINER_PULSE] && !covered(combine_windows, cycle))
+      fail($sformatf("combiner clock pulsed at cycle %0d, outside the combining passes", cycle));
+  endfunction
+
+  always @(negedge core_clk) begin : pin_judge
+    longint      cycle;
+    logic [15:0] seen;
+    rdp_pins::core_reset = core_reset_acts(core_cycle);
+    cycle = core_cycle - 3;
+    if (rdp_pins::watched && cycle > core_reset_enter[0]) begin
+      seen = rdp_pins::activity[int'(cycle % rdp_pins::SLOTS)];
+      rdp_pins::activity[int'(cycle % rdp_pins::SLOTS)] = '0;
+      judge_edge(cycle, seen);
+    end else if (cycle >= 0) begin
+      rdp_pins::activity[int'(cycle % rdp_pins::SLOTS)] = '0;
+    end
+  end
+
+  // ==========================================================================
   // Sample stream source and capture model
   // ==========================================================================
 
@@ -778,6 +933,7 @@ module rdp_tb;
     completed_since_arm = 1'b1;
     last_capture_end = cycle;
     capture_end_edges.push_back(cycle);
+    correlate_windows.push_back('{first: cycle + 2, last: NEVER});
   endtask
 
   always @(posedge core_clk) begin : sample_stream
@@ -826,6 +982,7 @@ module rdp_tb;
       arm_uncertain       = 1'b0;
       armed_now           = 1'b1;
       arm_edges.push_back(arm);
+      open_capture(arm);
       armed_after[int'(arm % HISTORY)] = 1'b1;
     end
     if (must_arm_edge >= 0 && cycle == must_arm_edge + 1 && !armed_now && !arm_missed) begin
@@ -848,10 +1005,12 @@ module rdp_tb;
       case (capture_state)
         CAPTURE_ARMED: begin
           capture_words[capture_index] = s_axis_tdata;
+          beat_writes.push_back('{cycle: cycle + 2, pair: capture_index / 256});
           if (capture_index == BEATS - 1) begin
             finish_capture(cycle);
             if (s_axis_tlast) begin
               capture_state = CAPTURE_IDLE;
+              close_open(capture_windows, cycle + 1);
               ready_low_due = cycle + 1;
             end else begin
               capture_state = CAPTURE_DISCARD;
@@ -860,6 +1019,7 @@ module rdp_tb;
             end
           end else if (s_axis_tlast) begin
             capture_state = CAPTURE_IDLE;
+            close_open(capture_windows, cycle + 1);
             ready_low_due = cycle + 1;
             frames_aborted++;
             frame_errors++;
@@ -874,6 +1034,7 @@ module rdp_tb;
           beats_discarded++;
           if (s_axis_tlast) begin
             capture_state = CAPTURE_IDLE;
+            close_open(capture_windows, cycle);
             arm_uncertain = 1'b1;
           end
         end
@@ -966,6 +1127,7 @@ module rdp_tb;
                          expected.dwell, expected.bin, expected.word, expected.last, m_axis_tdata, m_axis_tlast));
         end
         if (expected.last) begin
+          close_oldest(combine_windows, cycle - 1);
           dwells_delivered++;
           tlast_edges.push_back(cycle);
           done_events.push_back('{load: cycle, seen: next_axi_edge(cycle + 1)});
@@ -1293,6 +1455,17 @@ module rdp_tb;
     repeat (40) @(negedge core_clk);
     if (expected_results.size() != 0)
       fail($sformatf("%0d result words of captured dwells never arrived", expected_results.size()));
+    if (!rdp_pins::watched) begin
+      note("clock gate and SRAM pins not watched");
+    end else begin
+      if (rdp_pins::gates_attached != 3 || rdp_pins::macros_attached != 8)
+        fail($sformatf("%0d clock gate and %0d SRAM checkers attached, 3 and 8 expected",
+                       rdp_pins::gates_attached, rdp_pins::macros_attached));
+      if (rdp_pins::pin_errors != 0) fail($sformatf("%0d SRAM pin rules broken", rdp_pins::pin_errors));
+      if (expected_results.size() == 0 && rdp_pins::unread_sums[0] + rdp_pins::unread_sums[1] != 0)
+        fail($sformatf("%0d and %0d sums never read from the two sum buffers", rdp_pins::unread_sums[0],
+                       rdp_pins::unread_sums[1]));
+    end
     $display("summary: run %s, %0d dwells captured, %0d delivered, %0d lost to resets, %0d frames aborted, %0d frame errors, %0d words checked, %0d beats discarded",
              test_name, dwells_captured, dwells_delivered, dwells_lost, frames_aborted, frame_errors, words_accepted,
              beats_discarded);

@@ -4,6 +4,102 @@
 
 `timescale 1ns/1ps
 
+// ----------------------------------------------------------------------------
+// Clock gate and SRAM control pins
+// ----------------------------------------------------------------------------
+
+// A control flop behind a clock gate that misses its reset can be cleared by
+// the first gated edge, so its unknown shows only at the gate and SRAM pins,
+// in the cycle after the reset takes effect. The checkers bind to the kit
+// cells, which the RTL and the netlist both hold.
+package rdp_xstate_pins;
+
+    bit core_acted = 1'b0;
+    bit both_acted = 1'b0;
+    int attached   = 0;
+    int unknowns   = 0;
+
+    function automatic void report(input string path, input string pins, input logic [10:0] value);
+        if (unknowns < 8) $display("%t: %s %s is %b", $realtime, path, pins, value);
+        unknowns++;
+    endfunction
+
+endpackage
+
+module rdp_xstate_gate_pins (
+    input wire clk,
+    input wire enable,
+    input wire scan_en
+);
+
+    string path;
+    bit    combiner = 1'b0;
+
+    initial begin
+        path = $sformatf("%m");
+        for (int i = 0; i + 15 <= path.len(); i++) begin
+            if (path.substr(i, i + 14) == "u_combiner_gate") combiner = 1'b1;
+        end
+        rdp_xstate_pins::attached++;
+    end
+
+    // The capture and correlator enables follow PENDING, which is known
+    // only once the register block's reset has acted as well.
+    always @(negedge clk) begin
+        if ((combiner ? rdp_xstate_pins::core_acted : rdp_xstate_pins::both_acted) && $isunknown({enable, scan_en}))
+            rdp_xstate_pins::report(path, "GATE, SCE", 11'({enable, scan_en}));
+    end
+
+endmodule
+
+module rdp_xstate_sram_pins (
+    input wire       clk,
+    input wire       enable,
+    input wire       write,
+    input wire       read,
+    input wire [7:0] address
+);
+
+    string path;
+
+    initial begin
+        path = $sformatf("%m");
+        rdp_xstate_pins::attached++;
+    end
+
+    always @(negedge clk) begin
+        if (rdp_xstate_pins::core_acted && $isunknown({enable, write, read, address}))
+            rdp_xstate_pins::report(path, "A_MEN, A_WEN, A_REN, A_ADDR", {enable, write, read, address});
+    end
+
+endmodule
+
+bind sg13g2_slgcp_1 rdp_xstate_gate_pins u_xstate_pins (
+    .clk     (CLK),
+    .enable  (GATE),
+    .scan_en (SCE)
+);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist rdp_xstate_sram_pins u_xstate_pins (
+    .clk     (A_CLK),
+    .enable  (A_MEN),
+    .write   (A_WEN),
+    .read    (A_REN),
+    .address (A_ADDR)
+);
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist rdp_xstate_sram_pins u_xstate_pins (
+    .clk     (A_CLK),
+    .enable  (A_MEN),
+    .write   (A_WEN),
+    .read    (A_REN),
+    .address (A_ADDR)
+);
+
+// ----------------------------------------------------------------------------
+// Testbench
+// ----------------------------------------------------------------------------
+
 module rdp_xstate_tb;
 
     localparam real CorePeriod  = 7.5;
@@ -99,6 +195,19 @@ module rdp_xstate_tb;
             core_clk = 1'b0;
             #(CorePeriod / 2);
         end
+    end
+
+    // Each reset takes effect at the second edge of its clock that samples
+    // the pin low, and the pin checkers start in the following cycle.
+    int core_edges = 0;
+    int axi_edges  = 0;
+
+    always @(posedge core_clk) core_edges++;
+    always @(posedge axi_clk) axi_edges++;
+
+    always @(negedge core_clk) begin
+        if (core_edges >= 2) rdp_xstate_pins::core_acted = 1'b1;
+        if (core_edges >= 2 && axi_edges >= 2) rdp_xstate_pins::both_acted = 1'b1;
     end
 
     // ------------------------------------------------------------------------
@@ -248,12 +357,19 @@ module rdp_xstate_tb;
         $display("%0d samples of 9 control outputs, %0d responses, %0d unknown", samples, responses, unknowns);
         $display("%0d samples with unknown outputs before the release", early_unknowns);
         $display("s_axis_tready high in %0d samples", ready_samples);
+        $display("%0d cells watched, %0d unknown gate or SRAM control pins", rdp_xstate_pins::attached,
+                 rdp_xstate_pins::unknowns);
         if (early_unknowns == 0) begin
             $error("XSTATE FAIL: the outputs were known before reset acted, so the run did not start from X");
         end else if (responses != Responses) begin
             $error("XSTATE FAIL: %0d of %0d register responses", responses, Responses);
         end else if (unknowns != 0) begin
             $error("XSTATE FAIL: %0d unknown values after reset", unknowns);
+        end else if (rdp_xstate_pins::attached != 11) begin
+            $error("XSTATE FAIL: %0d of 11 clock gates and SRAMs watched", rdp_xstate_pins::attached);
+        end else if (rdp_xstate_pins::unknowns != 0) begin
+            $error("XSTATE FAIL: %0d unknown gate or SRAM control pins once the reset had acted",
+                   rdp_xstate_pins::unknowns);
         end else begin
             $display("XSTATE PASS");
         end
