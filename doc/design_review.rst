@@ -75,9 +75,9 @@ specification.
        segment's count of -1 chips outside the loop (sections 2.3 and 8.2).
      - Bench run ``extreme`` with every chip -1 and samples of -128.
        Lag-loop slack at placement (+0.677 ns, run record ``place_trial``).
-       Routed lag-loop slack at the slow corner +1.029 ns, and the whole
-       sign-off's worst setup slack +1.046 ns (run record
-       ``signoff_release``).
+       Routed lag-loop slack at the slow corner +1.226 ns with sign-off's
+       extraction, and the whole sign-off's worst ``core_clk`` setup slack
+       +1.134 ns (run record ``closure_second``).
    * - R5
      - The turned 256x48 macro is 596.48 um tall and its region was 590 um.
        Lowered to fit, it overlapped the register block, the west pins and the
@@ -112,7 +112,7 @@ specification.
      - The early sign-off check on the placed design passes its sdc and
        constrained items in both modes (run in CI). The whole sign-off meets
        setup and hold in both modes at every corner, with ``shift`` setup
-       +10.518 ns and hold +0.079 ns (run record ``signoff_release``).
+       +11.948 ns and hold +0.069 ns (run record ``closure_second``).
    * - R8
      - ``axi_rst_n`` falls 0.3 to 0.5 ns before the ``core_clk`` edge at which
        the core copies TAPS, SEED and CONTINUOUS. The cleared bits reach the
@@ -144,9 +144,9 @@ specification.
      - The figures are restated from the kit's Liberty, and one delay cell per
        SRAM input (about 9,300 um2) is in the area estimate (sections 8.4 and
        9.1).
-     - Hold at both corners in sign-off, worst +0.079 ns at the fast corner
-       on an SRAM data input, and the project's SRAM hold-margin figure
-       (run records ``signoff_release`` and ``check_own_first``).
+     - Hold at both corners in sign-off, and the project's SRAM hold-margin
+       figure, worst +0.133 ns at the fast corner on an SRAM data input (run
+       records ``closure_second`` and ``check_own_first``).
    * - S1
      - The two clocks enter on separate pins after separate branches at the
        top, and the block times them as aligned. A core-to-register path that
@@ -160,8 +160,8 @@ specification.
        directions, and the bound is handed to the top as a required check
        (sections 4 and 5.2).
      - The crossing uncertainty is in the ``func`` constraints, and the whole
-       sign-off meets hold with it at every corner, worst +0.079 ns (run
-       record ``signoff_release``). The skew check itself runs at the top,
+       sign-off meets hold with it at every corner, worst +0.069 ns on a
+       crossing (run record ``closure_second``). The skew check itself runs at the top,
        as the integration notes require.
    * - S2
      - With axi edges on even ``core_clk`` edges and PENDING set, the core arms

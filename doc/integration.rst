@@ -24,8 +24,11 @@ File                     Contents
 ``rdp.gds``              layout, with the kit's cell and SRAM layouts merged
 ``rdp.lef``              abstract with pins, obstructions and supply straps
 ``rdp.v``                final netlist after routing, without supply pins
+``rdp_pg.v``             final netlist with the supply pins of every cell,
+                         fill cells left out, for the top's LVS
 ``rdp_slow.lib``         timing model at slow_1p08V_125C
-``rdp_fast.lib``         timing model at fast_1p32V_m40C
+``rdp_fast.lib``         timing model with the kit's fast_1p32V_m40C cells
+                         and its fast_1p32V_m55C SRAM views
 ``rdp_slow.spef``        parasitics extracted at the slow corner (max RC)
 ``rdp_fast.spef``        parasitics extracted at the fast corner (min RC)
 ``rdp_func.sdc``         functional constraints
@@ -37,6 +40,12 @@ the functional constraints without driving cells, so that the fast model
 keeps the fast clock-to-output times. The models hold port arcs only. Paths
 between registers inside the block, including the crossings between the
 two clocks, are closed inside the block and are not visible to the top.
+The kit has no SRAM view at -40 C, only at -55 C (and at 25 and 125 C), so
+the fast model, like the block's own fast-corner sign-off, joins the cells
+at -40 C with the SRAMs at -55 C. The SRAMs are slightly faster at -55 C,
+which keeps the fast model on the side of short delays that hold needs.
+Each view was read back once as the top would read it (run record
+``views_read_back``).
 
 3. Requirements on the top
 ==========================
@@ -50,9 +59,9 @@ must arrive within 0.2 ns of each other at the block boundary, at every
 corner. The block's constraints add this 0.2 ns to the setup and hold
 uncertainty of every path between the clocks, so a larger pin skew is not
 covered by the block's sign-off and the top must check it. The block's own
-insertion delay at the slow corner is about 1.52 ns on ``core_clk`` and
-1.68 ns on ``axi_clk`` at the registers, and about 0.66 and 0.71 ns at the
-fast corner (first whole sign-off run).
+insertion delay, the mean clock arrival at its registers, is 1.520 ns on
+``core_clk`` and 1.670 ns on ``axi_clk`` at the slow corner, and 0.653 and
+0.711 ns at the fast corner (whole sign-off run ``closure_second``).
 
 3.2 Resets and test controls
 ----------------------------
@@ -69,14 +78,20 @@ The port budgets are fractions of the port clock's period, measured from the
 mean clock arrival at the block's registers. The sample stream has 40%, the
 result stream 50%, and the register port, interrupt and scan ports 55%. Every
 input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+The timing models count from the clock pins, so their output delays
+include the block's clock insertion delay. Read from the pin, the result
+stream keeps +0.90 ns and ``scan_out`` +0.43 ns of its budget at the slow
+corner, and from the mean register arrival +1.86 and +1.39 ns (run record
+``views_read_back``).
 
 3.4 Supply
 ----------
 
 The static IR drop limit of 3% is shared between the levels of the
 hierarchy, because their drops add. The block's own drop, fed over all of its
-TopMetal1 pin shapes, is 0.12% (1.4 mV) at 59.8 mW on the functional
-workload (first whole sign-off run), so the top's grid may take the rest of
+TopMetal1 pin shapes, is 0.133% (1.59 mV) on VDD and 0.118% (1.41 mV) on
+VSS at 59.5 mW on the functional workload (whole sign-off run
+``closure_second``), so the top's grid may take the rest of
 the 3%.
 
 3.5 Pins

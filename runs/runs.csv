@@ -21,3 +21,15 @@ route_modes_ties_ports,2026-12-23,cb50fe1,final,8,,,,1.099,0.000,0.007,0,0,sign-
 signoff_first,2026-12-23,cb50fe1,final,8,32914,,540107,1.089,0.000,0.047,0,0,whole sign-off FAIL with 26 passed; bench (registers test) coverage structure and record fail; DRC 0; LVS pass; IR 0.12%; 59.8 mW; wire 2.087 m
 route_first,2026-12-23,5aeb4d1,final,8,33204,29875,543460,1.046,0.000,0.079,0,0,reset net rebuilt; SRAM inputs 0.25 ns hold margin on the global routes; 10% slew and load margins; sign-off slack/electrical/clocks pass; flow extraction +0.974 and +0.069; wire 2.168 m
 signoff_release,2026-12-23,5aeb4d1,final,8,33197,,543398,1.046,0.000,0.079,0,0,clean checkout; whole sign-off PASS in both modes at every corner; IR 0.12%; 59.86 mW; wire 2.168 m; own checks pass
+lib_rev013,2026-12-23,5aedf24,synthesis,8,27006,26383,420734,0.15,,,,,platform views (Liberty revision 0.1.3) in every step; slack by the synthesis estimate; proved equal to the RTL
+grid_old,2026-12-23,5aedf24,final,8,,,,0.907,0.000,0.053,0,0,lib_rev013 netlist with the earlier grid (no Metal5 over the cells); flow extraction; IR VDD 0.116% VSS 0.089%; wire 2.106 m
+grid_short,2026-12-23,5aedf24,detail route,8,,,,,,,,244,first Metal5 grid with the VSS strap over VDD rails; 244 VDD-VSS shorts on Metal5 that the router left with a warning
+grid_metal5,2026-12-23,5aedf24,final,8,,,541428,0.910,0.000,0.055,0,0,Metal5 core straps; flow extraction; IR VDD 0.110% VSS 0.097%; wire 2.111 m; Metal5 use 15.71% at global route
+place_unfenced,2026-12-23,5aedf24,global route,8,,,513232,0.968,0.000,0.081,29,,grid_metal5 placement; core_clk at global route; wire 2.708 m
+place_fence_lag,2026-12-23,5aedf24,global route,8,,,515830,0.272,0.000,0.081,75,,fences on lag array (planned box) result FIFO and capture; SRAM read path +0.231 ns; wire 2.843 m
+place_fence_fifo_capture,2026-12-23,5aedf24,global route,8,,,514981,0.428,0.000,0.080,30,,fences on result FIFO and capture; wire 2.754 m
+place_fence_landing,2026-12-23,5aedf24,global route,8,,,,,,,23210,,fences on the landing registers kept the SRAM pin ties out of the read channel; global route failed
+place_fence_fifo,2026-12-23,5aedf24,global route,8,,,514856,0.850,0.000,0.080,51,,fence on the result FIFO alone; wire 2.764 m
+place_landing_pinned,2026-12-23,5aedf24,global route,8,,,514684,1.168,0.000,0.081,25,,452 landing registers placed at their SRAM pins; wire 2.588 m; adopted
+place_landing_pinned_fifo,2026-12-23,5aedf24,global route,8,,,516638,1.041,0.000,0.081,32,,landing registers pinned and a fence on the result FIFO; wire 2.639 m
+closure_second,2026-12-23,1551105,final,8,32972,,542729,0.891,0.000,0.069,0,0,clean checkout; whole sign-off PASS with --record; core_clk +1.134 axi_clk +0.891; IR 0.133%; 59.49 mW; wire 2.027 m; own checks pass

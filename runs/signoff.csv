@@ -1,17 +1,17 @@
 name,figure,value
 rdp,bench_dwell_cycles,16967
 rdp,bench_lags,8
-rdp,cell_area_um2,543398
+rdp,cell_area_um2,542729
 rdp,core_area_um2,2.32645e+06
 rdp,die_area_um2,2.464e+06
 rdp,dwell_overhead_cycles,583
 rdp,excepted_endpoints,2382
 rdp,exceptions,6
-rdp,hold_slack_ns,0.078586
+rdp,hold_slack_ns,0.068663
 rdp,max_delays_ns,21.375
 rdp,period_ns,7.5
-rdp,power_mw,59.8571
-rdp,setup_slack_ns,1.04634
-rdp,synth_cells,27168
+rdp,power_mw,59.493
+rdp,setup_slack_ns,0.891189
+rdp,synth_cells,27006
 rdp,timed_endpoints,24512
-rdp,wire_length_um,2.16836e+06
+rdp,wire_length_um,2.02734e+06

@@ -14,58 +14,64 @@ registers), the integration notes and the review table of the plan are in
 
 The picture shows the routed block: the six sample SRAMs in three rows along
 the north edge, the two turned sum SRAMs in the north-west, and the logic and
-its routing south of them, over the stream pins on the south edge.
+its routing south of them, over the stream pins on the south edge. The
+hatched strip in the east is the filler cells of the east corridor, which
+the placer leaves empty (specification, section 9.3). Where each unit was
+placed is drawn in `runs/img/unit_placement.png`.
 
 ## Status
 
 The block is **signed off**. One whole run of the sign-off command from a
-clean checkout of commit 5aeb4d1 gave SIGNOFF PASS in both modes (`func`
+clean checkout of commit 1551105 gave SIGNOFF PASS in both modes (`func`
 and `shift`) at the slow, typical and fast corners, and the project's own
 checks (scan shift through every chain, four-state reset, layout and clock
-targets) passed on the same layout (run record `signoff_release`). The
-hand-off views are built by `make views`.
+targets) passed on the same layout (run record `closure_second`). The
+hand-off views are built by `make views` and were read back as the top
+would read them (run record `views_read_back`).
 
-The table gives each target of the specification against its measured figure,
-with the run record in `runs/` and the commit whose files made it. Sign-off
-figures are from the whole run `signoff_release`.
+The table gives each target of the specification against its measured
+figure, with the run record in `runs/`. Sign-off figures are from the whole
+run `closure_second`.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff_release` | 5aeb4d1 |
-| Standard cells | about 30,000 (at most 60,000) | 27,168 synthesized (26,506 without buffers) | `synth_size` | b3e512b |
-| Size parameter | nearest 30,000 cells, 4 to 16 | 8 (4 lags: 16,102, 16 lags: 50,054) | `synth_size` | b3e512b |
-| `core_clk` setup, all corners | 7.5 ns, WNS >= 0 | +1.046 ns (slow), TNS 0 | `signoff_release` | 5aeb4d1 |
-| `axi_clk` setup | 15 ns, WNS >= 0 | met (worst slack of both clocks above) | `signoff_release` | 5aeb4d1 |
-| Hold, both modes, all corners | WNS >= 0 | +0.079 ns (fast) | `signoff_release` | 5aeb4d1 |
-| Scan shift mode | 40 ns, WNS >= 0 | setup +10.518 ns, hold +0.079 ns | `signoff_release` | 5aeb4d1 |
-| Lag loop, routed, slow corner | positive slack | +1.029 ns (flow extraction) | `signoff_release` | 5aeb4d1 |
-| Placed WNS on `core_clk` | no worse than -0.375 ns | +0.984 ns (TNS 0), `axi_clk` +1.692 ns | `platform_views_place` in `runs/runs.csv` | be9ba00 |
-| Dwell overhead | at most 700 cycles | 583 (N = 16,967 at L = 8) | bench `test=workload` | 5aeb4d1 |
-| Static IR drop | at most 3% per rail | 0.12% (1.4 mV) | `signoff_release` | 5aeb4d1 |
-| Power, workload | no limit | 59.86 mW | `signoff_release` | 5aeb4d1 |
-| Utilization at freeze | 52% | 52.43% | `rtl_freeze` | dc02feb |
-| Outline | about 2:1, long edges north and south | 2,200 x 1,120 um (1.96) | `rtl_freeze` | dc02feb |
-| South pin order | as the order file | 166 pins in order | `signoff_release` | 5aeb4d1 |
-| DRC, LVS | clean | 0 markers, LVS match | `signoff_release` | 5aeb4d1 |
-| Coverage | 90% lines and branches | 99.63% lines, 99.52% branches | `mutants_first` | b7bd364 |
-| Mutants | 85% and 70% caught | 96.7% (29 of 30), 75% (15 of 20) | `mutants_first` | b7bd364 |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `closure_second` |
+| Standard cells | about 30,000 (at most 60,000) | 27,006 synthesized (26,383 without buffers) | `library_revision` |
+| Size parameter | nearest 30,000 cells, 4 to 16 | 8 (4 lags: 16,102, 16 lags: 50,054) | `synth_size` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +1.134, typical +2.073, fast +2.510 ns, TNS 0 | `closure_second` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.891, typical +1.574, fast +1.975 ns, TNS 0 | `closure_second` |
+| Hold, `func` | WNS >= 0 | `core_clk` +0.072, `axi_clk` +0.069 ns (fast), TNS 0 | `closure_second` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +11.948, typical +13.838, fast +14.870 ns, TNS 0 | `closure_second` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +13.474, typical +14.629, fast +15.320 ns, TNS 0 | `closure_second` |
+| Hold, `shift` | WNS >= 0 | `core_clk` +0.072, `axi_clk` +0.069 ns (fast), TNS 0 | `closure_second` |
+| Lag loop, routed, slow corner | positive slack | +1.226 ns with sign-off's extraction | `closure_second` |
+| Placed WNS on `core_clk` | no worse than -0.375 ns | +1.141 ns (TNS 0), `axi_clk` +1.654 ns | `placement_units` |
+| Dwell overhead | at most 700 cycles | 583 (N = 16,967 at L = 8) | `closure_second` |
+| Static IR drop | at most 3% per rail | VDD 0.133% (1.59 mV), VSS 0.118% (1.41 mV) | `closure_second` |
+| Power, workload | no limit | 59.49 mW | `closure_second` |
+| Utilization at freeze | 52% | 52.43% at freeze, 52.2% on the netlist signed off | `rtl_freeze`, `placement_units` |
+| Outline | about 2:1, long edges north and south | 2,200 x 1,120 um (1.96) | `rtl_freeze` |
+| South pin order | as the order file | 166 pins in order | `closure_second`, `views_read_back` |
+| DRC, LVS | clean | 0 markers, LVS match | `closure_second` |
+| Coverage | 90% lines and branches | 99.63% lines, 99.52% branches | `closure_second` |
+| Mutants | 85% and 70% caught | 96.7% (29 of 30), 95% (19 of 20) | `closure_second`, `mutants_second` |
 
-The RTL was frozen at commit 7f268f4 (run record `rtl_freeze`). The block is
-flat, so the flat timing that the requirements ask for across a hierarchy is
-the sign-off command's own timing of this level.
+The RTL was frozen at commit 7f268f4 (run record `rtl_freeze`) and has not
+changed since. The block is flat, so the flat timing that the requirements
+ask for across a hierarchy is the sign-off command's own timing of this
+level.
 
 Open points:
 
-- Six mutants survive, four with no effect at the ports and two that only
-  hold the correlator clock gate open (run record `mutants_first`).
+- Mutant 93 (the code generator's step enable stuck at 1) survives, and no
+  proof of its equivalence finished (run record `mutants_second`). At a
+  release the sign-off counts the design's own bench alone, whose figures
+  are 93.3% and 75%, because the pin checks stand in an extra bench.
 - Metal density is not checked, because the block carries no metal fill and
   the sign-off DRC deck was run without its density rules.
 - The hand-off parasitics are the router's extraction scaled by 1.12 and
   0.88 for the slow and fast corners, as sign-off treats the kit's nominal
   rules.
-- Synthesis and the simulator read the kit's own Liberty files, which are
-  one revision newer than the platform views that the layout and sign-off
-  read.
 - The clock-pin skew bound of 0.2 ns must be checked at the top (integration
   notes, section 3.1).
 
@@ -82,6 +88,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
     make signoff        # rebuild, whole sign-off, then the project's own checks
+    make release        # from a clean checkout: rebuild, sign-off at the release bars, own checks
 
 ## Test command
 
