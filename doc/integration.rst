@@ -61,7 +61,7 @@ uncertainty of every path between the clocks, so a larger pin skew is not
 covered by the block's sign-off and the top must check it. The block's own
 insertion delay, the mean clock arrival at its registers, is 1.520 ns on
 ``core_clk`` and 1.670 ns on ``axi_clk`` at the slow corner, and 0.653 and
-0.711 ns at the fast corner (whole sign-off run ``closure_second``).
+0.711 ns at the fast corner (release run ``release_1_0``).
 
 3.2 Resets and test controls
 ----------------------------
@@ -90,8 +90,8 @@ corner, and from the mean register arrival +1.86 and +1.39 ns (run record
 The static IR drop limit of 3% is shared between the levels of the
 hierarchy, because their drops add. The block's own drop, fed over all of its
 TopMetal1 pin shapes, is 0.133% (1.59 mV) on VDD and 0.118% (1.41 mV) on
-VSS at 59.5 mW on the functional workload (whole sign-off run
-``closure_second``), so the top's grid may take the rest of
+VSS at 59.5 mW on the functional workload (release run
+``release_1_0``), so the top's grid may take the rest of
 the 3%.
 
 3.5 Pins

@@ -33,3 +33,4 @@ place_fence_fifo,2026-12-23,5aedf24,global route,8,,,514856,0.850,0.000,0.080,51
 place_landing_pinned,2026-12-23,5aedf24,global route,8,,,514684,1.168,0.000,0.081,25,,452 landing registers placed at their SRAM pins; wire 2.588 m; adopted
 place_landing_pinned_fifo,2026-12-23,5aedf24,global route,8,,,516638,1.041,0.000,0.081,32,,landing registers pinned and a fence on the result FIFO; wire 2.639 m
 closure_second,2026-12-23,1551105,final,8,32972,,542729,0.891,0.000,0.069,0,0,clean checkout; whole sign-off PASS with --record; core_clk +1.134 axi_clk +0.891; IR 0.133%; 59.49 mW; wire 2.027 m; own checks pass
+release_1_0,2026-12-23,3cbeed2,final,8,32972,,542729,0.891,0.000,0.069,0,0,make release from a clean checkout; SIGNOFF PASS at the release bars (30 passed); own checks; lag loop +1.226 ns with sign-off extraction; views read back

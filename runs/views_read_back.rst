@@ -2,30 +2,28 @@
 Read-back of the hand-off views
 =======================================
 
-:Run: views_read_back
+:Run: views_read_back, in the release run ``release_1_0``
 :Date: 2026-12-23
-:Commit: the commit that adds this record
-:Views: ``build/views-b``, written by ``make views`` from ``build/flow-b``, a trial layout
-:Command: ``make read-back-views VIEWS_DIR=build/views-b CHECKS_OUT=build/h-views``,
-          then ``make read-back-views-selftest`` with the same settings
+:Commit: 3cbeed2
+:Views: ``build/views`` of the release clone, written by ``make views`` from
+        the release layout
+:Command: ``make release``, whose last step is ``make read-back-views``, and
+          ``make read-back-views-selftest`` on the same views
 
 1 Result
 ========
 
-Each hand-off view of the trial layout was read once with the tools that the
-top uses, and every item read back as planned. OpenROAD read the LEF over the
+Each hand-off view of release 1.0 was read once with the tools that the top
+uses, and every item read back as planned. OpenROAD read the LEF over the
 kit's technology LEF and linked ``rdp_pg.v`` to the kit's cell and SRAM
 abstracts. KLayout read the GDS with the platform's layer map. OpenSTA read
 each timing model under a top of its own that instantiates ``rdp``, and read
 the SPEF and both SDC files on ``rdp.v`` with the platform's Liberty. The
 report ends with::
 
-   READ BACK PASS on build/views-b (51 items)
+   READ BACK PASS on build/views (51 items)
 
-The figures below are those of ``build/views-b``. The final views will be
-read by the same target with the default ``VIEWS_DIR`` of ``build/views``,
-which writes ``build/checks/read_back/read_back.rpt``, and the figures here
-are then replaced by that run's.
+The views and their sizes are listed in the run record ``release_1_0``.
 
 2 Abstract and layout
 =====================
@@ -45,8 +43,8 @@ West order                     121 pins in the order of the floorplan's west lis
                                ``axi_clk`` at 249.9 um
 Pin layers                     Metal2 for the south pins, Metal3 for the west pins
 Supply pins                    VDD (POWER) in 30 and VSS (GROUND) in 29 TopMetal1 shapes
-Obstructions                   one rectangle over the whole outline on each of Metal1 to
-                               TopMetal1, nothing on TopVia2 or TopMetal2
+Obstructions                   six rectangles, one over the whole outline on each of
+                               Metal1 to TopMetal1, nothing on TopVia2 or TopMetal2
 GDS top cell                   ``rdp``, the only top cell
 GDS outline                    bounding box and ``prBoundary.boundary`` (189/4) both
                                (0, 0) to (2,200, 1,120) um
@@ -83,7 +81,7 @@ corner.
 The model's times count from its clock pins, while the budgets count from
 the mean clock arrival at the block's registers. The model states that
 arrival only as a clock tree path per clock, a minimum and a maximum (at the
-slow corner 1.150 to 1.654 ns on ``core_clk`` and 1.721 to 1.738 ns on
+slow corner 0.960 to 1.616 ns on ``core_clk`` and 1.633 to 1.652 ns on
 ``axi_clk``, at a clock edge of zero slew). The record therefore gives each
 figure twice. The raw figure is the model's arc as written. The figure at
 the registers takes out the clock tree path, once with its minimum and once
@@ -100,22 +98,22 @@ margin also takes the 0.002 to 0.006 ns of its driving cell.
 Corner  Pin                   Clocks      Delay  Available  Raw     Raw     At the           Margin at the
                                                             figure  margin  registers        registers
 ======  ====================  ==========  =====  =========  ======  ======  ===============  ================
-slow    ``s_axis_tdata[18]``  core        3.000  7.275      -0.325  +4.594  0.825 to 1.329   +2.940 to +3.444
-slow    ``m_axis_tdata[5]``   core        3.750  7.275      2.631   +0.894  0.976 to 1.481   +2.044 to +2.549
-slow    ``s_axil_awaddr[3]``  axi         8.250  14.550     -0.896  +7.191  0.825 to 0.841   +5.454 to +5.470
-slow    ``s_axil_wdata[5]``   axi         8.250  14.550     -0.883  +7.179  0.838 to 0.854   +5.441 to +5.458
-slow    ``s_axil_rdata[8]``   axi         8.250  14.550     2.536   +3.764  0.798 to 0.815   +5.485 to +5.502
-slow    ``irq``               axi         8.250  14.550     2.422   +3.878  0.684 to 0.701   +5.599 to +5.616
-slow    ``scan_in[2]``        core > axi  4.125  6.850      -0.325  +3.046  1.396 to 1.413   +1.308 to +1.325
-slow    ``scan_out[7]``       core        4.125  7.275      2.696   +0.454  1.042 to 1.546   +1.604 to +2.108
-fast    ``s_axis_tdata[18]``  core        3.000  7.275      -0.250  +4.523  0.251 to 0.474   +3.798 to +4.021
-fast    ``m_axis_tdata[5]``   core        3.750  7.275      1.066   +2.459  0.342 to 0.565   +2.960 to +3.183
-fast    ``s_axil_awaddr[4]``  axi         8.250  14.550     -0.405  +6.703  0.328 to 0.337   +5.961 to +5.970
-fast    ``s_axil_wdata[5]``   axi         8.250  14.550     -0.402  +6.700  0.331 to 0.340   +5.958 to +5.967
-fast    ``s_axil_rdata[8]``   axi         8.250  14.550     1.044   +5.256  0.302 to 0.311   +5.990 to +5.998
-fast    ``irq``               axi         8.250  14.550     1.007   +5.293  0.265 to 0.274   +6.026 to +6.035
-fast    ``scan_in[2]``        core > axi  4.125  6.850      -0.176  +2.900  0.557 to 0.565   +2.158 to +2.167
-fast    ``scan_out[7]``       core        4.125  7.275      1.090   +2.060  0.366 to 0.589   +2.561 to +2.784
+slow    ``s_axis_tdata[38]``  core        3.000  7.275      -0.175  +4.433  0.784 to 1.440   +2.817 to +3.473
+slow    ``m_axis_tdata[12]``  core        3.750  7.275      2.628   +0.897  1.012 to 1.668   +1.857 to +2.513
+slow    ``s_axil_awaddr[5]``  axi         8.250  14.550     -0.811  +7.107  0.822 to 0.841   +5.454 to +5.473
+slow    ``s_axil_wdata[3]``   axi         8.250  14.550     -0.827  +7.115  0.806 to 0.825   +5.463 to +5.482
+slow    ``s_axil_rdata[6]``   axi         8.250  14.550     2.405   +3.895  0.752 to 0.772   +5.528 to +5.548
+slow    ``irq``               axi         8.250  14.550     2.272   +4.028  0.619 to 0.639   +5.661 to +5.681
+slow    ``scan_in[1]``        core > axi  4.125  6.850      0.265   +2.454  1.898 to 1.917   +0.801 to +0.820
+slow    ``scan_out[7]``       core        4.125  7.275      2.717   +0.433  1.101 to 1.757   +1.393 to +2.049
+fast    ``s_axis_tdata[38]``  core        3.000  7.275      -0.185  +4.454  0.260 to 0.549   +3.719 to +4.009
+fast    ``m_axis_tdata[12]``  core        3.750  7.275      1.052   +2.473  0.317 to 0.607   +2.918 to +3.208
+fast    ``s_axil_awaddr[5]``  axi         8.250  14.550     -0.371  +6.669  0.327 to 0.336   +5.963 to +5.972
+fast    ``s_axil_wdata[3]``   axi         8.250  14.550     -0.376  +6.672  0.321 to 0.330   +5.965 to +5.974
+fast    ``s_axil_rdata[6]``   axi         8.250  14.550     0.999   +5.301  0.292 to 0.301   +5.999 to +6.008
+fast    ``irq``               axi         8.250  14.550     0.949   +5.351  0.243 to 0.252   +6.048 to +6.057
+fast    ``scan_in[1]``        core > axi  4.125  6.850      0.072   +2.650  0.770 to 0.779   +1.944 to +1.953
+fast    ``scan_out[7]``       core        4.125  7.275      1.109   +2.041  0.374 to 0.664   +2.486 to +2.776
 ======  ====================  ==========  =====  =========  ======  ======  ===============  ================
 
 Inputs give a setup figure and outputs a clock-to-output figure. The worst
@@ -124,12 +122,11 @@ the ``core_clk`` budget to the next ``axi_clk`` edge, with the 0.65 ns of
 uncertainty between the clocks. Every budget holds with the whole clock tree
 path taken out either way. Measured from the clock pins instead, the raw
 margins of the result stream and the scan outputs at the slow corner are
-only +0.894 and +0.454 ns, because the raw clock-to-output figures still hold
-the block's 1.15 to 1.65 ns of clock tree. The layout's own clock report
-(``build/flow-b/reports/final.clocks_slow.rpt``, with derates and the input
-driving cell) gives a mean ``core_clk`` register latency of 1.826 ns and a
-mean ``axi_clk`` latency of 1.851 ns at the slow corner. That figure is not
-in the model and was not read back.
+only +0.897 and +0.433 ns, because the raw clock-to-output figures still hold
+the block's 0.96 to 1.62 ns of clock tree. Sign-off gives the mean register
+arrival at the slow corner as 1.520 ns on ``core_clk`` and 1.670 ns on
+``axi_clk`` (run ``release_1_0``). That figure is not in the model and was
+not read back.
 
 4 Netlist, parasitics and constraints
 =====================================
@@ -139,22 +136,22 @@ The table below gives what was read from the other views.
 =============================  ============================================================
 Item                           Read
 =============================  ============================================================
-``rdp_pg.v``                   read and linked to the kit's LEFs, 32,954 instances,
-                               33,622 nets, no message beyond the note that the LEF
+``rdp_pg.v``                   read and linked to the kit's LEFs, 32,980 instances,
+                               33,652 nets, no message beyond the note that the LEF
                                masters have no Liberty
-Supplies                       every POWER pin of all 32,954 instances on VDD and every
+Supplies                       every POWER pin of all 32,980 instances on VDD and every
                                GROUND pin on VSS (the SRAMs' ``VDD!`` and ``VDDARRAY!``
                                on VDD, ``VSS!`` on VSS)
 Ports                          289, the 287 ports of ``rdp.v`` with VDD and VSS
-Instances                      the same 32,954 instances, masters and signal
+Instances                      the same 32,980 instances, masters and signal
                                connections as ``rdp.v``
 SPEF headers                   IEEE 1481-1999, design ``rdp``, ``*T_UNIT 1 NS``,
                                ``*R_UNIT 1 OHM``, ``*C_UNIT 1.12 PF`` (slow) and
                                ``0.88 PF`` (fast), the only line that sets the files apart
-SPEF nets                      33,592 in each file against 33,620 in ``rdp.v``, the 28
+SPEF nets                      33,622 in each file against 33,650 in ``rdp.v``, the 28
                                others being nets with one pin
-SPEF in the timer              read on ``rdp.v`` without a message, ``net7130`` at
-                               0.4442 pF (slow) and 0.3490 pF (fast), equal to the file's
+SPEF in the timer              read on ``rdp.v`` without a message, ``net4013`` at
+                               0.3825 pF (slow) and 0.3005 pF (fast), equal to the file's
                                figure times its capacitance unit
 ``rdp_func.sdc``               read on ``rdp.v`` without a message, clocks ``axi_clk``
                                and ``core_clk``
@@ -172,14 +169,14 @@ supply ports and the link drops every supply connection with a warning.
 ===========
 
 The self-test moves ``s_axis_tdata[40]`` 25 um east in a copy of the LEF,
-past its two neighbours, and reads it with the other views of
-``build/views-b``. The read-back failed on the moved pin, as it must::
+past its two neighbours, and reads it with the other release views. The
+read-back failed on the moved pin, as it must::
 
    lef  south_order   FAIL  ... 166 pins, order differs from s_axis_tdata[41],
                             worst x s_axis_tdata[40] +25.160 um; 1 beyond 0.5 um
    gds  label_places  FAIL  ... 288 of 289 on their pin; 1 elsewhere: s_axis_tdata[40]
    gds  pin_shapes    FAIL  ... shapes without a match: 2 on Metal2
-   READ BACK FAIL on build/h-views/read_back/selftest/views: lef.south_order,
+   READ BACK FAIL on build/checks/read_back/selftest/views: lef.south_order,
    gds.label_places, gds.pin_shapes
 
 6 Not read back
