@@ -123,7 +123,7 @@ and scan check with its self-test on faulty layouts, and `signoff run
 | `tests/cases/` | generated cases: beats, code settings and result words |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout stages, pin order, floorplan and scan check |
-| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets |
+| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
