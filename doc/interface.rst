@@ -131,8 +131,14 @@ Bits        Field      Content
 ==========  =========  ====================================================
 [21:0]      MAG        magnitude of the winning hypothesis, unsigned
 [24:22]     HYP        index of the winning hypothesis, 0 to 7
-[31:25]                zero
+[25]        DETECT     release 1.1: 1 when MAG is strictly greater than
+                       the dwell's threshold. Release 1.0: zero
+[31:26]                zero
 ==========  =========  ====================================================
+
+From release 1.1 each dwell compares its words with the THRESHOLD value seen
+at its arming edge (section 5.2), including the words that are sent after
+the next dwell has armed in continuous mode.
 
 ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` follow AXI4-Stream
 rules. Once ``m_axis_tvalid`` is high it stays high, with data and TLAST
@@ -196,7 +202,11 @@ Offset   Name         Access  Reset               Bits
 0x14     CODE_SEED    RW      0x0000_0001         [11:0] SEED
 0x18     DWELL_COUNT  RO      0x0000_0000         [31:0] COUNT
 0x1C     CONFIG       RO      0x0000_0008         [7:0] LAGS
+0x20     THRESHOLD    RW      0x003F_FFFF         [21:0] THRESHOLD (release 1.1)
 =======  ===========  ======  ==================  ===================================
+
+In release 1.0 offset 0x20 is outside the register map, reads 0 and ignores
+writes.
 
 The fields behave as the table below states.
 
@@ -217,13 +227,15 @@ CODE_TAPS.TAPS        Feedback taps of the code generator. Any value is accepted
 CODE_SEED.SEED        Start state of the code generator. Any value is accepted.
 DWELL_COUNT.COUNT     Number of DONE events since the end of the last AXI reset, wraps.
 CONFIG.LAGS           The value of the parameter LAGS.
+THRESHOLD.THRESHOLD   Release 1.1. Detection threshold of the next dwell to arm. Byte
+                      lanes 0 to 2 follow ``s_axil_wstrb``. Any value is accepted.
 ====================  =====================================================================
 
 STATUS.BUSY, ARMED and CORE_RESET are core levels read directly at the edge
 that accepts the read. A hardware set of an IRQ_STATUS bit at the same edge as
-a write that clears it leaves the bit set. CODE_TAPS and CODE_SEED are copied
-by the core when it arms, so a write during a dwell takes effect at the next
-arm and never changes a dwell under way.
+a write that clears it leaves the bit set. CODE_TAPS, CODE_SEED and
+THRESHOLD are copied by the core when it arms, so a write during a dwell
+takes effect at the next arm and never changes a dwell under way.
 
 4.4 Interrupt
 -------------
@@ -266,11 +278,12 @@ correlator finished the last pass of a dwell, or at the edge that accepted an
 early TLAST. It stays due until the core arms, and a core reset cancels it.
 After a core reset the core therefore waits for START even if CONTINUOUS is 1.
 
-At the arming edge the core copies CODE_TAPS and CODE_SEED into its own
-copies, raises ``s_axis_tready`` and STATUS.ARMED and BUSY after that edge,
+At the arming edge the core copies CODE_TAPS, CODE_SEED and, from release
+1.1, THRESHOLD into its own copies, raises ``s_axis_tready`` and STATUS.ARMED
+and BUSY after that edge,
 and sends the acknowledge if PENDING is 1. An automatic re-arm with PENDING
-at 1 thus clears it too. A change of CONTINUOUS, CODE_TAPS or CODE_SEED that
-commits at the arming edge is not seen by that arm.
+at 1 thus clears it too. A change of CONTINUOUS, CODE_TAPS, CODE_SEED or
+THRESHOLD that commits at the arming edge is not seen by that arm.
 
 The next capture can start while the last pass of the previous dwell is still
 being combined and sent, so in continuous mode dwells follow each other at the
@@ -330,7 +343,9 @@ delivered, so a result stream cut by a reset ends without TLAST, and the next
 dwell's words start again at bin 0. ``s_axis_tready`` and ``m_axis_tvalid``
 are low for the whole reset. A beat or result word presented but not accepted
 when the reset begins is not transferred. The result FIFO is emptied. The
-register block, CODE_TAPS, CODE_SEED and CONTINUOUS keep their values.
+register block, CODE_TAPS, CODE_SEED, THRESHOLD and CONTINUOUS keep their
+values, and the core's copy of THRESHOLD returns to 0x3F_FFFF until the next
+arm.
 A read accepted at or after the first axi edge that sees the core in reset
 returns STATUS.CORE_RESET at 1, and BUSY and ARMED at 0, until the core leaves
 reset. Because the capture keeps no frame alignment, a source that
@@ -346,7 +361,8 @@ An AXI reset returns every register to its reset value and holds
 or data was accepted but which had not committed is lost. A write that had
 committed is undone by the reset with every other register value, and its
 response is not sent. A read whose response had not been accepted is lost. The core is not reset. A dwell under way completes from
-the core's copies of the code registers, and its result words are sent. Its
+the core's copies of the code registers and THRESHOLD, and its result words
+are sent. Its
 events whose axi edge falls in the reset are lost, so neither IRQ_STATUS nor
 DWELL_COUNT records them. Because CONTINUOUS returns to 0, the core does not
 arm again after the dwells that have armed.
@@ -429,6 +445,13 @@ CONTINUOUS written at the edge at which the    the core acts on the old value
 core reads it
 CODE_TAPS or CODE_SEED written during a dwell  used from the next arm
 CODE_TAPS or CODE_SEED at the arming edge      the arm copies the old value
+THRESHOLD written during a dwell (1.1)         used from the next arm, never by the
+                                               tail of the dwell under way
+THRESHOLD at the arming edge (1.1)             the arm copies the old value
+THRESHOLD one axi edge before the arming       the arm copies the new value
+edge (1.1)
+THRESHOLD read at the edge at which a write    the read returns the old value
+commits (1.1)
 Early TLAST with CONTINUOUS 1                  FRAME_ERROR, dwell aborted, core arms again
 Early TLAST with CONTINUOUS 0                  FRAME_ERROR, dwell aborted, core idle until
                                                START, or arms if PENDING is 1

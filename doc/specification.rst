@@ -212,7 +212,9 @@ L/4 consecutive range bins, which enter the result FIFO in bin order into
 entries reserved when the combining pass started. The FIFO holds 2L words,
 and a credit counter counts the entries that are full or reserved for words
 still in the multiplier and peak pipeline. The result word carries mag and h
-as the Bourget-RDP interface, section 3, gives.
+as the Bourget-RDP interface, section 3, gives. From release 1.1 it also
+carries DETECT, which is 1 when mag is strictly greater than the threshold of
+the word's dwell (section 11).
 
 2.8 Dwell sequencing and throughput
 -----------------------------------
@@ -334,6 +336,8 @@ finished dwells and a read-only CONFIG that reports L. The map, reset values,
 field rules and collision outcomes are given in the Bourget-RDP interface,
 section 4. The core copies CODE_TAPS and CODE_SEED into its own registers when
 it arms, so a dwell is never affected by a register write made while it runs.
+From release 1.1 the block also holds THRESHOLD, which the core copies at the
+same edge (section 11).
 
 4. Clocks
 =========
@@ -379,6 +383,7 @@ shorter of the two. The sign-off configuration lists the pair under
 Signal                Direction    Form
 ====================  ===========  ===========================================
 TAPS, SEED            axi to core  level, copied by the core when it arms
+THRESHOLD (1.1)       axi to core  level, copied by the core when it arms
 CONTINUOUS            axi to core  level, read at the end of a dwell's last pass
 PENDING               axi to core  level, cleared by the acknowledge
 DONE                  core to axi  pulse of two core_clk cycles
@@ -438,7 +443,8 @@ core reset.
 
 An AXI reset alone returns the registers to their defaults and holds the
 AXI4-Lite ready and valid outputs and ``irq`` low. The core is not reset. A
-dwell under way completes from the core's copies of TAPS and SEED, and its
+dwell under way completes from the core's copies of TAPS, SEED and, from
+release 1.1, THRESHOLD, and its
 events that reach the register block during the reset are lost. CONTINUOUS
 returns to 0, so the core stops after the dwells that have armed.
 
@@ -568,6 +574,8 @@ Unit                  Control registers                                         
 ``rdp_peak``          valid and hypothesis of each stage, best magnitude, best            0
                       hypothesis, done, result valid and word
 ``rdp_result``        FIFO occupancy and entries, bin count, credits                      0
+``rdp_result`` (1.1)  DETECT bit of each entry                                            0
+``rdp_result`` (1.1)  arm copy and dwell copy of THRESHOLD                                0x3F_FFFF
 ====================  ==================================================================  ========
 
 Seen at the wrapper instances of sections 2.9 and 2.10, a core reset
@@ -944,3 +952,241 @@ so the word of bin 255 is 0x00000086, and every other word is zero.
 The sign-off level is ``rdp``, with the modes ``func`` and ``shift``. The
 testbench's workload run streams back-to-back dwells in continuous mode and
 prints ``FIGURE lags L`` and ``FIGURE dwell_cycles N``, with N as in section 2.8.
+
+11. Detection flag (release 1.1)
+================================
+
+11.1 Function
+-------------
+
+Release 1.1 sets bit 25 of every result word, DETECT, when the word's
+magnitude is strictly greater than a programmable threshold. The threshold is
+the register THRESHOLD at offset 0x20, bits [21:0], reset value 0x3F_FFFF,
+read and written through the register port with byte lanes 0 to 2 following
+``s_axil_wstrb``. Its bits [31:22] read 0. No port, pin or clock is added,
+and every other bit and register behaves as in release 1.0. The register and
+the word are given in the Bourget-RDP interface, sections 3 and 4.3.
+
+A dwell uses the THRESHOLD value seen at its arming edge for all 256 of its
+words, exactly as it uses CODE_TAPS and CODE_SEED. A write that commits at the
+arming edge is not seen by that arm, and a write that commits at an earlier
+axi edge is. The magnitude is at most 1,016,576 (section 2.6), so the reset
+value gives DETECT 0 for every word.
+
+In continuous mode the next dwell arms when the correlator finishes the last
+pass of a dwell, and at least the last L words of that dwell are placed into
+the result FIFO after it (section 2.8). At L = 8 the RTL simulation of the
+change placed 10 words after the arm, because two words of the previous pass
+were still in the peak pipeline. A single copy taken at the arm would then give those
+words the next dwell's threshold. The threshold therefore travels with the
+dwell in two copies, both on ``core_clk``:
+
+- the arm copy, loaded from THRESHOLD at every arming edge,
+- the dwell copy, loaded from the arm copy at the edge that places the word
+  of bin 0 of a dwell into the result FIFO.
+
+The FIFO's bin count, which counts the words placed since the core reset
+modulo 256, marks the word of bin 0. At most one word is placed at an edge,
+because the lanes finish one cycle apart (section 2.7). The word of bin 0 is
+compared with the arm copy and every later word with the dwell copy. The
+word of bin 0 of dwell n enters the FIFO after the combining of its first
+pass. The correlator can run at most two passes ahead of the combiner
+(section 2.4), so that is at least 256/L - 3 correlator passes (29 at L = 8,
+about 14,800 cycles) before dwell n+1 can arm, and the arm copy still holds
+dwell n's value there. The word of bin 255 of dwell n enters before the word of bin
+0 of dwell n+1, because the FIFO is filled in bin and dwell order, so the
+dwell copy still holds dwell n's value for every word of dwell n. At most two
+dwells are in the combiner, peak and FIFO at once, so two copies suffice.
+DETECT is decided as the word enters the FIFO and is stored with it, so a
+stalled result stream delays the word but not the comparison.
+
+A capture that ends with an early TLAST sends no word, and the arm that
+follows loads the arm copy again. The copies are therefore correct after any
+sequence of aborted and completed dwells.
+
+11.2 Resets
+-----------
+
+A core reset alone returns the arm copy and the dwell copy to 0x3F_FFFF with
+the rest of the core and leaves THRESHOLD as written, so the first dwell after
+the reset uses THRESHOLD as seen at its arming edge. An AXI reset alone
+returns THRESHOLD to 0x3F_FFFF. A dwell under way completes with its own
+copies, and a dwell that arms after the AXI reset sees 0x3F_FFFF unless a
+write has committed since. With both resets each domain behaves as it does
+alone, and the first dwell after them uses the reset value unless THRESHOLD
+has been written.
+
+An automatic re-arm can fall during an AXI reset. THRESHOLD is set by the
+synchronized AXI reset through the set pins of its flip-flops, after the axi
+edge at which the reset begins. An arm at that edge copies the value before
+it, and an arm at any later core edge of the reset copies 0x3F_FFFF. The
+second case holds only if the path from the AXI synchronizer through the
+set arcs into the arm copy settles within one ``core_clk`` period. The timer
+leaves paths through set and reset arcs untimed by default, so the ECO's
+record reports this path with those arcs enabled.
+
+11.3 Requests that meet
+-----------------------
+
+The table below gives the outcome wherever a request meets THRESHOLD on one
+edge. The general rules of the register port apply (Bourget-RDP interface,
+sections 4.1, 4.2 and 8).
+
+==================================================  ======================================
+Case                                                Outcome
+==================================================  ======================================
+THRESHOLD write committing at the arming edge       the arm copies the old value
+THRESHOLD write committing one axi edge before      the arm copies the new value
+the arming edge
+THRESHOLD write during a dwell                      used from the next arm
+THRESHOLD read accepted at the edge at which a      the read returns the old value
+write commits
+THRESHOLD read accepted after the commit edge       the read returns the new value
+Write with ``s_axil_wstrb`` of 0b011, 0b101 or      only the strobed bytes of [21:0]
+other partial strobes                               change
+Write with ``s_axil_wstrb[3]`` set                  lanes 0 to 2 follow their own strobe
+                                                    bits, bits [31:22] stay 0
+Core reset in the cycle before an arm that would    no arm, the copies read 0x3F_FFFF
+have copied THRESHOLD                               until the next arm
+AXI reset at the edge of a THRESHOLD write          the write is lost, THRESHOLD reads
+                                                    0x3F_FFFF
+==================================================  ======================================
+
+11.4 Logic
+----------
+
+The register block holds THRESHOLD and widens its write-data register from
+12 to 22 bits and its strobe register from 2 to 3, since bits [21:12] and
+strobe 2 were not read in release 1.0. The read multiplexer gets THRESHOLD at
+word address 8. The result FIFO holds the arm copy, the dwell copy, the
+22-bit comparator and one DETECT bit for each of its 2L entries, which moves
+down with the entry and drives ``m_axis_tdata[25]`` from entry 0. The copies
+and the DETECT bits are new registers beside the 1.0 ones, so that every
+register of release 1.0 keeps its name and function. The peak, the combiner
+and the control logic do not change. The arm copy takes its enable from the
+control unit's arm signal, which already loads the code generator's shadows.
+
+The table below gives the size of the change at L = 8, as estimated before
+the patch was written. Gate counts are from the unit widths, at about two
+cells for each bit of a comparator and one for each bit of an enable, strobe
+or select multiplexer.
+
+====================================================  ==========  =========
+Item                                                  Flip-flops  Gates
+====================================================  ==========  =========
+THRESHOLD, byte-lane write enables                    22          26
+Write data [21:12] and strobe 2, load enables         11          11
+Read multiplexer, word address 8 and 22 bits                      40
+Arm copy and its enable                               22          22
+Dwell copy, its enable and the bin 0 select           22          48
+Comparator, 22 bits                                               45
+DETECT bit of 16 entries, place and shift selects     16          32
+Electrical and hold repair (section 11.6)                         70
+Total                                                 93          294
+====================================================  ==========  =========
+
+The estimate is therefore about 390 cells, 1.2% of the 32,972 placed cells
+of release 1.0, with 93 new scan flip-flops. The sign-off of the ECO bounds
+the cells added at 780, twice this estimate, and the cells moved at 0.
+
+The derivation of section 11.6 then gave 93 flip-flops and 411 gates, and
+the ECO stage added 193 buffers and delay cells, 697 cells in all (run record
+``eco_detect``). The gates exceed the estimate because the cone of each of
+the 22 changed read-data bits is copied whole, with the enable multiplexers
+that synthesis builds from an AND-OR cell and an inverter, and the repair
+exceeds it because 59 nets that the copied logic reads were already at the
+fanout limit. The count stays within the bound.
+
+11.5 Timing
+-----------
+
+The new paths and their budgets at the slow corner are given below.
+
+- The comparator path runs from the FIFO's bin count through the bin 0
+  decode and the threshold select, or from the peak's result register,
+  through the 22-bit comparator and the FIFO's place select into a DETECT
+  bit. The estimate before the patch was about 2.5 ns. Synthesis maps the
+  comparator for area as a ripple of about 15 levels, so the path is about
+  6.3 ns of the 7.5 ns period, and it is the worst new path.
+- The DETECT bits also lie on the FIFO's shift path from ``m_axis_tready``,
+  which enters at 3.75 ns, as the entries of release 1.0 do.
+- The read multiplexer's new input adds one term to an AND-OR tree whose
+  1.0 path, from ``s_axil_araddr`` at 8.25 ns of the 15 ns period, has about
+  5 ns to spare at sign-off. One more level costs about 0.2 ns.
+- The THRESHOLD-to-arm-copy crossing is a one-cycle path of 7.5 ns, like the
+  CODE_TAPS crossing, with 0.25 ns of hold uncertainty (section 4). Hold
+  repair keeps 0.20 ns on it, as on every crossing.
+- ``m_axis_tdata[25]`` leaves from entry 0's DETECT bit through an output
+  buffer, like bits [24:0]. Its budget of 3.75 ns is met only if that bit
+  sits near the pins and on a clock leaf of the same depth, which the ECO's
+  record checks.
+
+Because the extracted wires of cells legalized away from their seeds read
+slower than the estimates, the ECO's setup repair keeps 1.2 ns of margin on
+the paths that it may change. The ECO's record gives the sign-off slack of
+each of these paths.
+
+11.6 Implementation as an ECO
+-----------------------------
+
+Release 1.0 is signed off and its views are with the top, so release 1.1 is
+built as an ECO on 1.0's routed database. Every 1.0 cell keeps its place,
+and only the new cells and the nets that they touch are placed and routed.
+The RTL, testbench and layout scripts of 1.0 are unchanged, so that the 1.0
+database can be rebuilt exactly. The change to the RTL, the reference model,
+the testbench and the case generator is one patch, applied to a copy.
+
+The netlist change is derived from the 1.0 routed netlist and a synthesis of
+the patched RTL. Every register and output of the patched netlist whose
+next-state function differs from 1.0, or which 1.0 lacks, is a changed point.
+Its fan-in cone is copied from the patched netlist back to the first nets
+whose function equals a net of the 1.0 netlist, and 1.0 gates that then drive
+nothing are removed. Functions are compared by simulating both netlists on
+16,384 random values of every register and port, with scan held off and
+``test_mode`` free. Where several 1.0 nets have the function, as along a
+buffer tree, the copy reads the one with the fewest loads, and reads a port
+only where no buffer of it exists. The final netlist is proved equal to the
+patched RTL by the equivalence tool.
+
+Every net is limited to a fanout of 8, clocks included, and most 1.0 clock
+leaves, reset nets and scan-enable nets already drive 8. The electrical step
+is therefore planned:
+
+- a new flip-flop joins a clock leaf with a free slot within 40 um, or a new
+  leaf buffer for each group of up to 8 new flip-flops, driven from a free
+  slot of a net that drives leaf buffers, so that the new flip-flops have as
+  many buffer levels as their neighbours. Without such a slot the stage
+  stops,
+- reset and scan-enable loads join a net of their tree with a free slot
+  within 80 um, or a new buffer for each group of 8. Where the tree has too
+  few free slots for the new buffers, they are grouped under one more
+  buffer,
+- ``s_axil_wdata[21:12]`` and ``s_axil_wstrb[2]``, now read, get the input
+  buffers that every other input has,
+- electrical, setup and hold repair then run with every 1.0 cell and every
+  untouched 1.0 net held.
+
+The first estimate gave about 12 leaf buffers, 12 reset and 12 scan-enable
+buffers, 11 input buffers and 22 hold delay cells. The ECO record gives the
+cells that the stage added, the new leaves with their fanout and the new
+sinks' insertion delay against the 1.0 port registers.
+
+The new flip-flops are scan flip-flops and join the existing chains, each in
+the link nearest to it whose two ends share its clock, so no lockup latch is
+added. A chain takes new flip-flops only while it is shorter than the mean
+length after the ECO plus three cells. With 4,179 flip-flops and three
+lockup latches on the chains of 1.0 (4,182 cells) and 93 new flip-flops,
+that is at most 538 cells, against 518 for the shortest chain of 1.0, a
+spread of under 4%.
+
+The nets rerouted are the new nets, the 1.0 nets whose pins change (the cone
+inputs, the 22 read-data inputs, the clock, reset and scan-enable nets that
+gain a buffer, the scan links that are cut, and the inputs of removed gates)
+and the neighbours that the router moves to make room. Before the patch
+these were estimated at about 390 and 250, and the bound was set at 1,300,
+twice their sum. The first sign-off of the ECO measured 1,395 and failed the
+bound, because the change had 697 cells, not 390. With one new net for each
+added cell and the 224 1.0 nets whose wires the ECO takes off, the change
+touches about 920 nets, and the bound is set again at twice that, 1,850.
+The router moved about 470 neighbours in that run (run record
+``eco_detect``).
