@@ -135,6 +135,20 @@ critical-paths: $(FLOW_OUT)/final.odb flow/report_critical.tcl
 	    || { tail -20 $(CRITICAL_OUT).log; exit 1; }
 	@grep -h "^critical " $(CRITICAL_OUT).log
 
+# Worst setup path of each interface, and of the ECO's new logic where the
+# layout has it, at the slow corner with the extraction given
+PORT_PATHS_SPEF ?= $(CRITICAL_SPEF)
+PORT_PATHS_OUT  ?= $(BUILD)/checks/port_paths
+
+.PHONY: port-paths
+port-paths: $(FLOW_OUT)/final.odb flow/report_port_paths.tcl
+	@test -r $(PORT_PATHS_SPEF) || { echo "port-paths: no extraction $(PORT_PATHS_SPEF)"; exit 1; }
+	@mkdir -p $(PORT_PATHS_OUT)
+	PORT_PATHS_SPEF=$(PORT_PATHS_SPEF) PORT_PATHS_OUT=$(PORT_PATHS_OUT) \
+	    $(PNR) -log $(PORT_PATHS_OUT)/port_paths.log flow/report_port_paths.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(PORT_PATHS_OUT)/port_paths.log; exit 1; }
+	@grep -h "^port_paths " $(PORT_PATHS_OUT)/port_paths.log
+
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
