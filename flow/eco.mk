@@ -154,6 +154,19 @@ $(ECO_FLOW)/rdp.gds: $(ECO_FLOW)/final.def flow/merge_gds.py $(GDS_LEFS) $(GDS_L
 	    || { tail -5 $(ECO_FLOW)/logs/rdp.gds.log; rm -f $@; exit 1; }
 	@grep -h "^merge_gds" $(ECO_FLOW)/logs/rdp.gds.log
 
+# New clock leaves, sink latency and new paths, one corner a session
+ECO_REPORT_OUT := $(ECO_DIR)/reports
+
+$(ECO_REPORT_OUT)/eco_%.rpt: $(ECO_FLOW)/final.odb flow/report_eco.tcl
+	@mkdir -p $(@D)
+	FLOW_OUT=$(ECO_FLOW) ECO_REPORT_CORNER=$* ECO_REPORT_OUT=$(ECO_REPORT_OUT) ECO_PREFIX=$(ECO_PREFIX) \
+	    $(PNR) -log $(ECO_REPORT_OUT)/eco_$*.log flow/report_eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_REPORT_OUT)/eco_$*.log; rm -f $@; exit 1; }
+
+.PHONY: eco-report
+eco-report: $(ECO_REPORT_OUT)/eco_slow.rpt $(ECO_REPORT_OUT)/eco_fast.rpt
+	@cat $^
+
 .PHONY: eco-flow
 eco-flow: $(ECO_FLOW)/final.odb $(ECO_FLOW)/rdp.gds $(ECO_DIR)/frozen_except.same
 

@@ -141,7 +141,8 @@ PORT_PATHS_SPEF ?= $(CRITICAL_SPEF)
 PORT_PATHS_OUT  ?= $(BUILD)/checks/port_paths
 
 .PHONY: port-paths
-port-paths: $(FLOW_OUT)/final.odb flow/report_port_paths.tcl
+port-paths: flow/report_port_paths.tcl
+	@test -r $(FLOW_OUT)/final.odb || { echo "port-paths: no layout $(FLOW_OUT)/final.odb"; exit 1; }
 	@test -r $(PORT_PATHS_SPEF) || { echo "port-paths: no extraction $(PORT_PATHS_SPEF)"; exit 1; }
 	@mkdir -p $(PORT_PATHS_OUT)
 	PORT_PATHS_SPEF=$(PORT_PATHS_SPEF) PORT_PATHS_OUT=$(PORT_PATHS_OUT) \

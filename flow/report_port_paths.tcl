@@ -44,7 +44,7 @@ if {[llength $new_flops]} {
 set report [open $out_dir/port_paths.rpt w]
 puts $report [format "%-14s %9s  %-50s %s" group slack_ns startpoint endpoint]
 foreach {name ends} $groups {
-    set path [lindex [find_timing_paths -path_delay max {*}$ends -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay max {*}$ends -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} { flow_fail "no path for $name" }
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
