@@ -56,6 +56,8 @@ include tools/equivalence.mk
 -include tools/simulation.mk
 -include tools/layout.mk
 -include flow/flow.mk
+-include flow/eco.mk
+-include tools/eco.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 
@@ -77,6 +79,7 @@ cases:
 
 SIGNOFF        := signoff
 SIGNOFF_CONFIG := signoff/rdp.toml
+SIGNOFF_DETECT := signoff/rdp_detect.toml
 CHECK_GROUPS   := lock,design,bench,coverage,mutants
 CHECK_NETLIST  := $(BUILD)/flow/6_detail_place.v
 CHECK_PLACED   := $(BUILD)/flow/6_detail_place.def
@@ -89,9 +92,9 @@ define signoff_verdict
 	    || { echo "check: $$(tail -n 1 $(1))"; exit 1; }
 endef
 
-.PHONY: check check-model check-function check-placed check-early
-check: check-model check-function check-placed check-early
-	@echo "check: 5 passed, 0 failed"
+.PHONY: check check-model check-function check-function-detect check-placed check-early
+check: check-model check-function check-function-detect check-placed check-early
+	@echo "check: 6 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -102,6 +105,14 @@ check-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS) --out $(BUILD)/ci/function \
 	    2>&1 | tee $(BUILD)/ci/function.log
 	$(call signoff_verdict,$(BUILD)/ci/function.log)
+
+# The same groups on release 1.1's patched copy, whose model and cases
+# are checked when the patch is applied.
+check-function-detect: eco-source
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_DETECT) --only $(CHECK_GROUPS) --out $(BUILD)/ci/function-detect \
+	    2>&1 | tee $(BUILD)/ci/function-detect.log
+	$(call signoff_verdict,$(BUILD)/ci/function-detect.log)
 
 check-placed: flow-place
 	$(MAKE) --no-print-directory equivalence NETLIST=$(CHECK_NETLIST)
@@ -120,12 +131,26 @@ check-early: flow-place
 # One whole run of the sign-off command in both modes at every corner, then
 # the project's own checks on the same layout. A verdict other than PASS
 # leaves the target failed, with each miss listed in signoff/pending.
-SIGNOFF_OUT := $(BUILD)/signoff/rdp
+SIGNOFF_OUT        := $(BUILD)/signoff/rdp
+SIGNOFF_DETECT_OUT := $(BUILD)/signoff/rdp_detect
 
-.PHONY: signoff signoff-run
-signoff: flow-route views
+# The project's own checks on the ECO's layout, netlists and chains
+ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
+              XSTATE_NETLIST=$(ECO_DIR)/synth/rdp.v TARGETS_DEF=$(ECO_FLOW)/final.def \
+              TARGETS_SPEF_slow=$(ECO_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(ECO_FLOW)/final_fast.spef \
+              RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))"
+
+ECO_READ_BACK := VIEWS_DIR=$(ECO_VIEWS) CHECKS_OUT=$(BUILD)/checks-detect
+
+.PHONY: signoff signoff-run signoff-run-detect check-own-detect
+signoff: flow-route views eco-flow eco-views eco-equivalence
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-run-detect
 	$(MAKE) --no-print-directory check-own check-own-selftest
+	$(MAKE) --no-print-directory check-own-detect
+
+check-own-detect:
+	$(MAKE) --no-print-directory check-own check-own-selftest $(ECO_CHECKS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -136,6 +161,12 @@ signoff-run:
 	@tail -n 1 $(BUILD)/signoff/rdp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp.log)"; exit 1; }
 
+signoff-run-detect:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_DETECT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DETECT_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_detect.log
+	@tail -n 1 $(BUILD)/signoff/rdp_detect.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_detect.log)"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
@@ -145,21 +176,35 @@ signoff-run:
 # runs/signoff.csv), and the project's own checks run on the same layout.
 # The critical paths are printed with sign-off's extraction and the views
 # are read back for the release record. Any failure fails the target.
-RELEASE_OUT := $(BUILD)/release/rdp
+RELEASE_OUT        := $(BUILD)/release/rdp
+RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
 
-.PHONY: release release-run
+.PHONY: release release-run release-run-detect
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
-	$(MAKE) --no-print-directory flow-route views
+	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence
 	$(MAKE) --no-print-directory release-run
+	$(MAKE) --no-print-directory release-run-detect
 	$(MAKE) --no-print-directory check-own check-own-selftest
+	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(ECO_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-detect/port_paths \
+	    PORT_PATHS_SPEF=$(RELEASE_DETECT_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
-	@echo "release: SIGNOFF PASS, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)
+	@echo "release: SIGNOFF PASS on both configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT) 2>&1 | tee $(BUILD)/release/rdp.log
 	@tail -n 1 $(BUILD)/release/rdp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp.log)"; exit 1; }
+
+release-run-detect:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_DETECT) --release --out $(RELEASE_DETECT_OUT) 2>&1 | tee $(BUILD)/release/rdp_detect.log
+	@tail -n 1 $(BUILD)/release/rdp_detect.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_detect.log)"; exit 1; }

@@ -1,0 +1,152 @@
+# =============================================================================
+# rdp_detect.toml
+# Sign-off of the detection-flag ECO, release 1.1
+# =============================================================================
+
+# The removed cells' names come from the ECO stage, which writes them into
+# a table of its own for the frozen comparison (flow/eco.mk).
+include = ["signoff/rdp_detect.limits.toml", "eco/detect/frozen_except.toml"]
+design  = "eco/detect/design.json"
+
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The layout's build folder, which a trial run can point elsewhere
+[vars]
+flow_out = "build/eco/detect/flow"
+
+# =============================================================================
+# Built files
+# =============================================================================
+
+[files]
+synth = "build/eco/detect/synth/rdp.v"
+def   = "$flow_out/final.def"
+gds   = "$flow_out/rdp.gds"
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdp_shift.sdc"]
+
+# =============================================================================
+# Pin checks
+# =============================================================================
+
+# The same testbench with checkers bound to the clock-gate and SRAM cells,
+# which judge the clock pulses and SRAM accesses against the rules of the
+# specification. The bench of design.json must stay at the ports, so the
+# binds stand in a bench of their own.
+[[extra_bench]]
+top       = "rdp_tb"
+files     = ["build/eco/detect/src/tb/rdp_reference.sv", "build/eco/detect/src/tb/rdp_pins.sv", "build/eco/detect/src/tb/rdp_watch.sv", "build/eco/detect/src/tb/rdp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +cases=build/eco/detect/src/tests/cases/", "+test=random +seed=1 +cases=build/eco/detect/src/tests/cases/", "+test=random +seed=2 +cases=build/eco/detect/src/tests/cases/", "+test=extreme +cases=build/eco/detect/src/tests/cases/", "+test=stalls +cases=build/eco/detect/src/tests/cases/", "+test=tlast +cases=build/eco/detect/src/tests/cases/", "+test=reset_core +cases=build/eco/detect/src/tests/cases/", "+test=reset_axi +cases=build/eco/detect/src/tests/cases/", "+test=reset_both +seed=1 +cases=build/eco/detect/src/tests/cases/", "+test=registers +cases=build/eco/detect/src/tests/cases/", "+test=start_reset +cases=build/eco/detect/src/tests/cases/", "+test=threshold +cases=build/eco/detect/src/tests/cases/"]
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+# In shift mode test_mode bypasses both synchronizers, so each reset pin
+# reaches its domain's flops directly and scan controls them.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes each reset pin around its synchronizer for scan"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters a two-stage synchronizer of its own domain"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "test=workload"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from axi_clk to core_clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "s_axil_bresp", "s_axil_rresp"]
+reason = "result word bits 31:26 are zero and every register response is OKAY, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[3]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-aligned and at most 22 bits wide, so the byte address bits, data bits 31:22 and their strobe are ignored"
+
+# =============================================================================
+# ECO against release 1.0
+# =============================================================================
+
+# Release 1.0's final layout is the start. Filler cells are not compared,
+# and the removed cells are listed by the ECO stage.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "cells removed by the ECO drive nothing once the read multiplexer and the constant bit 25 are rebuilt (specification, section 11.6)"
+
+# Bounds of the specification, section 11.6
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 780
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1850
+
+# =============================================================================
+# Outline, fixed at RTL freeze
+# =============================================================================
+
+[[goal]]
+figure = "die_width_um"
+min    = 2200
+max    = 2200
+
+[[goal]]
+figure = "die_height_um"
+min    = 1120
+max    = 1120
