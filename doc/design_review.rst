@@ -186,3 +186,168 @@ specification.
        of the result words is unaffected.
      - Bench run ``tlast``: early TLAST with CONTINUOUS at 1 and at
        0, then a full dwell checked bit-exact.
+
+2. Release 1.1, detection flag
+==============================
+
+The plan of the detection-flag ECO was reviewed before the patch was
+written, and section 11 of the specification was then reviewed once more
+by a reviewer who had only the requirements, the specification, the
+interface and the change. E1 and E2 are the findings on the plan. E3 to
+E17 are those on section 11, which was corrected as the fix column says.
+Bench runs named below are those of the patched bench in the ECO's
+sign-off configuration, and layout figures are in the run record
+``eco_detect``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The functional constraints limit every net to a fanout of 8, clocks
+       included, and 456 of the 540 register clock leaves of 1.0 drive 8.
+       New flip-flops joined to their nearest leaves make those drive 9, the
+       AXI reset nets into the register block carry 8 each, and
+       ``s_axil_wdata[21:12]`` and ``s_axil_wstrb[2]`` have no input buffer
+       once they are read. The THRESHOLD-to-copy crossing needs hold cells.
+     - serious
+     - The ECO stage has a planned electrical step: free leaf slots or new
+       leaf buffers fed one level up, reset and scan-enable loads on free
+       slots or new buffers, input buffers, then repair with every 1.0 cell
+       held (section 11.6).
+     - Sign-off's electrical, slack and clocks checks on the ECO layout, and
+       the ECO record's table of new leaves and their fanout.
+   * - E2
+     - The frozen comparison skips filler cells, so an ``except`` naming them
+       matches nothing and fails, and a start given as the layout tool's own
+       database cannot be read.
+     - minor
+     - No ``except`` for fillers, and ``start`` is the 1.0 final DEF.
+     - The frozen check of the ECO's sign-off configuration.
+   * - E3
+     - An automatic re-arm falls during an AXI reset. Which THRESHOLD value
+       an arm at the reset's entry edge or one core edge later copies was
+       not stated, and the path through the flip-flops' set arcs into the
+       arm copy is untimed by default.
+     - serious
+     - Section 11.2 gives the outcome of an arm at and after the entry edge
+       and requires the set-arc path to settle in one ``core_clk`` period.
+     - Bench run ``threshold_reset`` (each reset alone and both, mid-traffic).
+       The set-arc path is reported in the ECO record. The sweep of the
+       reset's entry edge around an automatic re-arm was not run.
+   * - E4
+     - At the reset THRESHOLD every word has DETECT 0, so mutants of the
+       comparator, of the copy selection and of strobe 2 survive the 1.0
+       cases.
+     - serious
+     - Every case gets a threshold in its configuration, chosen so that
+       words fall below, at and above it (section 10), and the bench gets
+       the runs of the ECO plan.
+     - Bench runs ``threshold_edges``, ``threshold_arm``,
+       ``threshold_continuous``, ``threshold_reset`` and
+       ``threshold_register``, and the mutant run on the patched RTL.
+   * - E5
+     - The ECO removes 1.0 cells that then drive nothing, which the frozen
+       placement comparison counts, and repair could resize 1.0 drivers.
+     - serious
+     - The ECO stage writes its removed cells, make compares them with the
+       committed ``except`` table, and every 1.0 cell and untouched net is
+       held during repair (section 11.6).
+     - The frozen check of the ECO sign-off, and the table comparison of
+       make, seen to fail on an edited table.
+   * - E6
+     - A new leaf buffer fed from a full parent breaks the fanout limit, one
+       fed from higher up clocks its flip-flops early, and the new port
+       registers of ``m_axis_tdata[25]`` and the write data could sit at
+       another clock latency than their 1.0 neighbours.
+     - serious
+     - New leaf buffers take a free slot of a net that drives leaf buffers,
+       so they have the same depth, and the stage stops where none is free
+       (section 11.6). Section 11.5 states the output budget of bit 25.
+     - Sign-off's port budgets and clocks checks, and the ECO record's
+       insertion delay of the new sinks against the 1.0 port registers.
+   * - E7
+     - Stitching by location gives one chain 30 to 60 of the result FIFO's
+       flip-flops, against the planned 16, and the 1.0 chain lengths did not
+       add up.
+     - minor
+     - A chain takes new flip-flops only while it is shorter than the mean
+       after the ECO plus three cells, in links whose ends share the clock
+       (section 11.6).
+     - Scan shift through all eight chains of the ECO netlist (own check on
+       the ECO layout).
+   * - E8
+     - If two words entered the FIFO at one edge, the second would be
+       compared before the dwell copy is loaded, and the bin 0 marker was
+       not named.
+     - minor
+     - Section 11.1 states that at most one word is placed at an edge and
+       that the FIFO's bin count marks bin 0.
+     - Bench run ``threshold_continuous``, whose words of bins 0 to 7 and
+       248 to 255 straddle the thresholds of consecutive dwells.
+   * - E9
+     - The arm-copy margin was derived from 31 passes, but with a stalled
+       stream only 256/L - 3 passes are sure.
+     - minor
+     - Section 11.1 gives 256/L - 3 passes.
+     - Bench run ``threshold_continuous`` with the result stream stalled.
+   * - E10
+     - The copies' reset value is not observable, and the DETECT bits'
+       reset was not stated, so bit 25 could be unknown after reset.
+     - minor
+     - Section 6.6 gives the DETECT bits at 0 and the copies at 0x3F_FFFF.
+       The copies keep their reset so that they are known after it.
+     - Four-state reset runs on the patched RTL and the ECO's synthesized
+       netlist (own check on the ECO layout).
+   * - E11
+     - The row for ``s_axil_wstrb[3]`` read as if the whole write were
+       ignored.
+     - minor
+     - Section 11.3 says that lanes 0 to 2 follow their own strobes.
+     - Bench run ``threshold_register``, with every strobe pattern.
+   * - E12
+     - The repair count left out fanout buffers on nets that the change
+       loads, the output buffer of bit 25 and antenna diodes.
+     - minor
+     - Section 11.4 gives the measured count beside the estimate.
+     - The ECO record's table of added cells by kind.
+   * - E13
+     - The 22 hold cells on the crossing were asserted, not derived.
+     - minor
+     - Hold repair adds delay cells only where the analysis needs them.
+     - The ECO record gives the cells added by hold repair and the hold
+       slack of the crossing.
+   * - E14
+     - The bound on rerouted nets had no basis for its neighbour term, and
+       the routing mode was not stated.
+     - minor
+     - Section 11.6 derives the bound from the measured change and states
+       that only touched nets lose their wires before detailed routing.
+     - The ``nets_rerouted`` goal of the ECO sign-off.
+   * - E15
+     - Where several 1.0 nets have the function that a copied gate needs,
+       the derivation did not say which one it reads.
+     - minor
+     - Section 11.6: the net with the fewest loads, and a port only where
+       it has no buffer.
+     - The equivalence of the ECO's final netlist with the patched RTL, and
+       sign-off's electrical check.
+   * - E16
+     - The integration notes did not say what changes for the top between
+       the two releases.
+     - minor
+     - The integration notes give the changed views, the new register and
+       bit, and the chain lengths.
+     - The integration notes, section on release 1.1.
+   * - E17
+     - If make rebuilt a 1.0 layout other than the released one, the ECO
+       would keep cells of a layout that the top never received.
+     - minor
+     - make compares the rebuilt final DEF with the committed digest of
+       release 1.0 before the ECO starts.
+     - The digest comparison of make, seen to fail on a wrong digest.

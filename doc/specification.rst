@@ -949,6 +949,36 @@ rounded product part is then C/4 or Sn/4 rounded half up. For hypotheses 0, 3,
 1, 2, 5 and 6 they are 71 and 106 with magnitude 132. Hypothesis 0 wins the tie,
 so the word of bin 255 is 0x00000086, and every other word is zero.
 
+From release 1.1 each case also holds a THRESHOLD value, the third value
+of its configuration, and its result words carry DETECT. The table below
+gives the values. They put words just below, at and above the threshold, and
+in the cases that the testbench streams back to back (``default_config``,
+``random_1`` and ``random_2``, then ``extreme_negative`` and
+``extreme_positive``) the last words of each dwell would change DETECT
+under the next dwell's threshold.
+
+====================  ==========  =========  ==========================================
+Case                  THRESHOLD   Detected   Why
+====================  ==========  =========  ==========================================
+``random_1``          0x002EE0    83         near the median magnitude
+``random_2``          0x3F_FFFF   0          reset value, no word detects
+``random_3``          0x002C00    128        near the median magnitude
+``extreme_negative``  0x0747BB    0          equal to every word, all three byte lanes
+``extreme_positive``  0           256        every word detects
+``impulse``           0x3F_FFFF   0          keeps the hand-checked word 0x00000086
+``default_config``    0x0029EE    128        one word at 10,734 and one at 10,735
+``target``            0x002710    6          the peak and five noise words
+``zero``              0           0          0 > 0 is false
+====================  ==========  =========  ==========================================
+
+The testbench of release 1.1 adds the runs ``threshold_register``,
+``threshold_edges``, ``threshold_arm``, ``threshold_continuous`` and
+``threshold_reset``, which the sign-off runs together as ``threshold``, and
+checks bit 25 of every word of every run against the threshold that its
+dwell armed with. A START arms on a core edge that is not an axi edge, where
+no write can commit, so the arming-edge cases use the re-arm after an early
+TLAST, placed by the bench on an axi edge.
+
 The sign-off level is ``rdp``, with the modes ``func`` and ``shift``. The
 testbench's workload run streams back-to-back dwells in continuous mode and
 prints ``FIGURE lags L`` and ``FIGURE dwell_cycles N``, with N as in section 2.8.
@@ -1090,12 +1120,15 @@ of release 1.0, with 93 new scan flip-flops. The sign-off of the ECO bounds
 the cells added at 780, twice this estimate, and the cells moved at 0.
 
 The derivation of section 11.6 then gave 93 flip-flops and 411 gates, and
-the ECO stage added 193 buffers and delay cells, 697 cells in all (run record
-``eco_detect``). The gates exceed the estimate because the cone of each of
-the 22 changed read-data bits is copied whole, with the enable multiplexers
-that synthesis builds from an AND-OR cell and an inverter, and the repair
-exceeds it because 59 nets that the copied logic reads were already at the
-fanout limit. The count stays within the bound.
+the ECO stage added 200 cells, 697 in all (run record ``eco_detect``): 12
+clock leaf buffers, 6 reset and 12 scan-enable buffers, 11 input buffers, 69
+fanout and capacitance buffers, 53 buffers and 15 remapped gates of setup
+repair (which took out 7 copied gates) and 22 hold delay cells. The gates
+exceed the estimate because the cone of each of the 22 changed read-data
+bits is copied whole, with the enable multiplexers that synthesis builds
+from an AND-OR cell and an inverter, and the repair exceeds it because 59
+nets that the copied logic reads were already at the fanout limit. The
+count stays within the bound.
 
 11.5 Timing
 -----------
