@@ -167,6 +167,14 @@ $(ECO_REPORT_OUT)/eco_%.rpt: $(ECO_FLOW)/final.odb flow/report_eco.tcl
 eco-report: $(ECO_REPORT_OUT)/eco_slow.rpt $(ECO_REPORT_OUT)/eco_fast.rpt
 	@cat $^
 
+# Picture of the added cells over the released ones
+$(ECO_DIR)/eco_cells.png: $(FLOW_OUT)/final.def $(ECO_FLOW)/final.def scripts/draw_eco_cells.py
+	$(PYTHON) scripts/draw_eco_cells.py $(FLOW_OUT)/final.def $(ECO_FLOW)/final.def $@ \
+	    $(addprefix --lef ,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef))
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/eco_cells.png
+
 .PHONY: eco-flow
 eco-flow: $(ECO_FLOW)/final.odb $(ECO_FLOW)/rdp.gds $(ECO_DIR)/frozen_except.same
 
