@@ -92,7 +92,7 @@ reason = "the chains are stitched by location after global placement"
 # =============================================================================
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/detect/src/tests/cases/"
 
 # =============================================================================
 # Structure
