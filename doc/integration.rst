@@ -101,3 +101,37 @@ The south edge carries the result stream from x 100 to 440 um and the sample
 stream from x 700 to 2,000 um, at a 10 um pitch, in the neighbour's order.
 The west edge carries the other 121 pins between y 40 and 460 um, with both
 clock pins near y 250 um. The north and east edges carry no pins.
+
+4. Release 1.1
+==============
+
+Release 1.1 adds the detection flag: bit 25 of each result word is DETECT,
+and the register THRESHOLD at 0x20 sets the threshold of the next dwell to
+arm (Bourget-RDP interface, sections 3 and 4.3). It was built as an ECO on
+the routed database of release 1.0, so every release 1.0 cell keeps its
+place (Bourget-RDP specification, section 11.6). The table below gives what
+changes for the top between the views of the two releases.
+
+======================  ====================================================
+View or rule            Release 1.1 against release 1.0
+======================  ====================================================
+Ports, pins, outline    unchanged: the same ports, pin shapes, pin order and
+                        die, and no new clock
+``rdp.lef``             the same pins and outline; obstructions follow the
+                        new routes
+``rdp.v``, ``rdp_pg.v`` 697 cells added and 70 removed, none moved
+``rdp.gds``             new cells and routes inside the core
+Timing models           ``m_axis_tdata[25]`` gets a clock-to-output arc,
+                        and ``s_axil_wdata[21:12]`` and ``s_axil_wstrb[2]``
+                        get setup and hold arcs, since the block now reads
+                        them
+``rdp_*.spef``          extraction of the changed layout
+SDC                     unchanged
+Scan chains             the same eight chains and ports, 4,275 cells in all
+                        in place of 4,182, so test patterns must be made
+                        again from the 1.1 netlist
+Software                THRESHOLD reads 0x003F_FFFF after reset in 1.1 and
+                        0 in 1.0, which tells the releases apart. A write
+                        takes effect from the next arm, also in continuous
+                        mode.
+======================  ====================================================

@@ -34,3 +34,5 @@ place_landing_pinned,2026-12-23,5aedf24,global route,8,,,514684,1.168,0.000,0.08
 place_landing_pinned_fifo,2026-12-23,5aedf24,global route,8,,,516638,1.041,0.000,0.081,32,,landing registers pinned and a fence on the result FIFO; wire 2.639 m
 closure_second,2026-12-23,1551105,final,8,32972,,542729,0.891,0.000,0.069,0,0,clean checkout; whole sign-off PASS with --record; core_clk +1.134 axi_clk +0.891; IR 0.133%; 59.49 mW; wire 2.027 m; own checks pass
 release_1_0,2026-12-23,3cbeed2,final,8,32972,,542729,0.891,0.000,0.069,0,0,make release from a clean checkout; SIGNOFF PASS at the release bars (30 passed); own checks; lag loop +1.226 ns with sign-off extraction; views read back
+eco_detect_trial_margin,2026-12-23,331e86f,final,8,,,,0.626,0.000,0.058,0,0,ECO trial with 0.5 ns setup margin; comparator path +0.626 ns after routing; not adopted
+eco_detect,2026-12-23,4053e96,final,8,33599,,553301,0.891,0.000,0.061,0,0,detection-flag ECO on release 1.0; SIGNOFF PASS rdp and rdp_detect with --record; 697 added 70 removed 0 moved 1395 nets rerouted; core_clk +0.970; 60.12 mW; wire 2.103 m

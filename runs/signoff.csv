@@ -15,3 +15,19 @@ rdp,setup_slack_ns,0.891189
 rdp,synth_cells,27006
 rdp,timed_endpoints,24512
 rdp,wire_length_um,2.02734e+06
+rdp_detect,bench_dwell_cycles,16967
+rdp_detect,bench_lags,8
+rdp_detect,cell_area_um2,553301
+rdp_detect,core_area_um2,2.32645e+06
+rdp_detect,die_area_um2,2.464e+06
+rdp_detect,dwell_overhead_cycles,583
+rdp_detect,excepted_endpoints,2568
+rdp_detect,exceptions,6
+rdp_detect,hold_slack_ns,0.06095
+rdp_detect,max_delays_ns,21.375
+rdp_detect,period_ns,7.5
+rdp_detect,power_mw,60.1225
+rdp_detect,setup_slack_ns,0.890815
+rdp_detect,synth_cells,27512
+rdp_detect,timed_endpoints,25165
+rdp_detect,wire_length_um,2.10325e+06
