@@ -85,18 +85,18 @@ was nearer. No 1.0 cell moved.
 The table below gives the clock arrival at the new registers and at their
 released neighbours, from ``make eco-report`` with the flow's extraction.
 
-==========================================  =====  =============  =============
-Sinks                                       Count  Slow mean (ns) Fast mean (ns)
-==========================================  =====  =============  =============
-New write data [21:12] and strobe 2         11     1.797          0.763
-Released write data [11:0] and strobes      14     1.797          0.760
-New THRESHOLD                               22     1.832          0.780
-New arm copy                                22     1.702          0.717
-New dwell copy                              22     1.694          0.711
-New DETECT bits                             16     1.693          0.711
-New DETECT bit of entry 0 (port register)   1      1.719          0.721
-Released entry 0, bits 24:0                 25     1.678          0.706
-==========================================  =====  =============  =============
+==========================================  =====  ==============  ==============
+Sinks                                       Count  Slow mean (ns)  Fast mean (ns)
+==========================================  =====  ==============  ==============
+New write data [21:12] and strobe 2         11     1.797           0.763
+Released write data [11:0] and strobes      14     1.797           0.760
+New THRESHOLD                               22     1.832           0.780
+New arm copy                                22     1.702           0.717
+New dwell copy                              22     1.694           0.711
+New DETECT bits                             16     1.693           0.711
+New DETECT bit of entry 0 (port register)   1      1.719           0.721
+Released entry 0, bits 24:0                 25     1.678           0.706
+==========================================  =====  ==============  ==============
 
 The new port registers sit within 22 ps of their neighbours at the slow
 corner. Four new ``axi_clk`` leaves and eight ``core_clk`` leaves were fed
