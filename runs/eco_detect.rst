@@ -216,11 +216,13 @@ Port skew (ns)               0.215          0.208
   with a configuration error: its power workload named the run
   ``test=workload``, but the patched bench's runs carry ``+cases`` as well.
   The workload now names the whole run, and the rerun passed.
-- Mutants on the patched RTL: 96.7% and 95% with the pin checks, 93.3% and
-  75% with the design's own bench, which binds at a release. The survivors
-  are mutants of release 1.0's code generator (13, which was proved
-  equivalent on 1.0, and 93). The one mutant that the draw puts in the new
-  logic, an inverted DETECT shift in the FIFO, is caught.
+- Mutants on the patched RTL: 29 of 30 and 19 of 20 in control logic with
+  the pin checks, and 29 of 30 and 15 of 20 with the design's own bench,
+  which binds at a release. The survivors are mutants of release 1.0's
+  units: 13, which was proved equivalent on the unchanged code generator,
+  and 93, and with the design's own bench 90, 94, 102 and 109. The one
+  mutant that the draw puts in the new logic, an inverted DETECT shift in
+  the FIFO, is caught.
 
 Unchecked: metal density, as in release 1.0. The sweep of the AXI reset's
 entry edge around an automatic re-arm (review row E3) was not run on the

@@ -36,3 +36,4 @@ closure_second,2026-12-23,1551105,final,8,32972,,542729,0.891,0.000,0.069,0,0,cl
 release_1_0,2026-12-23,3cbeed2,final,8,32972,,542729,0.891,0.000,0.069,0,0,make release from a clean checkout; SIGNOFF PASS at the release bars (30 passed); own checks; lag loop +1.226 ns with sign-off extraction; views read back
 eco_detect_trial_margin,2026-12-23,331e86f,final,8,,,,0.626,0.000,0.058,0,0,ECO trial with 0.5 ns setup margin; comparator path +0.626 ns after routing; not adopted
 eco_detect,2026-12-23,4053e96,final,8,33599,,553301,0.891,0.000,0.061,0,0,detection-flag ECO on release 1.0; SIGNOFF PASS rdp and rdp_detect with --record; 697 added 70 removed 0 moved 1395 nets rerouted; core_clk +0.970; 60.12 mW; wire 2.103 m
+release_1_1,2026-12-23,d44466e,final,8,33599,,553301,0.891,0.000,0.061,0,0,make release from a clean checkout; SIGNOFF PASS rdp (30) and rdp_detect (31) at the release bars; own checks on both; both views read back

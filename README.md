@@ -21,20 +21,62 @@ placed is drawn in `runs/img/unit_placement.png`.
 
 ## Status
 
-This is **release 1.0** of the block, commit 3cbeed2 (tag `v1.0`), and it
-is **signed off**. `make release` from a clean checkout of that commit
-rebuilt every result, gave SIGNOFF PASS at the sign-off command's release
-bars in both modes (`func` and `shift`) at the slow, typical and fast
-corners, with nothing pending and every figure within 2% of
-`runs/signoff.csv`, and passed the project's own checks (scan shift through
-every chain, four-state reset, layout and clock targets) on the same layout
-(run record `release_1_0`). The hand-off views were read back as the top
-would read them (run record `views_read_back`), and the lag loop and SRAM
-read path are printed in full in run record `lag_loop_release`.
+The block has two signed-off releases. Each is named by its commit; the
+repository carries no release tags.
 
-The table gives each target of the specification against its measured
-figure, with the run record in `runs/`. Sign-off figures are from the
-release run `release_1_0`.
+- **Release 1.1**, commit d44466e, adds the detection flag: bit 25 of each
+  result word is DETECT and the register THRESHOLD at 0x20 sets the
+  threshold (interface, sections 3 and 4.3; specification, section 11). It
+  was built as an ECO on release 1.0's routed database: 697 cells added, 70
+  removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
+- **Release 1.0**, commit 3cbeed2, the block without the flag (run record
+  `release_1_0`).
+
+`make release` from a clean checkout of d44466e rebuilt release 1.0's
+database, applied the patch in `eco/detect/` to a copy of the sources,
+built the ECO, and gave SIGNOFF PASS at the sign-off command's release bars
+on both configurations, `signoff/rdp.toml` (release 1.0) and
+`signoff/rdp_detect.toml` (release 1.1), in both modes (`func` and `shift`)
+at the slow, typical and fast corners, with nothing pending and every
+figure within 2% of `runs/signoff.csv`. The project's own checks (scan
+shift through every chain, four-state reset, layout and clock targets)
+passed on both layouts, and the 1.1 views were read back as the top would
+read them (run record `release_1_1`). What changes for the top between the
+two releases is in the integration notes, section 4.
+
+The worst `axi_clk` setup path of both releases, +0.891 ns at the slow
+corner, runs from `scan_in[1]` to the scan data pin of
+`u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
+there. The worst functional register-port path is given beside it in each
+table.
+
+### Release 1.1
+
+Sign-off figures are from the release run `release_1_1`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `release_1_1` |
+| ECO bounds | 0 cells moved, at most 780 added, 1,850 nets rerouted | 0 moved, 697 added, 70 removed, 1,395 nets rerouted | `release_1_1`, `eco_detect` |
+| Equivalence | final netlist equal to the patched RTL | EQUIVALENT | `release_1_1` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.970, typical +1.947, fast +2.492 ns, TNS 0 | `release_1_1` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.891 (scan path), typical +1.573, fast +1.975 ns, TNS 0; worst functional register-port path +2.351 ns (`s_axil_araddr[7]` to `u_regs.s_axil_rdata[21]`) | `release_1_1` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.077, `axi_clk` +0.061 ns (fast), TNS 0 | `release_1_1` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.671, typical +13.100, fast +14.448 ns, TNS 0 | `release_1_1` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.046, typical +13.820, fast +14.858 ns, TNS 0 | `release_1_1` |
+| New paths, slow corner | positive slack | into the new registers +0.998 ns, out of them +2.335 ns, `m_axis_tdata[25]` +2.485 ns; crossing +4.538 ns | `release_1_1`, `eco_detect` |
+| Dwell overhead | at most 700 cycles | 583 | `release_1_1` |
+| Static IR drop | at most 3% per rail | VDD 0.133% (1.59 mV), VSS 0.118% (1.41 mV) | `release_1_1` |
+| Power, workload | no limit | 60.12 mW | `release_1_1` |
+| Cells | at most 60,000 | 33,599 placed, 27,512 in a fresh synthesis of the patch | `release_1_1` |
+| DRC, LVS | clean | 0 markers, LVS match | `release_1_1` |
+| Coverage | 90% lines and branches | 99.64% lines, 99.56% branches | `release_1_1` |
+| Mutants | 85% and 70% caught | design's bench 96.7% (29 of 30), 75% (15 of 20); with the pin checks 29 of 30, 19 of 20 | `release_1_1`, `eco_detect` |
+| Scan chains | eight, balanced | 538, 538, 538, 538, 538, 538, 529 and 518 cells | `eco_detect` |
+
+### Release 1.0
+
+Sign-off figures are from the release run `release_1_0`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +84,7 @@ release run `release_1_0`.
 | Standard cells | about 30,000 (at most 60,000) | 27,006 synthesized (26,383 without buffers) | `library_revision` |
 | Size parameter | nearest 30,000 cells, 4 to 16 | 8 (4 lags: 16,102, 16 lags: 50,054) | `synth_size` |
 | `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +1.134, typical +2.073, fast +2.510 ns, TNS 0 | `release_1_0` |
-| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.891, typical +1.574, fast +1.975 ns, TNS 0 | `release_1_0` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.891 (scan path), typical +1.574, fast +1.975 ns, TNS 0; worst functional register-port path +3.662 ns (`s_axil_araddr[5]` to `u_regs.s_axil_rdata[5]`) | `release_1_0`, `release_1_1` |
 | Hold, `func` | WNS >= 0 | `core_clk` +0.072, `axi_clk` +0.069 ns (fast), TNS 0 | `release_1_0` |
 | `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +11.948, typical +13.838, fast +14.870 ns, TNS 0 | `release_1_0` |
 | `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +13.474, typical +14.629, fast +15.320 ns, TNS 0 | `release_1_0` |
@@ -60,18 +102,12 @@ release run `release_1_0`.
 | Mutants | 85% and 70% caught | design's bench 96.7% (29 of 30), 75% (15 of 20); with the pin checks (CI) 29 of 30, 19 of 20 | `release_1_0`, `mutants_second` |
 
 The RTL was frozen at commit 7f268f4 (run record `rtl_freeze`) and has not
-changed since. The block is flat, so the flat timing that the requirements
+changed since; release 1.1's change lives in the patch in `eco/detect/`,
+which make applies to a copy under `build/`. The block is flat, so the flat timing that the requirements
 ask for across a hierarchy is the sign-off command's own timing of this
 level.
 
-Closed since the first release candidate: the outline is in the locked
-limits, the grid has Metal5 straps over the whole core, every step reads
-the same library revision, the SRAM landing registers are placed at their
-pins, and four of six mutant survivors are caught by pin checks (run records
-`library_revision`, `power_grid_metal5`, `placement_units`,
-`mutants_second`, `closure_second`).
-
-Open points:
+Open points, for both releases unless named:
 
 - Mutant 93 (the code generator's step enable stuck at 1) survives, and no
   proof of its equivalence finished (run record `mutants_second`). A
@@ -85,6 +121,13 @@ Open points:
   rules.
 - The clock-pin skew bound of 0.2 ns must be checked at the top (integration
   notes, section 3.1).
+- Release 1.1: the sweep of the AXI reset's entry edge around an automatic
+  re-arm (review row E3) was not run on the bench; only its path through
+  THRESHOLD's set arcs was timed (+2.827 ns at the slow corner, run record
+  `eco_detect`).
+- Release 1.1: the 1.0 DEF that the ECO starts from is checked against a
+  digest of the rebuild made in the same session, not against files kept
+  from the release 1.0 run.
 
 ## Tools
 
@@ -98,15 +141,20 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild, whole sign-off, then the project's own checks
-    make release        # from a clean checkout: rebuild, sign-off at the release bars, own checks
+    make signoff        # rebuild both releases, whole sign-off of each, own checks on both
+    make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
+    make eco-views      # release 1.1 views in build/eco/detect/views
+    make eco-report     # the ECO's new leaves, sink latency and new paths
+    make release        # from a clean checkout: both releases, release bars, own checks
 
 ## Test command
 
     make check
 
 This runs the reference model's self-test and case check, the sign-off
-groups lock, design, bench, coverage and mutants, the layout flow through
+groups lock, design, bench, coverage and mutants on both configurations
+(release 1.1 on the patched copy, whose model and cases are checked when
+the patch is applied), the layout flow through
 detailed placement (whose stages fail on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence check of the placed netlist against the RTL, the floorplan
@@ -122,8 +170,9 @@ and scan check with its self-test on faulty layouts, and `signoff run
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout stages, pin order, floorplan and scan check |
-| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views |
+| `flow/` | layout stages, ECO stages, pin order, floorplan and scan check |
+| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the ECO's netlist change and its picture |
+| `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
