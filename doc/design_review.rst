@@ -319,9 +319,9 @@ sign-off configuration, and layout figures are in the run record
    * - E13
      - The 22 hold cells on the crossing were asserted, not derived.
      - minor
-     - Hold repair adds delay cells only where the analysis needs them.
-     - The ECO record gives the cells added by hold repair and the hold
-       slack of the crossing.
+     - Hold repair adds cells only where the analysis needs them.
+     - The ECO record gives the cells added by hold repair (21 buffers on
+       the crossing, one on a scan link) and the hold slack of the crossing.
    * - E14
      - The bound on rerouted nets had no basis for its neighbour term, and
        the routing mode was not stated.

@@ -1123,7 +1123,7 @@ The derivation of section 11.6 then gave 93 flip-flops and 411 gates, and
 the ECO stage added 200 cells, 697 in all (run record ``eco_detect``): 12
 clock leaf buffers, 6 reset and 12 scan-enable buffers, 11 input buffers, 69
 fanout and capacitance buffers, 53 buffers and 15 remapped gates of setup
-repair (which took out 7 copied gates) and 22 hold delay cells. The gates
+repair (which took out 7 copied gates) and 22 hold buffers. The gates
 exceed the estimate because the cone of each of the 22 changed read-data
 bits is copied whole, with the enable multiplexers that synthesis builds
 from an AND-OR cell and an inverter, and the repair exceeds it because 59
@@ -1139,8 +1139,9 @@ The new paths and their budgets at the slow corner are given below.
   decode and the threshold select, or from the peak's result register,
   through the 22-bit comparator and the FIFO's place select into a DETECT
   bit. The estimate before the patch was about 2.5 ns. Synthesis maps the
-  comparator for area as a ripple of about 15 levels, so the path is about
-  6.3 ns of the 7.5 ns period, and it is the worst new path.
+  comparator for area as a ripple of about 15 levels, so the path took
+  about 6.3 ns of the 7.5 ns period before the ECO's setup repair, which
+  then rebuffered it.
 - The DETECT bits also lie on the FIFO's shift path from ``m_axis_tready``,
   which enters at 3.75 ns, as the entries of release 1.0 do.
 - The read multiplexer's new input adds one term to an AND-OR tree whose
