@@ -18,7 +18,10 @@ EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_LAGS  ?=
 EQ_NAME  := $(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 EQ_RUN   := $(EQ_DIR)/$(EQ_NAME)
-EQ_REF   := $(EQ_DIR)/reference$(EQ_LAGS)
+EQ_REF   ?= $(EQ_DIR)/reference$(EQ_LAGS)
+
+# The RTL of the reference, which a patched copy replaces
+EQ_RTL_FILES ?= $(RTL_FILES)
 
 .PHONY: eqcheck equivalence
 eqcheck: $(EQ_RUN)/pass
@@ -31,12 +34,12 @@ equivalence: eqcheck
 # The scan outputs are tied low in the RTL and driven by the chains in the
 # layout, so they are left out of both sides.
 $(EQ_REF)/inputs.sha256: FORCE $(EQ_LIBS)
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQ_LIBS) tools/equivalence.mk,$(SYNTH_VERSION) LAGS=$(EQ_LAGS))
+	$(call content_stamp,$(EQ_RTL_FILES) $(EQ_LIBS) tools/equivalence.mk,$(SYNTH_VERSION) LAGS=$(EQ_LAGS))
 
 $(EQ_REF)/rdp_ref.v: $(EQ_REF)/inputs.sha256
 	$(SYNTH_TOOL) ref --top rdp $(addprefix --lib ,$(EQ_LIBS)) \
 	    $(if $(EQ_LAGS),-G LAGS=$(EQ_LAGS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	    --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    --findings $(@D)/findings.txt -o $@ $(EQ_RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -n 30 $(@D)/ref.log; exit 1; }
 
 # ----------------------------------------------------------------------------

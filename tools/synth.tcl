@@ -2,7 +2,7 @@
 # synth.tcl : gatesyn synthesis of rdp at the slow corner
 # ============================================================================
 
-lassign $argv file_list sdc_file out_dir threads lags
+lassign $argv file_list sdc_file out_dir threads lags estimate
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -73,6 +73,13 @@ puts "clock gates kept: [llength $clock_gates]"
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+
+# A grade whose paths come near its period builds with the SDC's derate in
+# the layout estimate and aims short of the period, because the scan
+# multiplexers that the flow swaps in after the floorplan are not yet there.
+if {$estimate ne ""} {
+    set_layout_estimate -figures $estimate
+}
 
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
