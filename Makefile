@@ -58,6 +58,8 @@ include tools/equivalence.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include tools/eco.mk
+-include flow/grade.mk
+-include tools/grade.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 
@@ -93,8 +95,10 @@ define signoff_verdict
 endef
 
 .PHONY: check check-model check-function check-function-detect check-placed check-early
-check: check-model check-function check-function-detect check-placed check-early
-	@echo "check: 6 passed, 0 failed"
+.PHONY: check-function-grade check-placed-grade check-early-grade
+check: check-model check-function check-function-detect check-placed check-early \
+       check-function-grade check-placed-grade check-early-grade
+	@echo "check: 9 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -124,6 +128,28 @@ check-early: flow-place
 	    2>&1 | tee $(BUILD)/ci/early.log
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
 
+# The 160 MHz grade. Without a patch of its own the grade runs release
+# 1.1's RTL, whose coverage and mutants check-function-detect runs.
+SIGNOFF_GRADE      := signoff/rdp_160.toml
+GRADE_CHECK_GROUPS := $(if $(GRADE_PATCH),$(CHECK_GROUPS),lock,design,bench)
+GRADE_PLACED       := $(GRADE_FLOW)/6_detail_place
+
+check-function-grade: grade-design
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_GRADE) --only $(GRADE_CHECK_GROUPS) --out $(BUILD)/ci/function-grade \
+	    2>&1 | tee $(BUILD)/ci/function-grade.log
+	$(call signoff_verdict,$(BUILD)/ci/function-grade.log)
+
+check-placed-grade: grade-place grade-selftest
+	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_PLACED).v
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest FLOW_OUT=$(GRADE_FLOW) CHECK_DEF=$(GRADE_PLACED).def
+
+check-early-grade: grade-place
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_GRADE) --early $(GRADE_PLACED).def --out $(BUILD)/ci/early-grade \
+	    2>&1 | tee $(BUILD)/ci/early-grade.log
+	$(call signoff_verdict,$(BUILD)/ci/early-grade.log)
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -133,6 +159,7 @@ check-early: flow-place
 # leaves the target failed, with each miss listed in signoff/pending.
 SIGNOFF_OUT        := $(BUILD)/signoff/rdp
 SIGNOFF_DETECT_OUT := $(BUILD)/signoff/rdp_detect
+SIGNOFF_GRADE_OUT  := $(BUILD)/signoff/rdp_160
 
 # The project's own checks on the ECO's layout, netlists and chains
 ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
@@ -142,15 +169,33 @@ ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v
 
 ECO_READ_BACK := VIEWS_DIR=$(ECO_VIEWS) CHECKS_OUT=$(BUILD)/checks-detect
 
-.PHONY: signoff signoff-run signoff-run-detect check-own-detect
-signoff: flow-route views eco-flow eco-views eco-equivalence
+# The same for the grade's layout
+GRADE_CHECKS := CHECKS_OUT=$(BUILD)/checks-grade SCAN_NETLIST=$(GRADE_FLOW)/final.v SCAN_CHAINS=$(GRADE_FLOW)/scan_chains.txt \
+                XSTATE_NETLIST=$(GRADE_SYNTH_DIR)/rdp.v TARGETS_DEF=$(GRADE_FLOW)/final.def \
+                TARGETS_PLACED_DEF=$(GRADE_FLOW)/6_detail_place.def TARGETS_SDC=$(GRADE_SDC) \
+                TARGETS_SPEF_slow=$(GRADE_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(GRADE_FLOW)/final_fast.spef \
+                RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))"
+
+GRADE_READ_BACK := VIEWS_DIR=$(GRADE_VIEWS) CHECKS_OUT=$(BUILD)/checks-grade
+
+.PHONY: signoff signoff-run signoff-run-detect signoff-run-grade check-own-detect check-own-grade grade-build
+signoff: flow-route views eco-flow eco-views eco-equivalence grade-build
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-run-detect
+	$(MAKE) --no-print-directory signoff-run-grade
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
+	$(MAKE) --no-print-directory check-own-grade
 
 check-own-detect:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(ECO_CHECKS)
+
+check-own-grade:
+	$(MAKE) --no-print-directory check-own check-own-selftest $(GRADE_CHECKS)
+
+# The grade's layout, views and the equivalence of its final netlist
+grade-build: grade-design grade-views
+	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -167,6 +212,12 @@ signoff-run-detect:
 	@tail -n 1 $(BUILD)/signoff/rdp_detect.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_detect.log)"; exit 1; }
 
+signoff-run-grade:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_GRADE) $(SIGNOFF_FLAGS) --out $(SIGNOFF_GRADE_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_160.log
+	@tail -n 1 $(BUILD)/signoff/rdp_160.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_160.log)"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
@@ -178,24 +229,32 @@ signoff-run-detect:
 # are read back for the release record. Any failure fails the target.
 RELEASE_OUT        := $(BUILD)/release/rdp
 RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
+RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
 
-.PHONY: release release-run release-run-detect
+.PHONY: release release-run release-run-detect release-run-grade
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
-	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence
+	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build
 	$(MAKE) --no-print-directory release-run
 	$(MAKE) --no-print-directory release-run-detect
+	$(MAKE) --no-print-directory release-run-grade
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
+	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(ECO_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-detect/port_paths \
 	    PORT_PATHS_SPEF=$(RELEASE_DETECT_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory critical-paths FLOW_OUT=$(GRADE_FLOW) CRITICAL_OUT=$(BUILD)/checks-grade/critical \
+	    CRITICAL_SPEF=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(GRADE_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-grade/port_paths \
+	    PORT_PATHS_SPEF=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)
-	@echo "release: SIGNOFF PASS on both configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(GRADE_READ_BACK)
+	@echo "release: SIGNOFF PASS on the three configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
@@ -208,3 +267,9 @@ release-run-detect:
 	$(SIGNOFF) run $(SIGNOFF_DETECT) --release --out $(RELEASE_DETECT_OUT) 2>&1 | tee $(BUILD)/release/rdp_detect.log
 	@tail -n 1 $(BUILD)/release/rdp_detect.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_detect.log)"; exit 1; }
+
+release-run-grade:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_GRADE) --release --out $(RELEASE_GRADE_OUT) 2>&1 | tee $(BUILD)/release/rdp_160.log
+	@tail -n 1 $(BUILD)/release/rdp_160.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_160.log)"; exit 1; }

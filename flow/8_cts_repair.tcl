@@ -139,6 +139,17 @@ foreach bterm [$block getBTerms] {
     lappend bare [$bterm getName]
 }
 if {[llength $bare]} { flow_fail "[llength $bare] inputs without a port buffer, such as [lrange $bare 0 4]" }
+
+# With FLOW_HOLD_PORT_NETS set, the wire from each input to its buffer is
+# held, because setup repair at 6.25 ns hangs a second buffer on the core
+# reset pin, under its bound, beside the synchronizer.
+if {[info exists ::env(FLOW_HOLD_PORT_NETS)] && $::env(FLOW_HOLD_PORT_NETS)} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk axi_clk}} continue
+        $net setDoNotTouch true
+    }
+}
 connect_supplies
 detailed_placement
 

@@ -186,13 +186,17 @@ $(VIEWS_OUT)/rdp_%.spef: $(FLOW_OUT)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_OUT)/rdp_func.sdc $(VIEWS_OUT)/rdp_shift.sdc: $(VIEWS_OUT)/%.sdc: constraints/%.sdc
+$(VIEWS_OUT)/rdp_func.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/rdp_shift.sdc: $(FLOW_SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The timing models are written from the functional SDC without its
 # driving cells, which would add the clock port's buffer to every arc.
-$(VIEWS_OUT)/model_func.sdc: constraints/rdp_func.sdc
+$(VIEWS_OUT)/model_func.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	grep -v "^ *set_driving_cell" $< > $@
 
