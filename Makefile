@@ -246,10 +246,9 @@ release:
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(ECO_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-detect/port_paths \
 	    PORT_PATHS_SPEF=$(RELEASE_DETECT_OUT)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory critical-paths FLOW_OUT=$(GRADE_FLOW) CRITICAL_OUT=$(BUILD)/checks-grade/critical \
-	    CRITICAL_SPEF=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(GRADE_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-grade/port_paths \
-	    PORT_PATHS_SPEF=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory grade-paths GRADE_SPEF_slow=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory grade-classes GRADE_SPEF_slow=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef \
+	    GRADE_SPEF_fast=$(RELEASE_GRADE_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)

@@ -128,8 +128,10 @@ CRITICAL_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/rdp/parasitics/slow_1p0
 CRITICAL_OUT  ?= $(BUILD)/checks/critical
 
 .PHONY: critical-paths
-critical-paths: $(FLOW_OUT)/final.odb flow/report_critical.tcl
+critical-paths: flow/report_critical.tcl
+	@test -r $(FLOW_OUT)/final.odb || { echo "critical-paths: no layout $(FLOW_OUT)/final.odb"; exit 1; }
 	@test -r $(CRITICAL_SPEF) || { echo "critical-paths: no extraction $(CRITICAL_SPEF)"; exit 1; }
+	@mkdir -p $(dir $(CRITICAL_OUT))
 	CRITICAL_SPEF=$(CRITICAL_SPEF) CRITICAL_OUT=$(CRITICAL_OUT) \
 	    $(PNR) -log $(CRITICAL_OUT).log flow/report_critical.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(CRITICAL_OUT).log; exit 1; }
@@ -280,3 +282,28 @@ check-floorplan-selftest: $(CHECK_DEF)
 	        || { echo "selftest: $$fault did not fail $$item"; exit 1; }; \
 	done
 	@echo "selftest: every fault fails the check"
+
+# ---------------------------------------------------------------------------
+# Closure classes
+# ---------------------------------------------------------------------------
+
+# Worst path and near-critical endpoints of each class, setup at the slow
+# corner and hold at the fast one, on a stage's database with its wire
+# estimate or on a routed one with the extraction of each corner given.
+CLASSES_STAGE ?= 6_detail_place
+CLASSES_OUT   ?= $(FLOW_OUT)/reports/classes_$(CLASSES_STAGE)
+CLASSES_SPEF_slow ?=
+CLASSES_SPEF_fast ?=
+
+.PHONY: classes
+classes: flow/report_classes.tcl
+	@test -r $(FLOW_OUT)/$(CLASSES_STAGE).odb || { echo "classes: no layout $(FLOW_OUT)/$(CLASSES_STAGE).odb"; exit 1; }
+	@mkdir -p $(CLASSES_OUT)
+	@for corner in slow fast; do \
+	    spef=$$( [ $$corner = slow ] && echo "$(CLASSES_SPEF_slow)" || echo "$(CLASSES_SPEF_fast)" ); \
+	    env CLASSES_CORNER=$$corner CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_OUT=$(CLASSES_OUT) \
+	        $${spef:+CLASSES_SPEF=$$spef} \
+	        $(PNR) -log $(CLASSES_OUT)/classes_$$corner.log flow/report_classes.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(CLASSES_OUT)/classes_$$corner.log; exit 1; }; \
+	done
+	@cat $(CLASSES_OUT)/classes_slow.rpt $(CLASSES_OUT)/classes_fast.rpt

@@ -100,7 +100,7 @@ grade-design: $(GRADE_DIR)/bench.same grade-source eco-source
 # constraints and folders.
 GRADE_LAYOUT := $(MAKE) --no-print-directory $(GRADE_FLOW_VARS)
 
-.PHONY: grade-place grade-global-route grade-route grade-views grade-images
+.PHONY: grade-place grade-global-route grade-route grade-views grade-images grade-classes grade-paths
 grade-place: $(GRADE_DIR)/released.same $(GRADE_SYNTH_DIR)/rdp.v
 	$(GRADE_LAYOUT) flow-place
 
@@ -115,6 +115,23 @@ grade-views: grade-route
 
 grade-images: grade-route
 	$(GRADE_LAYOUT) flow-images
+
+# Reports on the grade's layout, which never rebuild it. The extraction of
+# a sign-off run is given as GRADE_SPEF_slow and GRADE_SPEF_fast, or else
+# the flow's own is read.
+GRADE_SPEF_slow ?= $(GRADE_FLOW)/final_slow.spef
+GRADE_SPEF_fast ?= $(GRADE_FLOW)/final_fast.spef
+GRADE_REPORTS   ?= $(BUILD)/checks-grade
+
+GRADE_CLASSES_STAGE ?= final
+
+grade-classes:
+	$(GRADE_LAYOUT) classes CLASSES_STAGE=$(GRADE_CLASSES_STAGE) CLASSES_OUT=$(GRADE_REPORTS)/classes_$(GRADE_CLASSES_STAGE) \
+	    $(if $(filter final,$(GRADE_CLASSES_STAGE)),CLASSES_SPEF_slow=$(GRADE_SPEF_slow) CLASSES_SPEF_fast=$(GRADE_SPEF_fast))
+
+grade-paths:
+	$(GRADE_LAYOUT) critical-paths CRITICAL_OUT=$(GRADE_REPORTS)/critical CRITICAL_SPEF=$(GRADE_SPEF_slow)
+	$(GRADE_LAYOUT) port-paths PORT_PATHS_OUT=$(GRADE_REPORTS)/port_paths PORT_PATHS_SPEF=$(GRADE_SPEF_slow)
 
 # ---------------------------------------------------------------------------
 # Self-tests of the grade's make checks
