@@ -119,6 +119,7 @@ foreach driver {u_core_reset.u_bypass u_axi_reset.u_bypass} {
 }
 connect_supplies
 
+
 # ============================================================================
 # Port buffers
 # ============================================================================
@@ -164,6 +165,24 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 connect_supplies
 detailed_placement
+
+# Resets into crossings
+# With FLOW_RESET_CROSSING set, setup and hold repair also time the paths
+# from each reset synchronizer through the set and clear arcs of its
+# registers into the other clock's registers, which may be out of reset
+# and sampling. The same paths into the reset's own domain end at
+# registers that the reset holds, so they are left out.
+if {[info exists ::env(FLOW_RESET_CROSSING)] && $::env(FLOW_RESET_CROSSING)} {
+    set ::sta_preset_clear_arcs_enabled 1
+    foreach mode $flow_modes {
+        set_mode $mode
+        foreach {sync clock} {u_core_reset core_clk u_axi_reset axi_clk} {
+            set_false_path -from [get_cells $sync.second_stage*] \
+                -to [get_pins -of_objects [all_registers -clock $clock] -filter "name == D"]
+        }
+    }
+    set_mode func
+}
 
 # Setup repair
 estimate_parasitics -placement

@@ -20,7 +20,8 @@ GRADE_DESIGN    := grade/$(GRADE)/design.json
 GRADE_DIGESTS   := grade/$(GRADE)/release_1_1.sha256
 
 GRADE_FLOW_VARS := FLOW_OUT=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH_DIR)/rdp.v FLOW_SDC=$(GRADE_SDC) \
-                   FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEWS_OUT=$(GRADE_VIEWS) FLOW_HOLD_PORT_NETS=1
+                   FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEWS_OUT=$(GRADE_VIEWS) FLOW_HOLD_PORT_NETS=1 \
+                   FLOW_RESET_CROSSING=1
 
 # ---------------------------------------------------------------------------
 # Released databases
