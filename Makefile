@@ -192,6 +192,8 @@ check-own-detect:
 
 check-own-grade:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(GRADE_CHECKS)
+	$(MAKE) --no-print-directory check-slot check-slot-selftest $(GRADE_CHECKS) \
+	    SLOT_LEF=$(ECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(GRADE_VIEWS)/rdp.lef
 
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
