@@ -112,26 +112,100 @@ the routed database of release 1.0, so every release 1.0 cell keeps its
 place (Bourget-RDP specification, section 11.6). The table below gives what
 changes for the top between the views of the two releases.
 
-======================  ====================================================
-View or rule            Release 1.1 against release 1.0
-======================  ====================================================
-Ports, pins, outline    unchanged: the same ports, pin shapes, pin order and
-                        die, and no new clock
-``rdp.lef``             the same pins and outline; obstructions follow the
-                        new routes
-``rdp.v``, ``rdp_pg.v`` 697 cells added and 70 removed, none moved
-``rdp.gds``             new cells and routes inside the core
-Timing models           ``m_axis_tdata[25]`` gets a clock-to-output arc,
-                        and ``s_axil_wdata[21:12]`` and ``s_axil_wstrb[2]``
-                        get setup and hold arcs, since the block now reads
-                        them
-``rdp_*.spef``          extraction of the changed layout
-SDC                     unchanged
-Scan chains             the same eight chains and ports, 4,275 cells in all
-                        in place of 4,182, so test patterns must be made
-                        again from the 1.1 netlist
-Software                THRESHOLD reads 0x003F_FFFF after reset in 1.1 and
-                        0 in 1.0, which tells the releases apart. A write
-                        takes effect from the next arm, also in continuous
-                        mode.
-======================  ====================================================
+========================  ====================================================
+View or rule              Release 1.1 against release 1.0
+========================  ====================================================
+Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
+                          die, and no new clock
+``rdp.lef``               the same pins and outline; obstructions follow the
+                          new routes
+``rdp.v``, ``rdp_pg.v``   697 cells added and 70 removed, none moved
+``rdp.gds``               new cells and routes inside the core
+Timing models             ``m_axis_tdata[25]`` gets a clock-to-output arc,
+                          and ``s_axil_wdata[21:12]`` and ``s_axil_wstrb[2]``
+                          get setup and hold arcs, since the block now reads
+                          them
+``rdp_*.spef``            extraction of the changed layout
+SDC                       unchanged
+Scan chains               the same eight chains and ports, 4,275 cells in all
+                          in place of 4,182, so test patterns must be made
+                          again from the 1.1 netlist
+Software                  THRESHOLD reads 0x003F_FFFF after reset in 1.1 and
+                          0 in 1.0, which tells the releases apart. A write
+                          takes effect from the next arm, also in continuous
+                          mode.
+========================  ====================================================
+
+5. Release 1.2 (160 MHz grade)
+==============================
+
+Release 1.2 is a faster speed grade of release 1.1, with ``core_clk`` at
+6.25 ns (160 MHz) and ``axi_clk`` at 12.5 ns (80 MHz). It has the function of
+release 1.1 and is implemented anew from synthesis to GDS for the shorter
+periods (Bourget-RDP specification, section 12). ``make grade-views`` writes
+its views into ``build/grade160/views`` under the names of section 2, from
+the grade's build. The table below gives what changes for the top
+between the views of the two releases.
+
+========================  ====================================================
+View or rule              Release 1.2 against release 1.1
+========================  ====================================================
+Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
+                          die, so the block drops into release 1.1's slot
+``rdp.lef``               the same footprint, pins and pin order, with
+                          obstructions from the new layout
+``rdp.v``, ``rdp_pg.v``   a new netlist, synthesized, placed and routed for
+                          6.25 ns, with no cell kept from release 1.1
+``rdp.gds``               a new layout inside the same outline
+Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` with the
+                          same port arcs, made as in section 2
+``rdp_*.spef``            extraction of the new layout
+SDC                       ``rdp_func.sdc`` at the grade's periods and
+                          uncertainties, ``rdp_shift.sdc`` unchanged at 40 ns
+Clocks                    ``core_clk`` at 6.25 ns and ``axi_clk`` at 12.5 ns,
+                          divided by two at the top, synchronous and
+                          edge-aligned
+Clock insertion           new, and included in the timing models' output
+                          delays. The figures of section 3.1 are release
+                          1.0's.
+Port timing               the delays outside the block that the top was given
+                          for release 1.0 stand in nanoseconds and are the
+                          grade's port delays (3.0 ns on the sample stream,
+                          3.75 ns on the result stream, 8.25 ns on the
+                          register port and ``irq``). The scan ports stay at
+                          55% of the ``core_clk`` period in ``func``.
+Resets                    at least 4 ``axi_clk`` cycles (50 ns) at the pin,
+                          with both clocks running and the two pins falling
+                          within 3.4 ns of each other; release 1.1's 60 ns
+                          allows 13.4 ns. Inside the block each pin reaches
+                          its synchronizer within 2.8125 ns, 45% of the
+                          ``core_clk`` period.
+Scan chains               the same eight chains and ports, stitched anew to
+                          534 flip-flops each with 4 lockup latches, so test
+                          patterns must be made from the 1.2 netlist
+Software                  unchanged. No register tells release 1.2 from
+                          release 1.1, and a dwell at L = 8 takes about
+                          106 us in place of 127 us.
+========================  ====================================================
+
+The 0.2 ns bound on the skew between the ``core_clk`` and ``axi_clk`` pins
+stays a required check at the top, at the slow and fast corners
+(section 3.1). The grade's constraints add it to the uncertainty of every
+crossing, as for releases 1.0 and 1.1, and the timing models still cannot
+show it. The port budgets of section 3.3 are fractions of the 7.5 ns and
+15 ns periods and do not apply to release 1.2, whose port delays keep the
+same nanoseconds at the shorter periods.
+
+The drop-in covers the footprint and the pins. The top must still time and
+check its side again with the grade's views:
+
+* timing at the slow and fast corners with the new periods and timing
+  models, including every neighbour's side of the port delays at 160 MHz
+  and 80 MHz and the divider of ``axi_clk``;
+* clock balancing, since the grade's clock insertion delays and clock pin
+  loads differ from release 1.1's;
+* the 0.2 ns skew between the clock pins, as above;
+* antennas with the grade's abstract, whose antenna figures are new;
+* static IR drop and current density with the grade's power, which is
+  higher at the shorter periods (sign-off figures in the run record of
+  release 1.2).

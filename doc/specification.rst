@@ -1224,3 +1224,457 @@ added cell and the 224 1.0 nets whose wires the ECO takes off, the change
 touches about 920 nets, and the bound is set again at twice that, 1,850.
 The router moved about 470 neighbours in that run (run record
 ``eco_detect``).
+
+12. 160 MHz speed grade (release 1.2)
+=====================================
+
+12.1 Grade
+----------
+
+Release 1.2 runs the function of release 1.1, detection flag included, with
+``core_clk`` at 6.25 ns (160 MHz) and ``axi_clk`` at 12.5 ns (80 MHz). It has
+the same ports, pins, pin order and outline as release 1.1, so the top can
+place it in release 1.1's slot. Only the clock periods and the timing models
+change. ``axi_clk`` is still divided by two from the source of ``core_clk``
+at the top, synchronous and edge-aligned with it (section 4). The table below
+gives the clocks.
+
+==============  =====  ============  ============  ===========  ==========
+Clock           Mode   Release 1.1   Release 1.2   Setup        Hold
+                                                   uncertainty  uncertainty
+==============  =====  ============  ============  ===========  ==========
+``core_clk``    func   7.5 ns        6.25 ns       0.1875 ns    0.05 ns
+``axi_clk``     func   15 ns         12.5 ns       0.375 ns     0.05 ns
+both            shift  40 ns         40 ns         1.2 ns       0.05 ns
+==============  =====  ============  ============  ===========  ==========
+
+The setup uncertainty stays at 3% of each period. Every crossing is still a
+single-cycle path of one ``core_clk`` period, now 6.25 ns, and keeps the
+0.2 ns clock pin skew of section 5.2 on top of the uncertainty. The table
+below gives the path groups in ``func``.
+
+=====================  =================  ==========  ==========
+Launch                 Capture            Setup (ns)  Hold (ns)
+=====================  =================  ==========  ==========
+``core_clk``           ``core_clk``       0.1875      0.05
+``axi_clk``            ``axi_clk``        0.375       0.05
+``axi_clk``            ``core_clk``       0.3875      0.25
+``core_clk``           ``axi_clk``        0.575       0.25
+=====================  =================  ==========  ==========
+
+The delays outside the block come from the neighbours' registers and the
+wire in the channel and to the far interconnect, and they do not shrink
+with the period. The grade therefore keeps the port delays of release 1.0 in
+nanoseconds, and the block's side of each budget shrinks by the whole
+1.25 ns or 2.5 ns. Delays are measured from the mean clock arrival at the
+block's registers, with the driver and load of section 8.1. The table below
+gives them and the time left inside the block after the setup uncertainty.
+
+==================================  =====  ===========================  ===========
+Interface                           Mode   Input and output delay       Left inside
+==================================  =====  ===========================  ===========
+Sample stream (``s_axis_*``)        func   3.0 ns                       3.06 ns
+Result stream (``m_axis_*``)        func   3.75 ns                      2.31 ns
+Register port, ``irq``              func   8.25 ns                      3.88 ns
+Scan ports, ``test_mode``           func   55% of 6.25 ns (3.4375 ns)   2.63 ns
+All ports                           shift  55% of 40 ns (22 ns)         16.8 ns
+==================================  =====  ===========================  ===========
+
+In the grade, the budgets of the three interfaces are therefore fixed in
+nanoseconds, and section 8.1's fractions no longer apply to them. Two
+budgets stay fractions of the ``core_clk`` period, because they describe
+the block itself rather than a neighbour. The scan ports carry no function
+in ``func``, where ``test_mode`` and ``scan_en`` are held low by case
+analysis, so their budget only keeps the scan paths short (section 7).
+The resets keep their maximum delay of 45% of the ``core_clk`` period,
+2.8125 ns, which places each synchronizer beside its pin (section 12.2.8).
+
+The minimum reset length of section 6.3 becomes 4 ``axi_clk`` cycles, 50 ns.
+With the terms of section 6.3 at 12.5 ns and the 2.81 ns from the pin to the
+first stage, the register block is in reset for one ``axi_clk`` cycle by
+52.8 ns after the pins fall, and the core leaves reset at the earliest
+6.25 ns after they rise, so T must be at least 46.6 ns. The 50 ns assume
+that both pins fall together. Either pin may fall up to 3.4 ns after the
+other, or the pins must be held longer by that difference. A top that keeps
+release 1.1's 60 ns allows 13.4 ns.
+
+Every other target stands as for release 1.0: at most 60,000 cells, static
+IR drop of at most 3% on each rail, signal routing on Metal1 to Metal5 with
+the grid on Metal5 and TopMetal1, a dwell overhead of at most 700 cycles,
+eight balanced scan chains holding every flip-flop, and the south pin order
+of section 9.4. A dwell at L = 8 takes about 16,967 cycles (section 2.8),
+which is 106 us at 160 MHz against 127 us at 133 MHz.
+
+12.2 Budgets at 6.25 ns and 12.5 ns
+-----------------------------------
+
+The budgets below are recomputed from the kit's slow-corner Liberty
+(slow_1p08V_125C for the cells and the SRAMs) at 0.1 ns input slew unless a
+step states otherwise. Hold needs also use the fast corner (fast_1p32V_m40C
+cells and fast_1p32V_m55C SRAMs). The scan flip-flop ``sg13g2_sdfrbpq_1`` gives 0.42 ns
+from clock to output at 20 fF, 0.37 ns at 10 fF, and 0.34 ns of setup at
+0.1 ns data and clock slew. Wire is taken at the layout flow's estimate of
+0.173 fF and 2.07 ohm per um. The 5% derate is applied to cell and wire
+delays and not to setup times. Figures of the released layouts are their
+slack at the slow corner with sign-off extraction, and are scaled to the
+grade by keeping their delays and port delays and applying the new period
+and uncertainty. These are estimates from the kit's Liberty, and the routed
+figures of the grade are recorded in runs/.
+
+12.2.1 Lag loop
+~~~~~~~~~~~~~~~
+
+The lag loop runs register to register through the code sign, the
+nine-operand carry-save tree and the 17-bit carry-propagate adder
+(section 2.3). A full-adder level is taken at two XOR stages of 0.24 ns at
+10 fF, in place of the 0.75 ns of section 8.2. The adder is the prefix adder
+that the RTL describes, with an XOR for the propagate terms, five levels of
+``a21oi`` and ``o21ai`` cells (0.20 and 0.23 ns at 10 fF) and an XOR for
+the sum. The table below gives the loop.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Scan flip-flop clock to output                      0.42
+Wire and buffering from the window to the lag       0.40
+Code sign (XOR at 20 fF)                            0.33
+Nine-operand carry-save tree, four levels           1.91
+17-bit prefix adder                                 1.55
+Delays with 5% derate                               4.84
+Scan flip-flop setup                                0.34
+Sum                                                 5.18
+Available, 6.25 ns less 0.1875 ns uncertainty       6.06
+Margin                                              0.88
+==================================================  ==========
+
+The RTL describes a prefix adder, and synthesis chooses the cells. The
+released layouts measured the tree at 1.84 ns and the adder at 2.63 ns, both
+derated (run record ``lag_loop_release``), because synthesis for 7.5 ns
+mapped the adder as a chain of ``a21oi`` and ``o21ai`` cells. With that
+adder the loop of release 1.0 kept +1.226 ns at 7.5 ns, which is +0.013 ns
+at 6.25 ns. Release 1.1's routed layout, timed with the grade's constraints,
+misses by 0.059 ns on five accumulator bits (run record ``grade_closure``).
+
+The grade's synthesis for 6.25 ns builds the loop for 95% of the period,
+and the routed loop keeps +0.222 ns at the slow corner with sign-off's
+extraction (run record ``grade_closure``). The loop needed no RTL change.
+
+12.2.2 SRAM read path
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty gives 5.09 to 5.27 ns from ``A_CLK`` to ``A_DOUT`` for the
+256x64 macro and 5.20 to 5.38 ns for the 256x48 macro, at 0.1 ns clock slew
+and 5 to 34 fF, the rising output being the slower. The landing register
+sits at the pin and loads ``A_DOUT`` with about 10 fF, so the budget takes
+the 256x48 macro's 5.32 ns at that load. The table below gives the path.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+``A_CLK`` to ``A_DOUT``, 256x48 at 10 fF            5.32
+Wire to the landing register                        0.10
+Delays with 5% derate                               5.69
+Landing register setup                              0.34
+Sum                                                 6.03
+Available, 6.25 ns less 0.1875 ns uncertainty       6.06
+Margin                                              0.03
+==================================================  ==========
+
+The early SRAM clock of section 8.4 is not counted here. It helps only where
+the landing register's clock arrives after the macro's, and in release 1.0
+the landing registers shared the macros' clock depth, so the worst read path,
+from ``A_DOUT[2]`` of ``pair[2].u_high`` to ``landing[322]``, gained 0.065 ns
+from the lead and the pessimism removal together. That path kept +1.558 ns
+at 7.5 ns (run record ``lag_loop_release``), which is +0.35 ns at 6.25 ns.
+The budget's margin is smaller because it takes the 256x48 macro's slowest
+output, and the measured path is the figure that counts. The landing
+registers must stay at the pins. The grade's routed read path, from
+``A_DOUT[13]`` of the second sum SRAM to ``landing[47]``, keeps +0.471 ns at
+the slow corner with sign-off's extraction (run record ``grade_closure``).
+At about +0.4 ns this path sets the ceiling of the design near 170 MHz.
+
+12.2.3 SRAM inputs
+~~~~~~~~~~~~~~~~~~
+
+The early SRAM clock takes its lead from every path into the SRAM inputs.
+These paths start at the pin registers beside each macro and pass only the
+hold delay cells of section 8.4. The Liberty gives setup times of 0.45 ns on
+``A_MEN``, 0.44 ns on ``A_WEN``, 0.12 ns on ``A_REN``, -0.60 ns on ``A_ADDR``
+and -0.77 and -0.86 ns on ``A_DIN`` of the 256x64 and 256x48 macros. The
+table below takes ``A_MEN`` behind two delay cells as the longest case, although
+its hold needs none (table after).
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Pin register clock to output, 10 fF                 0.37
+Two ``sg13g2_dlygate4sd3_1``, 10 fF                 1.33
+Wire to the SRAM pin                                0.10
+Delays with 5% derate                               1.89
+``A_MEN`` setup                                     0.45
+SRAM clock early                                    0.40
+Sum                                                 2.74
+Available, 6.25 ns less 0.1875 ns uncertainty       6.06
+Margin                                              3.32
+==================================================  ==========
+
+Hold does not depend on the period. The table below gives the hold need of
+each pin, which is the Liberty's hold at 0.1 ns slews plus 0.05 ns of
+uncertainty, less the SRAM clock's lead and less the launching register's
+shortest clock to output with 5% taken off (0.32 ns slow, 0.13 ns fast at
+0.05 ns clock slew). The lead is taken as measured on release 1.0, 0.33 ns
+slow and 0.13 ns fast (run record ``closure_second``), which is less than the
+0.4 ns and 0.16 ns of section 8.4. Each hold value is the larger of the two
+macros, and a need below zero is given as none.
+
+==========  ===========  ===========  ===========  ===========
+Input       Hold slow    Need slow    Hold fast    Need fast
+==========  ===========  ===========  ===========  ===========
+``A_DIN``   1.02 ns      0.42 ns      0.36 ns      0.15 ns
+``A_ADDR``  0.85 ns      0.25 ns      0.34 ns      0.13 ns
+``A_MEN``   0.38 ns      none         0.17 ns      none
+``A_WEN``   0.38 ns      none         0.17 ns      none
+``A_REN``   0.41 ns      none         0.18 ns      none
+==========  ===========  ===========  ===========  ===========
+
+One ``sg13g2_dlygate4sd3_1`` gives at least 0.58 ns at the slow corner and
+0.25 ns at the fast one, with 5% taken off, so one delay cell on each
+``A_DIN`` and ``A_ADDR`` pin covers the need with at least 0.10 ns to spare.
+A smaller lead in the grade's clock tree adds its shortfall to every need.
+The grade's routed tree leads the SRAM clocks by 0.368 ns at the slow corner
+and 0.147 ns at the fast one, and every SRAM input keeps at least +0.346 ns
+and +0.143 ns of hold there (the project's clock target check on the routed
+layout, run record ``grade_closure``).
+
+12.2.4 Combiner products
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane multiplies a 17-bit sum by a 10-bit phasor entry in one cycle into
+its product registers (section 2.5). Each phasor bit comes from a control
+register of the combiner and drives the partial products of two products in
+a lane. The table below takes ten partial-product rows reduced in five
+full-adder levels and a 27-bit prefix adder.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Control register clock to output                    0.42
+Wire from the combiner control to the lane          0.20
+Phasor bit fanout, two buffer levels                0.35
+Partial product (AND at 10 fF)                      0.19
+Ten-row carry-save tree, five levels                2.38
+27-bit prefix adder                                 1.55
+Delays with 5% derate                               5.34
+Product register setup                              0.34
+Sum                                                 5.68
+Available, 6.25 ns less 0.1875 ns uncertainty       6.06
+Margin                                              0.38
+==================================================  ==========
+
+Release 1.1's routed layout, timed with the grade's constraints and the
+flow's extraction, misses on 18 product registers, the worst by 0.190 ns from
+``control[30]`` to ``lane[1].product_is[25]`` (run record ``grade_closure``).
+That netlist was synthesized for 7.5 ns and takes about 0.5 ns more than this
+estimate. The grade's synthesis for 6.25 ns closes the class without an RTL
+change, and the routed product registers keep +0.194 ns at the slow corner
+with sign-off's extraction.
+
+12.2.5 Result stream ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``m_axis_tready`` enters 3.75 ns after the clock and leaves 2.31 ns inside
+the block. It selects the shift of the result FIFO, whose 16 entries of 27
+bits, valid bits and credit counter make about 450 flip-flops. With a fanout
+limit of 8 that takes a buffer tree of three levels (512 loads). The table
+below assumes that the FIFO sits over the result pins, about 400 um of wire
+from the pin, and that the shift select is the last multiplexer ahead of
+each entry bit.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Driving cell (``sg13g2_buf_4``) into the input      0.17
+buffer
+Input buffer (``sg13g2_buf_8``) into the wire       0.18
+Wire, about 400 um                                  0.03
+Shift enable (AND with the head entry's valid)      0.20
+Buffer tree, three levels of fanout 8               0.57
+Shift multiplexer, from its select                  0.27
+Delays with 5% derate                               1.49
+Entry register setup                                0.34
+Sum                                                 1.83
+Available, 6.25 ns less 3.75 ns less 0.1875 ns      2.31
+Margin                                              0.48
+==================================================  ==========
+
+As the RTL writes the FIFO, the place select of each entry is formed from the
+shifted valid bits, so the path may also pass a multiplexer, an AND gate and
+one more buffer level before the entry's select, which would add about
+0.8 ns with derate and miss by about 0.3 ns. Release 1.1's routed layout,
+timed with the grade's constraints, misses by 0.276 ns on 58 FIFO registers
+(run record ``grade_closure``). The grade's synthesis for 6.25 ns and its
+placement close the path without an RTL change: the routed path from
+``m_axis_tready`` keeps +0.316 ns at the slow corner with sign-off's
+extraction. Back-pressure on ``m_axis_tready`` is exercised by the bench's
+``stalls`` run.
+
+12.2.6 Register read path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axil_araddr`` enters 8.25 ns after the clock and leaves 3.88 ns inside
+the block for the read multiplexer and the ``s_axil_rdata`` registers. The
+table below takes a decode of the word address into nine word selects and an
+AND-OR tree of up to nine words for each bit.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Driving cell (``sg13g2_buf_4``) into the input      0.16
+buffer
+Input buffer (``sg13g2_buf_2``) and 100 um of wire  0.18
+Address fanout, one buffer level                    0.20
+Word decode (NAND3 and NOR2)                        0.39
+Word select fanout, one buffer level                0.20
+AND-OR of nine words (AOI22, NAND3, NOR2, NAND2)    0.75
+Load enable multiplexer                             0.20
+Delays with 5% derate                               2.18
+Read data register setup                            0.34
+Sum                                                 2.52
+Available, 12.5 ns less 8.25 ns less 0.375 ns       3.88
+Margin                                              1.36
+==================================================  ==========
+
+Release 1.1's routed layout, timed with the grade's constraints, misses by
+0.125 ns on 11 read data registers, the worst from ``s_axil_araddr[7]`` to
+``u_regs.s_axil_rdata[21]`` through the read multiplexer that the ECO copied
+(run record ``grade_closure``). It takes about 1.4 ns more than this
+estimate. The grade's fresh synthesis and placement keep +1.508 ns at the
+slow corner with sign-off's extraction.
+
+12.2.7 Crossings
+~~~~~~~~~~~~~~~~
+
+Every crossing is a single-cycle path of one ``core_clk`` period, 6.25 ns,
+with the 0.2 ns pin skew added to its uncertainty. The table below gives the
+time in each direction.
+
+==============  ==============  ===========  ===========  ===========
+Launch          Capture         Setup        Available    Hold
+                                uncertainty  for setup    uncertainty
+==============  ==============  ===========  ===========  ===========
+``axi_clk``     ``core_clk``    0.3875 ns    5.8625 ns    0.25 ns
+``core_clk``    ``axi_clk``     0.575 ns     5.675 ns     0.25 ns
+==============  ==============  ===========  ===========  ===========
+
+The longest crossing, from ``event_done`` to ``dwell_count``, keeps
++1.088 ns in the grade's routed layout at the slow corner with sign-off's
+extraction (run record ``grade_closure``). The table below gives the hold
+need of a crossing at the fast corner between registers whose clocks arrive
+together.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Capture flip-flop hold, fast corner                 -0.10
+Hold uncertainty with the pin skew                  0.25
+Arrival needed after the capture edge               0.15
+Launch clock to output, fast corner, less 5%        0.13
+Left to wire, logic and delay cells                 0.02
+==================================================  ==========
+
+Any skew between the two clock trees at the registers comes on top. Every
+crossing must have hold slack of at least 0 with the 0.25 ns of hold
+uncertainty, at every corner, and the layout repairs hold on the crossings
+against that uncertainty. A crossing repaired against the 0.05 ns of paths
+within one clock could keep +0.01 ns inside the block and miss by 0.19 ns at
+the top when the pins arrive 0.2 ns apart. The grade's crossings keep
++0.111 ns (``core_clk`` to ``axi_clk``) and +0.298 ns (``axi_clk`` to
+``core_clk``) of hold at the fast corner with the 0.25 ns included.
+
+A reset also crosses. Each reset clears or sets registers whose outputs
+cross to the other clock, whose registers may be out of reset and sampling,
+as when the core is reset alone (section 6.4) or when the AXI reset sets
+THRESHOLD ahead of the arm copy (section 11.2). These paths run from the
+second synchronizer stage through the reset tree and the set or clear arc
+of the register into the other domain, and must meet the crossing's setup
+and hold like any other crossing. Timers leave set and clear arcs out unless
+told, so sign-off does not see these paths. The layout times them in its
+repairs and the run records report them. In the grade they keep +1.271 ns
+(core reset) and +0.386 ns (AXI reset) of setup at the slow corner, and
++0.170 and +0.682 ns of hold at the fast corner.
+
+12.2.8 Resets
+~~~~~~~~~~~~~
+
+Each reset pin is bounded at 2.8125 ns, 45% of the ``core_clk`` period,
+from the pin to the first stage of its synchronizer (section 6.1), with the
+stage's setup included. The synchronizers sit in the register block beside
+the west pins. The table below gives the path.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Driving cell (``sg13g2_buf_4``) into the input      0.16
+buffer
+Input buffer (``sg13g2_buf_2``) into 200 um of      0.23
+wire
+Delays with 5% derate                               0.41
+First stage setup                                   0.34
+Sum                                                 0.75
+Available, 45% of 6.25 ns                           2.81
+Margin                                              2.06
+==================================================  ==========
+
+12.3 Implementation
+-------------------
+
+Release 1.2 is built from release 1.1's RTL, reference model, testbench and
+cases, as make builds them from release 1.0's sources and the detection-flag
+patch. The RTL changes only where a placed or routed report shows a path
+that synthesis and placement cannot close. Such a change is a patch of the
+grade's own on ``rtl/`` alone, applied after the detection-flag patch with
+its reason from the report, and make fails on any hunk outside ``rtl/``. The
+lag loop stays register to register, with no partial or carry-save state
+carried into the next cycle.
+
+Release 1.0's and release 1.1's sources, constraints as handed off, layout
+scripts and databases do not change. Before any grade stage, make checks the
+digest of release 1.0's final DEF and the digests of release 1.1's final DEF
+and final netlist. The grade has its own functional and shift constraints,
+design file and build folder.
+
+The floorplan is release 1.0's, with the same outline, macro places and
+orientations, halos, pins, power grid and unit regions (section 9), and no
+region was changed. Synthesis aims at 95% of each period with the 5% derate
+in its estimate, because the scan flip-flops are swapped in after the
+floorplan. Against the plain ``sg13g2_dfrbpq_1`` that synthesis maps, a scan
+flip-flop adds about 0.18 ns to a path, 0.05 ns of clock to output and
+0.13 ns of setup.
+
+The layout stages are release 1.0's with two settings of the grade. The
+wire from each input pin to its buffer is held against the repairs, because
+setup repair at 6.25 ns otherwise hangs a second buffer on ``core_rst_n``
+beside its synchronizer. Setup and hold repair also time the resets' set
+and clear arcs into the other clock (section 12.2.7). Neither setting is
+used by releases 1.0 and 1.1, whose layouts rebuild unchanged.
+
+12.4 Sign-off
+-------------
+
+The grade has its own sign-off configuration, ``rdp_160``, with the limits
+of section 12.1. It times ``func`` and ``shift`` at the slow, typical and
+fast corners. Its frozen comparison with release 1.1's final layout keeps
+the ports, pins, pin order and outline only, because the grade is a new
+layout that must drop into the same slot. Its design file names release
+1.1's bench files, cases and runs exactly, including the workload from which
+the throughput goal reads the dwell cycles, and make fails if its bench part
+differs from release 1.1's.
+
+The frozen comparison does not read pin shapes or supply straps, so a check
+of the project's own compares the grade's abstract with release 1.1's: the
+macro's size, and every pin with its direction, use and shapes, supply pins
+included. Obstructions and antenna figures are not compared.
+
+Release 1.2 is signed off when one whole sign-off from a clean checkout
+gives a pass on all three configurations (``rdp``, ``rdp_detect`` and
+``rdp_160``) and the project's own checks pass on all three layouts.
