@@ -351,3 +351,184 @@ sign-off configuration, and layout figures are in the run record
      - make compares the rebuilt final DEF with the committed digest of
        release 1.0 before the ECO starts.
      - The digest comparison of make, seen to fail on a wrong digest.
+
+3. Release 1.2, 160 MHz grade
+=============================
+
+The plan of the 160 MHz grade was reviewed before the grade was built, and
+its findings are G1 to G5. Section 12 of the specification was then
+reviewed by a reviewer who had only the requirements and the specification,
+with the grade's section, and who returned the findings G6 to G19. Layout
+figures are in the run records ``grade_closure`` and ``release_1_2``, and
+bench runs are release 1.1's, run by the grade's sign-off configuration.
+
+The table below gives every finding with its failing case, severity, fix and
+covering test or run. Sections cited are those of the Bourget-RDP
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets kept as fractions of the shorter periods move the
+       speed-up onto the top: the register port would need 13.5 ns of a
+       12.125 ns cycle, and release 1.1's ``m_axis_tready`` and
+       ``s_axil_araddr`` paths scale to -0.24 and -0.08 ns.
+     - serious
+     - The grade's limits and constraints keep release 1.0's port delays in
+       nanoseconds; the ready fanout and the read path are closure classes.
+     - The ``sdc`` and ``slack`` checks of ``rdp_160``, and the classes
+       ``result_ready`` and ``register_read`` of ``grade_closure``.
+   * - G2
+     - A grade patch with a bench hunk, or a design file that drops
+       ``+test=threshold``, would pass the lock check.
+     - serious
+     - make fails on a grade patch hunk outside ``rtl/`` and on a design
+       file whose bench differs from release 1.1's.
+     - ``make grade-selftest`` (in CI): both checks fail their bad input.
+       The grade has no patch, so the first check has only run on the
+       self-test's patch.
+   * - G3
+     - A grade change to a shared script or setting could rerun release
+       1.1's repair and routing with other results, unnoticed.
+     - serious
+     - make checks the digests of 1.0's final DEF and of 1.1's final DEF
+       and netlist before any grade stage. Grade settings of the shared
+       stages are parameters that 1.0 and 1.1 do not set.
+     - The digest checks, seen to fail on wrong digests in
+       ``make grade-selftest``, and a clean ``make signoff``.
+   * - G4
+     - The locked pending row ``*`` admits any row, also on ``rdp`` and
+       ``rdp_detect``.
+     - minor
+     - The project keeps no pending list, and the release bars admit no
+       open row.
+     - ``signoff lock`` in CI and ``make release``.
+   * - G5
+     - Without the 0.2 ns pin skew, hold repair may stop at +0.01 ns on a
+       crossing that misses by 0.19 ns at the top.
+     - minor
+     - The grade's constraints give 0.3875 and 0.575 ns of setup and
+       0.25 ns of hold uncertainty on the crossings, and the reset bound
+       of 2.8125 ns.
+     - The ``sdc`` check of ``rdp_160``, and crossing hold at the fast
+       corner in ``grade_closure``.
+   * - G6
+     - The result FIFO's ready path misses by about 0.3 ns as the RTL
+       writes it, and neither fix of the first text (placement over the
+       pins, a select moved last) had a mechanism.
+     - serious
+     - Measured first: synthesis at 6.25 ns and placement close the path,
+       so no RTL change was made. Section 12.2.5 gives the figures.
+     - Class ``result_ready`` of ``grade_closure`` (+0.316 ns routed),
+       the ``slack`` check of ``rdp_160``, and bench run ``stalls``.
+   * - G7
+     - The SRAM read budget's margin is about 0 once the landing
+       registers share the macros' clock depth, and its 0.43 ns row with
+       an early SRAM clock cannot happen.
+     - serious
+     - The early-clock row is gone from section 12.2.2, and the measured
+       read path stands in for the budget.
+     - ``make grade-paths``: the read path with sign-off's extraction
+       (+0.471 ns).
+   * - G8
+     - Paths from a reset through the set and clear arcs of its registers
+       into the other clock are untimed, and 1.25 ns shorter at 6.25 ns.
+     - serious
+     - Found real: the core reset reached ``dwell_count`` at -0.594 ns on
+       the first routed layout. Setup and hold repair now time these paths
+       (section 12.2.7).
+     - Classes ``core_reset_arcs`` and ``axi_reset_arcs`` of
+       ``grade_closure`` at both corners. A gate-level run with delays and
+       the AXI reset at the arming edge was not made.
+   * - G9
+     - Section 12.2.1 both said that the RTL describes a prefix adder and
+       that synthesis must build one, and nothing held the loop's margin.
+     - serious
+     - The text says what synthesis built and what the loop keeps; no
+       floor beyond the specification's limits is added.
+     - ``make grade-paths``: the lag loop with sign-off's extraction
+       (+0.222 ns).
+   * - G10
+     - The budgets covered chosen paths, so a class that misses at
+       6.25 ns could be left out, such as the DETECT comparator.
+     - serious
+     - Release 1.1's routed layout was timed with the grade's constraints
+       and every failing endpoint was grouped: 91 endpoints in the FIFO,
+       the products, the read path, the lag loop and one peak register.
+     - The inventory table of ``grade_closure``, and the DETECT groups of
+       ``make grade-paths``.
+   * - G11
+     - The frozen table compares ports, pins, pin order and outline, not
+       pin shapes or supply straps, and the top has more to redo than the
+       timing models.
+     - serious
+     - A project check compares the grade's abstract with release 1.1's;
+       the integration notes list what the top must time and check again.
+     - ``make check-slot`` and its self-test in the grade's own checks.
+   * - G12
+     - Section 12.1 kept some budgets in nanoseconds and scaled others.
+     - minor
+     - Section 12.1 says which budgets are fixed in nanoseconds and why
+       the scan ports and the resets stay fractions.
+     - The ``sdc`` check of ``rdp_160`` against the locked limits.
+   * - G13
+     - ``test_mode`` and the scan ports have budgets in ``func`` although
+       they carry no function there.
+     - minor
+     - ``test_mode`` and ``scan_en`` are held low by case analysis in
+       ``func``, and the scan paths keep their budget so that they stay
+       short; no false path is added.
+     - The ``sdc``, ``constrained`` and ``exceptions`` checks of
+       ``rdp_160``.
+   * - G14
+     - The SRAM input hold needs rest on release 1.0's clock lead, and the
+       tables disagreed on ``A_MEN``.
+     - minor
+     - Section 12.2.3 gives the grade's measured lead and hold, and the
+       ``A_MEN`` row is explained.
+     - The project's clock target check on the grade's layout: lead
+       0.368 and 0.147 ns, hold at least +0.143 ns.
+   * - G15
+     - "Keep its margin beyond it" left the crossing hold rule undefined.
+     - minor
+     - Section 12.2.7: slack of at least 0 with 0.25 ns of hold
+       uncertainty at every corner.
+     - The ``slack`` check of ``rdp_160``, and crossing hold in
+       ``grade_closure``.
+   * - G16
+     - The minimum reset length was not derived again with the pin delay
+       and the skew between the two reset pins.
+     - minor
+     - Section 12.1 derives 46.6 ns and states 50 ns with the pins falling
+       within 3.4 ns of each other.
+     - Bench run ``reset_both`` (resets together). A run with the AXI pin
+       0 to 12.5 ns late was not made.
+   * - G17
+     - The bench is locked while grade patches are allowed, and it runs at
+       release 1.1's clock periods.
+     - minor
+     - The grade made no RTL change, so release 1.1's bench, coverage and
+       mutants cover its RTL. The bench is cycle-based, and the dwell is
+       counted in cycles.
+     - The ``bench`` check of ``rdp_160`` and its dwell overhead goal
+       (583 cycles); coverage and mutants in ``rdp_detect``.
+   * - G18
+     - Power and IR drop at 160 MHz were not stated.
+     - minor
+     - The grade's power and IR drop are sign-off's figures at 6.25 ns
+       with the workload's activity, in the release record.
+     - The ``power`` and ``ir`` checks of ``rdp_160``.
+   * - G19
+     - The combiner products' fix rested on a fresh synthesis, which the
+       data did not yet support.
+     - serious
+     - Measured first: synthesis at 6.25 ns closes the class, so no
+       Booth recoding or earlier phasor register was added.
+     - Class ``products`` of ``grade_closure`` (+0.194 ns routed).
