@@ -134,6 +134,16 @@ grade-paths:
 	$(GRADE_LAYOUT) critical-paths CRITICAL_OUT=$(GRADE_REPORTS)/critical CRITICAL_SPEF=$(GRADE_SPEF_slow)
 	$(GRADE_LAYOUT) port-paths PORT_PATHS_OUT=$(GRADE_REPORTS)/port_paths PORT_PATHS_SPEF=$(GRADE_SPEF_slow)
 
+# Picture of the routed grade, 800 pixels wide, as runs/img/grade160_final.png
+# holds it
+.PHONY: grade-picture
+grade-picture: $(GRADE_DIR)/img/final.png
+
+$(GRADE_DIR)/img/final.png: $(GRADE_FLOW)/final.def flow/save_image.tcl
+	@mkdir -p $(@D)
+	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_GRID=0 FLOW_IMAGE_WIDTH=800 \
+	    $(OPENROAD) flow/save_image.tcl > $(@D)/final.log 2>&1
+
 # ---------------------------------------------------------------------------
 # Self-tests of the grade's make checks
 # ---------------------------------------------------------------------------

@@ -1,0 +1,153 @@
+======================================
+Closure of the 160 MHz grade by class
+======================================
+
+:Run: grade_closure
+:Date: 2026-12-23
+:Commit: 8a97cd3 (first layout), e01714d (reset arcs)
+:Command: ``make grade-route``, ``make grade-classes`` with each stage and
+          extraction, and the same report on release 1.1's layout with the
+          grade's constraints
+
+1 Method
+========
+
+``flow/report_classes.tcl`` reports, for each class that the grade must
+close, the worst setup path at the slow corner and the worst hold path at
+the fast corner, with the count of endpoints under 0.2 ns. It ran on four
+layouts. Release 1.1's routed layout was timed with the grade's functional
+constraints and the flow's own extraction, as the state before. The grade
+was reported at global and detailed placement with the placement wire
+estimate and ideal clocks, and routed with the extraction of the sign-off
+run of the same layout. Placement has no hold figures, as the tree is not
+yet built.
+
+2 Release 1.1 at 6.25 ns
+========================
+
+Release 1.1's layout, timed with the grade's constraints at the slow corner,
+has 91 failing endpoints. The table below groups them by start and end.
+
+========================================================  =========  ==========
+Start to end                                              Endpoints  Worst (ns)
+========================================================  =========  ==========
+``m_axis_tready`` to the result FIFO entries                     58     -0.276
+Combiner control to the product registers                        18     -0.190
+``s_axil_araddr`` to ``u_regs.s_axil_rdata``                     11     -0.125
+Window to the lag accumulators, bits 15, 16 and 33                5     -0.059
+Peak ``smaller_scaled[19]``                                       1     -0.019
+========================================================  =========  ==========
+
+The resets' paths through set and clear arcs (section 5) are not in this
+count, because the timer leaves those arcs out by default. Timed, they give
+-0.716 ns from the AXI reset and -0.411 ns from the core reset.
+
+3 Setup by class
+================
+
+The table below gives the worst setup slack in ns at the slow corner, and
+the endpoints under 0.2 ns in parentheses where there are any.
+
+===================  ===============  ===============  ===============  ===============
+Class                Release 1.1      Grade, global    Grade, detailed  Grade, routed
+                     at 6.25 ns       placement        placement        (sign-off ext.)
+===================  ===============  ===============  ===============  ===============
+Lag loop             -0.059 (29)      -0.060 (7)       +0.500           +0.222
+Combiner products    -0.190 (44)      +0.558           +0.347           +0.194 (1)
+SRAM read            +0.350           +0.189 (68)      +0.189 (68)      +0.471
+SRAM inputs          +2.601           +3.571           +3.437           +1.968
+Result ready         -0.276 (355)     +0.299           +0.318           +0.316
+Register read        -0.125 (11)      +2.242           +2.183           +1.508
+Core to AXI          +0.872           +2.033           +1.951           +1.088
+AXI to core          +0.885           +1.382           +1.366           +0.740
+Reset pins           +2.317           +2.251           +2.250           +2.166
+AXI reset arcs       -0.716           +0.161           -0.142           +0.386
+Core reset arcs      -0.411           -0.802           -0.640           +1.271
+===================  ===============  ===============  ===============  ===============
+
+At global placement the worst ``core_clk`` path, at -0.984 ns, was none of
+these classes. It ran from ``u_capture.write_valid`` to the sample SRAM
+address register ``pair[2].address[6]``, through an ``sg13g2_inv_1`` that
+drove a long net (2.06 ns). The repair at detailed placement buffered it.
+
+The classes that the plan named closed with the new synthesis and
+placement alone. The lag loop, at -0.060 ns on seven endpoints after global
+placement, kept +0.500 ns after the repair at detailed placement and
++0.222 ns routed. The combiner products, the result FIFO's ready fanout and
+the register read path closed from the first placement. No unit region was
+changed and no RTL change was made.
+
+4 Hold by class
+===============
+
+The table below gives the worst hold slack in ns at the fast corner, with
+the 0.25 ns of hold uncertainty on the crossings.
+
+===================  ===============  ===============
+Class                Release 1.1      Grade, routed
+                     at 6.25 ns       (sign-off ext.)
+===================  ===============  ===============
+Lag loop             +0.336           +0.341
+Combiner products    +0.277           +0.267
+SRAM read            +1.500           +1.540
+SRAM inputs          +0.133 (2)       +0.139 (33)
+Result ready         +0.189 (1)       +0.192 (1)
+Register read        +0.307           +0.234
+Core to AXI          +0.060 (8)       +0.111 (2)
+AXI to core          +0.267           +0.298
+AXI reset arcs       +0.815           +0.682
+Core reset arcs      +0.109           +0.170
+===================  ===============  ===============
+
+The project's clock target check on the routed grade gives the SRAM clocks
+a lead of 0.368 ns at the slow corner and 0.147 ns at the fast one, and every
+SRAM input at least +0.346 and +0.143 ns of hold (flow extraction).
+
+5 Resets through set and clear arcs
+===================================
+
+A reset clears or sets registers whose outputs cross to the other clock,
+and the other domain may be out of reset and sampling. These paths were
+added as two classes after the design review of the grade. On the first
+routed layout, with sign-off's extraction, the core reset reached
+``u_regs.dwell_count[30]`` at -0.594 ns::
+
+   8.210 v u_core_reset.second_stage$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   8.545 v u_core_reset.u_bypass/X (sg13g2_mux2_1)
+  10.685 v load_slew12859/X (sg13g2_buf_1)         seven repeaters, 2.14 ns
+  11.047 v u_ctrl.event_done$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+  11.745 v hold15074/X (sg13g2_dlygate4sd3_1)
+  13.893 ^ u_regs.dwell_count[30]$_DFFE_PN0P_/D
+
+The reset tree, rebuilt by the electrical repair of stage 8, runs through
+chains of ``sg13g2_buf_1`` repeaters to the far leaves. A first fix gave the
+5 and 48 registers whose set or clear arc reaches the other clock a branch
+of their own at the root. The electrical repair then strung repeaters on the
+branch, and the AXI reset arcs fell to -0.553 ns (flow extraction). The fix
+that was kept lets setup and hold repair of stage 8 time these arcs, and
+leaves out the same paths into the reset's own domain, whose registers the
+reset holds (1,149 of them fail at 6.25 ns and need not meet). The core
+reset arcs went to +1.271 ns and the AXI reset arcs to +0.386 ns.
+
+6 Port buffer of the core reset
+===============================
+
+The first sign-off trial of the timing groups (setup +0.328 ns, hold
++0.016 ns) failed its electrical check::
+
+   FAIL  electrical   18 of 19 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+Setup repair under the 2.8125 ns reset bound had hung a second buffer on the
+``core_rst_n`` net beside the synchronizer's first stage. The grade's stage 8
+now holds the wire from each input to its buffer, and the electrical check
+passed on every later layout.
+
+7 Not run
+=========
+
+No gate-level simulation with delays was made of a reset at the arming edge.
+The hold figures above are at the fast corner only; the typical corner is
+in the sign-off run. The slack of the combiner products fell from +0.475 to
++0.194 ns between the first layout and the kept one, as the repair now
+spends effort on the reset arcs too.
