@@ -176,7 +176,8 @@ GRADE_CHECKS := CHECKS_OUT=$(BUILD)/checks-grade SCAN_NETLIST=$(GRADE_FLOW)/fina
                 TARGETS_SPEF_slow=$(GRADE_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(GRADE_FLOW)/final_fast.spef \
                 RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))"
 
-GRADE_READ_BACK := VIEWS_DIR=$(GRADE_VIEWS) CHECKS_OUT=$(BUILD)/checks-grade
+GRADE_READ_BACK := VIEWS_DIR=$(GRADE_VIEWS) CHECKS_OUT=$(BUILD)/checks-grade \
+                   READ_BACK_FLAGS="--func-sdc $(GRADE_SDC) --shift-sdc $(GRADE_SHIFT_SDC) --budget-section 12.1 --clock-section 12.1"
 
 .PHONY: signoff signoff-run signoff-run-detect signoff-run-grade check-own-detect check-own-grade grade-build
 signoff: flow-route views eco-flow eco-views eco-equivalence grade-build

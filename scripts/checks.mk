@@ -199,6 +199,7 @@ unit-placement:
 # ============================================================================
 
 VIEWS_DIR        ?= build/views
+READ_BACK_FLAGS  ?=
 READ_BACK_OUT    := $(CHECKS_OUT)/read_back
 READ_BACK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 READ_BACK_VIEWS  := rdp.gds rdp.lef rdp.v rdp_pg.v rdp_slow.lib rdp_fast.lib \
@@ -213,7 +214,7 @@ read-back-views:
 	$(call checks_need,$@,$(addprefix $(VIEWS_DIR)/,$(READ_BACK_VIEWS)))
 	@mkdir -p $(READ_BACK_OUT)
 	@status=0; $(READ_BACK_PYTHON) scripts/read_back_views.py $(VIEWS_DIR) --report $(READ_BACK_OUT)/read_back.rpt \
-	    --platform $(CHECKS_PLATFORM) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT) \
+	    --platform $(CHECKS_PLATFORM) --jobs $(THREADS) --timeout $(CHECKS_TIMEOUT) $(READ_BACK_FLAGS) \
 	    > $(READ_BACK_OUT)/read_back.log 2>&1 || status=$$?; \
 	if [ "$$status" -ne 0 ]; then \
 	    grep -h '  FAIL  \|^READ BACK' $(READ_BACK_OUT)/read_back.rpt 2>/dev/null || tail -n 12 $(READ_BACK_OUT)/read_back.log; \

@@ -479,7 +479,17 @@ def read_gds(record, path, platform, lef):
 # Timing models
 # ============================================================================
 
-def read_constraints(sdc, specification):
+def spec_section(specification, number):
+    # Text of a numbered section, up to the next heading of any level
+    heading = re.search(rf"\n{re.escape(number)}\.? [^\n]+\n[=~-]+\n", specification)
+    if heading is None:
+        raise ValueError(f"the specification has no section {number}")
+    rest = specification[heading.end():]
+    following = re.search(r"\n\d+(\.\d+)*\.? [^\n]+\n[=~-]{3,}\n", rest)
+    return rest[:following.start()] if following else rest
+
+
+def read_constraints(sdc, specification, budget_section="8.1", clock_section="4"):
     text = sdc.read_text()
     clocks = {name: (float(period), port) for name, period, port in
               re.findall(r"create_clock -name (\S+)\s+-period ([\d.]+)\s+\[get_ports (\S+)\]", text)}
@@ -498,12 +508,12 @@ def read_constraints(sdc, specification):
     drive = re.search(r"set_driving_cell -lib_cell (\S+) -pin (\S+)", text).groups()
 
     budgets = {}
-    section = re.search(r"8\.1 Port budgets\n-+\n(.*?)\n8\.2 ", specification, re.S).group(1)
+    section = spec_section(specification, budget_section)
     for line in section.splitlines():
-        match = re.match(r"(\w[\w ,]*?)\s*(\(``.*?``\))?(?:, ``irq``)?\s{2,}func\s{2,}.*?\(([\d.]+) ns", line)
+        match = re.match(r"(\w[\w ,]*?)\s*(\(``.*?``\))?(?:, ``\w+``)?\s{2,}func\s{2,}(?:[^(\n]*?\()?([\d.]+) ns", line)
         if match:
             budgets[match.group(1).strip()] = float(match.group(3))
-    section = re.search(r"\n4\. Clocks\n=+\n(.*?)\n5\. ", specification, re.S).group(1)
+    section = spec_section(specification, clock_section)
     spec_uncertainty = {(source, target): float(setup) for source, target, setup in
                         re.findall(r"^``(\w+)``\s+``(\w+)``\s+([\d.]+)\s+[\d.]+", section, re.M)}
     return {"clocks": clocks, "uncertainty": uncertainty, "between": between, "delays": delays,
@@ -857,6 +867,10 @@ def main():
     parser.add_argument("--root", type=Path, default=Path("."))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--func-sdc", type=Path, default=Path("constraints/rdp_func.sdc"))
+    parser.add_argument("--shift-sdc", type=Path, default=Path("constraints/rdp_shift.sdc"))
+    parser.add_argument("--budget-section", default="8.1", help="specification section of the port budgets")
+    parser.add_argument("--clock-section", default="4", help="specification section of the clock uncertainties")
     arguments = parser.parse_args()
 
     views, root, platform = arguments.views, arguments.root.resolve(), arguments.platform.resolve()
@@ -867,14 +881,15 @@ def main():
     present = [name for name in VIEWS if (views / name).is_file()]
     absent = [name for name in VIEWS if name not in present]
     record.check("files", "present", not absent, f"{len(VIEWS)} views", f"{len(present)} views" + describe(absent, "missing"))
-    for name in ("rdp_func.sdc", "rdp_shift.sdc"):
+    for name, source in (("rdp_func.sdc", arguments.func_sdc), ("rdp_shift.sdc", arguments.shift_sdc)):
         if name in present:
-            same = (views / name).read_bytes() == (root / "constraints" / name).read_bytes()
-            record.check("files", f"copy_{name}", same, f"equal to constraints/{name}", "equal" if same else "differs")
+            same = (views / name).read_bytes() == (root / source).read_bytes()
+            record.check("files", f"copy_{name}", same, f"equal to {source}", "equal" if same else "differs")
 
     plan = read_plan(root)
     ports = verilog_ports((views / "rdp.v").read_text()) if "rdp.v" in present else {}
-    constraints = read_constraints(root / "constraints/rdp_func.sdc", (root / "doc/specification.rst").read_text())
+    constraints = read_constraints(root / arguments.func_sdc, (root / "doc/specification.rst").read_text(),
+                                   arguments.budget_section, arguments.clock_section)
     write_top(work / "read_back_top.v", ports)
     write_top_constraints(work / "read_back_top.sdc", constraints, ports)
 
