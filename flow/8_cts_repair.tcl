@@ -190,6 +190,22 @@ repair_timing -setup -setup_margin 0.10
 connect_supplies
 detailed_placement
 
+# Hold at the inputs
+# With FLOW_INPUT_HOLD_MARGIN set, hold repair also takes every timed input
+# that many ns before the clock's mean arrival. Sign-off places each
+# port's reference at the mean of its own corner, and at the fast corner
+# the sample data registers on their gated branch sat 0.07 ns later than the
+# flow's reference, which left them 0.015 ns of hold.
+if {[info exists ::env(FLOW_INPUT_HOLD_MARGIN)]} {
+    set_mode func
+    set early [expr {-$::env(FLOW_INPUT_HOLD_MARGIN)}]
+    set core_inputs [get_ports {s_axis_t* m_axis_tready scan_in*} -filter "direction == input"]
+    set axi_inputs  [get_ports {s_axil_*} -filter "direction == input"]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $early -add_delay $core_inputs
+    set_input_delay {*}[at_mean_arrival axi_clk] -min $early -add_delay $axi_inputs
+    puts "input hold margin $::env(FLOW_INPUT_HOLD_MARGIN) ns on [llength $core_inputs] core_clk and [llength $axi_inputs] axi_clk inputs"
+}
+
 # Hold repair
 estimate_parasitics -placement
 repair_hold 0.05 0.10

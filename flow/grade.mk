@@ -21,7 +21,7 @@ GRADE_DIGESTS   := grade/$(GRADE)/release_1_1.sha256
 
 GRADE_FLOW_VARS := FLOW_OUT=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH_DIR)/rdp.v FLOW_SDC=$(GRADE_SDC) \
                    FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEWS_OUT=$(GRADE_VIEWS) FLOW_HOLD_PORT_NETS=1 \
-                   FLOW_RESET_CROSSING=1
+                   FLOW_RESET_CROSSING=1 FLOW_INPUT_HOLD_MARGIN=0.08
 
 # ---------------------------------------------------------------------------
 # Released databases
