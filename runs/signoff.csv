@@ -15,6 +15,22 @@ rdp,setup_slack_ns,0.891189
 rdp,synth_cells,27006
 rdp,timed_endpoints,24512
 rdp,wire_length_um,2.02734e+06
+rdp_160,bench_dwell_cycles,16967
+rdp_160,bench_lags,8
+rdp_160,cell_area_um2,559180
+rdp_160,core_area_um2,2.32645e+06
+rdp_160,die_area_um2,2.464e+06
+rdp_160,dwell_overhead_cycles,583
+rdp_160,excepted_endpoints,2568
+rdp_160,exceptions,6
+rdp_160,hold_slack_ns,0.034125
+rdp_160,max_delays_ns,20.8125
+rdp_160,period_ns,6.25
+rdp_160,power_mw,72.1589
+rdp_160,setup_slack_ns,0.205997
+rdp_160,synth_cells,28028
+rdp_160,timed_endpoints,25167
+rdp_160,wire_length_um,2.09283e+06
 rdp_detect,bench_dwell_cycles,16967
 rdp_detect,bench_lags,8
 rdp_detect,cell_area_um2,553301
