@@ -426,7 +426,7 @@ specification.
      - serious
      - Measured first: synthesis at 6.25 ns and placement close the path,
        so no RTL change was made. Section 12.2.5 gives the figures.
-     - Class ``result_ready`` of ``grade_closure`` (+0.316 ns routed),
+     - Class ``result_ready`` of ``grade_closure`` (+0.283 ns routed),
        the ``slack`` check of ``rdp_160``, and bench run ``stalls``.
    * - G7
      - The SRAM read budget's margin is about 0 once the landing
@@ -436,7 +436,7 @@ specification.
      - The early-clock row is gone from section 12.2.2, and the measured
        read path stands in for the budget.
      - ``make grade-paths``: the read path with sign-off's extraction
-       (+0.471 ns).
+       (+0.482 ns).
    * - G8
      - Paths from a reset through the set and clear arcs of its registers
        into the other clock are untimed, and 1.25 ns shorter at 6.25 ns.
@@ -454,7 +454,7 @@ specification.
      - The text says what synthesis built and what the loop keeps; no
        floor beyond the specification's limits is added.
      - ``make grade-paths``: the lag loop with sign-off's extraction
-       (+0.222 ns).
+       (+0.205 ns).
    * - G10
      - The budgets covered chosen paths, so a class that misses at
        6.25 ns could be left out, such as the DETECT comparator.
@@ -494,7 +494,7 @@ specification.
      - Section 12.2.3 gives the grade's measured lead and hold, and the
        ``A_MEN`` row is explained.
      - The project's clock target check on the grade's layout: lead
-       0.368 and 0.147 ns, hold at least +0.143 ns.
+       0.360 and 0.142 ns, hold at least +0.133 ns.
    * - G15
      - "Keep its margin beyond it" left the crossing hold rule undefined.
      - minor
@@ -531,4 +531,4 @@ specification.
      - serious
      - Measured first: synthesis at 6.25 ns closes the class, so no
        Booth recoding or earlier phasor register was added.
-     - Class ``products`` of ``grade_closure`` (+0.194 ns routed).
+     - Class ``products`` of ``grade_closure`` (+0.277 ns routed).

@@ -1356,7 +1356,7 @@ at 6.25 ns. Release 1.1's routed layout, timed with the grade's constraints,
 misses by 0.059 ns on five accumulator bits (run record ``grade_closure``).
 
 The grade's synthesis for 6.25 ns builds the loop for 95% of the period,
-and the routed loop keeps +0.222 ns at the slow corner with sign-off's
+and the routed loop keeps +0.205 ns at the slow corner with sign-off's
 extraction (run record ``grade_closure``). The loop needed no RTL change.
 
 12.2.2 SRAM read path
@@ -1389,7 +1389,7 @@ at 7.5 ns (run record ``lag_loop_release``), which is +0.35 ns at 6.25 ns.
 The budget's margin is smaller because it takes the 256x48 macro's slowest
 output, and the measured path is the figure that counts. The landing
 registers must stay at the pins. The grade's routed read path, from
-``A_DOUT[13]`` of the second sum SRAM to ``landing[47]``, keeps +0.471 ns at
+``A_DOUT[12]`` of the second sum SRAM to ``landing[46]``, keeps +0.482 ns at
 the slow corner with sign-off's extraction (run record ``grade_closure``).
 At about +0.4 ns this path sets the ceiling of the design near 170 MHz.
 
@@ -1441,9 +1441,9 @@ One ``sg13g2_dlygate4sd3_1`` gives at least 0.58 ns at the slow corner and
 0.25 ns at the fast one, with 5% taken off, so one delay cell on each
 ``A_DIN`` and ``A_ADDR`` pin covers the need with at least 0.10 ns to spare.
 A smaller lead in the grade's clock tree adds its shortfall to every need.
-The grade's routed tree leads the SRAM clocks by 0.368 ns at the slow corner
-and 0.147 ns at the fast one, and every SRAM input keeps at least +0.346 ns
-and +0.143 ns of hold there (the project's clock target check on the routed
+The grade's routed tree leads the SRAM clocks by 0.360 ns at the slow corner
+and 0.142 ns at the fast one, and every SRAM input keeps at least +0.363 ns
+and +0.133 ns of hold there (the project's clock target check on the routed
 layout, run record ``grade_closure``).
 
 12.2.4 Combiner products
@@ -1476,7 +1476,7 @@ flow's extraction, misses on 18 product registers, the worst by 0.190 ns from
 ``control[30]`` to ``lane[1].product_is[25]`` (run record ``grade_closure``).
 That netlist was synthesized for 7.5 ns and takes about 0.5 ns more than this
 estimate. The grade's synthesis for 6.25 ns closes the class without an RTL
-change, and the routed product registers keep +0.194 ns at the slow corner
+change, and the routed product registers keep +0.277 ns at the slow corner
 with sign-off's extraction.
 
 12.2.5 Result stream ready
@@ -1514,7 +1514,7 @@ one more buffer level before the entry's select, which would add about
 timed with the grade's constraints, misses by 0.276 ns on 58 FIFO registers
 (run record ``grade_closure``). The grade's synthesis for 6.25 ns and its
 placement close the path without an RTL change: the routed path from
-``m_axis_tready`` keeps +0.316 ns at the slow corner with sign-off's
+``m_axis_tready`` keeps +0.283 ns at the slow corner with sign-off's
 extraction. Back-pressure on ``m_axis_tready`` is exercised by the bench's
 ``stalls`` run.
 
@@ -1548,7 +1548,7 @@ Release 1.1's routed layout, timed with the grade's constraints, misses by
 0.125 ns on 11 read data registers, the worst from ``s_axil_araddr[7]`` to
 ``u_regs.s_axil_rdata[21]`` through the read multiplexer that the ECO copied
 (run record ``grade_closure``). It takes about 1.4 ns more than this
-estimate. The grade's fresh synthesis and placement keep +1.508 ns at the
+estimate. The grade's fresh synthesis and placement keep +1.650 ns at the
 slow corner with sign-off's extraction.
 
 12.2.7 Crossings
@@ -1567,7 +1567,7 @@ Launch          Capture         Setup        Available    Hold
 ==============  ==============  ===========  ===========  ===========
 
 The longest crossing, from ``event_done`` to ``dwell_count``, keeps
-+1.088 ns in the grade's routed layout at the slow corner with sign-off's
++1.131 ns in the grade's routed layout at the slow corner with sign-off's
 extraction (run record ``grade_closure``). The table below gives the hold
 need of a crossing at the fast corner between registers whose clocks arrive
 together.
@@ -1588,7 +1588,7 @@ uncertainty, at every corner, and the layout repairs hold on the crossings
 against that uncertainty. A crossing repaired against the 0.05 ns of paths
 within one clock could keep +0.01 ns inside the block and miss by 0.19 ns at
 the top when the pins arrive 0.2 ns apart. The grade's crossings keep
-+0.111 ns (``core_clk`` to ``axi_clk``) and +0.298 ns (``axi_clk`` to
++0.158 ns (``core_clk`` to ``axi_clk``) and +0.298 ns (``axi_clk`` to
 ``core_clk``) of hold at the fast corner with the 0.25 ns included.
 
 A reset also crosses. Each reset clears or sets registers whose outputs
@@ -1599,9 +1599,9 @@ second synchronizer stage through the reset tree and the set or clear arc
 of the register into the other domain, and must meet the crossing's setup
 and hold like any other crossing. Timers leave set and clear arcs out unless
 told, so sign-off does not see these paths. The layout times them in its
-repairs and the run records report them. In the grade they keep +1.271 ns
-(core reset) and +0.386 ns (AXI reset) of setup at the slow corner, and
-+0.170 and +0.682 ns of hold at the fast corner.
+repairs and the run records report them. In the grade they keep +1.035 ns
+(core reset) and +0.445 ns (AXI reset) of setup at the slow corner, and
++0.232 and +0.697 ns of hold at the fast corner.
 
 12.2.8 Resets
 ~~~~~~~~~~~~~
@@ -1655,8 +1655,12 @@ The layout stages are release 1.0's with two settings of the grade. The
 wire from each input pin to its buffer is held against the repairs, because
 setup repair at 6.25 ns otherwise hangs a second buffer on ``core_rst_n``
 beside its synchronizer. Setup and hold repair also time the resets' set
-and clear arcs into the other clock (section 12.2.7). Neither setting is
-used by releases 1.0 and 1.1, whose layouts rebuild unchanged.
+and clear arcs into the other clock (section 12.2.7), and hold repair takes
+every timed input 0.08 ns before the clock's mean arrival. The last keeps
+room for the reference that sign-off sets at each corner's own mean, which
+at the fast corner lies 0.07 ns ahead of the sample data registers. None of
+these settings is used by releases 1.0 and 1.1, whose layouts rebuild
+unchanged.
 
 12.4 Sign-off
 -------------

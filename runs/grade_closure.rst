@@ -4,7 +4,7 @@ Closure of the 160 MHz grade by class
 
 :Run: grade_closure
 :Date: 2026-12-23
-:Commit: 8a97cd3 (first layout), e01714d (reset arcs)
+:Commit: 8a97cd3 (first layout), e01714d (reset arcs), 0c0b37f (input hold)
 :Command: ``make grade-route``, ``make grade-classes`` with each stage and
           extraction, and the same report on release 1.1's layout with the
           grade's constraints
@@ -52,17 +52,17 @@ the endpoints under 0.2 ns in parentheses where there are any.
 Class                Release 1.1      Grade, global    Grade, detailed  Grade, routed
                      at 6.25 ns       placement        placement        (sign-off ext.)
 ===================  ===============  ===============  ===============  ===============
-Lag loop             -0.059 (29)      -0.060 (7)       +0.500           +0.222
-Combiner products    -0.190 (44)      +0.558           +0.347           +0.194 (1)
-SRAM read            +0.350           +0.189 (68)      +0.189 (68)      +0.471
-SRAM inputs          +2.601           +3.571           +3.437           +1.968
-Result ready         -0.276 (355)     +0.299           +0.318           +0.316
-Register read        -0.125 (11)      +2.242           +2.183           +1.508
-Core to AXI          +0.872           +2.033           +1.951           +1.088
-AXI to core          +0.885           +1.382           +1.366           +0.740
-Reset pins           +2.317           +2.251           +2.250           +2.166
-AXI reset arcs       -0.716           +0.161           -0.142           +0.386
-Core reset arcs      -0.411           -0.802           -0.640           +1.271
+Lag loop             -0.059 (29)      -0.060 (7)       +0.500           +0.205
+Combiner products    -0.190 (44)      +0.558           +0.347           +0.277
+SRAM read            +0.350           +0.189 (68)      +0.189 (68)      +0.482
+SRAM inputs          +2.601           +3.571           +3.437           +2.058
+Result ready         -0.276 (355)     +0.299           +0.318           +0.283
+Register read        -0.125 (11)      +2.242           +2.183           +1.650
+Core to AXI          +0.872           +2.033           +1.951           +1.131
+AXI to core          +0.885           +1.382           +1.366           +0.726
+Reset pins           +2.317           +2.251           +2.250           +2.284
+AXI reset arcs       -0.716           +0.161           -0.142           +0.445
+Core reset arcs      -0.411           -0.802           -0.640           +1.035
 ===================  ===============  ===============  ===============  ===============
 
 At global placement the worst ``core_clk`` path, at -0.984 ns, was none of
@@ -73,7 +73,7 @@ drove a long net (2.06 ns). The repair at detailed placement buffered it.
 The classes that the plan named closed with the new synthesis and
 placement alone. The lag loop, at -0.060 ns on seven endpoints after global
 placement, kept +0.500 ns after the repair at detailed placement and
-+0.222 ns routed. The combiner products, the result FIFO's ready fanout and
++0.205 ns routed, which is also the worst setup path of the sign-off run. The combiner products, the result FIFO's ready fanout and
 the register read path closed from the first placement. No unit region was
 changed and no RTL change was made.
 
@@ -88,20 +88,20 @@ Class                Release 1.1      Grade, routed
                      at 6.25 ns       (sign-off ext.)
 ===================  ===============  ===============
 Lag loop             +0.336           +0.341
-Combiner products    +0.277           +0.267
-SRAM read            +1.500           +1.540
-SRAM inputs          +0.133 (2)       +0.139 (33)
-Result ready         +0.189 (1)       +0.192 (1)
+Combiner products    +0.277           +0.264
+SRAM read            +1.500           +1.542
+SRAM inputs          +0.133 (2)       +0.136 (40)
+Result ready         +0.189 (1)       +0.181 (1)
 Register read        +0.307           +0.234
-Core to AXI          +0.060 (8)       +0.111 (2)
+Core to AXI          +0.060 (8)       +0.158 (1)
 AXI to core          +0.267           +0.298
-AXI reset arcs       +0.815           +0.682
-Core reset arcs      +0.109           +0.170
+AXI reset arcs       +0.815           +0.697
+Core reset arcs      +0.109           +0.232
 ===================  ===============  ===============
 
 The project's clock target check on the routed grade gives the SRAM clocks
-a lead of 0.368 ns at the slow corner and 0.147 ns at the fast one, and every
-SRAM input at least +0.346 and +0.143 ns of hold (flow extraction).
+a lead of 0.360 ns at the slow corner and 0.142 ns at the fast one, and every
+SRAM input at least +0.363 and +0.133 ns of hold (flow extraction).
 
 5 Resets through set and clear arcs
 ===================================
@@ -127,7 +127,8 @@ branch, and the AXI reset arcs fell to -0.553 ns (flow extraction). The fix
 that was kept lets setup and hold repair of stage 8 time these arcs, and
 leaves out the same paths into the reset's own domain, whose registers the
 reset holds (1,149 of them fail at 6.25 ns and need not meet). The core
-reset arcs went to +1.271 ns and the AXI reset arcs to +0.386 ns.
+reset arcs went to +1.271 ns and the AXI reset arcs to +0.386 ns, and to
++1.035 and +0.445 ns on the final layout.
 
 6 Port buffer of the core reset
 ===============================
@@ -143,11 +144,26 @@ Setup repair under the 2.8125 ns reset bound had hung a second buffer on the
 now holds the wire from each input to its buffer, and the electrical check
 passed on every later layout.
 
-7 Not run
+7 Hold at the inputs
+====================
+
+The sign-off run of the layout of e01714d passed with +0.015 ns of hold at
+the fast corner, on ``s_axis_tdata[10]`` to ``u_capture.write_data[10]``,
+and 72 sample data inputs under +0.05 ns, where the flow had repaired to
++0.08 ns. Sign-off sets each port's reference at the clock's mean arrival
+of its own corner (``u_combiner.lane[1].u_lane.ring_i[82]`` at 0.659 ns on
+the first layout), and the sample data registers on the capture gate's
+branch are clocked at 0.731 ns. The flow's session with both corners loaded
+chose another reference. The grade's hold repair now takes every timed
+input 0.08 ns before the mean arrival. It added 244 hold buffers, and the
+next sign-off run gave +0.034 ns as the worst hold, on ``scan_in[3]`` to the
+first flip-flop of a chain, with every functional input at +0.05 ns or
+more. Setup went from +0.194 to +0.206 ns.
+
+8 Not run
 =========
 
 No gate-level simulation with delays was made of a reset at the arming edge.
 The hold figures above are at the fast corner only; the typical corner is
-in the sign-off run. The slack of the combiner products fell from +0.475 to
-+0.194 ns between the first layout and the kept one, as the repair now
-spends effort on the reset arcs too.
+in the sign-off run. The routed columns are those of the layout of 0c0b37f
+with the extraction of its sign-off run, which the release rebuilds.

@@ -37,3 +37,11 @@ release_1_0,2026-12-23,3cbeed2,final,8,32972,,542729,0.891,0.000,0.069,0,0,make 
 eco_detect_trial_margin,2026-12-23,331e86f,final,8,,,,0.626,0.000,0.058,0,0,ECO trial with 0.5 ns setup margin; comparator path +0.626 ns after routing; not adopted
 eco_detect,2026-12-23,4053e96,final,8,33599,,553301,0.891,0.000,0.061,0,0,detection-flag ECO on release 1.0; SIGNOFF PASS rdp and rdp_detect with --record; 697 added 70 removed 0 moved 1395 nets rerouted; core_clk +0.970; 60.12 mW; wire 2.103 m
 release_1_1,2026-12-23,d44466e,final,8,33599,,553301,0.891,0.000,0.061,0,0,make release from a clean checkout; SIGNOFF PASS rdp (30) and rdp_detect (31) at the release bars; own checks on both; both views read back
+grade_synth,2026-12-23,8a97cd3,synthesis,8,28028,27579,433719,0.24,,,,,160 MHz grade; derate 0.05 and aim 0.95 in the synthesis estimate; release 1.1 fresh synthesis 27512 cells; plain and derate-only trials in grade_synth
+grade_global_place,2026-12-23,8a97cd3,global placement,8,,,,-0.984,-1.211,,,,ideal clocks; worst a long net on an inv_1 into a sample SRAM address register; lag loop -0.060 on 7 endpoints
+grade_detail_place,2026-12-23,8a97cd3,detailed placement,8,,,528319,0.189,0.000,,,,ideal clocks; core_clk +0.189 axi_clk +1.786; every closure class met
+grade_first_route,2026-12-23,8a97cd3,final,8,,,,0.243,0.000,0.018,,0,first routed grade; sign-off slack and electrical groups: electrical failed port_buffers on core_rst_n (second buffer from setup repair)
+grade_port_nets,2026-12-23,8a97cd3,final,8,,,560120,0.328,0.000,0.016,,0,input port nets held; whole sign-off 30 passed and record failed (no row); core reset through clear arcs into dwell_count -0.594 by report_classes
+grade_reset_branch,2026-12-23,e01714d,final,8,,,,0.111,0.000,0.088,,0,own reset branch for crossing registers; undone by the electrical repair; axi_reset_arcs -0.553 core_reset_arcs -0.483 (flow extraction); not adopted
+grade_reset_arcs,2026-12-23,e01714d,final,8,,,556960,0.194,0.000,0.015,,0,setup and hold repair time the resets' set and clear arcs into the other clock; SIGNOFF PASS 30 passed; 72 sample inputs under +0.05 ns hold
+grade_input_hold,2026-12-23,0c0b37f,final,8,,,559180,0.206,0.000,0.034,,0,hold repair with inputs 0.08 ns early; SIGNOFF PASS rdp_160 30 passed with --record; 72.16 mW; lag loop +0.205 SRAM read +0.482 with sign-off extraction
