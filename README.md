@@ -141,25 +141,34 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild both releases, whole sign-off of each, own checks on both
+    make signoff        # rebuild the three releases, whole sign-off of each, own checks on each
     make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
     make eco-views      # release 1.1 views in build/eco/detect/views
     make eco-report     # the ECO's new leaves, sink latency and new paths
-    make release        # from a clean checkout: both releases, release bars, own checks
+    make grade-route    # release 1.2: the 160 MHz grade from synthesis to GDS in build/grade160
+    make grade-views    # release 1.2 views in build/grade160/views
+    make grade-classes  # the grade's closure classes at the slow and fast corners
+    make release        # from a clean checkout: the three releases, release bars, own checks
 
 ## Test command
 
     make check
 
 This runs the reference model's self-test and case check, the sign-off
-groups lock, design, bench, coverage and mutants on both configurations
-(release 1.1 on the patched copy, whose model and cases are checked when
-the patch is applied), the layout flow through
+groups lock, design, bench, coverage and mutants on the configurations of
+releases 1.0 and 1.1 (release 1.1 on the patched copy, whose model and cases
+are checked when the patch is applied), the layout flow through
 detailed placement (whose stages fail on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence check of the placed netlist against the RTL, the floorplan
 and scan check with its self-test on faulty layouts, and `signoff run
---early` on the placed DEF. `.ci/run` calls it.
+--early` on the placed DEF. For the 160 MHz grade it runs the groups lock,
+design and bench of `signoff/rdp_160.toml`, the grade's flow through
+detailed placement after the digest checks of releases 1.0 and 1.1, the
+self-test of the grade's make checks, the equivalence of its placed netlist,
+the floorplan check and `signoff run --early`. The grade has no RTL change
+of its own, so the coverage and mutant runs of release 1.1 cover its RTL
+and bench. `.ci/run` calls it.
 
 ## Layout of the repository
 
@@ -169,10 +178,11 @@ and scan check with its self-test on faulty layouts, and `signoff run
 | `tb/` | self-checking testbench with its own reference, scan and four-state benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and of the 160 MHz grade |
 | `flow/` | layout stages, ECO stages, pin order, floorplan and scan check |
-| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the ECO's netlist change and its picture |
+| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the grade's slot comparison; the ECO's netlist change and its picture |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
+| `grade/` | the 160 MHz grade's design file and the digests of release 1.1's final layout and netlist |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
