@@ -433,10 +433,11 @@ specification.
        registers share the macros' clock depth, and its 0.43 ns row with
        an early SRAM clock cannot happen.
      - serious
-     - The early-clock row is gone from section 12.2.2, and the measured
-       read path stands in for the budget.
+     - The budget counts no lead. Section 12.2.2 gives the measured path,
+       whose landing register is clocked 0.48 ns after its macro, and says
+       that the path rests on that lead.
      - ``make grade-paths``: the read path with sign-off's extraction
-       (+0.482 ns).
+       (+0.482 ns), and sign-off's setup check of every read path.
    * - G8
      - Paths from a reset through the set and clear arcs of its registers
        into the other clock are untimed, and 1.25 ns shorter at 6.25 ns.

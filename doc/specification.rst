@@ -1380,18 +1380,20 @@ Available, 6.25 ns less 0.1875 ns uncertainty       6.06
 Margin                                              0.03
 ==================================================  ==========
 
-The early SRAM clock of section 8.4 is not counted here. It helps only where
-the landing register's clock arrives after the macro's, and in release 1.0
-the landing registers shared the macros' clock depth, so the worst read path,
-from ``A_DOUT[2]`` of ``pair[2].u_high`` to ``landing[322]``, gained 0.065 ns
-from the lead and the pessimism removal together. That path kept +1.558 ns
-at 7.5 ns (run record ``lag_loop_release``), which is +0.35 ns at 6.25 ns.
-The budget's margin is smaller because it takes the 256x48 macro's slowest
-output, and the measured path is the figure that counts. The landing
-registers must stay at the pins. The grade's routed read path, from
-``A_DOUT[12]`` of the second sum SRAM to ``landing[46]``, keeps +0.482 ns at
-the slow corner with sign-off's extraction (run record ``grade_closure``).
-At about +0.4 ns this path sets the ceiling of the design near 170 MHz.
+The early SRAM clock of section 8.4 helps only where the landing register's
+clock arrives after the macro's. In release 1.0 the landing registers shared
+the macros' clock depth, so the worst read path, from ``A_DOUT[2]`` of
+``pair[2].u_high`` to ``landing[322]``, gained 0.065 ns from the lead and the
+pessimism removal together, and kept +1.558 ns at 7.5 ns (run record
+``lag_loop_release``), which is +0.35 ns at 6.25 ns. In the grade's routed
+layout the landing registers are clocked 0.48 ns after the macros, and the
+worst read path, from ``A_DOUT[12]`` of the second sum SRAM to
+``landing[46]``, keeps +0.482 ns at the slow corner with sign-off's
+extraction (run record ``grade_closure``). With aligned clocks that path
+would keep about 0, as the budget above says. The read path therefore rests
+on the lead of the SRAM clocks over their landing registers, which sign-off's
+setup check of these paths covers. The landing registers must stay at the
+pins, and the path sets the ceiling of the design near 170 MHz.
 
 12.2.3 SRAM inputs
 ~~~~~~~~~~~~~~~~~~
