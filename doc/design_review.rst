@@ -434,8 +434,8 @@ specification.
        an early SRAM clock cannot happen.
      - serious
      - The budget counts no lead. Section 12.2.2 gives the measured path,
-       whose landing register is clocked 0.48 ns after its macro, and says
-       that the path rests on that lead.
+       whose landing register is clocked 0.23 ns after its macro, and what
+       it keeps without that lead (about +0.25 ns).
      - ``make grade-paths``: the read path with sign-off's extraction
        (+0.482 ns), and sign-off's setup check of every read path.
    * - G8

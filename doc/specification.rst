@@ -1386,14 +1386,15 @@ the macros' clock depth, so the worst read path, from ``A_DOUT[2]`` of
 ``pair[2].u_high`` to ``landing[322]``, gained 0.065 ns from the lead and the
 pessimism removal together, and kept +1.558 ns at 7.5 ns (run record
 ``lag_loop_release``), which is +0.35 ns at 6.25 ns. In the grade's routed
-layout the landing registers are clocked 0.48 ns after the macros, and the
-worst read path, from ``A_DOUT[12]`` of the second sum SRAM to
+layout the worst read path, from ``A_DOUT[12]`` of the second sum SRAM to
 ``landing[46]``, keeps +0.482 ns at the slow corner with sign-off's
-extraction (run record ``grade_closure``). With aligned clocks that path
-would keep about 0, as the budget above says. The read path therefore rests
-on the lead of the SRAM clocks over their landing registers, which sign-off's
-setup check of these paths covers. The landing registers must stay at the
-pins, and the path sets the ceiling of the design near 170 MHz.
+extraction, and its landing register is clocked 0.230 ns after the macro
+(run record ``grade_critical_paths``). Without that lead it would keep
+about +0.25 ns, more than the budget's 0.03 ns, because the macro's output
+into 9 fF, the register's setup and the 0.082 ns of clock pessimism removed
+all come out better than the budget's worst values. The landing registers
+must stay at the pins, and the path sets the ceiling of the design near
+170 MHz.
 
 12.2.3 SRAM inputs
 ~~~~~~~~~~~~~~~~~~

@@ -79,8 +79,8 @@ changed and no RTL change was made.
 
 The routed SRAM read path, from ``A_DOUT[12]`` of the second sum SRAM to
 ``landing[46]``, takes 5.566 ns from ``A_CLK`` (derated), and its landing
-register is clocked 0.480 ns after the macro (1.718 against 1.238 ns), so
-its +0.482 ns rests on the SRAM clock's lead. At placement, with ideal
+register is clocked 0.230 ns after the macro (1.468 against 1.238 ns).
+Without that lead it would keep about +0.25 ns. At placement, with ideal
 clocks, the same class read +0.189 ns.
 
 4 Hold by class

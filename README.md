@@ -6,9 +6,9 @@ was sent, forms the 16 segment sums of each of 256 range lags, combines them
 under eight Doppler hypotheses and streams out the strongest hypothesis of
 each range bin. The block is one flat level, `rdp`, in IHP SG13G2, with eight
 SRAM macros and 8 parallel lags, closed at 7.5 ns on `core_clk` at the slow
-corner. The Bourget-RDP specification, the Bourget-RDP interface (ports and
-registers), the integration notes and the review table of the plan are in
-`doc/`.
+corner, and as a 160 MHz grade at 6.25 ns. The Bourget-RDP specification,
+the Bourget-RDP interface (ports and registers), the integration notes and
+the review table of the plan are in `doc/`.
 
 ![Routed block](runs/img/final.png)
 
@@ -17,13 +17,22 @@ the north edge, the two turned sum SRAMs in the north-west, and the logic and
 its routing south of them, over the stream pins on the south edge. The
 hatched strip in the east is the filler cells of the east corridor, which
 the placer leaves empty (specification, section 9.3). Where each unit was
-placed is drawn in `runs/img/unit_placement.png`.
+placed is drawn in `runs/img/unit_placement.png`, and the routed 160 MHz
+grade, on the same floorplan, in `runs/img/grade160_final.png`.
 
 ## Status
 
-The block has two signed-off releases. Each is named by its commit; the
+The block has three signed-off releases. Each is named by its commit; the
 repository carries no release tags.
 
+- **Release 1.2**, commit a1976cd, is the 160 MHz grade of release 1.1: the
+  same function, ports, pins, pin order and outline, with `core_clk` at
+  6.25 ns and `axi_clk` at 12.5 ns, implemented anew from synthesis to GDS
+  in `build/grade160` and signed off as `signoff/rdp_160.toml`
+  (specification, section 12; integration notes, section 5). No RTL change
+  was needed: synthesis for the shorter period and placement closed every
+  class that release 1.1's layout missed at 6.25 ns (run records
+  `grade_synth` and `grade_closure`).
 - **Release 1.1**, commit d44466e, adds the detection flag: bit 25 of each
   result word is DETECT and the register THRESHOLD at 0x20 sets the
   threshold (interface, sections 3 and 4.3; specification, section 11). It
@@ -31,6 +40,12 @@ repository carries no release tags.
   removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
+
+`make release` from a clean checkout of a1976cd rebuilt releases 1.0 and
+1.1, checked their final layouts and netlist against the recorded digests,
+built the grade, and gave SIGNOFF PASS at the release bars on the three
+configurations, with the project's own checks on the three layouts and the
+three sets of views read back (run record `release_1_2`).
 
 `make release` from a clean checkout of d44466e rebuilt release 1.0's
 database, applied the patch in `eco/detect/` to a copy of the sources,
@@ -49,6 +64,30 @@ corner, runs from `scan_in[1]` to the scan data pin of
 `u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
 there. The worst functional register-port path is given beside it in each
 table.
+
+### Release 1.2
+
+Sign-off figures are from the release run `release_1_2`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | `release_1_2` |
+| Slot of release 1.1 | same ports, pins, pin order, outline | frozen table: 0 changes; abstract: 289 pins and 346 shapes equal | `release_1_2` |
+| Equivalence | placed and final netlists equal to the RTL | EQUIVALENT (final in the release run, placed in CI) | `release_1_2` |
+| `core_clk` setup, `func` | 6.25 ns, WNS >= 0 | slow +0.206, typical +1.046, fast +1.486 ns, TNS 0 | `release_1_2` |
+| `axi_clk` setup, `func` | 12.5 ns, WNS >= 0 | slow +1.009 (scan path), typical +1.458, fast +1.727 ns, TNS 0; worst functional register-port path +1.650 ns (`s_axil_araddr[3]` to `u_regs.s_axil_rdata[0]`) | `release_1_2` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.072, `axi_clk` +0.034 ns (fast, scan path), TNS 0; functional inputs +0.05 ns or more | `release_1_2` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.710, typical +14.192, fast +15.060 ns, TNS 0 | `release_1_2` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +14.045, typical +14.940, fast +15.460 ns, TNS 0 | `release_1_2` |
+| Lag loop, SRAM read, slow corner | positive slack | +0.205 ns and +0.482 ns with sign-off's extraction | `release_1_2`, `grade_closure` |
+| Resets through set and clear arcs | positive slack | setup +1.035 (core), +0.445 ns (AXI); hold +0.232, +0.697 ns | `release_1_2`, `grade_closure` |
+| Dwell overhead | at most 700 cycles | 583 (106 us at 160 MHz) | `release_1_2` |
+| Static IR drop | at most 3% per rail | VDD 0.141% (1.69 mV), VSS 0.157% (1.89 mV) | `release_1_2` |
+| Power, workload | no limit | 72.16 mW | `release_1_2` |
+| Cells | at most 60,000 | 34,246 placed, 28,028 synthesized (27,512 for release 1.1) | `release_1_2`, `grade_synth` |
+| DRC, LVS | clean | 0 markers, LVS match | `release_1_2` |
+| Coverage, mutants | 90%; 85% and 70% | release 1.1's RTL and bench: 99.64% lines, 99.56% branches; 29 of 30 (96.7%), 15 of 20 in control logic (75%) | `release_1_2` |
+| Scan chains | eight, balanced | 534 cells each, 4 lockup latches | `release_1_2` |
 
 ### Release 1.1
 
@@ -103,7 +142,8 @@ Sign-off figures are from the release run `release_1_0`.
 
 The RTL was frozen at commit 7f268f4 (run record `rtl_freeze`) and has not
 changed since; release 1.1's change lives in the patch in `eco/detect/`,
-which make applies to a copy under `build/`. The block is flat, so the flat timing that the requirements
+which make applies to a copy under `build/`, and release 1.2 builds the same
+patched copy. The block is flat, so the flat timing that the requirements
 ask for across a hierarchy is the sign-off command's own timing of this
 level.
 
@@ -128,6 +168,13 @@ Open points, for both releases unless named:
 - Release 1.1: the 1.0 DEF that the ECO starts from is checked against a
   digest of the rebuild made in the same session, not against files kept
   from the release 1.0 run.
+- Release 1.2: the SRAM read path's +0.482 ns includes 0.230 ns by which
+  its landing register is clocked after the macro; with aligned clocks it
+  would keep about +0.25 ns (specification, section 12.2.2).
+- Release 1.2: no gate-level run with delays of a reset at the arming edge,
+  and no sweep of the skew between the two reset pins, was made (review
+  rows G8 and G16). The resets' paths through set and clear arcs are timed
+  by the project's class report, since sign-off leaves those arcs out.
 
 ## Tools
 
