@@ -150,6 +150,14 @@ Setup repair under the 2.8125 ns reset bound had hung a second buffer on the
 now holds the wire from each input to its buffer, and the electrical check
 passed on every later layout.
 
+Global routing of the kept layout ended with 46 tracks of overflow on
+35 gcell edges, on Metal2, Metal4 and Metal5 where the landing registers of
+``pair[0]`` meet the sample SRAMs' pins (x 338 to 382 um, y 648 to 662 um).
+The router's own estimate put no part of the die above what detailed
+routing can fill, and detailed routing ended with 0 violations. Release
+1.0's global route ends the same way, with 34 tracks over. The layout went
+on to detailed routing with placed timing at +0.189 ns, 3% of the period.
+
 7 Hold at the inputs
 ====================
 
