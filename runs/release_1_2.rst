@@ -28,6 +28,11 @@ Release 1.2 is therefore signed off. Every figure of the three runs was
 within the release bars' 2% of ``runs/signoff.csv``. No ECO stage was run on
 the grade's routed database, because sign-off found no violation on it.
 
+``make signoff`` from a fresh clone of 19b1252, which differs from a1976cd
+in documents and records only, gave the same three verdicts (rdp 30 passed,
+rdp_detect 31, rdp_160 31) and passed the own checks on the three layouts,
+in 68 min 49 s beside a CI run.
+
 2 Release 1.1 against release 1.2
 =================================
 

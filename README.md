@@ -45,7 +45,8 @@ repository carries no release tags.
 1.1, checked their final layouts and netlist against the recorded digests,
 built the grade, and gave SIGNOFF PASS at the release bars on the three
 configurations, with the project's own checks on the three layouts and the
-three sets of views read back (run record `release_1_2`).
+three sets of views read back (run record `release_1_2`). `make signoff`
+from a clean checkout of 19b1252 gave the same three verdicts.
 
 `make release` from a clean checkout of d44466e rebuilt release 1.0's
 database, applied the patch in `eco/detect/` to a copy of the sources,
