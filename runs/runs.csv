@@ -46,3 +46,4 @@ grade_reset_branch,2026-12-23,e01714d,final,8,,,,0.111,0.000,0.088,,0,own reset 
 grade_reset_arcs,2026-12-23,e01714d,final,8,,,556960,0.194,0.000,0.015,,0,setup and hold repair time the resets' set and clear arcs into the other clock; SIGNOFF PASS 30 passed; 72 sample inputs under +0.05 ns hold
 grade_input_hold,2026-12-23,0c0b37f,final,8,,,559180,0.206,0.000,0.034,,0,hold repair with inputs 0.08 ns early; SIGNOFF PASS rdp_160 30 passed with --record; 72.16 mW; lag loop +0.205 SRAM read +0.482 with sign-off extraction
 release_1_2,2026-12-24,a1976cd,final,8,34246,,559180,0.206,0.000,0.034,0,0,make release from a clean checkout in 30 min 32 s; SIGNOFF PASS rdp (30) rdp_detect (31) rdp_160 (31) at the release bars; own checks on the three layouts; three sets of views read back; lag loop +0.205 SRAM read +0.482
+power_split_1_1,2026-12-24,97b3d57,final,8,,,,,,,,,release 1.1 layout; sign-off power check at typ on the workload 60.12 mW: clock network 12.02 sequential 28.53 combinational 12.71 SRAM 6.87 mW; held or needless registers estimated at 12.8 mW plus 1.7 to 4.2 mW of leaf buffers
