@@ -60,6 +60,9 @@ include tools/equivalence.mk
 -include tools/eco.mk
 -include flow/grade.mk
 -include tools/grade.mk
+-include flow/lp.mk
+-include tools/lp.mk
+-include tools/lockstep.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 
@@ -96,9 +99,11 @@ endef
 
 .PHONY: check check-model check-function check-function-detect check-placed check-early
 .PHONY: check-function-grade check-placed-grade check-early-grade
+.PHONY: check-function-lp check-mutants-lp check-lockstep-lp check-placed-lp check-early-lp
 check: check-model check-function check-function-detect check-placed check-early \
-       check-function-grade check-placed-grade check-early-grade
-	@echo "check: 9 passed, 0 failed"
+       check-function-grade check-placed-grade check-early-grade \
+       check-function-lp check-mutants-lp check-lockstep-lp check-placed-lp check-early-lp
+	@echo "check: 14 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -150,6 +155,37 @@ check-early-grade: grade-place
 	    2>&1 | tee $(BUILD)/ci/early-grade.log
 	$(call signoff_verdict,$(BUILD)/ci/early-grade.log)
 
+# The low-power derivative. Its mutants are counted from a configuration
+# without the pin checkers' extra bench, as a release counts them.
+SIGNOFF_LP       := signoff/rdp_lp.toml
+SIGNOFF_LP_BENCH := signoff/rdp_lp_bench.toml
+LP_PLACED        := $(LP_FLOW)/6_detail_place
+
+check-function-lp: lp-design
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_LP) --only lock,design,bench,coverage --out $(BUILD)/ci/function-lp \
+	    2>&1 | tee $(BUILD)/ci/function-lp.log
+	$(call signoff_verdict,$(BUILD)/ci/function-lp.log)
+
+check-mutants-lp: lp-design
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_LP_BENCH) --only mutants --out $(BUILD)/ci/mutants-lp \
+	    2>&1 | tee $(BUILD)/ci/mutants-lp.log
+	$(call signoff_verdict,$(BUILD)/ci/mutants-lp.log)
+
+check-lockstep-lp: lp-design
+	$(MAKE) --no-print-directory lp-lockstep lp-lockstep-selftest lp-gates lp-gates-selftest
+
+check-placed-lp: lp-place lp-selftest
+	$(MAKE) --no-print-directory lp-equivalence LP_EQ_NETLIST=$(LP_PLACED).v
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest FLOW_OUT=$(LP_FLOW) CHECK_DEF=$(LP_PLACED).def
+
+check-early-lp: lp-place
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_LP) --early $(LP_PLACED).def --out $(BUILD)/ci/early-lp \
+	    2>&1 | tee $(BUILD)/ci/early-lp.log
+	$(call signoff_verdict,$(BUILD)/ci/early-lp.log)
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -160,6 +196,7 @@ check-early-grade: grade-place
 SIGNOFF_OUT        := $(BUILD)/signoff/rdp
 SIGNOFF_DETECT_OUT := $(BUILD)/signoff/rdp_detect
 SIGNOFF_GRADE_OUT  := $(BUILD)/signoff/rdp_160
+SIGNOFF_LP_OUT     := $(BUILD)/signoff/rdp_lp
 
 # The project's own checks on the ECO's layout, netlists and chains
 ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
@@ -179,14 +216,27 @@ GRADE_CHECKS := CHECKS_OUT=$(BUILD)/checks-grade SCAN_NETLIST=$(GRADE_FLOW)/fina
 GRADE_READ_BACK := VIEWS_DIR=$(GRADE_VIEWS) CHECKS_OUT=$(BUILD)/checks-grade \
                    READ_BACK_FLAGS="--func-sdc $(GRADE_SDC) --shift-sdc $(GRADE_SHIFT_SDC) --budget-section 12.1 --clock-section 12.1"
 
-.PHONY: signoff signoff-run signoff-run-detect signoff-run-grade check-own-detect check-own-grade grade-build
-signoff: flow-route views eco-flow eco-views eco-equivalence grade-build
+# The same for the derivative's layout
+LP_CHECKS := CHECKS_OUT=$(BUILD)/checks-lp SCAN_NETLIST=$(LP_FLOW)/final.v SCAN_CHAINS=$(LP_FLOW)/scan_chains.txt \
+             XSTATE_NETLIST=$(LP_SYNTH_DIR)/rdp.v TARGETS_DEF=$(LP_FLOW)/final.def \
+             TARGETS_PLACED_DEF=$(LP_FLOW)/6_detail_place.def TARGETS_SDC=$(LP_SDC) \
+             TARGETS_SPEF_slow=$(LP_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(LP_FLOW)/final_fast.spef \
+             RTL_FILES="$(LP_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv"
+
+LP_READ_BACK := VIEWS_DIR=$(LP_VIEWS) CHECKS_OUT=$(BUILD)/checks-lp \
+                READ_BACK_FLAGS="--func-sdc $(LP_SDC) --shift-sdc $(LP_SHIFT_SDC)"
+
+.PHONY: signoff signoff-run signoff-run-detect signoff-run-grade signoff-run-lp
+.PHONY: check-own-detect check-own-grade check-own-lp grade-build lp-build
+signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-run-detect
 	$(MAKE) --no-print-directory signoff-run-grade
+	$(MAKE) --no-print-directory signoff-run-lp
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
+	$(MAKE) --no-print-directory check-own-lp
 
 check-own-detect:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(ECO_CHECKS)
@@ -196,9 +246,20 @@ check-own-grade:
 	$(MAKE) --no-print-directory check-slot check-slot-selftest $(GRADE_CHECKS) \
 	    SLOT_LEF=$(ECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(GRADE_VIEWS)/rdp.lef
 
+check-own-lp:
+	$(MAKE) --no-print-directory check-own check-own-selftest $(LP_CHECKS)
+	$(MAKE) --no-print-directory check-slot check-slot-selftest $(LP_CHECKS) \
+	    SLOT_LEF=$(ECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(LP_VIEWS)/rdp.lef
+
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
+
+# The derivative's layout, views, the equivalence of its final netlist, and
+# the check that release 1.2 still rebuilds to its digests
+lp-build: lp-design lp-views
+	$(MAKE) --no-print-directory lp-equivalence LP_EQ_NETLIST=$(LP_FLOW)/final.v
+	$(MAKE) --no-print-directory lp-released-1-2 lp-selftest-1-2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -221,6 +282,12 @@ signoff-run-grade:
 	@tail -n 1 $(BUILD)/signoff/rdp_160.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_160.log)"; exit 1; }
 
+signoff-run-lp:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LP_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_lp.log
+	@tail -n 1 $(BUILD)/signoff/rdp_lp.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_lp.log)"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
@@ -233,18 +300,21 @@ signoff-run-grade:
 RELEASE_OUT        := $(BUILD)/release/rdp
 RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
 RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
+RELEASE_LP_OUT     := $(BUILD)/release/rdp_lp
 
-.PHONY: release release-run release-run-detect release-run-grade
+.PHONY: release release-run release-run-detect release-run-grade release-run-lp
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
-	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build
+	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build
 	$(MAKE) --no-print-directory release-run
 	$(MAKE) --no-print-directory release-run-detect
 	$(MAKE) --no-print-directory release-run-grade
+	$(MAKE) --no-print-directory release-run-lp
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
+	$(MAKE) --no-print-directory check-own-lp
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(ECO_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-detect/port_paths \
@@ -252,11 +322,15 @@ release:
 	$(MAKE) --no-print-directory grade-paths GRADE_SPEF_slow=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory grade-classes GRADE_SPEF_slow=$(RELEASE_GRADE_OUT)/parasitics/slow_1p08V_125C.spef \
 	    GRADE_SPEF_fast=$(RELEASE_GRADE_OUT)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory lp-paths LP_SPEF_slow=$(RELEASE_LP_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory lp-classes LP_SPEF_slow=$(RELEASE_LP_OUT)/parasitics/slow_1p08V_125C.spef \
+	    LP_SPEF_fast=$(RELEASE_LP_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(GRADE_READ_BACK)
-	@echo "release: SIGNOFF PASS on the three configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(LP_READ_BACK)
+	@echo "release: SIGNOFF PASS on the four configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
@@ -275,3 +349,9 @@ release-run-grade:
 	$(SIGNOFF) run $(SIGNOFF_GRADE) --release --out $(RELEASE_GRADE_OUT) 2>&1 | tee $(BUILD)/release/rdp_160.log
 	@tail -n 1 $(BUILD)/release/rdp_160.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_160.log)"; exit 1; }
+
+release-run-lp:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_LP) --release --out $(RELEASE_LP_OUT) 2>&1 | tee $(BUILD)/release/rdp_lp.log
+	@tail -n 1 $(BUILD)/release/rdp_lp.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_lp.log)"; exit 1; }

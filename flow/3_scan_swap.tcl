@@ -53,11 +53,26 @@ foreach inst [$block getInsts] {
 connect_supplies
 
 # Clock gates
-# The RTL gives each gate its test enable.
+# The RTL gives each gate its test enable. Synthesis may buffer scan_en
+# where it also feeds other logic, so the net is followed up through
+# buffers to the port.
+proc scan_enable_source {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[$net getName] eq [$::scan_en getName]} { return $net }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set sce [[$inst findITerm SCE] getNet]
-    if {$sce eq "NULL" || [$sce getName] ne [$scan_en getName]} {
+    if {$sce eq "NULL" || [[scan_enable_source $sce] getName] ne [$scan_en getName]} {
         flow_fail "clock gate [$inst getName] has SCE on [expr {$sce eq "NULL" ? "nothing" : [$sce getName]}], not scan_en"
     }
 }

@@ -48,24 +48,30 @@ proc register_latencies {clock} {
 # ============================================================================
 
 # Each gate moves to the centre of the registers that it clocks, so that its
-# subtree grows from the middle of its loads.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# subtree grows from the middle of its loads. FLOW_GATE_CELLS names the
+# gate cells in order, inner gates first, since an outer gate's loads
+# include the inner gates.
+set gate_cells sg13g2_slgcp_1
+if {[info exists ::env(FLOW_GATE_CELLS)]} { set gate_cells $::env(FLOW_GATE_CELLS) }
+foreach gate_cell $gate_cells {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $gate_cell} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {round([mean $xs])}]
+        set y [expr {round([mean $ys])}]
+        lassign [$inst getLocation] x0 y0
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "clock gate %-28s %5d loads, moved %6.1f um to %7.1f %7.1f" [$inst getName] [llength $xs] \
+                  [expr {hypot($x - $x0, $y - $y0) / $dbu}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    set x [expr {round([mean $xs])}]
-    set y [expr {round([mean $ys])}]
-    lassign [$inst getLocation] x0 y0
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "clock gate %-28s %5d loads, moved %6.1f um to %7.1f %7.1f" [$inst getName] [llength $xs] \
-              [expr {hypot($x - $x0, $y - $y0) / $dbu}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 detailed_placement
 check_placement -verbose

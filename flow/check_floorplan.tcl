@@ -222,7 +222,8 @@ proc clock_source {net} {
             if {![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             switch -glob [[$inst getMaster] getName] {
-                sg13g2_slgcp_* { set next [[$inst findITerm CLK] getNet] }
+                sg13g2_slgcp_* -
+                sg13g2_lgcp_*  { set next [[$inst findITerm CLK] getNet] }
                 sg13g2_buf_*   { set next [[$inst findITerm A] getNet] }
                 default        { return "unknown:[$inst getName]" }
             }
