@@ -51,12 +51,14 @@ sdc  = ["constraints/rdp_lp_shift.sdc"]
 # which judge the clock pulses and SRAM accesses against the rules of the
 # specification. The bench of design.json must stay at the ports, so the
 # binds stand in a bench of their own. The derivative's gates on
-# sg13g2_lgcp_1 have a checker of their own beside release 1.1's.
+# sg13g2_lgcp_1 have a checker of their own beside release 1.1's. Not every
+# run uses every FIFO entry, so each run lists its idle gates, and make
+# lp-gates requires every gate to pulse in one of its runs.
 [[extra_bench]]
 top       = "rdp_tb"
 files     = ["build/eco/detect/src/tb/rdp_reference.sv", "build/eco/detect/src/tb/rdp_pins.sv", "build/eco/detect/src/tb/rdp_watch.sv", "lp/bench/rdp_lp_gates.sv", "build/eco/detect/src/tb/rdp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=workload +cases=build/eco/detect/src/tests/cases/", "+test=random +seed=1 +cases=build/eco/detect/src/tests/cases/", "+test=random +seed=2 +cases=build/eco/detect/src/tests/cases/", "+test=extreme +cases=build/eco/detect/src/tests/cases/", "+test=stalls +cases=build/eco/detect/src/tests/cases/", "+test=tlast +cases=build/eco/detect/src/tests/cases/", "+test=reset_core +cases=build/eco/detect/src/tests/cases/", "+test=reset_axi +cases=build/eco/detect/src/tests/cases/", "+test=reset_both +seed=1 +cases=build/eco/detect/src/tests/cases/", "+test=registers +cases=build/eco/detect/src/tests/cases/", "+test=start_reset +cases=build/eco/detect/src/tests/cases/", "+test=threshold +cases=build/eco/detect/src/tests/cases/"]
+plusargs  = ["+test=workload +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=1 +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=2 +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=extreme +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=stalls +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=tlast +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_core +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_axi +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_both +seed=1 +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=registers +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=start_reset +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok", "+test=threshold +cases=build/eco/detect/src/tests/cases/ +lp_gates_idle_ok"]
 
 # =============================================================================
 # Crossings
