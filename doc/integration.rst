@@ -209,3 +209,66 @@ check its side again with the grade's views:
 * static IR drop and current density with the grade's power, which is
   higher at the shorter periods (sign-off figures in the run record of
   release 1.2).
+
+6. Release 1.3 (low-power derivative)
+=====================================
+
+Release 1.3 is a low-power derivative of release 1.1, with the function,
+clocks and limits of release 1.1 and a workload power of at most 51.0 mW
+against release 1.1's 60.12 mW. Register groups that hold or move data that
+nothing needs sit behind clock gates, and the block is implemented anew from
+synthesis to GDS (Bourget-RDP specification, section 13). ``make lp-views``
+writes its views into ``build/lp/views`` under the names of section 2, from
+the derivative's build. The table below gives what changes for the top
+between the views of the two releases.
+
+========================  ====================================================
+View or rule              Release 1.3 against release 1.1
+========================  ====================================================
+Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
+                          die, so the block drops into release 1.1's slot
+``rdp.lef``               the same footprint, pins and pin order, with
+                          obstructions from the new layout
+``rdp.v``, ``rdp_pg.v``   a new netlist, synthesized, placed and routed at
+                          release 1.1's periods, with 46 register group clock
+                          gates (``sg13g2_lgcp_1``) beside the three unit
+                          gates, and no cell kept from release 1.1
+``rdp.gds``               a new layout inside the same outline
+Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` with the
+                          same port arcs, made as in section 2, with values
+                          from the new layout
+Power                     at most 51.0 mW on the workload at the typical
+                          corner, in place of 60.12 mW. The timing models
+                          carry no power, so the top takes the sign-off
+                          figure from the run record of release 1.3.
+``rdp_*.spef``            extraction of the new layout
+SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
+                          1.1's content
+Clocks                    unchanged: ``core_clk`` at 7.5 ns, ``axi_clk`` at
+                          15 ns and both at 40 ns in scan shift
+Clock insertion           new, and included in the timing models' output
+                          delays. The figures of section 3.1 are release
+                          1.0's.
+Port timing               unchanged, the budgets of section 3.3
+Resets                    unchanged, at least 4 ``axi_clk`` cycles (60 ns)
+                          with both clocks running
+Scan chains               the same eight chains and ports, stitched anew, so
+                          test patterns must be made from the 1.3 netlist.
+                          ``scan_en`` opens every new gate, so scan shift
+                          clocks every flip-flop as in release 1.1.
+Software                  unchanged. No register tells release 1.3 from
+                          release 1.1.
+========================  ====================================================
+
+The drop-in covers the footprint, the pins and the constraints. The top must
+still time and check its side again with the derivative's views:
+
+* timing at the slow and fast corners with the new timing models, at release
+  1.1's periods and port delays, since every port arc takes its values from
+  the new layout;
+* clock balancing, since the clock insertion delays and clock pin loads
+  differ from release 1.1's;
+* the 0.2 ns skew between the clock pins (section 3.1);
+* antennas with the new abstract, whose antenna figures are new;
+* static IR drop and current density with the derivative's power;
+* test patterns, made again from the release 1.3 netlist.

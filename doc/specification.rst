@@ -1685,3 +1685,508 @@ included. Obstructions and antenna figures are not compared.
 Release 1.2 is signed off when one whole sign-off from a clean checkout
 gives a pass on all three configurations (``rdp``, ``rdp_detect`` and
 ``rdp_160``) and the project's own checks pass on all three layouts.
+
+13. Low-power derivative (release 1.3)
+======================================
+
+13.1 Derivative
+---------------
+
+Release 1.3 is a low-power derivative of release 1.1. It has the function
+of release 1.1, detection flag included, the same ports, the same pins in
+the same order on the same edges and the same outline of 2,200 x 1,120 um,
+so the top can place it in release 1.1's slot with the same constraints.
+The clocks, uncertainties and port budgets are those of sections 4 and 8.1
+(``core_clk`` at 7.5 ns, ``axi_clk`` at 15 ns, both at 40 ns in ``shift``),
+and every other limit of release 1.1 stands. Each output port has release
+1.1's value at every rising edge of ``core_clk`` and ``axi_clk``, including
+``m_axis_tdata`` and ``m_axis_tlast`` at zero while ``m_axis_tvalid`` is low.
+
+The workload power must be at most 51.0 mW, 15% below the 60.12 mW of
+release 1.1. Both figures are sign-off's power check on the testbench's
+``workload`` run (section 10), simulated on the final netlist with extracted
+parasitics in ``func`` at the typical corner (typ_1p20V_25C). The saving
+comes from clock gates on the register groups that hold or move data that
+nothing needs, and from writing the combiner's accumulators and the result
+FIFO in place behind such gates. The lag loop, with the window and the lag
+accumulators, does not change.
+
+The derivative is implemented anew from synthesis to GDS and is signed off
+under its own configuration, ``rdp_lp``.
+
+13.2 Where the power goes
+-------------------------
+
+The run record *Where the power of release 1.1 goes* splits sign-off's power
+check of release 1.1 on the workload by cell group and by register group.
+The table below gives the cell groups.
+
+===============================  ==========  ==========
+Group                            mW          Share
+===============================  ==========  ==========
+Flip-flops and lockup latches    28.53       47.5%
+Combinational cells              12.71       21.1%
+Clock network                    12.02       20.0%
+SRAM macros                      6.87        11.4%
+Total                            60.12       100.0%
+===============================  ==========  ==========
+
+The ``core_clk`` leaf buffers take 8.07 mW of the clock network. A
+flip-flop on the ungated clock costs 4.5 to 5.8 uW when it holds and 9 to
+10 uW when it changes at every other edge, so most of a register's power is
+its clock, and only a stopped clock saves it. The unit gates of section 2.9
+stop the capture, the correlator and the combiner between dwells, but in the
+continuous workload the correlator and combiner clocks run in 94% of the
+cycles, and the sample store, the sum store and the result FIFO run on
+``core_clk`` itself.
+
+The table below gives the register groups that are clocked at edges at which
+nothing needs their data, with their measured power.
+
+===========================  =====  ======  ==================================================
+Register group               Flops  mW      Data needed
+===========================  =====  ======  ==================================================
+Combiner accumulators        704    5.722   one hypothesis of eight per edge, while the ring
+                                            turns all eight at every edge
+Sample landing registers     384    2.536   after a read of the pair, which is one pair of
+                                            three at a time
+Result FIFO entries          416    2.397   one entry per word, while every entry is clocked
+                                            at every edge and shifts at each transfer
+Unload registers             272    1.388   in 9 of every 32 edges of a pass
+Peak pipeline                174    1.271   in the last segment of a bin, 8 of every 128 edges
+Sample write data            128    0.681   while a dwell is captured, 3.1% of the run
+Sum landing registers        68     0.350   after a read of the buffer, 11.8% of the edges
+Segment sums                 68     0.330   at one edge in eight
+===========================  =====  ======  ==================================================
+
+The sum store's write data register (34 flip-flops, loaded while the
+correlator writes sums) is too small to appear in the record's list. The
+code generator's masks and seed copy, the peak unit's best magnitudes and
+the result thresholds also hold for most of a dwell, 1.0 mW together, and
+stay on their present clocks.
+
+13.3 Clock gates
+----------------
+
+Each register group of section 13.2 sits behind one or more clock gates at
+the root of the group's clock subtree. A gate is an instance of
+``rdp_lp_gate``, which holds one kit cell ``sg13g2_lgcp_1`` named
+``u_cell``. The cell latches its ``GATE`` pin while ``CLK`` is low, so
+``GCLK`` pulses at a rising edge exactly when ``GATE`` was high just before
+that edge. The gates of the combiner lanes and of the peak unit take the
+combiner clock, the unload gate takes the correlator clock, and the gates of
+the sample store, the sum store and the result FIFO take ``core_clk``.
+
+The table below gives each new gate, its instance under ``rdp``, the
+registers on its clock, its enable and the core edges at which its clock
+pulses in ``func``, with the edge names of section 2.9 and the SRAM accesses
+of section 2.10. Lanes are j = 0 and 1, hypotheses h = 0 to 7, storage
+entries k = 1 to 15, sample pairs p = 0 to 2 and sum buffers m = 0 and 1. At
+every other edge the gated clock must be stopped.
+
+==================================================  ========================  ============================  ==============================================
+Instance                                            Registers                 Enable                        Pulses at
+==================================================  ========================  ============================  ==============================================
+``u_combiner.lane[j].u_lane.hypothesis[h].u_gate``  ``accumulator_i[h]`` and  ``valid_2`` and               each edge that adds a term to hypothesis h of
+                                                    ``accumulator_q[h]``,     ``hypothesis_2`` = h          lane j. The lane adds hypotheses 0 to 7 of a
+                                                    2 x 22 bits                                             segment on eight consecutive edges, from the
+                                                                                                            fifth edge after its sum is read from the sum
+                                                                                                            store
+``u_combiner.lane[j].u_lane.u_sum_gate``            ``sum_i`` and ``sum_q``,  ``control.load`` of the lane  the second edge after each read of the lane's
+                                                    2 x 17 bits                                             sum, one edge in eight while the combiner
+                                                                                                            reads
+``u_result.slot[0].u_gate``                         head entry ``entry[0]``,  ``occupied[0]`` and           every edge that accepts a result word
+                                                    27 bits                   ``m_axis_tready``, or         (``m_axis_tvalid`` and ``m_axis_tready`` high)
+                                                                              ``result_valid`` and not      and every edge at which a word enters the
+                                                                              ``occupied[0]``               empty FIFO
+``u_result.slot[k].u_gate``                         storage entry             ``result_valid`` and          every edge at which a result word arrives
+                                                    ``entry[k]``, 27 bits     ``occupied[0]`` and           while the head is full and the write slot is k
+                                                                              ``write_slot`` = k
+``u_sample_store.pair[p].u_landing_gate``           ``landing[p]``, 128 bits  ``landed``, the pair's        the edge after each read of pair p, within
+                                                                              ``read`` one edge later       e+3 to X
+``u_sample_store.u_din_gate``                       ``din``, 128 bits         ``write_valid`` from the      the edge before each write of the sample
+                                                                              capture                       SRAMs, which is the edge after each edge that
+                                                                                                            accepts a beat to be written, within
+                                                                                                            A+1 to e+1
+``u_correlator.u_unload_gate``                      ``unload[0]`` to          ``capture`` or ``writing``    runs of 9 consecutive edges, the edge that
+                                                    ``unload[7]``,                                          loads a segment's sums and the eight that
+                                                    8 x 34 bits                                             shift them out, within e+2 to X-2
+``u_peak.lane[j].u_absolute_gate``                  ``absolute_i`` and        ``final_valid[j]``, which is  the edge after each pulse of lane j's
+                                                    ``absolute_q``,           ``valid_3`` and ``last_3``    hypothesis gates in segment 15, eight
+                                                    2 x 22 bits               of lane j                     consecutive edges per bin
+``u_peak.lane[j].u_larger_gate``                    ``larger`` and            ``valid_1`` of the peak lane  the edge after each pulse of the lane's
+                                                    ``smaller_scaled``,                                     absolute gate
+                                                    22 and 21 bits
+``u_sum_store.u_din_gate``                          ``din``, 34 bits          ``write_valid`` from the      the edge before each write of the sum SRAMs,
+                                                                              correlator                    within e+1 to X-1
+``u_sum_store.buffer[m].u_landing_gate``            ``landing[m]``, 34 bits   ``landed``, the buffer's      the edge after each read of buffer m, within
+                                                                              ``read`` one edge later       Y+1 to D
+==================================================  ========================  ============================  ==============================================
+
+At L = 8 these are 46 gates: 16 for the accumulators, 2 for the segment
+sums, 16 for the result FIFO, 3 for the sample landing registers, 1 each for
+the sample write data and the unload registers, 4 in the peak unit, and 3 in
+the sum store. Beyond the edges of the table, at most one hypothesis gate of
+a lane pulses at any edge, and at most one storage entry gate. Each storage
+pulse is at the entry of the previous storage pulse or at the one after it,
+entry 15 being followed by entry 1, and the first after a core reset is at
+entry 1. The head may pulse at the same edge as a storage entry.
+
+Each enable is the load condition of its register group at the next rising
+edge, formed through a short decode from registers of ``core_clk`` or its
+gated copies. The registers behind a gate have no load enable and load at
+every pulse. For the landing registers, the write data registers, the unload
+registers and the peak stages, a gate stuck open only adds loads that nothing
+reads. For the accumulators, the segment sums and the result entries it
+changes a result word, which the testbench sees.
+
+The head's enable is the one exception to the rule on registers. The head
+must take the next word, or zero, at the edge that accepts the present one,
+as release 1.1's entry 0 does, and whether an edge accepts a word depends on
+``m_axis_tready`` in the same cycle. ``m_axis_tready`` therefore enters the
+head's enable from the port, and its path is the longest of the gate enables
+(section 13.7). The storage entries need no ``m_axis_tready``, because a
+word that arrives while the head is full is written at the write slot
+whether or not the head takes it at the same edge (section 13.5).
+
+The cell has no test pin, so the wrapper ORs ``scan_en`` into ``GATE``.
+While ``scan_en`` is high every new gate is open, and ``shift`` clocks every
+flip-flop behind the gates as it does in release 1.1. In ``func``
+``scan_en`` is held low (section 7).
+
+The three unit gates stay ``rdp_clock_gate`` on ``sg13g2_slgcp_1``
+(section 2.9). The pin checks and the four-state check of release 1.1, which
+are locked, bind to that cell and count three gates and eight SRAMs, so a
+new gate on ``sg13g2_slgcp_1`` would fail them. The kit's Liberty marks both
+cells ``dont_use``, so synthesis never infers either, and every gate is an
+instance in the RTL.
+
+During a core reset, from the edge after the core enters reset up to the
+edge at which it leaves, every new enable is low and no new gate pulses.
+Each enable is formed from registers with the core's asynchronous reset, and
+the head's term with ``m_axis_tready`` is taken only while the head is full.
+This holds also for the gates behind the capture and correlator clocks,
+which pulse during a reset while PENDING is 1 (section 2.9). The result
+entries are cleared through their reset pins, as in release 1.1. The other
+registers behind new gates have no reset and are loaded before they are read
+(section 6.6). The table below gives the control registers that the
+derivative adds and their values after reset.
+
+======================  ==========================================  ========
+Unit                    Control registers                           Value
+======================  ==========================================  ========
+``rdp_sample_store``    ``landed`` of each pair                     0
+``rdp_sum_store``       ``landed`` of each buffer                   0
+``rdp_result``          ``write_slot`` and ``read_slot``            1
+======================  ==========================================  ========
+
+These rules are observed at the ``GATE`` and ``GCLK`` pins of the cell
+``u_cell`` in each ``rdp_lp_gate`` instance. From the cycle after the core
+reset takes effect, ``GATE`` must be 0 or 1 at every falling edge of its
+``CLK`` and of ``core_clk``, and ``GCLK`` must pulse at a rising edge of
+``CLK`` exactly when ``GATE`` was 1 before that edge.
+
+13.4 Accumulators written in place
+----------------------------------
+
+In release 1.1 the eight accumulator pairs of a lane form a ring of
+8 x 44 flip-flops that turns at every combiner edge. The adder reads the
+ring's head, ``ring[0]``, and its sum enters at ``ring[7]``, so a value
+written for hypothesis h reaches the head eight edges later, when the lane
+adds hypothesis h of the next segment. This holds because the 128 cycles of
+a bin are contiguous and the hypotheses run 0 to 7 in every segment.
+Segment 0 adds to zero (``first_2``), so what the ring held before a bin
+never reaches a result. ``ring[7]``, written at the edge before, is the
+lane's result for ``hypothesis_3``, which the peak unit takes while the
+lane's ``final_valid`` is high.
+
+In release 1.3 each pair ``accumulator_i[h]`` and ``accumulator_q[h]`` stays
+in place and is written only at the edges that add hypothesis h, through the
+gate of hypothesis h (section 13.3). The adder reads the pair selected by
+``hypothesis_2``, which holds the sum written for hypothesis h in the
+previous segment, the value that release 1.1 reads from the ring's head. The
+lane's result is the pair selected by ``hypothesis_3``, written at the edge
+before, which is the value of release 1.1's ``ring[7]``. Both releases
+therefore add the same terms to the same values and give the peak unit the
+same 16 accumulator values for each bin. Between bins and between passes the
+pairs hold where the ring turned, and nothing reads them then, because the
+peak unit takes its absolute values only while ``final_valid`` is high, and
+release 1.1 used them only behind the same valid bits.
+
+Each lane gains two 8:1 read selections of 44 bits, one by ``hypothesis_2``
+in front of the accumulator adder and one by ``hypothesis_3`` in front of
+the peak unit. Their timing is given in section 13.7.
+
+13.5 Result FIFO written in place
+---------------------------------
+
+Release 1.1's FIFO holds 2L = 16 entries that shift down by one at every
+transfer, with entry 0 as the stream output register and every free entry at
+zero. Every entry is clocked at every edge.
+
+In release 1.3 entry 0 stays the output register, the head. It holds the
+word at the front of the FIFO with its TLAST and DETECT bits, and it holds
+zero while the FIFO is empty. Entries 1 to 15 are storage entries written in
+place. A word is written at the write slot and taken into the head from the
+read slot. Both slots run from 1 to 15, wrap from 15 to 1 and are 1 after a
+core reset. A bit of ``occupied`` marks each entry that holds a word, and
+``m_axis_tvalid`` is ``occupied[0]``. The table below gives what an edge
+does. A word arrives when ``result_valid`` is high before the edge, and a
+transfer is an edge with ``m_axis_tvalid`` and ``m_axis_tready`` high.
+
+=========================================  ==========================  ==========================================
+Before the edge                            Head                        Storage
+=========================================  ==========================  ==========================================
+Head empty, no word                        holds zero                  not clocked
+Head empty, a word arrives                 takes the word              not clocked
+Head full, no transfer, no word            holds                       not clocked
+Head full, no transfer, a word arrives     holds                       the word is written and kept at the write
+                                                                       slot, which moves on
+Transfer, storage empty, no word           loads zero                  not clocked
+Transfer, storage empty, a word arrives    takes the word              the word is also written at the write
+                                                                       slot, which stays free
+Transfer, storage holds words              takes the word at the read  a word that arrives is written and kept
+                                           slot, which moves on        at the write slot, which moves on
+=========================================  ==========================  ==========================================
+
+The storage entry written when the head takes the word at once is left free,
+and the next word that meets a full head writes it again, so nothing reads
+it. Writing it keeps ``m_axis_tready`` out of the storage gates. The credits
+of section 2.7 never let a word arrive while the head and all 15 storage
+entries are full, so no word is written over a held one.
+
+The FIFO thus passes the words in release 1.1's order and at release 1.1's
+edges. A word reaches the head at the edge at which it arrives at an empty
+FIFO, or at the transfer of the word ahead of it, as in release 1.1's entry
+0, and the head is zero at every edge at which release 1.1's entry 0 is
+free. Every port value therefore equals release 1.1's in every cycle,
+including ``m_axis_tdata`` and ``m_axis_tlast`` at zero while
+``m_axis_tvalid`` is low, and so do the DONE event, which is a transfer with
+TLAST, and the credits.
+
+13.6 Estimated saving
+---------------------
+
+The estimates below take the register groups of the run record *Where the
+power of release 1.1 goes* (section 13.2). A flip-flop behind a closed gate
+is taken at nothing and one behind an open gate at its measured power, so a
+group saves its measured power times the share of edges at which its gate is
+closed. *Leaves* is the group's share of its present leaf buffers at the
+same closed share, which stops when the group's leaf buffers sit below its
+gate at the root of the subtree. *Own leaves* counts only the present leaf
+buffers that drive the group alone, and is the lower bound. The sum write
+data is not in the record, and its row takes the record's mean of 4.43 uW
+for a flip-flop of the smaller groups, 1.6 uW of leaf buffer for each, and
+the 23.5% of the run in which the correlator writes sums. All figures in
+this section are estimates.
+
+===========================  =====  =====  ========  ======  ==========  ======  ==========
+Change                       Gates  Flops  Now (mW)  Closed  Flip-flops  Leaves  Own leaves
+                                                             (mW)        (mW)    (mW)
+===========================  =====  =====  ========  ======  ==========  ======  ==========
+Accumulators in place        16     704    5.72      7/8     5.01        1.15    0.72
+Segment sums                 2      68     0.33      7/8     0.29        0.11    0.00
+Result FIFO in place         16     416    2.40      15/16   2.25        0.81    0.57
+Sample landing registers     3      384    2.54      0.69    1.19        0.61    0.11
+Sample write data            1      128    0.68      0.97    0.66        0.28    0.02
+Unload registers             1      272    1.39      23/32   0.93        0.38    0.05
+Peak pipeline                4      174    1.27      15/16   1.19        0.31    0.03
+Sum write data               1      34     0.15      0.77    0.12        0.04    0.00
+Sum landing registers        2      68     0.35      0.88    0.31        0.13    0.07
+Total                        46     2,248  14.83             11.95       3.82    1.57
+===========================  =====  =====  ========  ======  ==========  ======  ==========
+
+The FIFO row keeps the head at its present power and holds for a consumer
+that keeps ``m_axis_tready`` high, as the workload's does. The cost of the
+gate cells is taken at the 5.6 uW that each unit gate takes in the record,
+for 46 gates clocked at every edge. The table below gives the net saving
+against the 9.1 mW that the goal needs, with the lower and the upper figure
+for the leaf buffers.
+
+==============================================  ==========  ==========
+Item (mW)                                       Own leaves  Subtrees
+==============================================  ==========  ==========
+Flip-flops behind closed gates                  11.95       11.95
+Leaf buffers                                    1.57        3.82
+Gate cells, 46 at 5.6 uW                        -0.26       -0.26
+Net saving                                      13.26       15.51
+Needed, 60.12 mW less 51.0 mW                   9.12        9.12
+Margin                                          4.14        6.39
+==============================================  ==========  ==========
+
+The read selections, slot pointers and enable decodes change the
+combinational logic, which the record does not split, and they are not in
+these figures. Sign-off's power check of ``rdp_lp`` gives the measured
+power.
+
+13.7 Timing of the gate enables
+-------------------------------
+
+Each new gate sits at the root of its registers' clock subtree, so its
+``CLK`` pin is reached about 0.5 to 0.7 ns before the clock of its registers
+and of the registers that form its enable. The latch closes at the rising
+edge of ``CLK``. An enable launched at one edge therefore has the period up
+to the next rising edge at the gate, less the uncertainty, the gate's lead
+and the ``GATE`` setup. The kit's slow-corner Liberty gives 0.14 ns of setup
+for a rising ``GATE`` at 0.1 ns of enable and clock slew, 0.17 ns at 0.2 ns
+and 0.24 ns at 0.4 ns of enable slew, and a falling ``GATE`` needs less. The
+budgets take 0.25 ns of setup and a lead of 0.7 ns. Hold at ``GATE`` is not
+at risk, because the enable changes only after the clock of its registers,
+which arrives after the gate's.
+
+The longest enable from registers is the storage entry's, which decodes
+``result_valid``, ``occupied[0]`` and the 4-bit write slot. The table below
+gives its path. Every other enable from registers has a shorter decode.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Scan flip-flop clock to output, 20 fF               0.42
+``result_valid`` to 16 decodes, one buffer level    0.20
+Slot decode and load (NOR and NAND levels)          0.35
+OR with ``scan_en`` into ``GATE``                   0.20
+Wire to the gate, about 300 um                      0.05
+Delays with 5% derate                               1.28
+``GATE`` setup                                      0.25
+Sum                                                 1.53
+Available, 7.5 ns less 0.225 ns uncertainty and     6.57
+the gate's 0.7 ns lead
+Margin                                              5.04
+==================================================  ==========
+
+``m_axis_tready`` enters 3.75 ns after the mean clock arrival at the
+registers (section 8.1) and reaches the head's ``GATE`` through the transfer
+term. The table below gives the path, with the driving cell and input buffer
+of section 12.2.5.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+Driving cell (``sg13g2_buf_4``) into the input      0.17
+buffer
+Input buffer into the wire                          0.18
+Wire, about 400 um                                  0.03
+Transfer or word into the empty head (AND-OR)       0.23
+OR with ``scan_en`` into ``GATE``                   0.20
+Delays with 5% derate                               0.85
+``GATE`` setup                                      0.25
+Sum                                                 1.10
+Available, 7.5 ns less 3.75 ns, 0.225 ns and the    2.82
+gate's 0.7 ns lead
+Margin                                              1.72
+==================================================  ==========
+
+The head's next word does not depend on ``m_axis_tready``, so the port no
+longer selects the data of any entry. Besides the head's enable it reaches
+only the occupancy bits, the two slots and the credit counter, about 30
+flip-flops against the 450 of release 1.1's shifting FIFO (section 12.2.5).
+
+The 8:1 read selection by ``hypothesis_2`` lies in front of the
+accumulator adder of each lane. Each of the three select bits drives 44
+selections of 8 inputs, through a buffer tree of two levels. The table
+below gives the path into the accumulator registers, with the 22-bit adder
+built as the prefix adder of section 12.2.1.
+
+==================================================  ==========
+Step                                                ns
+==================================================  ==========
+``hypothesis_2`` clock to output, 20 fF             0.42
+Select fanout, two buffer levels                    0.40
+8:1 selection, three levels                         0.70
+Segment 0 zero (AND)                                0.15
+22-bit prefix adder                                 1.55
+Delays with 5% derate                               3.38
+Accumulator register setup                          0.34
+Sum                                                 3.72
+Available, 7.5 ns less 0.225 ns uncertainty         7.28
+Margin                                              3.56
+==================================================  ==========
+
+The selection by ``hypothesis_3`` puts the same three levels and about
+0.2 ns of wire from the lane to the peak unit ahead of the 22-bit absolute
+value, which in release 1.1 started from ``ring[7]`` directly.
+
+These are estimates from the kit's Liberty. The synthesis of the patched
+RTL at 7.5 ns, made before the gates of the peak unit and the sum store were
+added, estimated 2.64 ns of slack on the head's enable and 5.1 ns or more on
+every other enable. Placed and routed figures are recorded in the run
+records.
+
+13.8 Implementation
+-------------------
+
+Release 1.3 is built from release 1.1's RTL, reference model, testbench and
+cases, as make builds them from release 1.0's sources and the detection-flag
+patch. The RTL change is one power patch on ``rtl/`` alone, applied to a
+copy after the detection-flag patch, and make fails on any hunk outside
+``rtl/``. The patch adds the gate wrapper, a ``scan_en`` input to each unit
+that holds a new gate, the gates and enables of section 13.3, and the
+in-place accumulators and FIFO of sections 13.4 and 13.5. The lag loop
+stays register to register.
+
+Release 1.0's, 1.1's and 1.2's sources, constraints, layout scripts and
+databases do not change. Before any stage of the derivative, make checks the
+digest of release 1.0's final DEF and the digests of release 1.1's final DEF
+and final netlist. The sign-off and release targets also check the digests
+of release 1.2's final DEF and netlist, so that CI does not have to route
+the grade. The derivative has separate functional and shift constraints,
+with release 1.1's content, and a design file and build folder of its own. A
+stage script shared with the released builds takes the derivative's
+settings as parameters that those builds do not set.
+
+Synthesis runs at 7.5 ns and 15 ns, and its cell count is compared with the
+27,512 cells of a fresh synthesis of release 1.1. The floorplan is release
+1.0's, with the same outline, macro places and orientations, halos, pins,
+power grid and unit regions (section 9), and the landing registers stay at
+the SRAM pins. Before the clock tree is built, each new gate is moved to the
+centre of its loads and made the root of its registers' subtree, so that its
+leaf buffers lie below it and stop with it. A gate on the combiner or
+correlator clock sits below its unit gate. The scan chains are stitched as
+in release 1.1, eight chains balanced by location with a lockup latch where
+a chain passes from ``axi_clk`` to ``core_clk`` flip-flops (section 7).
+
+13.9 Verification and sign-off
+------------------------------
+
+The testbench, reference model and cases are release 1.1's and stay locked.
+The derivative's design file names release 1.1's bench files, cases and runs
+exactly, including the workload whose activity the power check uses and
+whose dwell cycles the throughput goal reads, and make fails if its bench
+part differs from release 1.1's. The final netlist is proved equal to the
+patched RTL by the equivalence checker.
+
+Every bench run also runs release 1.1's RTL beside the derivative in
+lockstep, on the same stimuli. A script renames release 1.1's modules so
+that both designs can be elaborated together. Every output port of the two
+is compared at every rising edge of ``core_clk`` and ``axi_clk``, from the
+first edge after each reset has taken effect, and any difference fails the
+run. The comparison must fail on a copy of the derivative that raises
+``m_axis_tlast`` for one cycle while ``m_axis_tvalid`` is low.
+
+A gate checker, in a bench file of the derivative outside the locked
+testbench, binds to every ``sg13g2_lgcp_1`` and checks the rules of section
+13.3 at its ``GATE`` and ``GCLK`` pins, against the SRAM accesses of section
+2.10. It fails on a gate at a place that section 13.3 does not name. It runs
+as an extra bench of ``rdp_lp`` and in the four-state run, and it must fail
+on a copy whose sample landing gate takes the pin register ``read`` as its
+enable, one edge early. The locked pin checks and four-state check of
+release 1.1 run unchanged on the three unit gates and the eight SRAMs.
+
+Coverage and mutants run on the patched RTL. A release counts mutants with
+the design's bench alone, without extra benches, so CI counts the
+derivative's mutants the same way, from a configuration without the extra
+bench, and fails below 26 of 30 mutants caught or 14 of 20 in control
+logic.
+
+The sign-off configuration ``rdp_lp`` holds release 1.1's limits with the
+power goal of at most 51.0 mW, and times ``func`` and ``shift`` at the slow,
+typical and fast corners. Its frozen comparison with release 1.1's final
+layout keeps the ports, pins, pin order and outline only, because the
+derivative is a new layout that must drop into the same slot. As for the
+grade, a check of the project's own compares the derivative's abstract with
+release 1.1's (section 12.4).
+
+Release 1.3 is signed off when one whole sign-off from a clean checkout
+gives a pass on all four configurations (``rdp``, ``rdp_detect``,
+``rdp_160`` and ``rdp_lp``) and the project's own checks pass on all four
+layouts.

@@ -122,6 +122,15 @@ $(FLOW_OUT)/reports/final.clocks_%.rpt: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_
 
 FLOW_CLOCK_REPORTS := $(foreach stage,7_clock_tree final,$(foreach corner,slow fast,$(FLOW_OUT)/reports/$(stage).clocks_$(corner).rpt))
 
+# Gates, buffers and routed wire below each clock root. It never rebuilds
+# the layout.
+.PHONY: clock-tree-report
+clock-tree-report: flow/report_clock_tree.tcl
+	@test -r $(FLOW_OUT)/final.odb || { echo "clock-tree-report: no layout $(FLOW_OUT)/final.odb"; exit 1; }
+	$(PNR) -log $(FLOW_OUT)/logs/final.clock_tree.log flow/report_clock_tree.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/final.clock_tree.log; exit 1; }
+	@grep -h "^clock tree: " $(FLOW_OUT)/logs/final.clock_tree.log
+
 # Lag loop and SRAM read paths, printed in full at the slow corner. They read
 # sign-off's extraction where a sign-off run has left one, else the flow's.
 CRITICAL_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/rdp/parasitics/slow_1p08V_125C.spef) $(FLOW_OUT)/final_slow.spef)
