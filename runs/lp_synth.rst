@@ -23,14 +23,13 @@ The table gives the runs. Counts are standard cells without the eight SRAMs
 (700,783 um2). The slack is the synthesis estimate of the layout (wires,
 clock tree, port buffers) at 7.5 ns.
 
-===========================  =======  ==========  ==========  =========  ==========  =======
-Run                          Cells    Without     Area (um2)  Registers  Gates       Estimate
-                                      buffers                            (new/unit)  (ns)
-===========================  =======  ==========  ==========  =========  ==========  =======
-Release 1.1                  27,512   26,733      427,609     4,272      0 / 3       +0.07
-Power patch, 39 gates        26,873   26,197      426,080     4,283      39 / 3      +0.07
-Power patch, 46 gates (kept) 26,769   26,152      425,289     4,285      46 / 3      +0.05
-===========================  =======  ==========  ==========  =========  ==========  =======
+===========================  ======  ===============  ==========  =========  ================  =============
+Run                          Cells   Without buffers  Area (um2)  Registers  Gates (new/unit)  Estimate (ns)
+===========================  ======  ===============  ==========  =========  ================  =============
+Release 1.1                  27,512  26,733           427,609     4,272      0 / 3             +0.07
+Power patch, 39 gates        26,873  26,197           426,080     4,283      39 / 3            +0.07
+Power patch, 46 gates, kept  26,769  26,152           425,289     4,285      46 / 3            +0.05
+===========================  ======  ===============  ==========  =========  ================  =============
 
 The kept netlist has 743 cells (2.7%) and 2,320 um2 (0.5%) less than release
 1.1's. The shifting FIFO's per-entry multiplexers and the ring's wiring

@@ -47,3 +47,19 @@ rdp_detect,setup_slack_ns,0.890815
 rdp_detect,synth_cells,27512
 rdp_detect,timed_endpoints,25165
 rdp_detect,wire_length_um,2.10325e+06
+rdp_lp,bench_dwell_cycles,16967
+rdp_lp,bench_lags,8
+rdp_lp,cell_area_um2,559178
+rdp_lp,core_area_um2,2.32645e+06
+rdp_lp,die_area_um2,2.464e+06
+rdp_lp,dwell_overhead_cycles,583
+rdp_lp,excepted_endpoints,2594
+rdp_lp,exceptions,6
+rdp_lp,hold_slack_ns,0.076527
+rdp_lp,max_delays_ns,21.375
+rdp_lp,period_ns,7.5
+rdp_lp,power_mw,46.4877
+rdp_lp,setup_slack_ns,0.849103
+rdp_lp,synth_cells,26769
+rdp_lp,timed_endpoints,25350
+rdp_lp,wire_length_um,2.14823e+06
