@@ -533,3 +533,146 @@ specification.
      - Measured first: synthesis at 6.25 ns closes the class, so no
        Booth recoding or earlier phasor register was added.
      - Class ``products`` of ``grade_closure`` (+0.277 ns routed).
+
+4. Release 1.3, low-power derivative
+====================================
+
+The plan of the low-power derivative was reviewed before the derivative was
+built, and its findings are P1 to P6. Section 13 of the specification was
+then reviewed by a reviewer who had only the requirements and the
+specification, with the derivative's section, and who returned the findings
+P7 to P12. Power figures are in the run records ``power_split_1_1`` and
+``lp_power``, layout figures in ``lp_closure`` and ``release_1_3``.
+
+The table below gives every finding with its failing case, severity, fix and
+covering test or run. Sections cited are those of the Bourget-RDP
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - New gates on the unit gates' cell ``sg13g2_slgcp_1`` break the locked
+       pin checks, which stop on a gate that is none of the three, and the
+       locked four-state check, which requires 11 watched gates and SRAMs.
+     - serious
+     - The new gates stand in a wrapper of their own on ``sg13g2_lgcp_1``,
+       with ``scan_en`` ORed into the enable, and a checker of the
+       derivative's own binds that cell (section 13.3).
+     - The locked pin checks in the extra bench of ``rdp_lp`` and the
+       four-state check on RTL and netlist, passing unchanged; ``make
+       lp-gates-selftest``, in which the checker fails on wrong enables.
+   * - P2
+     - A flip-flop that holds through a multiplexer still costs its clock,
+       so the in-place accumulators and FIFO without gates of their own
+       would save about 6.3 mW, short of the 9.1 mW needed.
+     - serious
+     - One gate per hypothesis in each lane and one per FIFO entry, with the
+       gates' own cost counted (section 13.6).
+     - Sign-off's power check of ``rdp_lp`` (46.49 mW) and the register
+       group table of ``lp_power``.
+   * - P3
+     - A release counts mutants with the design's bench alone, and release
+       1.1 caught 15 of 20 control mutants against a bar of 14; an enable
+       stuck open on a group whose extra loads nothing uses is seen only by
+       the pin checker.
+     - serious
+     - Each enable is exactly its group's load condition, so that sign-off
+       proves such a mutant harmless; CI counts the mutants of the patched
+       RTL with the design's bench alone, from ``rdp_lp_bench``.
+     - ``check-mutants-lp`` in CI: 29 of 30 and 16 of 20 in control logic
+       (run record ``release_1_3``).
+   * - P4
+     - In release 1.1 free FIFO entries hold zero, so TDATA and TLAST are 0
+       while TVALID is low; an output register that keeps its last word
+       shows TLAST high with TVALID low, and the bench reads the stream
+       only on a transfer.
+     - minor
+     - A lockstep of release 1.1's RTL, renamed by a script, beside the
+       derivative on every run of the design file, comparing every output
+       port at every edge of both clocks.
+     - ``make lp-lockstep`` in CI: 12 runs, no difference; ``make
+       lp-lockstep-selftest``: a TLAST raised for one cycle with TVALID low
+       fails it while the locked bench passes.
+   * - P5
+     - Checking release 1.2's digests before every stage of the derivative
+       would make CI route the grade.
+     - minor
+     - In CI the derivative is guarded by the digests of releases 1.0 and
+       1.1; ``make signoff`` and ``make release`` also check release 1.2's
+       final DEF and netlist.
+     - ``lp-released-1-2`` and ``lp-selftest-1-2`` in the sign-off and
+       release targets; CI time in ``release_1_3``.
+   * - P6
+     - The unload registers load and then shift seven times in 9 of every
+       32 cycles, so gating saves about 0.9 mW, not 1.4 mW.
+     - minor
+     - The estimate is corrected (section 13.6).
+     - Unload row of the register group table of ``lp_power`` (1.39 to
+       0.59 mW).
+   * - P7
+     - The lockstep cannot run inside every sign-off bench run: the locked
+       bench has one top, and with the renamed copy elaborated beside the
+       derivative the locked pin checks would find six unit gates. Mutants
+       and netlist runs never see it, so a fault that shows only while
+       TVALID is low survives them.
+     - serious
+     - The lockstep is a simulation of its own, with the design's bench
+       files only, run by make and CI on every run of the design file; the
+       specification says that no mutant run sees it (section 13.9).
+     - ``make lp-lockstep`` and its self-test in CI. Not covered: a netlist
+       lockstep, and mutants that show only while TVALID is low.
+   * - P8
+     - The gate checker's one required failing copy, a landing gate one
+       edge early, is also caught by the bench, so it does not show the
+       checker guarding the 11 gates whose wrong enables change no port
+       (an absolute gate on ``valid_3`` alone, a hypothesis gate without
+       ``valid_2``, the unload gate held open).
+     - serious
+     - The checker derives each gate's edges from the SRAM pins and the
+       stream handshake, not from the RTL's enable terms, and must fail on
+       copies with those enables, which the bench and the lockstep pass.
+     - ``make lp-gates-selftest`` in CI.
+   * - P9
+     - The claim that every output port equals release 1.1's fails for
+       ``scan_out``, which shows other flip-flops once the chains are
+       stitched anew, and release 1.1's test patterns do not carry over.
+     - minor
+     - ``scan_out`` is excluded from the equality (section 13.1), and the
+       integration notes ask the top for new patterns (section 6).
+     - Sign-off's equivalence checks, which leave ``scan_out`` out, and the
+       project's scan shift check on the derivative's chains.
+   * - P10
+     - The estimate leaves out the read selections, the input stage of
+       closed flip-flops fed by the accumulator adder, and two rows do not
+       follow the stated rule; together they could take 2 to 3 mW off the
+       4.1 mW margin.
+     - minor
+     - The rows state their basis (section 13.6), and the goal is judged by
+       sign-off's power check on routed layouts, not by the estimate.
+     - ``lp_power``: combinational logic 12.71 mW in release 1.1, 13.48 mW
+       with 39 gates and 12.57 mW with 46; total 46.49 mW.
+   * - P11
+     - The lockstep's start was ambiguous: pausing at every reset would
+       hide the cycles between a reset pin and its effect, in which a
+       transfer can still complete.
+     - minor
+     - The comparison starts once both resets have first acted and then
+       never pauses, through every later reset (section 13.9).
+     - ``make lp-lockstep`` on the runs ``reset_core``, ``reset_axi``,
+       ``reset_both`` and ``start_reset``.
+   * - P12
+     - The head registers behind their gate drive ``m_axis_tdata`` and
+       ``m_axis_tlast``, while ``occupied[0]`` drives ``m_axis_tvalid`` from
+       the ungated tree, and no skew bound between them was stated.
+     - minor
+     - The stream's output registers stay port registers under the skew
+       limit of the port budgets (section 8.1), whichever subtree clocks
+       them.
+     - Sign-off's port skew and output budget checks of ``rdp_lp``.

@@ -1698,9 +1698,12 @@ the same order on the same edges and the same outline of 2,200 x 1,120 um,
 so the top can place it in release 1.1's slot with the same constraints.
 The clocks, uncertainties and port budgets are those of sections 4 and 8.1
 (``core_clk`` at 7.5 ns, ``axi_clk`` at 15 ns, both at 40 ns in ``shift``),
-and every other limit of release 1.1 stands. Each output port has release
-1.1's value at every rising edge of ``core_clk`` and ``axi_clk``, including
-``m_axis_tdata`` and ``m_axis_tlast`` at zero while ``m_axis_tvalid`` is low.
+and every other limit of release 1.1 stands. In ``func`` each output port
+but ``scan_out`` has release 1.1's value at every rising edge of
+``core_clk`` and ``axi_clk``, including ``m_axis_tdata`` and
+``m_axis_tlast`` at zero while ``m_axis_tvalid`` is low. The scan chains are
+stitched anew by location, so ``scan_out`` shows other flip-flops than in
+release 1.1, and test patterns are made from the derivative's netlist.
 
 The workload power must be at most 51.0 mW, 15% below the 60.12 mW of
 release 1.1. Both figures are sign-off's power check on the testbench's
@@ -1971,7 +1974,10 @@ The estimates below take the register groups of the run record *Where the
 power of release 1.1 goes* (section 13.2). A flip-flop behind a closed gate
 is taken at nothing and one behind an open gate at its measured power, so a
 group saves its measured power times the share of edges at which its gate is
-closed. *Leaves* is the group's share of its present leaf buffers at the
+closed. Where a group's held flip-flops cost less than its mean, as for
+the sample landing and unload registers, whose held parts take 4.52 and
+4.74 uW against means of 6.60 and 5.10 uW, the held power is used instead.
+*Leaves* is the group's share of its present leaf buffers at the
 same closed share, which stops when the group's leaf buffers sit below its
 gate at the root of the subtree. *Own leaves* counts only the present leaf
 buffers that drive the group alone, and is the lower bound. The sum write
@@ -2016,8 +2022,9 @@ Margin                                          4.14        6.39
 
 The read selections, slot pointers and enable decodes change the
 combinational logic, which the record does not split, and they are not in
-these figures. Sign-off's power check of ``rdp_lp`` gives the measured
-power.
+these figures. Nor is the input stage of a closed flip-flop, whose data
+still changes at every edge behind the accumulators' one adder. Sign-off's
+power check of ``rdp_lp`` gives the measured power.
 
 13.7 Timing of the gate enables
 -------------------------------
@@ -2124,8 +2131,8 @@ that holds a new gate, the gates and enables of section 13.3, and the
 in-place accumulators and FIFO of sections 13.4 and 13.5. The lag loop
 stays register to register.
 
-Release 1.0's, 1.1's and 1.2's sources, constraints, layout scripts and
-databases do not change. Before any stage of the derivative, make checks the
+Release 1.0's, 1.1's and 1.2's sources, constraints and databases do not
+change. Before any stage of the derivative, make checks the
 digest of release 1.0's final DEF and the digests of release 1.1's final DEF
 and final netlist. The sign-off and release targets also check the digests
 of release 1.2's final DEF and netlist, so that CI does not have to route
@@ -2155,21 +2162,37 @@ whose dwell cycles the throughput goal reads, and make fails if its bench
 part differs from release 1.1's. The final netlist is proved equal to the
 patched RTL by the equivalence checker.
 
-Every bench run also runs release 1.1's RTL beside the derivative in
-lockstep, on the same stimuli. A script renames release 1.1's modules so
-that both designs can be elaborated together. Every output port of the two
+The lockstep runs release 1.1's RTL beside the derivative on the stimuli of
+every run of the design file, in a simulation of its own that make and CI
+run. A script renames release 1.1's modules and package so that both
+designs can be elaborated together, and a checker bound into ``rdp``
+instantiates the renamed top with the same inputs. Only the design's bench
+files are compiled with it, so the locked pin checks, which count the kit's
+gate and SRAM cells, never see the second copy. Every output port of the two
 is compared at every rising edge of ``core_clk`` and ``axi_clk``, from the
-first edge after each reset has taken effect, and any difference fails the
+first edge at which both resets have acted, and any difference fails the
 run. The comparison must fail on a copy of the derivative that raises
-``m_axis_tlast`` for one cycle while ``m_axis_tvalid`` is low.
+``m_axis_tlast`` for one cycle while ``m_axis_tvalid`` is low, which the
+locked bench alone passes. The lockstep runs on the RTL only. Sign-off's
+runs of the netlists and its mutants use the design's bench, which reads the
+stream only on a transfer, so a fault that shows only while
+``m_axis_tvalid`` is low is caught by the lockstep and by no mutant run.
 
 A gate checker, in a bench file of the derivative outside the locked
-testbench, binds to every ``sg13g2_lgcp_1`` and checks the rules of section
-13.3 at its ``GATE`` and ``GCLK`` pins, against the SRAM accesses of section
-2.10. It fails on a gate at a place that section 13.3 does not name. It runs
-as an extra bench of ``rdp_lp`` and in the four-state run, and it must fail
-on a copy whose sample landing gate takes the pin register ``read`` as its
-enable, one edge early. The locked pin checks and four-state check of
+testbench, binds to every ``sg13g2_lgcp_1``, to the SRAM macros and to the
+stream handshake, and holds each gate to the edges of section 13.3, derived
+from the SRAM accesses of section 2.10 and the handshake rather than from
+the RTL's enable terms. It requires a known ``GATE`` from the first edge at
+which the core reset has acted, and fails on a gate at a place that section
+13.3 does not name. It runs as an extra bench of ``rdp_lp``, in which each
+run lists the gates that did not pulse, and in make on three runs and the
+four-state run, which together must pulse every gate. For the landing,
+write data, unload and peak gates a wrong enable changes no port, so the
+checker is their only guard. It must fail on copies whose enables are wrong
+in that way (the absolute gate on ``valid_3`` alone, a hypothesis gate
+without ``valid_2``, the unload gate held open), which the locked bench and
+the lockstep pass, on a sample landing gate one edge early, and on an
+enable without reset. The locked pin checks and four-state check of
 release 1.1 run unchanged on the three unit gates and the eight SRAMs.
 
 Coverage and mutants run on the patched RTL. A release counts mutants with
