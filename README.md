@@ -72,7 +72,7 @@ Sign-off figures are from the release run `release_1_2`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | `release_1_2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | `release_1_2` |
 | Slot of release 1.1 | same ports, pins, pin order, outline | frozen table: 0 changes; abstract: 289 pins and 346 shapes equal | `release_1_2` |
 | Equivalence | placed and final netlists equal to the RTL | EQUIVALENT (final in the release run, placed in CI) | `release_1_2` |
 | `core_clk` setup, `func` | 6.25 ns, WNS >= 0 | slow +0.206, typical +1.046, fast +1.486 ns, TNS 0 | `release_1_2` |
