@@ -6,7 +6,8 @@ was sent, forms the 16 segment sums of each of 256 range lags, combines them
 under eight Doppler hypotheses and streams out the strongest hypothesis of
 each range bin. The block is one flat level, `rdp`, in IHP SG13G2, with eight
 SRAM macros and 8 parallel lags, closed at 7.5 ns on `core_clk` at the slow
-corner, and as a 160 MHz grade at 6.25 ns. The Bourget-RDP specification,
+corner, as a 160 MHz grade at 6.25 ns, and as a low-power derivative with
+register groups behind clock gates of their own. The Bourget-RDP specification,
 the Bourget-RDP interface (ports and registers), the integration notes and
 the review table of the plan are in `doc/`.
 
@@ -18,7 +19,8 @@ its routing south of them, over the stream pins on the south edge. The
 hatched strip in the east is the filler cells of the east corridor, which
 the placer leaves empty (specification, section 9.3). Where each unit was
 placed is drawn in `runs/img/unit_placement.png`, and the routed 160 MHz
-grade, on the same floorplan, in `runs/img/grade160_final.png`.
+grade and low-power derivative, on the same floorplan, in
+`runs/img/grade160_final.png` and `runs/img/lp_final.png`.
 
 ## Status
 
@@ -189,34 +191,50 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild the three releases, whole sign-off of each, own checks on each
+    make signoff        # rebuild the four releases, whole sign-off of each, own checks on each
     make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
     make eco-views      # release 1.1 views in build/eco/detect/views
     make eco-report     # the ECO's new leaves, sink latency and new paths
     make grade-route    # release 1.2: the 160 MHz grade from synthesis to GDS in build/grade160
     make grade-views    # release 1.2 views in build/grade160/views
     make grade-classes  # the grade's closure classes at the slow and fast corners
-    make release        # from a clean checkout: the three releases, release bars, own checks
+    make lp-route       # release 1.3: the low-power derivative from synthesis to GDS in build/lp
+    make lp-views       # release 1.3 views in build/lp/views
+    make lp-lockstep    # release 1.1's RTL beside the derivative on every run of the bench
+    make lp-gates       # the derivative's gate checker on three runs and the four-state run
+    make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
+    make release        # from a clean checkout: the four releases, release bars, own checks
 
 ## Test command
 
     make check
 
 This runs the reference model's self-test and case check, the sign-off
-groups lock, design, bench, coverage and mutants on the configurations of
-releases 1.0 and 1.1 (release 1.1 on the patched copy, whose model and cases
-are checked when the patch is applied), the layout flow through
-detailed placement (whose stages fail on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the equivalence check of the placed netlist against the RTL, the floorplan
-and scan check with its self-test on faulty layouts, and `signoff run
---early` on the placed DEF. For the 160 MHz grade it runs the groups lock,
-design and bench of `signoff/rdp_160.toml`, the grade's flow through
-detailed placement after the digest checks of releases 1.0 and 1.1, the
-self-test of the grade's make checks, the equivalence of its placed netlist,
-the floorplan check and `signoff run --early`. The grade has no RTL change
-of its own, so the coverage and mutant runs of release 1.1 cover its RTL
-and bench. `.ci/run` calls it.
+groups lock, design and bench on the configurations of releases 1.0 and 1.1
+(release 1.1 on the patched copy, whose model and cases are checked when
+the patch is applied), the layout flow through detailed placement (whose
+stages fail on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), the equivalence check
+of the placed netlist against the RTL, the floorplan and scan check with
+its self-test on faulty layouts, and `signoff run --early` on the placed
+DEF. For the 160 MHz grade it runs the groups lock, design and bench of
+`signoff/rdp_160.toml`, the grade's flow through detailed placement after
+the digest checks of releases 1.0 and 1.1, the self-test of the grade's
+make checks, the equivalence of its placed netlist, the floorplan check and
+`signoff run --early`. For the low-power derivative it runs the groups
+lock, design, bench and coverage of `signoff/rdp_lp.toml`, its mutants
+counted with the design's bench alone from `signoff/rdp_lp_bench.toml`, as
+a release counts them, the lockstep of release 1.1's RTL beside the
+derivative on every run of the bench and the gate checker, each with its
+self-test, the derivative's flow through detailed placement after the digest
+checks, the self-test of its make checks, the equivalence of its placed
+netlist, the floorplan check and `signoff run --early`. `.ci/run` calls it.
+
+The coverage and mutant runs of releases 1.0 and 1.1 moved out of CI with
+release 1.3, to keep CI near 20 minutes: their RTL, bench and patch are
+held by the lock, and `make signoff` and `make release` run every check on
+all four configurations. The grade has no RTL change of its own, so
+release 1.1's runs cover its RTL and bench.
 
 ## Layout of the repository
 
@@ -226,11 +244,12 @@ and bench. `.ci/run` calls it.
 | `tb/` | self-checking testbench with its own reference, scan and four-state benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
-| `constraints/` | SDC of the `func` and `shift` modes, and of the 160 MHz grade |
+| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade and of the low-power derivative |
 | `flow/` | layout stages, ECO stages, pin order, floorplan and scan check |
-| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the grade's slot comparison; the ECO's netlist change and its picture |
+| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
 | `grade/` | the 160 MHz grade's design file and the digests of release 1.1's final layout and netlist |
+| `lp/` | the low-power derivative's power patch, design file, gate checker and lockstep bench, and the digests of release 1.2's final layout and netlist |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
