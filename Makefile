@@ -226,7 +226,7 @@ LP_CHECKS := CHECKS_OUT=$(BUILD)/checks-lp SCAN_NETLIST=$(LP_FLOW)/final.v SCAN_
              XSTATE_NETLIST=$(LP_SYNTH_DIR)/rdp.v TARGETS_DEF=$(LP_FLOW)/final.def \
              TARGETS_PLACED_DEF=$(LP_FLOW)/6_detail_place.def TARGETS_SDC=$(LP_SDC) \
              TARGETS_SPEF_slow=$(LP_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(LP_FLOW)/final_fast.spef \
-             RTL_FILES="$(LP_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv"
+             RTL_FILES="$(LP_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv" XSTATE_PLUSARGS=+lp_gates_idle_ok
 
 LP_READ_BACK := VIEWS_DIR=$(LP_VIEWS) CHECKS_OUT=$(BUILD)/checks-lp \
                 READ_BACK_FLAGS="--func-sdc $(LP_SDC) --shift-sdc $(LP_SHIFT_SDC)"

@@ -28,8 +28,10 @@ CHECKS_MODELS := $(SIM_CELL_MODELS)
 SCAN_BENCH   := tb/scan/rdp_scan_tb.sv
 XSTATE_BENCH := tb/xstate/rdp_xstate_tb.sv
 
-# Checkers that a derivative binds into the four-state run beside the bench
-XSTATE_EXTRA ?=
+# Checkers that a derivative binds into the four-state run beside the bench,
+# and the run's arguments for them
+XSTATE_EXTRA    ?=
+XSTATE_PLUSARGS ?=
 
 # Fails with the names of the inputs that are missing.
 # $(call checks_need,TARGET,FILES)
@@ -77,14 +79,14 @@ check-four-state-rtl:
 	$(call checks_need,$@,$(RTL_LIST) $(RTL_FILES) $(XSTATE_EXTRA) $(XSTATE_BENCH) $(CHECKS_MODELS))
 	@mkdir -p $(CHECKS_OUT)/xstate
 	@printf '%s\n' +define+FUNCTIONAL $(CHECKS_MODELS) $(RTL_FILES) $(XSTATE_EXTRA) $(XSTATE_BENCH) > $(CHECKS_OUT)/xstate/rtl.f
-	@status=0; $(call check_simulate,$(CHECKS_OUT)/xstate/rtl.f,rdp_xstate_tb,,$(CHECKS_OUT)/xstate/rtl.log) || status=$$?; \
+	@status=0; $(call check_simulate,$(CHECKS_OUT)/xstate/rtl.f,rdp_xstate_tb,$(XSTATE_PLUSARGS),$(CHECKS_OUT)/xstate/rtl.log) || status=$$?; \
 	$(call checks_verdict,$@,$(CHECKS_OUT)/xstate/rtl.log,XSTATE PASS,XSTATE FAIL)
 
 check-four-state-netlist:
 	$(call checks_need,$@,$(XSTATE_NETLIST) $(XSTATE_EXTRA) $(XSTATE_BENCH) $(CHECKS_MODELS))
 	@mkdir -p $(CHECKS_OUT)/xstate
 	@printf '%s\n' +define+FUNCTIONAL $(CHECKS_MODELS) $(XSTATE_NETLIST) $(XSTATE_EXTRA) $(XSTATE_BENCH) > $(CHECKS_OUT)/xstate/netlist.f
-	@status=0; $(call check_simulate,$(CHECKS_OUT)/xstate/netlist.f,rdp_xstate_tb,$(CHECK_NETLIST_OPTIONS),$(CHECKS_OUT)/xstate/netlist.log) || status=$$?; \
+	@status=0; $(call check_simulate,$(CHECKS_OUT)/xstate/netlist.f,rdp_xstate_tb,$(CHECK_NETLIST_OPTIONS) $(XSTATE_PLUSARGS),$(CHECKS_OUT)/xstate/netlist.log) || status=$$?; \
 	$(call checks_verdict,$@,$(CHECKS_OUT)/xstate/netlist.log,XSTATE PASS,XSTATE FAIL)
 
 # ============================================================================
