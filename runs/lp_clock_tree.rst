@@ -4,7 +4,7 @@ Clock tree of the low-power derivative
 
 :Run: lp_clock_tree
 :Date: 2026-12-24
-:Commit: e39b40a (46-gate patch, routed with the flow of 7643271)
+:Commit: e39b40a (46-gate patch of b485874, flow of 7643271)
 :Command: ``make lp-route``, then ``make clock-tree-report FLOW_OUT=build/lp/flow``
           and ``FLOW_OUT=build/eco/detect/flow``; clock power from
           ``scripts/power_split.py`` on the power runs ``lp_power`` and

@@ -4,7 +4,7 @@ Closure of the low-power derivative
 
 :Run: lp_closure
 :Date: 2026-12-24
-:Commit: 7643271 (flow), e39b40a (46-gate patch)
+:Commit: 7643271 (flow), b485874 (46-gate patch)
 :Command: ``make lp-place``, ``make lp-route``, then ``signoff run
           signoff/rdp_lp.toml --out build/trial/lp_full1`` (whole check)
 

@@ -4,7 +4,8 @@ Workload power of the low-power derivative
 
 :Run: lp_power
 :Date: 2026-12-24
-:Commit: b485874 (39 gates) and the 46-gate patch of e39b40a's tree
+:Commit: b485874 (46 gates); the 39-gate patch was a trial on 7643271
+         that was not committed
 :Command: ``make lp-route``, then ``signoff run signoff/rdp_lp.toml --only
           power --out build/trial/lp_power1`` (39 gates) and
           ``build/trial/lp_power2`` (46 gates), then ``python3

@@ -4,7 +4,8 @@ Synthesis of the low-power derivative
 
 :Run: lp_synth
 :Date: 2026-12-24
-:Commit: 7643271 (derivative build), power patch with 39 and with 46 gates
+:Commit: b485874 (46 gates); the 39-gate patch was a trial on 7643271
+         that was not committed
 :Command: ``make lp-synth``
 
 1 Purpose
