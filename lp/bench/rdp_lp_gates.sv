@@ -13,9 +13,8 @@
 // top checker judges each edge four edges later, once all are in.
 package rdp_lp_gates_state;
 
-  localparam int SLOTS      = 64;
-  localparam int MAX_LANES  = 4;
-  localparam int UNLOAD_RUN = 9;
+  localparam int SLOTS     = 64;
+  localparam int MAX_LANES = 4;
 
   // Gate numbers
   localparam int HYPOTHESIS  = 0;
@@ -30,16 +29,23 @@ package rdp_lp_gates_state;
   localparam int SUM_LANDING = SUM_DIN + 1;
   localparam int GATES       = SUM_LANDING + 2;
 
-  // Delays from a pin event to the pulse that it implies, in core edges
+  // Delays from a pin event to the pulse that it implies, in core edges.
+  // A lane's sum read starts hypotheses 0 to 7 on eight edges in turn, and
+  // the read of a bin's last segment also drives the two magnitude stages
+  // on the edges after those and the bin's word into the result FIFO.
   localparam int LANDING_AFTER_READ     = 1;
   localparam int DIN_BEFORE_WRITE       = 1;
-  localparam int HYPOTHESIS_AFTER_READ  = 5;
   localparam int SEGMENT_AFTER_READ     = 2;
-  localparam int SUM_WRITE_AFTER_UNLOAD = 3;
-  localparam int WORD_AFTER_HYPOTHESIS  = 5;
+  localparam int HYPOTHESIS_AFTER_READ  = 5;
+  localparam int ABSOLUTE_AFTER_READ    = 6;
+  localparam int LARGER_AFTER_READ      = 7;
+  localparam int WORD_AFTER_READ        = 17;
+  localparam int UNLOAD_BEFORE_WRITE    = 3;
+  localparam int LAST_SEGMENT           = 15;
 
   // Core domain, from the top checker
   longint core_edges = 0;
+  longint acted_edge = 0;
   bit     core_acted = 1'b0;
   event   core_falls;
 
@@ -189,15 +195,31 @@ module rdp_lp_gate_watch (
     end
   end
 
-  // The latch of the cell takes GATE while CLK is low, and the enable
-  // changes only after a rising edge of its own clock, so the value at
-  // the falling edge is the one that the next rising edge uses.
+  // The latch of the cell follows GATE while CLK is low and holds it from
+  // the rising edge. GATE is followed between falling edges as well,
+  // because a core reset clears an enable with no edge of a stopped unit
+  // clock, and a random start leaves the last sample stale.
   bit   rose    = 1'b0;
   bit   pulsed  = 1'b0;
-  bit   sampled = 1'b0;
-  logic enable  = 1'b0;
+  bit   opened  = 1'b0;
+  bit   known   = 1'b0;
+  logic latched = 1'b0;
+  logic held    = 1'b0;
 
-  always @(posedge clk) if (clk === 1'b1) rose = 1'b1;
+  always @(gate or clk) begin
+    if (clk === 1'b0) begin
+      latched = gate;
+      opened  = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clk === 1'b1) begin
+      rose  = 1'b1;
+      held  = latched;
+      known = opened && !$isunknown(latched);
+    end
+  end
 
   always @(posedge gated_clk) if (gated_clk === 1'b1) pulsed = 1'b1;
 
@@ -211,19 +233,17 @@ module rdp_lp_gate_watch (
   always @(negedge clk) begin
     if (core_acted && number >= 0) begin
       if ($isunknown(gate)) rule_error(name, core_edges, $sformatf("GATE is %b at the falling edge of CLK", gate));
-      if (sampled && rose && pulsed !== (enable === 1'b1))
+      if (known && rose && pulsed !== (held === 1'b1))
         rule_error(name, core_edges, pulsed ? "GCLK pulsed although GATE was 0 before the edge"
                                             : "GCLK did not pulse although GATE was 1 before the edge");
-      if (sampled && !rose && pulsed) rule_error(name, core_edges, "GCLK pulsed without a rising edge of CLK");
+      if (opened && !rose && pulsed) rule_error(name, core_edges, "GCLK pulsed without a rising edge of CLK");
     end
     if (pulsed && number >= 0) begin
       pulses[slot(core_edges)][number] = 1'b1;
       total[number]++;
     end
-    enable  = gate;
-    sampled = !$isunknown(gate);
-    rose    = 1'b0;
-    pulsed  = 1'b0;
+    rose   = 1'b0;
+    pulsed = 1'b0;
   end
 
 endmodule
@@ -352,7 +372,9 @@ module rdp_lp_gates_check (
   // Core reset and stream
   // ==========================================================================
 
-  // The core domain follows its pin through two flip-flops.
+  // The core domain follows its pin through two flip-flops, so its reset
+  // state after edge k is the pin at edge k - 1. After the first edge it
+  // is the synchronizer's start state, which a random start leaves unknown.
   logic reset_first  = 1'bx;
   logic reset_second = 1'bx;
 
@@ -361,8 +383,11 @@ module rdp_lp_gates_check (
     reset_second = reset_first;
     reset_first  = core_rst_n;
     edge_time[slot(core_edges)]  = $realtime;
-    live_after[slot(core_edges)] = reset_second === 1'b1;
-    if (reset_second === 1'b0) core_acted = 1'b1;
+    live_after[slot(core_edges)] = core_edges > 1 && reset_second === 1'b1;
+    if (core_edges > 1 && reset_second === 1'b0 && !core_acted) begin
+      core_acted = 1'b1;
+      acted_edge = core_edges;
+    end
   end
 
   always @(negedge core_clk) begin
@@ -375,17 +400,19 @@ module rdp_lp_gates_check (
   // Judgement
   // ==========================================================================
 
-  localparam int BEHIND = 4;
-  localparam int BEFORE = 8;
+  // Rules look up to BEFORE edges back and AHEAD edges forward, and an
+  // edge is judged BEHIND edges late, once the pins AHEAD of it are in.
+  localparam int BEFORE = WORD_AFTER_READ;
+  localparam int AHEAD  = UNLOAD_BEFORE_WRITE;
+  localparam int BEHIND = AHEAD + 1;
 
-  // A lane's hypothesis gates pulse without a break through a pass, 128
-  // pulses a bin, and a bin's last eight pulses are its last segment.
-  int     hypothesis_run [MAX_LANES];
-  bit     segment_last   [SLOTS][MAX_LANES];
-  bit     bin_last       [SLOTS][MAX_LANES];
-  longint judged         = 0;
-  int     unload_run     = 0;
-  int     storage_last   = 0;
+  longint judged       = 0;
+  int     storage_last = 0;
+
+  // A core reset clears every pipeline from the SRAM pins to the gates, so
+  // pin events from before the edge at which the core last left reset
+  // imply no pulse. Pins from up to BEFORE edges back count.
+  longint first_counted = 0;
 
   function automatic string pulse_text(input int first, input int count, input longint edge_index);
     string text;
@@ -406,10 +433,30 @@ module rdp_lp_gates_check (
     return pulses[slot(edge_index)][gate];
   endfunction
 
+  function automatic bit pair_read(input int pair, input longint edge_index);
+    return edge_index >= first_counted && pair_reads[slot(edge_index)][pair];
+  endfunction
+
+  function automatic bit buffer_read(input int buffer, input longint edge_index);
+    return edge_index >= first_counted && sum_reads[slot(edge_index)][buffer];
+  endfunction
+
+  // Sum store address i*16+s holds segment s of lag i, and lag i belongs
+  // to lane i mod lanes.
   function automatic bit lane_read(input int lane, input longint edge_index);
     int s;
     s = slot(edge_index);
-    return sum_reads[s] != '0 && int'(sum_read_address[s][7:4]) % lanes == lane;
+    return edge_index >= first_counted && sum_reads[s] != '0 && int'(sum_read_address[s][7:4]) % lanes == lane;
+  endfunction
+
+  function automatic bit last_segment_read(input int lane, input longint edge_index);
+    return lane_read(lane, edge_index) && sum_read_address[slot(edge_index)][3:0] == 4'(LAST_SEGMENT);
+  endfunction
+
+  // A read of the lane's last segment within the eight edges from FIRST back
+  function automatic bit last_segment_run(input int lane, input longint first);
+    for (int h = 0; h < 8; h++) if (last_segment_read(lane, first - h)) return 1'b1;
+    return 1'b0;
   endfunction
 
   // Storage entries are written at a slot that runs from 1 to 2 x LAGS - 1
@@ -426,93 +473,58 @@ module rdp_lp_gates_check (
   endfunction
 
   function automatic void judge(input longint e);
-    bit       live;
-    int       s;
-    int       entry;
-    int       expected;
-    bit       arrival;
-    bit       expected_head;
+    int back;
+    int ahead;
+    int entry;
+    bit arrival;
+    bit expected_head;
 
-    s = slot(e);
-    for (int j = 0; j < MAX_LANES; j++) begin
-      segment_last[s][j] = 1'b0;
-      bin_last[s][j]     = 1'b0;
-    end
-
-    // Sequences start again after a core reset.
-    if (!live_after[s]) begin
-      for (int j = 0; j < MAX_LANES; j++) hypothesis_run[j] = 0;
-      unload_run   = 0;
-      storage_last = 0;
-      return;
-    end
-
-    // Position of each lane's pulse in its bin
-    for (int j = 0; j < lanes; j++) begin
-      if (pulse_count(HYPOTHESIS + 8 * j, 8, e) != 0) begin
-        segment_last[s][j] = hypothesis_run[j] % 128 >= 120;
-        bin_last[s][j]     = hypothesis_run[j] % 128 == 127;
-        hypothesis_run[j]++;
-      end else begin
-        hypothesis_run[j] = 0;
-      end
-    end
+    // Live edges before e, and from e on
+    back = 0;
+    while (back <= BEFORE && e - back > 1 && live_after[slot(e - back - 1)]) back++;
+    ahead = 0;
+    while (ahead < AHEAD && live_after[slot(e + ahead)]) ahead++;
+    first_counted = e - back + 1;
     entry = -1;
     for (int k = 1; k < 8 * lanes; k++) if (pulsed(RESULT + k, e)) entry = k;
 
-    // Every rule looks at most BEFORE edges back and one edge ahead.
-    live = 1'b1;
-    for (longint k = e - BEFORE; k <= e + 1; k++) if (!live_after[slot(k)]) live = 1'b0;
-    if (!live) begin
-      if (entry > 0) storage_last = entry;
+    // From the edge after the core enters reset up to the edge at which it
+    // leaves, no gate pulses, and slot order starts again.
+    if (back == 0) begin
+      for (int gate = 0; gate < GATES; gate++)
+        if (attached[gate] != 0 && pulsed(gate, e)) rule_error(gate_name(gate), e, "pulse while the core is in reset");
+      storage_last = 0;
       return;
     end
     judged++;
 
-    // Hypothesis gates: one per lane per edge, 0 to 7 in turn, hypothesis 0
-    // five edges after the lane's sum read
+    // Combiner lanes from their sum reads
     for (int j = 0; j < lanes; j++) begin
-      expected = lane_read(j, e - HYPOTHESIS_AFTER_READ) ? 0 : -1;
-      for (int h = 0; h < 7; h++) begin
-        if (pulsed(HYPOTHESIS + 8 * j + h, e - 1)) begin
-          if (expected == 0)
-            rule_error($sformatf("u_combiner.lane[%0d] hypothesis gates", j), e,
-                       $sformatf("sum read for hypothesis 0 while hypothesis %0d ran at the edge before", h));
-          expected = h + 1;
-        end
-      end
-      if (pulse_count(HYPOTHESIS + 8 * j, 8, e) > 1)
-        rule_error($sformatf("u_combiner.lane[%0d] hypothesis gates", j), e,
-                   $sformatf("hypotheses%s pulse at one edge", pulse_text(HYPOTHESIS + 8 * j, 8, e)));
-      else if (pulse_count(HYPOTHESIS + 8 * j, 8, e) != (expected >= 0) ||
-               (expected >= 0 && !pulsed(HYPOTHESIS + 8 * j + expected, e)))
-        rule_error($sformatf("u_combiner.lane[%0d] hypothesis gates", j), e,
-                   $sformatf("hypothesis%s pulses, %s expected from the lane's sum read and the edge before",
-                             pulse_text(HYPOTHESIS + 8 * j, 8, e), expected >= 0 ? $sformatf("%0d", expected) : "none"));
-    end
-
-    // Segment sums two edges after the lane's sum read
-    if (segment_gates) begin
-      for (int j = 0; j < lanes; j++)
-        pulse_rule(SEGMENT_SUM + j, e, lane_read(j, e - SEGMENT_AFTER_READ), "two edges after the lane's sum read");
-    end
-
-    // Magnitude stages one and two edges after the last segment's pulses
-    if (peak_gates) begin
-      for (int j = 0; j < lanes; j++) begin
-        pulse_rule(ABSOLUTE + j, e, segment_last[slot(e - 1)][j], "one edge after a last segment's hypothesis pulse");
-        pulse_rule(LARGER + j, e, pulsed(ABSOLUTE + j, e - 1), "one edge after the absolute value stage");
+      for (int h = 0; h < 8; h++)
+        pulse_rule(HYPOTHESIS + 8 * j + h, e, lane_read(j, e - HYPOTHESIS_AFTER_READ - h),
+                   $sformatf("%0d edges after a sum read of the lane", HYPOTHESIS_AFTER_READ + h));
+      if (segment_gates)
+        pulse_rule(SEGMENT_SUM + j, e, lane_read(j, e - SEGMENT_AFTER_READ),
+                   $sformatf("%0d edges after a sum read of the lane", SEGMENT_AFTER_READ));
+      if (peak_gates) begin
+        pulse_rule(ABSOLUTE + j, e, last_segment_run(j, e - ABSOLUTE_AFTER_READ),
+                   $sformatf("%0d to %0d edges after a read of the lane's segment %0d",
+                             ABSOLUTE_AFTER_READ, ABSOLUTE_AFTER_READ + 7, LAST_SEGMENT));
+        pulse_rule(LARGER + j, e, last_segment_run(j, e - LARGER_AFTER_READ),
+                   $sformatf("%0d to %0d edges after a read of the lane's segment %0d",
+                             LARGER_AFTER_READ, LARGER_AFTER_READ + 7, LAST_SEGMENT));
       end
     end
 
-    // Result head on a transfer or a word into the empty head
-    expected_head = transfers[s] || (!valid_after[slot(e - 1)] && valid_after[s]);
+    // Result head on a transfer or a word placed into the empty head
+    expected_head = transfers[slot(e)] || (!valid_after[slot(e - 1)] && valid_after[slot(e)]);
     pulse_rule(RESULT, e, expected_head, "on a transfer or a word placed into the empty head");
 
     // Storage entries: one for each word that meets a full head, in slot
-    // order. A word arrives five edges after its bin's last hypothesis.
+    // order. A bin's word arrives WORD_AFTER_READ edges after the read of
+    // its last segment.
     arrival = 1'b0;
-    for (int j = 0; j < lanes; j++) if (bin_last[slot(e - WORD_AFTER_HYPOTHESIS)][j]) arrival = 1'b1;
+    for (int j = 0; j < lanes; j++) if (last_segment_read(j, e - WORD_AFTER_READ)) arrival = 1'b1;
     if (pulse_count(RESULT + 1, 8 * lanes - 1, e) > 1)
       rule_error("u_result storage gates", e, $sformatf("entries%s pulse at one edge", pulse_text(RESULT, 8 * lanes, e)));
     else if ((entry > 0) != (arrival && valid_after[slot(e - 1)]))
@@ -522,34 +534,31 @@ module rdp_lp_gates_check (
       rule_error(gate_name(RESULT + entry), e, $sformatf("pulse out of slot order, after entry %0d", storage_last));
     if (entry > 0) storage_last = entry;
 
-    // Landing registers one edge after their macros' read, write data one
-    // edge before the macros are written
+    // Landing registers one edge after their macros' read
     for (int p = 0; p < 3; p++)
-      pulse_rule(LANDING + p, e, pair_reads[slot(e - LANDING_AFTER_READ)][p], "one edge after a read of the pair");
-    pulse_rule(DIN, e, pair_writes[slot(e + DIN_BEFORE_WRITE)] != '0, "one edge before a sample macro write");
+      pulse_rule(LANDING + p, e, pair_read(p, e - LANDING_AFTER_READ), "one edge after a read of the pair");
     if (sum_gates) begin
       for (int m = 0; m < 2; m++)
-        pulse_rule(SUM_LANDING + m, e, sum_reads[slot(e - LANDING_AFTER_READ)][m], "one edge after a read of the buffer");
-      pulse_rule(SUM_DIN, e, sum_writes[slot(e + DIN_BEFORE_WRITE)] != '0, "one edge before a sum buffer write");
+        pulse_rule(SUM_LANDING + m, e, buffer_read(m, e - LANDING_AFTER_READ), "one edge after a read of the buffer");
     end
 
-    // Unload in runs of nine, the sums written from the fourth edge of a run
-    if (pulsed(UNLOAD, e)) begin
-      unload_run++;
-      if (unload_run > UNLOAD_RUN) rule_error(gate_name(UNLOAD), e, $sformatf("run longer than %0d edges", UNLOAD_RUN));
-    end else begin
-      if (unload_run != 0 && unload_run != UNLOAD_RUN)
-        rule_error(gate_name(UNLOAD), e, $sformatf("run of %0d edges, %0d expected", unload_run, UNLOAD_RUN));
-      unload_run = 0;
+    // Rules on later writes hold only when no core reset cuts them off.
+    if (ahead >= DIN_BEFORE_WRITE) begin
+      pulse_rule(DIN, e, pair_writes[slot(e + DIN_BEFORE_WRITE)] != '0, "one edge before a sample macro write");
+      if (sum_gates)
+        pulse_rule(SUM_DIN, e, sum_writes[slot(e + DIN_BEFORE_WRITE)] != '0, "one edge before a sum buffer write");
     end
-    if ((sum_writes[s] != '0) != (pulsed(UNLOAD, e - SUM_WRITE_AFTER_UNLOAD) && pulsed(UNLOAD, e - SUM_WRITE_AFTER_UNLOAD + 1)))
-      rule_error(gate_name(UNLOAD), e, sum_writes[s] != '0 ? "sum written with no unload pulse three edges before"
-                                                          : "no sum written three edges after a pulse that was not the last of its run");
+
+    // Unload loads a segment's sums three edges before the first of its
+    // eight writes and shifts them out up to two edges before the last.
+    if (ahead >= UNLOAD_BEFORE_WRITE)
+      pulse_rule(UNLOAD, e, sum_writes[slot(e + UNLOAD_BEFORE_WRITE)] != '0 || sum_writes[slot(e + UNLOAD_BEFORE_WRITE - 1)] != '0,
+                 $sformatf("%0d or %0d edges before a sum buffer write", UNLOAD_BEFORE_WRITE - 1, UNLOAD_BEFORE_WRITE));
   endfunction
 
   always @(negedge core_clk) begin
-    if (core_acted && core_edges > BEHIND + BEFORE) judge(core_edges - BEHIND);
-    clear(core_edges - SLOTS / 4);
+    if (core_acted && core_edges - BEHIND > acted_edge) judge(core_edges - BEHIND);
+    clear(core_edges + SLOTS / 2);
   end
 
   // ==========================================================================
