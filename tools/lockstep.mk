@@ -10,6 +10,16 @@ LP_BENCH_DIR  := lp/bench
 LP_BENCH_JSON := eco/detect/design.json
 LP_RUN_LIMIT  ?= 600
 
+# Jobs of these checks, for Verilator builds and runs alike. Each build
+# spends most of its time compiling the bench's main initial block, one
+# C++ function that no job count splits, so the benches are built side by
+# side and share the jobs. That function takes about 120 s at the
+# compiler's -Os and 17 s at -O0, which slows the runs about five times
+# and still saves more than it costs.
+LP_SIM_JOBS   ?= 12
+LP_SIM_OPT    ?= -O0
+LP_BUILD_JOBS ?= $(LP_SIM_JOBS)
+
 # Files of a copy's rtl/files.f, with the copy's folder in front
 # $(call lp_rtl_files,FOLDER)
 lp_rtl_files = $(addprefix $(1)/,$(shell sed -e 's://.*::' $(1)/rtl/files.f 2>/dev/null))
@@ -30,29 +40,69 @@ define lp_need
 	if [ -n "$$missing" ]; then echo "$(1): FAIL, cannot read$$missing"; exit 1; fi
 endef
 
-# One Verilator build of the locked bench with the extra files
+# One Verilator build of the locked bench with the extra files. The job
+# options come after the common flags, which they override.
 # $(call lp_verilate,OUTPUT,FILES)
 define lp_verilate
 	rm -rf $(dir $(1))obj
-	$(VERILATOR) $(VERILATOR_FLAGS) $(addprefix -D,$(SIM_DEFINES)) --top-module rdp_tb \
+	$(VERILATOR) $(VERILATOR_FLAGS) --build-jobs $(LP_BUILD_JOBS) --verilate-jobs $(LP_BUILD_JOBS) \
+	    -MAKEFLAGS "OPT_FAST=$(LP_SIM_OPT) OPT_SLOW=$(LP_SIM_OPT) OPT_GLOBAL=$(LP_SIM_OPT)" \
+	    $(addprefix -D,$(SIM_DEFINES)) --top-module rdp_tb \
 	    --Mdir $(dir $(1))obj -o $(abspath $(1)) $(SIM_CELL_MODELS) $(2) > $(dir $(1))build.log 2>&1 \
 	    || { tail -n 30 $(dir $(1))build.log; exit 1; }
 endef
 
-# Runs a list of runs side by side, one line each: name, then plusargs.
-# $(call lp_run_list,BENCH,LIST,FOLDER,EXTRA_PLUSARGS)
+# Runs a list side by side, one line each: name, bench, then plusargs.
+# $(call lp_run_list,LIST,FOLDER)
 define lp_run_list
-	rm -f $(3)/*.log $(3)/*.status
-	xargs -P $(THREADS) -L 1 sh -c 'name=$$1; shift; start=$$(date +%s); \
-	    timeout $(LP_RUN_LIMIT) $(1) +verilator+seed+1 "$$@" $(4) > $(3)/$$name.log 2>&1; \
-	    echo "$$? $$(( $$(date +%s) - start ))" > $(3)/$$name.status' run < $(2)
+	mkdir -p $(2) && rm -f $(2)/*.log $(2)/*.status
+	xargs -P $(LP_SIM_JOBS) -L 1 sh -c 'name=$$1; bench=$$2; shift 2; start=$$(date +%s); \
+	    timeout $(LP_RUN_LIMIT) $$bench +verilator+seed+1 "$$@" > $(2)/$$name.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(2)/$$name.status' run < $(1)
 endef
+
+# A list of the runs in RUNS for one bench, each name with a prefix and
+# each line with the extra plusargs at its end
+# $(call lp_list,RUNS,BENCH,PREFIX,EXTRA_PLUSARGS)
+lp_list = awk -v prefix="$(3)" -v bench=$(abspath $(2)) -v extra="$(4)" \
+    '{ $$1 = prefix $$1 " " bench; print $$0 (extra == "" ? "" : " " extra) }' $(1)
+
+# ============================================================================
+# Benches
+# ============================================================================
+
+# The benches of the goals given are built side by side in a second make,
+# each with its share of the jobs, before the first goal runs anything. A
+# bench that a goal needs is still its prerequisite, so a goal reached
+# another way builds its benches one at a time.
+LOCKSTEP_OUT          := $(BUILD)/lp/lockstep
+LP_GATES_OUT          := $(BUILD)/lp/gates
+LP_FAULTS             := $(BUILD)/lp/faults
+LOCKSTEP_BENCH        := $(LOCKSTEP_OUT)/verilator/bench
+LP_GATES_BENCH        := $(LP_GATES_OUT)/verilator/bench
+LP_FAULTS_LOCKSTEP    := $(LP_FAULTS)/lockstep/bench
+LP_FAULTS_GATES       := $(LP_FAULTS)/gates/bench
+LP_GATES_FILE         := $(LP_BENCH_DIR)/rdp_lp_gates.sv
+
+lp_benches_lp-lockstep          := $(LOCKSTEP_BENCH)
+lp_benches_lp-lockstep-selftest := $(LP_FAULTS_LOCKSTEP)
+lp_benches_lp-gates             := $(LP_GATES_BENCH)
+lp_benches_lp-gates-selftest    := $(LP_FAULTS_GATES) $(LP_FAULTS_LOCKSTEP)
+LP_BENCHES := $(sort $(foreach goal,$(MAKECMDGOALS),$(lp_benches_$(goal))))
+
+# Under make -j the goals' prerequisites are taken in order, so that no
+# bench is built by both makes at once.
+.NOTPARALLEL: lp-lockstep lp-lockstep-selftest lp-gates lp-gates-selftest
+
+.PHONY: lp-benches
+lp-benches:
+	@$(if $(LP_BENCHES),jobs=$$(( $(LP_SIM_JOBS) / $(words $(LP_BENCHES)) )); [ $$jobs -gt 0 ] || jobs=1; \
+	    $(MAKE) --no-print-directory --output-sync=target -j $(words $(LP_BENCHES)) LP_BUILD_JOBS=$$jobs $(LP_BENCHES))
 
 # ============================================================================
 # Lockstep against release 1.1
 # ============================================================================
 
-LOCKSTEP_OUT     := $(BUILD)/lp/lockstep
 LOCKSTEP_RELEASE := $(LOCKSTEP_OUT)/release_1_1
 LOCKSTEP_SUFFIX  := _r11
 LOCKSTEP_FILE    := $(LP_BENCH_DIR)/rdp_lockstep.sv
@@ -75,7 +125,7 @@ $(LOCKSTEP_OUT)/inputs.sha256: $(LOCKSTEP_RELEASE)/renamed $(LP_SRC)/applied FOR
 	$(call content_stamp,$(call lp_rtl_files,$(LOCKSTEP_RELEASE)) $(call lp_rtl_files,$(LP_SRC)) $(LP_TB_FILES) \
 	    $(LOCKSTEP_FILE) tools/lockstep.mk,$(shell $(VERILATOR) --version))
 
-$(LOCKSTEP_OUT)/verilator/bench: $(LOCKSTEP_OUT)/inputs.sha256
+$(LOCKSTEP_BENCH): $(LOCKSTEP_OUT)/inputs.sha256
 	$(call lp_need,lp-lockstep,$(LP_SRC)/rtl/files.f $(call lp_rtl_files,$(LP_SRC)) $(LP_TB_FILES) $(SIM_CELL_MODELS))
 	@mkdir -p $(@D)
 	$(call lp_verilate,$@,$(call lp_rtl_files,$(LOCKSTEP_RELEASE)) $(call lp_rtl_files,$(LP_SRC)) $(LP_TB_FILES) $(LOCKSTEP_FILE))
@@ -100,38 +150,54 @@ echo "$(3): PASS, $$(wc -l < $(1)) runs with release 1.1 in lockstep ($(2))"
 endef
 
 .PHONY: lp-lockstep lp-lockstep-selftest
-lp-lockstep: $(LOCKSTEP_OUT)/verilator/bench $(LOCKSTEP_OUT)/runs.txt
-	@mkdir -p $(LOCKSTEP_OUT)/runs
-	@$(call lp_run_list,$<,$(LOCKSTEP_OUT)/runs.txt,$(LOCKSTEP_OUT)/runs,)
+lp-lockstep: lp-benches $(LOCKSTEP_BENCH) $(LOCKSTEP_OUT)/runs.txt
+	@$(call lp_list,$(LOCKSTEP_OUT)/runs.txt,$(LOCKSTEP_BENCH),,) > $(LOCKSTEP_OUT)/list.txt
+	@$(call lp_run_list,$(LOCKSTEP_OUT)/list.txt,$(LOCKSTEP_OUT)/runs)
 	@{ $(call lockstep_verdict,$(LOCKSTEP_OUT)/runs.txt,$(LOCKSTEP_OUT)/runs,$@); } | tee $(LOCKSTEP_OUT)/summary.txt
 
+# ============================================================================
+# Faulty copy for the self-tests
+# ============================================================================
+
+# One copy of the derivative holds every fault of the two self-tests, each
+# off unless its plusarg +lp_fault_NAME is given, so that two builds serve
+# them all. Without a plusarg the copy behaves as the derivative.
+LP_FAULT_PATCHES := $(addprefix $(LP_BENCH_DIR)/,lockstep_selftest.patch gates_selftest.patch \
+                      gates_selftest_absolute.patch gates_selftest_hypothesis.patch gates_selftest_unload.patch \
+                      gates_selftest_sum_landing.patch gates_selftest_reset_pulse.patch)
+
+$(LP_FAULTS)/applied: $(LP_SRC)/applied $(LP_FAULT_PATCHES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(LP_SRC)/rtl $(@D)/
+	@for fault in $(LP_FAULT_PATCHES); do \
+	    patch -s -p1 -d $(@D) < $$fault || { echo "lp-faults: $$fault does not apply"; exit 1; }; done
+	touch $@
+
+# Each bench of the copy is built again whenever its counterpart of the
+# derivative is.
+$(LP_FAULTS_LOCKSTEP): $(LP_FAULTS)/applied $(LOCKSTEP_OUT)/inputs.sha256
+	@mkdir -p $(@D)
+	$(call lp_verilate,$@,$(call lp_rtl_files,$(LOCKSTEP_RELEASE)) $(call lp_rtl_files,$(LP_FAULTS)) \
+	    $(LP_TB_FILES) $(LOCKSTEP_FILE))
+
+$(LP_FAULTS_GATES): $(LP_FAULTS)/applied $(LP_GATES_OUT)/inputs.sha256
+	@mkdir -p $(@D)
+	$(call lp_verilate,$@,$(call lp_rtl_files,$(LP_FAULTS)) $(LP_TB_FILES) $(LP_GATES_WATCH) $(LP_GATES_FILE))
+
 # ----------------------------------------------------------------------------
-# Self-test
+# Lockstep self-test
 # ----------------------------------------------------------------------------
 
 # The renaming must refuse a list without rdp_lag.sv, whose module the
-# correlator instantiates. A copy of the derivative then raises m_axis_tlast
-# for one cycle, the first after the first transfer in which TVALID is low,
-# which the bench does not read: the lockstep's workload run must stop on
-# m_axis_tlast, and a second run that goes on past the difference shows the
-# bench's own verdict.
+# correlator instantiates. With +lp_fault_tlast the faulty copy raises
+# m_axis_tlast for one cycle, the first after the first transfer in which
+# TVALID is low, which the bench does not read: the lockstep's workload run
+# must stop on m_axis_tlast, and a second run that goes on past the
+# difference shows the bench's own verdict.
 LOCKSTEP_SELFTEST := $(LOCKSTEP_OUT)/selftest
 
-LOCKSTEP_FAULT := $(LP_BENCH_DIR)/lockstep_selftest.patch
-
-$(LOCKSTEP_SELFTEST)/fault/applied: $(LP_SRC)/applied $(LOCKSTEP_FAULT)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r $(LP_SRC)/rtl $(@D)/
-	patch -s -p1 -d $(@D) < $(LOCKSTEP_FAULT) || { echo "lp-lockstep-selftest: $(LOCKSTEP_FAULT) does not apply"; exit 1; }
-	touch $@
-
-$(LOCKSTEP_SELFTEST)/verilator/bench: $(LOCKSTEP_SELFTEST)/fault/applied $(LOCKSTEP_RELEASE)/renamed $(LOCKSTEP_FILE)
-	@mkdir -p $(@D)
-	$(call lp_verilate,$@,$(call lp_rtl_files,$(LOCKSTEP_RELEASE)) $(call lp_rtl_files,$(LOCKSTEP_SELFTEST)/fault) \
-	    $(LP_TB_FILES) $(LOCKSTEP_FILE))
-
-lp-lockstep-selftest: $(LOCKSTEP_SELFTEST)/verilator/bench $(LOCKSTEP_OUT)/runs.txt
-	@rm -rf $(LOCKSTEP_SELFTEST)/missing && mkdir -p $(LOCKSTEP_SELFTEST)/missing
+lp-lockstep-selftest: lp-benches $(LP_FAULTS_LOCKSTEP) $(LOCKSTEP_OUT)/runs.txt
+	@rm -rf $(LOCKSTEP_SELFTEST) && mkdir -p $(LOCKSTEP_SELFTEST)/missing
 	@cp -r $(ECO_SRC)/rtl $(LOCKSTEP_SELFTEST)/missing/
 	@sed -i '/rdp_lag\.sv/d' $(LOCKSTEP_SELFTEST)/missing/rtl/files.f
 	@if $(PYTHON) scripts/rename_modules.py $(LOCKSTEP_SELFTEST)/missing $(LOCKSTEP_SUFFIX) $(LOCKSTEP_SELFTEST)/missing/out \
@@ -140,16 +206,18 @@ lp-lockstep-selftest: $(LOCKSTEP_SELFTEST)/verilator/bench $(LOCKSTEP_OUT)/runs.
 	    || { cat $(LOCKSTEP_SELFTEST)/missing.log; echo "$@: FAIL, the renaming failed for another reason"; exit 1; }
 	@cat $(LOCKSTEP_SELFTEST)/missing.log
 	@grep '^workload ' $(LOCKSTEP_OUT)/runs.txt > $(LOCKSTEP_SELFTEST)/runs.txt
-	@mkdir -p $(LOCKSTEP_SELFTEST)/stop $(LOCKSTEP_SELFTEST)/go_on
-	@$(call lp_run_list,$<,$(LOCKSTEP_SELFTEST)/runs.txt,$(LOCKSTEP_SELFTEST)/stop,)
-	@$(call lp_run_list,$<,$(LOCKSTEP_SELFTEST)/runs.txt,$(LOCKSTEP_SELFTEST)/go_on,+lockstep_go_on)
-	@if ( $(call lockstep_verdict,$(LOCKSTEP_SELFTEST)/runs.txt,$(LOCKSTEP_SELFTEST)/stop,lp-lockstep) ) \
+	@{ $(call lp_list,$(LOCKSTEP_SELFTEST)/runs.txt,$(LP_FAULTS_LOCKSTEP),stop_,+lp_fault_tlast); \
+	   $(call lp_list,$(LOCKSTEP_SELFTEST)/runs.txt,$(LP_FAULTS_LOCKSTEP),go_on_,+lp_fault_tlast +lockstep_go_on); } \
+	    > $(LOCKSTEP_SELFTEST)/list.txt
+	@$(call lp_run_list,$(LOCKSTEP_SELFTEST)/list.txt,$(LOCKSTEP_SELFTEST)/runs)
+	@sed 's/^/stop_/' $(LOCKSTEP_SELFTEST)/runs.txt > $(LOCKSTEP_SELFTEST)/stop.txt
+	@if ( $(call lockstep_verdict,$(LOCKSTEP_SELFTEST)/stop.txt,$(LOCKSTEP_SELFTEST)/runs,lp-lockstep) ) \
 	    > $(LOCKSTEP_SELFTEST)/stop.verdict 2>&1; then \
 	    cat $(LOCKSTEP_SELFTEST)/stop.verdict; echo "$@: FAIL, the faulty copy passed the lockstep"; exit 1; fi
-	@grep -q 'LOCKSTEP FAIL m_axis_tlast ' $(LOCKSTEP_SELFTEST)/stop/workload.log \
+	@grep -q 'LOCKSTEP FAIL m_axis_tlast ' $(LOCKSTEP_SELFTEST)/runs/stop_workload.log \
 	    || { cat $(LOCKSTEP_SELFTEST)/stop.verdict; echo "$@: FAIL, the lockstep did not stop on m_axis_tlast"; exit 1; }
-	@grep -h 'LOCKSTEP FAIL' $(LOCKSTEP_SELFTEST)/stop/workload.log | head -n 1
-	@echo "bench alone on the faulty copy: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $(LOCKSTEP_SELFTEST)/go_on/workload.log | tail -n 1 || echo 'no verdict'); $$(grep -h '^LOCKSTEP [0-9]' $(LOCKSTEP_SELFTEST)/go_on/workload.log)"
+	@grep -h 'LOCKSTEP FAIL' $(LOCKSTEP_SELFTEST)/runs/stop_workload.log | head -n 1
+	@echo "bench alone on the faulty copy: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $(LOCKSTEP_SELFTEST)/runs/go_on_workload.log | tail -n 1 || echo 'no verdict'); $$(grep -h '^LOCKSTEP [0-9]' $(LOCKSTEP_SELFTEST)/runs/go_on_workload.log)"
 	@echo "$@: the one-cycle TLAST fault fails the lockstep"
 
 # ============================================================================
@@ -157,13 +225,10 @@ lp-lockstep-selftest: $(LOCKSTEP_SELFTEST)/verilator/bench $(LOCKSTEP_OUT)/runs.
 # ============================================================================
 
 # The locked bench with its own pin checkers, for the unit gates and SRAMs,
-# and the checker of the new gates, on three runs of the design file. Not
+# and the checker of the new gates, on every run of the design file. Not
 # every run reaches every result entry, so each gate must pulse in one of
-# the three. The four-state bench runs once more with the checker in
-# Poppy, to see every new gate's enable known after reset.
-LP_GATES_OUT   := $(BUILD)/lp/gates
-LP_GATES_FILE  := $(LP_BENCH_DIR)/rdp_lp_gates.sv
-LP_GATES_RUNS  ?= workload stalls reset_core
+# them. The four-state bench runs once more with the checker in Poppy, to
+# see every new gate's enable known after reset.
 
 # The 37 gates of the register group table, and the patch's two segment sum
 # gates, four magnitude stage gates and three sum store gates
@@ -175,15 +240,10 @@ $(LP_GATES_OUT)/inputs.sha256: $(LP_SRC)/applied FORCE
 	$(call content_stamp,$(call lp_rtl_files,$(LP_SRC)) $(LP_TB_FILES) $(LP_GATES_WATCH) $(LP_GATES_FILE) \
 	    tools/lockstep.mk,$(shell $(VERILATOR) --version))
 
-$(LP_GATES_OUT)/verilator/bench: $(LP_GATES_OUT)/inputs.sha256
+$(LP_GATES_BENCH): $(LP_GATES_OUT)/inputs.sha256
 	$(call lp_need,lp-gates,$(LP_SRC)/rtl/files.f $(call lp_rtl_files,$(LP_SRC)) $(LP_TB_FILES) $(LP_GATES_WATCH) $(SIM_CELL_MODELS))
 	@mkdir -p $(@D)
 	$(call lp_verilate,$@,$(call lp_rtl_files,$(LP_SRC)) $(LP_TB_FILES) $(LP_GATES_WATCH) $(LP_GATES_FILE))
-
-$(LP_GATES_OUT)/runs.txt: $(LOCKSTEP_OUT)/runs.txt
-	@mkdir -p $(@D)
-	awk 'BEGIN { split("$(LP_GATES_RUNS)", wanted, " "); for (i in wanted) keep[wanted[i]] = 1 } $$1 in keep' $< > $@
-	@test "$$(wc -l < $@)" -eq $(words $(LP_GATES_RUNS)) || { echo "lp-gates: not every run of $(LP_GATES_RUNS) is in $<"; rm -f $@; exit 1; }
 
 # A run passes with the bench's BENCH PASS, the checker's LP GATES PASS with
 # every gate attached, and no failure line of either.
@@ -203,14 +263,14 @@ if [ $$failed -ne 0 ]; then echo "$(3): FAIL in $$failed of $$(wc -l < $(1)) run
 endef
 
 .PHONY: lp-gates lp-gates-xstate lp-gates-selftest
-lp-gates: $(LP_GATES_OUT)/verilator/bench $(LP_GATES_OUT)/runs.txt lp-gates-xstate
-	@mkdir -p $(LP_GATES_OUT)/runs
-	@$(call lp_run_list,$<,$(LP_GATES_OUT)/runs.txt,$(LP_GATES_OUT)/runs,+lp_gates_idle_ok)
-	@{ $(call lp_gates_verdict,$(LP_GATES_OUT)/runs.txt,$(LP_GATES_OUT)/runs,$@); } | tee $(LP_GATES_OUT)/summary.txt
+lp-gates: lp-benches $(LP_GATES_BENCH) $(LOCKSTEP_OUT)/runs.txt lp-gates-xstate
+	@$(call lp_list,$(LOCKSTEP_OUT)/runs.txt,$(LP_GATES_BENCH),,+lp_gates_idle_ok) > $(LP_GATES_OUT)/list.txt
+	@$(call lp_run_list,$(LP_GATES_OUT)/list.txt,$(LP_GATES_OUT)/runs)
+	@{ $(call lp_gates_verdict,$(LOCKSTEP_OUT)/runs.txt,$(LP_GATES_OUT)/runs,$@); } | tee $(LP_GATES_OUT)/summary.txt
 	@idle=$$(sed -n 's/^LP GATES IDLE //p' $(LP_GATES_OUT)/runs/*.log | tr ' ' '\n' | { grep -v '^none$$' || true; } | sort | uniq -c \
-	    | awk '$$1 == $(words $(LP_GATES_RUNS)) { print $$2 }'); \
+	    | awk -v runs=$$(wc -l < $(LOCKSTEP_OUT)/runs.txt) '$$1 == runs { print $$2 }'); \
 	if [ -n "$$idle" ]; then echo "$@: FAIL, gates without a pulse in any run:" $$idle; exit 1; fi
-	@echo "$@: PASS, $(words $(LP_GATES_RUNS)) runs and the four-state bench ($(LP_GATES_OUT))"
+	@echo "$@: PASS, $$(wc -l < $(LOCKSTEP_OUT)/runs.txt) runs and the four-state bench ($(LP_GATES_OUT))"
 
 # The four-state bench from X with the checker, on the copy in SOURCE
 # $(call lp_gates_xstate,SOURCE,FOLDER,TARGET)
@@ -232,43 +292,81 @@ lp-gates-xstate: $(LP_SRC)/applied
 	$(call lp_gates_xstate,$(LP_SRC),$(LP_GATES_OUT)/xstate,$@)
 
 # ----------------------------------------------------------------------------
-# Self-test
+# Gate checker self-test
 # ----------------------------------------------------------------------------
 
-# One copy of the derivative opens each landing gate on the read pin
-# register, one edge early, and its workload run must break the landing
-# rule. Another leaves the landed register without its reset, so the four
-# gates' enables are unknown while the core is in reset, and the four-state
-# run must find them. Second runs that go on past the fault show the
-# benches' own verdicts.
+# Each fault of the faulty copy in LP_GATES_FAULTS must break the rule of
+# the gate that its line names, in its run, and the checker must be the
+# first to fail. A second run that goes on past the fault shows the bench's
+# own verdict with its pin checkers. A fault marked as leaving the ports
+# unchanged must pass that bench and the lockstep on every run of the
+# design file, so that the checker alone finds it. Another copy leaves the
+# landed register without its reset, so the four gates' enables are unknown
+# while the core is in reset, and the four-state run must find them.
 LP_GATES_SELFTEST := $(LP_GATES_OUT)/selftest
-LP_GATES_EARLY    := $(LP_BENCH_DIR)/gates_selftest.patch
+LP_GATES_FAULTS   := $(LP_BENCH_DIR)/gates_selftest.txt
 LP_GATES_UNRESET  := $(LP_BENCH_DIR)/gates_selftest_reset.patch
 
-$(LP_GATES_SELFTEST)/early/applied: $(LP_SRC)/applied $(LP_GATES_EARLY)
+# Lines of the fault table, without comments and blank lines
+lp_fault_table = sed -e '/^\#/d' -e '/^ *$$/d' $(LP_GATES_FAULTS)
+
 $(LP_GATES_SELFTEST)/unreset/applied: $(LP_SRC)/applied $(LP_GATES_UNRESET)
-$(LP_GATES_SELFTEST)/early/applied $(LP_GATES_SELFTEST)/unreset/applied:
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r $(LP_SRC)/rtl $(@D)/
-	patch -s -p1 -d $(@D) < $(lastword $^) || { echo "lp-gates-selftest: $(lastword $^) does not apply"; exit 1; }
+	patch -s -p1 -d $(@D) < $(LP_GATES_UNRESET) || { echo "lp-gates-selftest: $(LP_GATES_UNRESET) does not apply"; exit 1; }
 	touch $@
 
-$(LP_GATES_SELFTEST)/verilator/bench: $(LP_GATES_SELFTEST)/early/applied $(LP_GATES_FILE)
-	@mkdir -p $(@D)
-	$(call lp_verilate,$@,$(call lp_rtl_files,$(LP_GATES_SELFTEST)/early) $(LP_TB_FILES) $(LP_GATES_WATCH) $(LP_GATES_FILE))
+# $(call lp_fault_lists,FOLDER): gates.txt with a stopping run and a run
+# that goes on for each fault, lockstep.txt with every run of the design
+# file for each fault that leaves the ports unchanged, and list.txt with
+# both. The lockstep runs go first, longest first by the edges of the last
+# lockstep summary, so that the runs side by side end together.
+define lp_fault_lists
+	@$(lp_fault_table) | while read -r fault run ports gate; do \
+	    grep "^$$run " $(LOCKSTEP_OUT)/runs.txt > $(1)/run.txt \
+	        || { echo "lp-gates-selftest: no run $$run in $(LOCKSTEP_OUT)/runs.txt"; exit 1; }; \
+	    $(call lp_list,$(1)/run.txt,$(LP_FAULTS_GATES),stop_$${fault}_,+lp_gates_idle_ok +lp_fault_$$fault); \
+	    $(call lp_list,$(1)/run.txt,$(LP_FAULTS_GATES),go_on_$${fault}_,+lp_gates_idle_ok +lp_gates_go_on +lp_fault_$$fault); \
+	done > $(1)/gates.txt
+	@$(lp_fault_table) | while read -r fault run ports gate; do \
+	    [ "$$ports" = same ] || continue; \
+	    $(call lp_list,$(LOCKSTEP_OUT)/runs.txt,$(LP_FAULTS_LOCKSTEP),$${fault}__,+lp_fault_$$fault); \
+	done > $(1)/lockstep.txt
+	@test "$$(wc -l < $(1)/gates.txt)" -gt 0 || { echo "lp-gates-selftest: no faults in $(LP_GATES_FAULTS)"; exit 1; }
+	@if [ -r $(LOCKSTEP_OUT)/summary.txt ]; then \
+	    awk 'NR == FNR { edges[$$1] = $$3; next } { run = $$1; sub(/^.*__/, "", run); print edges[run] + 0, $$0 }' \
+	        $(LOCKSTEP_OUT)/summary.txt $(1)/lockstep.txt | sort -s -k 1,1nr | cut -d ' ' -f 2-; \
+	else cat $(1)/lockstep.txt; fi > $(1)/list.txt
+	@cat $(1)/gates.txt >> $(1)/list.txt
+endef
 
-lp-gates-selftest: $(LP_GATES_SELFTEST)/verilator/bench $(LP_GATES_SELFTEST)/unreset/applied $(LP_GATES_OUT)/runs.txt
-	@grep '^workload ' $(LP_GATES_OUT)/runs.txt > $(LP_GATES_SELFTEST)/runs.txt
-	@mkdir -p $(LP_GATES_SELFTEST)/stop $(LP_GATES_SELFTEST)/go_on
-	@$(call lp_run_list,$<,$(LP_GATES_SELFTEST)/runs.txt,$(LP_GATES_SELFTEST)/stop,+lp_gates_idle_ok)
-	@$(call lp_run_list,$<,$(LP_GATES_SELFTEST)/runs.txt,$(LP_GATES_SELFTEST)/go_on,+lp_gates_idle_ok +lp_gates_go_on)
-	@if ( $(call lp_gates_verdict,$(LP_GATES_SELFTEST)/runs.txt,$(LP_GATES_SELFTEST)/stop,lp-gates) ) \
-	    > $(LP_GATES_SELFTEST)/stop.verdict 2>&1; then \
-	    cat $(LP_GATES_SELFTEST)/stop.verdict; echo "$@: FAIL, a landing gate opened one edge early passed"; exit 1; fi
-	@grep -q 'LP GATES FAIL u_sample_store.pair\[[0-2]\].u_landing_gate ' $(LP_GATES_SELFTEST)/stop/workload.log \
-	    || { cat $(LP_GATES_SELFTEST)/stop.verdict; echo "$@: FAIL, the landing rule was not broken"; exit 1; }
-	@grep -h -m 1 'LP GATES FAIL' $(LP_GATES_SELFTEST)/stop/workload.log
-	@echo "bench alone on the early landing gates: $$(grep -h '^BENCH PASS\|^BENCH FAIL' $(LP_GATES_SELFTEST)/go_on/workload.log | tail -n 1 || echo 'no verdict')"
+lp-gates-selftest: lp-benches $(LP_FAULTS_GATES) $(LP_FAULTS_LOCKSTEP) $(LP_GATES_SELFTEST)/unreset/applied \
+                   $(LOCKSTEP_OUT)/runs.txt $(LP_GATES_FAULTS)
+	@rm -rf $(LP_GATES_SELFTEST)/faults && mkdir -p $(LP_GATES_SELFTEST)/faults
+	$(call lp_fault_lists,$(LP_GATES_SELFTEST)/faults)
+	@$(call lp_run_list,$(LP_GATES_SELFTEST)/faults/list.txt,$(LP_GATES_SELFTEST)/faults/runs)
+	@failed=0; folder=$(LP_GATES_SELFTEST)/faults; \
+	$(lp_fault_table) | { while read -r fault run ports gate; do \
+	    stop=$$folder/runs/stop_$${fault}_$$run; go_on=$$folder/runs/go_on_$${fault}_$$run; \
+	    read status seconds < $$stop.status; \
+	    first=$$(grep -m 1 -o 'LP GATES FAIL .*' $$stop.log || echo "exit $$status, no broken rule"); \
+	    echo "$$fault, $$run: $$first"; \
+	    if [ "$$status" -eq 0 ] || ! echo "$$first" | grep -q "^LP GATES FAIL $$gate "; then \
+	        echo "    FAIL, the first broken rule is not the one of $$gate"; failed=$$((failed + 1)); fi; \
+	    read status seconds < $$go_on.status; \
+	    bench=$$(grep -h '^BENCH PASS\|^BENCH FAIL' $$go_on.log | tail -n 1 || echo 'no verdict'); \
+	    echo "    bench alone: $$bench, $$(grep -c 'PIN FAIL' $$go_on.log) pin check failures"; \
+	    [ "$$ports" = same ] || continue; \
+	    if [ "$$status" -ne 0 ] || ! grep -q '^BENCH PASS' $$go_on.log || grep -q 'BENCH FAIL\|PIN FAIL\|%Error\|%Fatal' $$go_on.log; then \
+	        echo "    FAIL, the bench alone does not pass"; failed=$$((failed + 1)); fi; \
+	    grep "^$${fault}__" $$folder/lockstep.txt > $$folder/lockstep_$$fault.txt; \
+	    if ( $(call lockstep_verdict,$$folder/lockstep_$$fault.txt,$$folder/runs,lockstep) ) > $$folder/lockstep_$$fault.verdict 2>&1; then \
+	        echo "    lockstep: $$(tail -n 1 $$folder/lockstep_$$fault.verdict | sed 's/^lockstep: //')"; \
+	    else \
+	        grep -A 1 ' FAIL ' $$folder/lockstep_$$fault.verdict | head -n 4; \
+	        echo "    FAIL, the fault changes a port"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "lp-gates-selftest: FAIL in $$failed of its checks ($$folder)"; exit 1; fi; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lp-gates-xstate LP_SRC=$(LP_GATES_SELFTEST)/unreset LP_GATES_OUT=$(LP_GATES_SELFTEST)/unreset_run \
 	    -o $(LP_GATES_SELFTEST)/unreset/applied > $(LP_GATES_SELFTEST)/unreset.log 2>&1; then \
 	    cat $(LP_GATES_SELFTEST)/unreset.log; echo "$@: FAIL, enables unknown in reset passed the four-state run"; exit 1; fi
@@ -276,4 +374,4 @@ lp-gates-selftest: $(LP_GATES_SELFTEST)/verilator/bench $(LP_GATES_SELFTEST)/unr
 	    || { cat $(LP_GATES_SELFTEST)/unreset.log; echo "$@: FAIL, the unknown landing enables were not found"; exit 1; }
 	@grep -h -m 1 'LP GATES FAIL' $(LP_GATES_SELFTEST)/unreset_run/xstate/xstate.log
 	@echo "four-state bench alone on the unreset enables: $$(grep -h '^XSTATE PASS\|XSTATE FAIL' $(LP_GATES_SELFTEST)/unreset_run/xstate/xstate.log | tail -n 1 || echo 'no verdict')"
-	@echo "$@: the early landing gates and the unknown enables fail the checker"
+	@echo "$@: $$($(lp_fault_table) | wc -l) faulty enables and the unknown enables fail the checker"
