@@ -638,7 +638,10 @@ specification.
      - The checker derives each gate's edges from the SRAM pins and the
        stream handshake, not from the RTL's enable terms, and must fail on
        copies with those enables, which the bench and the lockstep pass.
-     - ``make lp-gates-selftest`` in CI.
+     - ``make lp-gates-selftest`` in CI: the checker fails on each of five
+       such copies (those three, a sum landing gate one edge early, a write
+       data gate open in reset) while the locked bench passes and the
+       lockstep finds no port difference on the twelve runs.
    * - P9
      - The claim that every output port equals release 1.1's fails for
        ``scan_out``, which shows other flip-flops once the chains are

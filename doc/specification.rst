@@ -2185,14 +2185,16 @@ from the SRAM accesses of section 2.10 and the handshake rather than from
 the RTL's enable terms. It requires a known ``GATE`` from the first edge at
 which the core reset has acted, and fails on a gate at a place that section
 13.3 does not name. It runs as an extra bench of ``rdp_lp``, in which each
-run lists the gates that did not pulse, and in make on three runs and the
-four-state run, which together must pulse every gate. For the landing,
-write data, unload and peak gates a wrong enable changes no port, so the
-checker is their only guard. It must fail on copies whose enables are wrong
-in that way (the absolute gate on ``valid_3`` alone, a hypothesis gate
-without ``valid_2``, the unload gate held open), which the locked bench and
-the lockstep pass, on a sample landing gate one edge early, and on an
-enable without reset. The locked pin checks and four-state check of
+run lists the gates that did not pulse, and in make on every run of the
+design file and the four-state run, which together must pulse every gate.
+For the landing, write data, unload and peak gates a wrong enable changes
+no port, so the checker is their only guard. It must fail on copies whose
+enables are wrong in that way (the absolute gate on ``valid_3`` alone, a
+hypothesis gate without ``valid_2``, the unload gate held open through its
+pass, a sum landing gate also open one edge early, the sample write data
+gate open during a core reset), which the locked bench and the lockstep
+pass, on a sample landing gate one edge early, which the bench also sees,
+and on an enable without reset, which only the four-state run shows. The locked pin checks and four-state check of
 release 1.1 run unchanged on the three unit gates and the eight SRAMs.
 
 Coverage and mutants run on the patched RTL. A release counts mutants with
