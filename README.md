@@ -24,8 +24,19 @@ grade and low-power derivative, on the same floorplan, in
 
 ## Status
 
-The block has three signed-off releases. Each is named by its commit; the
+The block has four signed-off releases. Each is named by its commit; the
 repository carries no release tags.
+
+- **Release 1.3**, commit 26f132e, is the low-power derivative of release
+  1.1: the same function, ports, pins, pin order, outline, clocks and
+  constraints, with a workload power of 46.49 mW against release 1.1's
+  60.12 mW (goal: at most 51.0 mW). A power patch in `lp/` gates the
+  register groups that hold or move unneeded data with 46 clock gates of
+  their own, and writes the combiner's accumulators and the result FIFO in
+  place; it is implemented anew from synthesis to GDS in `build/lp` and
+  signed off as `signoff/rdp_lp.toml` (specification, section 13;
+  integration notes, section 6; run records `power_split_1_1`, `lp_power`,
+  `lp_clock_tree` and `lp_closure`).
 
 - **Release 1.2**, commit a1976cd, is the 160 MHz grade of release 1.1: the
   same function, ports, pins, pin order and outline, with `core_clk` at
@@ -42,6 +53,15 @@ repository carries no release tags.
   removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
+
+`make release` from a clean checkout of 26f132e rebuilt releases 1.0, 1.1
+and 1.2, checked their final layouts and netlists against the recorded
+digests, built the derivative, and gave SIGNOFF PASS at the release bars on
+the four configurations (`rdp` 30 passed, `rdp_detect` 31, `rdp_160` 31,
+`rdp_lp` 31), with the project's own checks on the four layouts and the
+four sets of views read back (run record `release_1_3`). A lockstep of
+release 1.1's RTL beside the derivative found every output port but
+`scan_out` equal at every edge of the twelve runs of the bench.
 
 `make release` from a clean checkout of a1976cd rebuilt releases 1.0 and
 1.1, checked their final layouts and netlist against the recorded digests,
@@ -67,6 +87,31 @@ corner, runs from `scan_in[1]` to the scan data pin of
 `u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
 there. The worst functional register-port path is given beside it in each
 table.
+
+### Release 1.3
+
+Sign-off figures are from the release run `release_1_3`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | `release_1_3` |
+| Power, workload | at most 51.0 mW (release 1.1: 60.12 mW) | 46.49 mW: clock network 8.16, sequential 18.90, combinational 12.57, SRAMs 6.87 mW | `release_1_3`, `lp_power` |
+| Slot of release 1.1 | same ports, pins, pin order, outline | frozen table: 0 changes; abstract: 289 pins and 346 shapes equal | `release_1_3` |
+| Ports against release 1.1 | every output port but `scan_out` equal at every edge | lockstep on the 12 runs of the bench: no difference | `release_1_3` |
+| Equivalence | placed and final netlists equal to the RTL | EQUIVALENT (final in the release run, placed in CI) | `release_1_3` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.930, typical +1.963, fast +2.509 ns, TNS 0 | `release_1_3` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.849 (scan path), typical +1.545, fast +1.958 ns, TNS 0 | `release_1_3` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.076, `axi_clk` +0.077 ns (fast), TNS 0 | `release_1_3` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.945, typical +13.040, fast +14.305 ns, TNS 0 | `release_1_3` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +13.163, typical +14.446, fast +15.202 ns, TNS 0 | `release_1_3` |
+| Clock tree | gates at the roots of their subtrees | 49 gates (46 new), 847 buffers, 134.8 mm of clock wire (release 1.1: 3, 724, 97.8 mm) | `lp_clock_tree` |
+| Dwell overhead | at most 700 cycles | 583 | `release_1_3` |
+| Static IR drop | at most 3% per rail | VDD 0.120% (1.44 mV), VSS 0.147% (1.77 mV) | `release_1_3` |
+| Cells | at most 60,000 | 33,591 placed, 26,769 synthesized (27,512 for release 1.1) | `release_1_3`, `lp_synth` |
+| DRC, LVS | clean | 0 markers, LVS match | `release_1_3` |
+| Coverage | 90% lines and branches | 99.65% lines, 99.56% branches | `release_1_3` |
+| Mutants | 85% and 70% caught | design's bench 96.7% (29 of 30), 80% (16 of 20), as CI counts them; with the pin and gate checkers 29 of 30, 19 of 20 | `release_1_3`, `lp_signoff` |
+| Scan chains | eight, balanced | seven of 536 flip-flops and one of 533, 4 lockup latches | `release_1_3` |
 
 ### Release 1.2
 
@@ -150,7 +195,7 @@ patched copy. The block is flat, so the flat timing that the requirements
 ask for across a hierarchy is the sign-off command's own timing of this
 level.
 
-Open points, for both releases unless named:
+Open points, for every release unless named:
 
 - Mutant 93 (the code generator's step enable stuck at 1) survives, and no
   proof of its equivalence finished (run record `mutants_second`). A
@@ -174,6 +219,12 @@ Open points, for both releases unless named:
 - Release 1.2: the SRAM read path's +0.482 ns includes 0.230 ns by which
   its landing register is clocked after the macro; with aligned clocks it
   would keep about +0.25 ns (specification, section 12.2.2).
+- Release 1.3: mutants 14, 90, 93, 94 and 104 survive the design's bench,
+  which is locked (29 of 30, 16 of 20 in control logic); with the pin and
+  gate checkers only 14 and 93 survive. The lockstep runs on the RTL only,
+  and no mutant run sees it (review row P7). Power was judged on routed
+  layouts only, and the eight hypothesis subtrees of a lane overlap, which
+  added 37 mm of clock wire (run record `lp_clock_tree`).
 - Release 1.2: no gate-level run with delays of a reset at the arming edge,
   and no sweep of the skew between the two reset pins, was made (review
   rows G8 and G16). The resets' paths through set and clear arcs are timed
