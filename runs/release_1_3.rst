@@ -43,7 +43,9 @@ saw the one-cycle TLAST copy fail it, ran the gate checker on the twelve
 runs and the four-state bench, saw it fail on the six faulty enables and
 the unreset one, and counted the derivative's mutants with the design's
 bench alone: 29 of 30 and 16 of 20 in control logic, the count that the
-release run gave.
+release run gave. Alone on the machine, CI in a fresh clone of 0bfdcc2,
+which differs from 26f132e in records and the README only, printed the
+same line in 20 min 4 s.
 
 2 Release 1.1 against release 1.3
 =================================

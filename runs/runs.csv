@@ -54,3 +54,4 @@ lp_closure_first,2026-12-24,b485874,final,8,33591,,559178,0.849,0.000,0.077,40,0
 lp_signoff,2026-12-24,fe9f3c4,final,8,33591,,559178,0.849,0.000,0.077,40,0,SIGNOFF PASS rdp_lp 30 passed with --record; 46.49 mW; core_clk +0.930 axi_clk +0.849 (scan path) slow; 22 min 31 s
 release_1_3,2026-12-24,26f132e,final,8,33591,,559178,0.849,0.000,0.076,40,0,make release from a clean checkout in 45 min 23 s; SIGNOFF PASS rdp (30) rdp_detect (31) rdp_160 (31) rdp_lp (31) at the release bars; own checks on the four layouts; four sets of views read back; 46.49 mW; lag loop +0.940 SRAM read +1.676
 ci_1_3,2026-12-24,26f132e,placement,8,,,,,,,,,.ci/run in a clean clone: check 14 passed 0 failed in 24 min 54 s beside the release run; derivative mutants 29 of 30 and 16 of 20 with the design's bench
+ci_1_3_alone,2026-12-24,0bfdcc2,placement,8,,,,,,,,,.ci/run in a clean clone alone on the machine: check 14 passed 0 failed in 20 min 4 s
