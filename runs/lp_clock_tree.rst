@@ -32,7 +32,7 @@ Clock gates                             3            49 (3 unit, 46 new)
 Clock buffers                           724          847
 Routed clock wire (mm)                  97.8         134.8
 Clock sinks                             4,283        4,297
-Clock network power (mW)                12.02        8.16
+Clock network power (mW)                12.02        8.15
 Of it, core_clk leaf buffers (mW)       8.07         4.82
 Of it, core_clk upper tree (mW)         3.55         2.79
 Of it, gate cells (mW)                  0.02         0.16

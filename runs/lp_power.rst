@@ -82,14 +82,76 @@ The gated groups fell from 14.90 to 4.68 mW and their leaf buffers from
 4.58 to 0.98 mW. The accumulators keep 2.09 mW because each written pair
 changes at half its bits, and the sample landing registers keep 1.43 mW,
 because pairs 0 and 1 are read in 44% and 47% of the cycles. The sample
-read data register rose by 0.64 mW at the same share of changes; it now
-drives the window from another placement, and no cause was found in the
-netlist beyond its load.
+read data register rose by 0.64 mW at the same share of changes, because
+its flip-flops now drive the wires to the window themselves (section 4).
 
-4 Not checked
+4 Sample read data register
+===========================
+
+The sample read data register (``u_sample_store.read_data``) has not
+changed. Both tables hold the same 128 flip-flops by name, clocked at every
+edge of the ungated ``core_clk`` and loaded from the pair selection of the
+landing registers. Every flip-flop's ``CLK``, ``D`` and ``Q`` toggle rates
+are equal in the two runs (``Q`` 6.27e7 toggles/s on average, 0.471
+changes per edge), and so are the rates of the 384 ``A_DOUT`` pins of the
+sample SRAMs (2.09e7 toggles/s on average). ``scripts/power_split.py``
+counts the same 128 flip-flops in both releases, and the tie cells that
+carry the register's name (15 and 13) go to the tie cells, so the
+published split is right.
+
+The rise is switching power on the ``Q`` nets, which the power table books
+to the cell that drives a net. In release 1.1, whose placement and repair
+are release 1.0's, 65 of the ``Q`` nets drive repair buffers near the
+flip-flops (68 buffers, 61 of them ``sg13g2_buf_2``), and the long wires
+to the window hang from those buffers, which the split counts as
+combinational. The derivative's repair sized 62 of the flip-flops up to
+``sg13g2_sdfrbpq_2`` instead, most of them at detailed placement, and left
+11 buffers, so the flip-flops drive the wires themselves. The capacitance
+behind the register's outputs is about the same, 21.5 pF in release 1.1
+and 20.8 pF in release 1.3, but the ``Q`` nets alone grew from 6.09 to
+19.08 pF.
+
+The table below compares the register and the buffers on its ``Q`` nets.
+Release 1.1's figures come from ``signoff run signoff/rdp_detect.toml
+--only power``, with an output folder of its own, on its final layout (60.12 mW,
+the same power table as run ``power_split_1_1``), and release 1.3's from
+the power table of run ``lp_signoff`` (46.49 mW, the same table as
+``build/trial/lp_power2``), whose power figures equal the release run's.
+Buffers and capacitances were read from each run's exported netlist
+and typical SPEF by a scratch script, which is not part of
+``power_split.py``.
+
+=====================================  ===========  ===========
+Figure                                 Release 1.1  Release 1.3
+=====================================  ===========  ===========
+Flip-flops, sdfrbpq_1 and sdfrbpq_2    121 and 7    66 and 62
+Internal power (mW)                    1.035        1.085
+Switching power (mW)                   0.307        0.897
+Leakage power (mW)                     < 0.001      < 0.001
+Register (mW)                          1.342        1.982
+Q nets with a repair buffer            65           11
+Capacitance of the Q nets (pF)         6.09         19.08
+Buffers on the Q nets (mW)             0.748        0.090
+Register and its buffers (mW)          2.090        2.072
+Leaf buffers (mW)                      0.292        0.383
+=====================================  ===========  ===========
+
+Counted with its buffers, the read data path takes 0.02 mW less in the
+derivative. The register's 0.64 mW more is offset by 0.66 mW less in the
+buffers, which the split counts as combinational. The register's internal
+power rose by 0.05 mW with the larger cells and a new scan order, in which
+the scan data inputs toggle 5.7e7 times/s on average against 4.4e7.
+The leaf buffers, which the split counts in the clock network, rose by
+0.09 mW. In release 1.1 the register shared 55 leaf buffers with 212
+sample landing, 48 write data and 7 other flip-flops. In the derivative
+those registers sit behind gates of their own, and the register has 28
+leaf buffers that reach only 4 other flip-flops.
+
+5 Not checked
 =============
 
 Power was not judged before routing. Glitch power is left out, because the
 power check's activity comes from a run without cell delays. The trials
 used the flow's layouts of the day; the release figure comes from the
-release run.
+release run. Why the derivative's repair sized the read data flip-flops
+up where release 1.0's buffered their nets was not examined.

@@ -49,7 +49,7 @@ release_1_2,2026-12-24,a1976cd,final,8,34246,,559180,0.206,0.000,0.034,0,0,make 
 power_split_1_1,2026-12-24,97b3d57,final,8,,,,,,,,,release 1.1 layout; sign-off power check at typ on the workload 60.12 mW: clock network 12.02 sequential 28.53 combinational 12.71 SRAM 6.87 mW; held or needless registers estimated at 12.8 mW plus 1.7 to 4.2 mW of leaf buffers
 lp_synth,2026-12-24,b485874,synthesis,8,26769,26152,425289,0.05,,,,,power patch with 46 gates at 7.5 and 15 ns; 39 gates gave 26873 cells; release 1.1 27512; slack by the synthesis estimate; area of standard cells
 lp_power_39,2026-12-24,7643271,final,8,,,,0.648,0.000,0.051,40,0,first power patch with 39 gates routed (trial not committed); sign-off power check 49.06 mW (goal 51.0); flow extraction
-lp_power_46,2026-12-24,b485874,final,8,33591,,559178,0.849,0.000,0.070,40,0,46 gates routed; sign-off power check 46.49 mW; clock network 8.16 mW against 12.02; flow extraction
+lp_power_46,2026-12-24,b485874,final,8,33591,,559178,0.849,0.000,0.070,40,0,46 gates routed; sign-off power check 46.49 mW; clock network 8.15 mW against 12.02; flow extraction
 lp_closure_first,2026-12-24,b485874,final,8,33591,,559178,0.849,0.000,0.077,40,0,first whole sign-off of rdp_lp: 28 passed; coverage and mutants failed on the gate checker's idle rule; record had no row
 lp_signoff,2026-12-24,fe9f3c4,final,8,33591,,559178,0.849,0.000,0.077,40,0,SIGNOFF PASS rdp_lp 30 passed with --record; 46.49 mW; core_clk +0.930 axi_clk +0.849 (scan path) slow; 22 min 31 s
 release_1_3,2026-12-24,26f132e,final,8,33591,,559178,0.849,0.000,0.076,40,0,make release from a clean checkout in 45 min 23 s; SIGNOFF PASS rdp (30) rdp_detect (31) rdp_160 (31) rdp_lp (31) at the release bars; own checks on the four layouts; four sets of views read back; 46.49 mW; lag loop +0.940 SRAM read +1.676

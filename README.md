@@ -95,7 +95,7 @@ Sign-off figures are from the release run `release_1_3`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | `release_1_3` |
-| Power, workload | at most 51.0 mW (release 1.1: 60.12 mW) | 46.49 mW: clock network 8.16, sequential 18.90, combinational 12.57, SRAMs 6.87 mW | `release_1_3`, `lp_power` |
+| Power, workload | at most 51.0 mW (release 1.1: 60.12 mW) | 46.49 mW: clock network 8.15, sequential 18.90, combinational 12.57, SRAMs 6.87 mW | `release_1_3`, `lp_power` |
 | Slot of release 1.1 | same ports, pins, pin order, outline | frozen table: 0 changes; abstract: 289 pins and 346 shapes equal | `release_1_3` |
 | Ports against release 1.1 | every output port but `scan_out` equal at every edge | lockstep on the 12 runs of the bench: no difference | `release_1_3` |
 | Equivalence | placed and final netlists equal to the RTL | EQUIVALENT (final in the release run, placed in CI) | `release_1_3` |
