@@ -62,6 +62,8 @@ include tools/equivalence.mk
 -include tools/grade.mk
 -include flow/lp.mk
 -include tools/lp.mk
+-include flow/spare.mk
+-include tools/spare.mk
 -include tools/lockstep.mk
 -include tools/checks.mk
 -include scripts/checks.mk
@@ -105,10 +107,15 @@ endef
 .PHONY: check check-model check-function check-function-detect check-placed check-early
 .PHONY: check-function-grade check-placed-grade check-early-grade
 .PHONY: check-function-lp check-mutants-lp check-lockstep-lp check-placed-lp check-early-lp
+.PHONY: check-function-spare check-placed-spare check-early-spare
+
+# The derivative's mutant run moved to make signoff and make release when
+# the spare-cell base joined, so that CI stays near 20 minutes.
 check: check-model check-function check-function-detect check-placed check-early \
        check-function-grade check-placed-grade check-early-grade \
-       check-function-lp check-mutants-lp check-lockstep-lp check-placed-lp check-early-lp
-	@echo "check: 14 passed, 0 failed"
+       check-function-lp check-lockstep-lp check-placed-lp check-early-lp \
+       check-function-spare check-placed-spare check-early-spare
+	@echo "check: 16 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -191,6 +198,30 @@ check-early-lp: lp-place
 	    2>&1 | tee $(BUILD)/ci/early-lp.log
 	$(call signoff_verdict,$(BUILD)/ci/early-lp.log)
 
+# The spare-cell base. Its RTL, bench and design file are release 1.3's,
+# whose bench, coverage and lockstep runs the derivative's checks make. The
+# base's checks start from release 1.3 routed to its digests.
+SIGNOFF_SPARE := signoff/rdp_spare.toml
+SPARE_PLACED  := $(SPARE_FLOW)/6_detail_place
+
+check-function-spare: spare-design
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_SPARE) --only lock,design --out $(BUILD)/ci/function-spare \
+	    2>&1 | tee $(BUILD)/ci/function-spare.log
+	$(call signoff_verdict,$(BUILD)/ci/function-spare.log)
+
+check-placed-spare: spare-place spare-selftest
+	$(MAKE) --no-print-directory spare-equivalence SPARE_EQ_NETLIST=$(SPARE_PLACED).v
+	$(SPARE_LAYOUT) check-floorplan check-floorplan-selftest CHECK_DEF=$(SPARE_PLACED).def
+	$(MAKE) --no-print-directory spare-coverage spare-coverage-selftest SPARE_COVERAGE_DEF=$(SPARE_PLACED).def \
+	    SPARE_REPORTS=$(BUILD)/ci/spare
+
+check-early-spare: spare-place
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_SPARE) --early $(SPARE_PLACED).def --out $(BUILD)/ci/early-spare \
+	    2>&1 | tee $(BUILD)/ci/early-spare.log
+	$(call signoff_verdict,$(BUILD)/ci/early-spare.log)
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -202,6 +233,7 @@ SIGNOFF_OUT        := $(BUILD)/signoff/rdp
 SIGNOFF_DETECT_OUT := $(BUILD)/signoff/rdp_detect
 SIGNOFF_GRADE_OUT  := $(BUILD)/signoff/rdp_160
 SIGNOFF_LP_OUT     := $(BUILD)/signoff/rdp_lp
+SIGNOFF_SPARE_OUT  := $(BUILD)/signoff/rdp_spare
 
 # The project's own checks on the ECO's layout, netlists and chains
 ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
@@ -231,17 +263,29 @@ LP_CHECKS := CHECKS_OUT=$(BUILD)/checks-lp SCAN_NETLIST=$(LP_FLOW)/final.v SCAN_
 LP_READ_BACK := VIEWS_DIR=$(LP_VIEWS) CHECKS_OUT=$(BUILD)/checks-lp \
                 READ_BACK_FLAGS="--func-sdc $(LP_SDC) --shift-sdc $(LP_SHIFT_SDC)"
 
+# The same for the spare-cell base's layout
+SPARE_CHECKS := CHECKS_OUT=$(BUILD)/checks-spare SCAN_NETLIST=$(SPARE_FLOW)/final.v SCAN_CHAINS=$(SPARE_FLOW)/scan_chains.txt \
+                XSTATE_NETLIST=$(LP_SYNTH_DIR)/rdp.v TARGETS_DEF=$(SPARE_FLOW)/final.def \
+                TARGETS_PLACED_DEF=$(SPARE_FLOW)/6_detail_place.def TARGETS_SDC=$(SPARE_SDC) \
+                TARGETS_SPEF_slow=$(SPARE_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(SPARE_FLOW)/final_fast.spef \
+                RTL_FILES="$(LP_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv" XSTATE_PLUSARGS=+lp_gates_idle_ok
+SPARE_READ_BACK := VIEWS_DIR=$(SPARE_VIEWS) CHECKS_OUT=$(BUILD)/checks-spare \
+                   READ_BACK_FLAGS="--func-sdc $(SPARE_SDC) --shift-sdc $(SPARE_SHIFT_SDC)"
+
 .PHONY: signoff signoff-run signoff-run-detect signoff-run-grade signoff-run-lp
-.PHONY: check-own-detect check-own-grade check-own-lp grade-build lp-build
-signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build
+.PHONY: check-own-detect check-own-grade check-own-lp check-own-spare grade-build lp-build spare-build signoff-run-spare
+signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-run-detect
 	$(MAKE) --no-print-directory signoff-run-grade
 	$(MAKE) --no-print-directory signoff-run-lp
+	$(MAKE) --no-print-directory signoff-run-spare
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory check-own-lp
+	$(MAKE) --no-print-directory check-own-spare
+	$(MAKE) --no-print-directory check-mutants-lp
 
 check-own-detect:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(ECO_CHECKS)
@@ -256,6 +300,13 @@ check-own-lp:
 	$(MAKE) --no-print-directory check-slot check-slot-selftest $(LP_CHECKS) \
 	    SLOT_LEF=$(ECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(LP_VIEWS)/rdp.lef
 
+# The base's own checks add the spare coverage on its final layout.
+check-own-spare:
+	$(MAKE) --no-print-directory check-own check-own-selftest $(SPARE_CHECKS)
+	$(MAKE) --no-print-directory check-slot check-slot-selftest $(SPARE_CHECKS) \
+	    SLOT_LEF=$(LP_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(SPARE_VIEWS)/rdp.lef
+	$(MAKE) --no-print-directory spare-coverage spare-coverage-selftest
+
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
@@ -265,6 +316,12 @@ grade-build: grade-design grade-views
 lp-build: lp-design lp-views
 	$(MAKE) --no-print-directory lp-equivalence LP_EQ_NETLIST=$(LP_FLOW)/final.v
 	$(MAKE) --no-print-directory lp-released-1-2 lp-selftest-1-2
+
+# The base's layout, views and spare map, the equivalence of its final
+# netlist, and the self-tests of its digest and constraint checks
+spare-build: spare-design spare-views
+	$(MAKE) --no-print-directory spare-map spare-selftest
+	$(MAKE) --no-print-directory spare-equivalence SPARE_EQ_NETLIST=$(SPARE_FLOW)/final.v
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -293,6 +350,12 @@ signoff-run-lp:
 	@tail -n 1 $(BUILD)/signoff/rdp_lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_lp.log)"; exit 1; }
 
+signoff-run-spare:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out $(SIGNOFF_SPARE_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_spare.log
+	@tail -n 1 $(BUILD)/signoff/rdp_spare.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_spare.log)"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
@@ -306,20 +369,24 @@ RELEASE_OUT        := $(BUILD)/release/rdp
 RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
 RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
 RELEASE_LP_OUT     := $(BUILD)/release/rdp_lp
+RELEASE_SPARE_OUT  := $(BUILD)/release/rdp_spare
 
-.PHONY: release release-run release-run-detect release-run-grade release-run-lp
+.PHONY: release release-run release-run-detect release-run-grade release-run-lp release-run-spare
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
-	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build
+	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build
 	$(MAKE) --no-print-directory release-run
 	$(MAKE) --no-print-directory release-run-detect
 	$(MAKE) --no-print-directory release-run-grade
 	$(MAKE) --no-print-directory release-run-lp
+	$(MAKE) --no-print-directory release-run-spare
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory check-own-lp
+	$(MAKE) --no-print-directory check-own-spare
+	$(MAKE) --no-print-directory check-mutants-lp
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths FLOW_OUT=$(ECO_FLOW) PORT_PATHS_OUT=$(BUILD)/checks-detect/port_paths \
@@ -330,12 +397,16 @@ release:
 	$(MAKE) --no-print-directory lp-paths LP_SPEF_slow=$(RELEASE_LP_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory lp-classes LP_SPEF_slow=$(RELEASE_LP_OUT)/parasitics/slow_1p08V_125C.spef \
 	    LP_SPEF_fast=$(RELEASE_LP_OUT)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory spare-paths SPARE_SPEF_slow=$(RELEASE_SPARE_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory spare-classes SPARE_SPEF_slow=$(RELEASE_SPARE_OUT)/parasitics/slow_1p08V_125C.spef \
+	    SPARE_SPEF_fast=$(RELEASE_SPARE_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(GRADE_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(LP_READ_BACK)
-	@echo "release: SIGNOFF PASS on the four configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(SPARE_READ_BACK)
+	@echo "release: SIGNOFF PASS on the five configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
@@ -360,3 +431,9 @@ release-run-lp:
 	$(SIGNOFF) run $(SIGNOFF_LP) --release --out $(RELEASE_LP_OUT) 2>&1 | tee $(BUILD)/release/rdp_lp.log
 	@tail -n 1 $(BUILD)/release/rdp_lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_lp.log)"; exit 1; }
+
+release-run-spare:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_SPARE) --release --out $(RELEASE_SPARE_OUT) 2>&1 | tee $(BUILD)/release/rdp_spare.log
+	@tail -n 1 $(BUILD)/release/rdp_spare.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_spare.log)"; exit 1; }

@@ -75,6 +75,11 @@ foreach macro [$block getInsts] {
 puts "landing registers placed at their SRAM pins: $pinned"
 if {$pinned == 0} { flow_fail "no SRAM read lands in a register" }
 
+# Spare cells
+# With FLOW_SPARE_TCL set, the spare groups are placed and fixed here, once
+# the landing registers hold their rows.
+if {[info exists ::env(FLOW_SPARE_TCL)] && $::env(FLOW_SPARE_TCL) ne ""} { source $::env(FLOW_SPARE_TCL) }
+
 # Placement
 # A target density of 0.6 leaves room in every bin for the clock tree, the
 # SRAM hold cells and the repair buffers that later stages add.

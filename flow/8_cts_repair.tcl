@@ -63,9 +63,19 @@ proc remove_cells {cells} {
 # hundred buffers and inverters. Sign-off judges the slew of a constant net
 # like any other, while the repairs pass it by. The tree is taken out and
 # every load is tied by a cell of its own beside it.
+# FLOW_KEEP_TIES names tie cells that stay as they are, with their nets.
+set keep_pattern ""
+if {[info exists ::env(FLOW_KEEP_TIES)]} { set keep_pattern $::env(FLOW_KEEP_TIES) }
+set kept {}
 set ties {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    if {$keep_pattern ne "" && [string match $keep_pattern [$inst getName]]} {
+        set net [[output_iterm $inst] getNet]
+        lappend kept [list $inst [$inst getName] [$net getName] [llength [$net getITerms]]]
+        continue
+    }
+    lappend ties $inst
 }
 set removed 0
 foreach tie $ties {
@@ -97,8 +107,22 @@ foreach tie $ties {
     incr removed [llength $tree]
 }
 puts "removed $removed buffers and inverters from constant nets"
+foreach entry $kept {
+    lassign $entry inst name net
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets $net]
+}
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+foreach entry $kept {
+    lassign $entry inst name net count
+    set tie [$block findInst $name]
+    set tie_net [expr {$tie eq "NULL" ? "NULL" : [[output_iterm $tie] getNet]}]
+    if {$tie_net eq "NULL" || [$tie_net getName] ne $net || [llength [$tie_net getITerms]] != $count} {
+        flow_fail "kept tie $name lost its net $net or some of its $count pins"
+    }
+}
+if {[llength $kept]} { puts "kept [llength $kept] tie cells matching $keep_pattern with their nets" }
 
 # Reset nets
 # The placement repairs strung the core reset's 1,067 loads on buffers up to

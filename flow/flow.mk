@@ -18,7 +18,12 @@ FLOW_SHIFT_SDC ?= constraints/rdp_shift.sdc
 FLOW_SIGNAL_LAYERS ?= Metal2-Metal5
 FLOW_CLOCK_LAYERS  ?= Metal2-Metal5
 
+# Spare cells, set by the spare-cell base alone
+FLOW_SPARE_TCL ?=
+FLOW_KEEP_TIES ?=
+
 export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
+export FLOW_SPARE_TCL FLOW_KEEP_TIES
 export FLOW_SOUTH_PINS := flow/south_pins.txt
 export QT_QPA_PLATFORM := offscreen
 export OMP_NUM_THREADS := $(FLOW_THREADS)
@@ -43,7 +48,8 @@ stamp_inputs_1_floorplan     := flow/1_floorplan.tcl flow/common.tcl flow/floorp
                                 $(FLOW_SOUTH_PINS) $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_VIEWS)
 stamp_inputs_2_power         := flow/2_power.tcl flow/common.tcl $(FLOW_OUT)/1_floorplan.odb
 stamp_inputs_3_scan_swap     := flow/3_scan_swap.tcl flow/common.tcl $(FLOW_OUT)/2_power.odb
-stamp_inputs_4_global_place  := flow/4_global_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/3_scan_swap.odb
+stamp_inputs_4_global_place  := flow/4_global_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/3_scan_swap.odb \
+                                $(if $(FLOW_SPARE_TCL),$(FLOW_SPARE_TCL) flow/floorplan_plan.tcl)
 stamp_inputs_5_scan_stitch   := flow/5_scan_stitch.tcl flow/common.tcl $(FLOW_OUT)/4_global_place.odb
 stamp_inputs_6_detail_place  := flow/6_detail_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/5_scan_stitch.odb
 stamp_inputs_7_clock_tree    := flow/7_clock_tree.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/6_detail_place.odb
@@ -59,7 +65,7 @@ stamp_inputs_11_final        := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $(stamp_inputs_$*) > $@.new 2>/dev/null || { echo "flow: missing input of $*"; rm -f $@.new; exit 1; }
-	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)" >> $@.new
+	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_OUT)/stamps/$(stage).sum: $(stamp_inputs_$(stage))))
