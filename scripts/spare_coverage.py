@@ -24,11 +24,31 @@ SPARE_CELLS = {
     "tie_2":  "sg13g2_tielo",
 }
 
+# Tie nets of a group: net suffix, tie cell, tied inputs
+TIE_NETS = (
+    ("low_0", "tie_0", (("flop_0", "D"), ("inv_0", "A"), ("inv_1", "A"),
+                        ("buf_0", "A"), ("nand_0", "A"), ("nand_0", "B"))),
+    ("low_1", "tie_1", (("nor_0", "A"), ("nor_0", "B"), ("mux_0", "A0"),
+                        ("mux_0", "A1"), ("mux_0", "S"), ("aoi_0", "A1"))),
+    ("low_2", "tie_2", (("aoi_0", "A2"), ("aoi_0", "B1"), ("oai_0", "A1"),
+                        ("oai_0", "A2"), ("oai_0", "B1"))),
+)
+GATES = ("inv_0", "inv_1", "buf_0", "nand_0", "nor_0", "mux_0", "aoi_0", "oai_0")
+
+# Clock ports and the reset of their domain
+DOMAIN_RESETS = {
+    "core_clk": "u_core_reset.u_bypass",
+    "axi_clk":  "u_axi_reset.u_bypass",
+}
+SCAN_ENABLE = "scan_en"
+SCAN_OUT = re.compile(r"scan_out(\[[0-9]+\])?")
+
 SPARE_NAME = re.compile(r"spare_(0|[1-9][0-9]*)_([a-z]+_[0-9]+)")
 TOKEN = re.compile(r'"(?:\\.|[^"\\])*"|;|(?:\\.|[^\s\\;])+')
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 ORIENTATIONS = ("N", "S", "FN", "FS", "E", "W", "FE", "FW")
 WORST_LISTED = 10
+DETAILS_LISTED = 10
 
 
 class InputError(Exception):
@@ -36,7 +56,7 @@ class InputError(Exception):
 
 
 def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
 
 
 def default_lef():
@@ -45,49 +65,105 @@ def default_lef():
     return os.path.join(platform, "lef", "sg13g2_stdcell.lef")
 
 
+def is_buffer(master):
+    return master.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+
+def is_inverter(master):
+    return master.startswith("sg13g2_inv_")
+
+
+def is_clock_gate(master):
+    return master.startswith(("sg13g2_lgcp_", "sg13g2_slgcp_"))
+
+
+def is_scan_flop(master):
+    return master.startswith("sg13g2_sdf")
+
+
+def is_lockup_latch(master):
+    return master.startswith("sg13g2_dllrq_")
+
+
 # ============================================================================
-# LEF sizes
+# LEF sizes and pins
 # ============================================================================
 
-def read_sizes(paths):
-    sizes = {}
+class Library:
+    def __init__(self):
+        self.sizes = {}
+        self.pins = {}
+
+    def inputs(self, master):
+        return sorted(pin for pin, direction in self.pins[master].items() if direction == "INPUT")
+
+    def outputs(self, master):
+        return sorted(pin for pin, direction in self.pins[master].items() if direction == "OUTPUT")
+
+
+def read_library(paths):
+    library = Library()
     for path in paths:
         try:
             with open(path) as handle:
                 lines = handle.read().splitlines()
         except OSError as error:
             raise InputError(f"cannot read {path}: {error.strerror}")
-        macro = None
+        macro = pin = None
         for number, line in enumerate(lines, 1):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO" and len(words) >= 2:
-                macro = words[1]
-            elif macro and words[0] == "SIZE":
+                macro, pin = words[1], None
+                library.pins[macro] = {}
+            elif macro and words[0] == "SIZE" and pin is None:
                 if len(words) < 5 or words[2] != "BY" or words[4] != ";":
                     raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
                 try:
-                    sizes[macro] = (float(words[1]), float(words[3]))
+                    library.sizes[macro] = (float(words[1]), float(words[3]))
                 except ValueError:
                     raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
+            elif macro and words[0] == "PIN" and len(words) >= 2:
+                pin = words[1]
+                library.pins[macro][pin] = None
+            elif pin and words[0] == "DIRECTION":
+                if len(words) < 3 or words[-1] != ";":
+                    raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
+                library.pins[macro][pin] = words[1]
+            elif pin and words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                pin = None
             elif macro and words[0] == "END" and len(words) >= 2 and words[1] == macro:
-                if macro not in sizes:
+                if macro not in library.sizes:
                     raise InputError(f"{path}:{number}: macro {macro} has no SIZE")
                 macro = None
         if macro:
             raise InputError(f"{path}: macro {macro} not ended")
-    if not sizes:
+    if not library.sizes:
         raise InputError(f"no macro sizes in {' '.join(paths)}")
-    return sizes
+
+    # The tie table must name every logic input of the group's gates.
+    tied = {}
+    for _, _, loads in TIE_NETS:
+        for kind, pin in loads:
+            tied.setdefault(kind, set()).add(pin)
+    for kind in GATES:
+        master = SPARE_CELLS[kind]
+        if master not in library.pins or set(library.inputs(master)) != tied[kind]:
+            raise InputError(f"inputs of {master} in the LEF differ from the tie nets of {kind}")
+    return library
 
 
 # ============================================================================
-# DEF header and components
+# DEF header, components, pins and nets
 # ============================================================================
 
 class Component:
     __slots__ = ("name", "master", "x", "y", "orientation", "first_line", "last_line")
+
+
+class Net:
+    __slots__ = ("name", "pins", "first_line", "last_line")
 
 
 class Design:
@@ -97,6 +173,9 @@ class Design:
         self.components = []
         self.header_line = None
         self.end_line = None
+        self.ports = {}
+        self.nets = {}
+        self.nets_line = None
 
 
 def statement_tokens(lines, start, path):
@@ -141,14 +220,95 @@ def read_component(tokens, path, first, last):
     return component
 
 
+def read_port(tokens, path, line):
+    if len(tokens) < 3 or tokens[0] != "-" or tokens[-1] != ";":
+        raise InputError(f"{path}:{line + 1}: cannot parse pin '{' '.join(tokens[:6])}'")
+    direction = None
+    for index in range(2, len(tokens) - 1):
+        if tokens[index - 1] == "+" and tokens[index] == "DIRECTION":
+            direction = tokens[index + 1]
+    if direction is None:
+        raise InputError(f"{path}:{line + 1}: pin {tokens[1]} has no DIRECTION")
+    return unescape(tokens[1]), direction
+
+
+def read_net(lines, start, path):
+    # Connections first, then properties and wiring up to the ';'. Wiring
+    # lines are only checked for their first word, to keep the run short.
+    tokens = TOKEN.findall(lines[start])
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise InputError(f"{path}:{start + 1}: cannot parse net '{lines[start].strip()[:80]}'")
+    net = Net()
+    net.name, net.pins, net.first_line = unescape(tokens[1]), [], start
+    index, position = start, 2
+    while True:
+        while position < len(tokens) and tokens[position] == "(":
+            group = tokens[position:position + 4]
+            if len(group) == 4 and group[3] == ")":
+                position += 4
+            elif group[3:] == ["+"] and tokens[position + 4:position + 6] == ["SYNTHESIZED", ")"]:
+                position += 6
+            else:
+                raise InputError(f"{path}:{index + 1}: cannot parse a connection of net {net.name}")
+            if group[1] == "PIN":
+                net.pins.append((None, unescape(group[2])))
+            elif group[1] == "*" or group[2] == "*":
+                raise InputError(f"{path}:{index + 1}: net {net.name} has a wildcard connection")
+            else:
+                net.pins.append((unescape(group[1]), group[2]))
+        if position < len(tokens):
+            break
+        index += 1
+        if index >= len(lines):
+            raise InputError(f"{path}:{start + 1}: net {net.name} not ended before the end of the file")
+        tokens, position = TOKEN.findall(lines[index]), 0
+        if not tokens or tokens[0] not in ("(", "+", ";"):
+            raise InputError(f"{path}:{index + 1}: cannot parse net {net.name} at '{lines[index].strip()[:40]}'")
+    if tokens[position] not in ("+", ";"):
+        raise InputError(f"{path}:{index + 1}: cannot parse net {net.name} at '{tokens[position]}'")
+    if ";" in tokens[position:-1]:
+        raise InputError(f"{path}:{index + 1}: text after ';'")
+    ended = tokens[-1] == ";"
+    while not ended:
+        index += 1
+        if index >= len(lines):
+            raise InputError(f"{path}:{start + 1}: net {net.name} not ended before the end of the file")
+        text = lines[index].strip()
+        if not text.startswith(("+", "NEW")):
+            raise InputError(f"{path}:{index + 1}: cannot parse net {net.name} at '{text[:40]}'")
+        ended = text.endswith(";")
+    net.last_line = index
+    return net
+
+
+def section_count(lines, index, path):
+    tokens = TOKEN.findall(lines[index])
+    if len(tokens) != 3 or not tokens[1].isdigit() or tokens[2] != ";":
+        raise InputError(f"{path}:{index + 1}: cannot parse '{lines[index].strip()}'")
+    return int(tokens[1])
+
+
+def section_lines(lines, index, path, keyword):
+    # Next statement, or None at END <keyword>
+    while True:
+        if index >= len(lines):
+            raise InputError(f"{path}: {keyword} section not ended")
+        text = lines[index].strip()
+        if not text or text.startswith("#"):
+            index += 1
+            continue
+        if text.split() == ["END", keyword]:
+            return index, None
+        return index, text
+
+
 def read_def(path, lines):
     design = Design()
     seen = set()
-    declared = None
     index = 0
     while index < len(lines):
         text = lines[index].lstrip()
-        if not text.startswith(("UNITS", "DIEAREA", "COMPONENTS", "END")):
+        if not text.startswith(("UNITS", "DIEAREA", "COMPONENTS", "PINS", "NETS", "END")):
             index += 1
             continue
         word = text.split(None, 1)[0]
@@ -182,20 +342,12 @@ def read_def(path, lines):
         elif word == "COMPONENTS":
             if design.header_line is not None:
                 raise InputError(f"{path}:{index + 1}: second COMPONENTS section")
-            tokens = TOKEN.findall(text)
-            if len(tokens) != 3 or not tokens[1].isdigit() or tokens[2] != ";":
-                raise InputError(f"{path}:{index + 1}: cannot parse '{text.strip()}'")
-            declared = int(tokens[1])
+            declared = section_count(lines, index, path)
             design.header_line = index
             index += 1
             while True:
-                if index >= len(lines):
-                    raise InputError(f"{path}: COMPONENTS section not ended")
-                text = lines[index].strip()
-                if not text or text.startswith("#"):
-                    index += 1
-                    continue
-                if text.split() == ["END", "COMPONENTS"]:
+                index, text = section_lines(lines, index, path, word)
+                if text is None:
                     break
                 tokens, last = statement_tokens(lines, index, path)
                 component = read_component(tokens, path, index, last)
@@ -209,6 +361,42 @@ def read_def(path, lines):
             design.end_line = index
             index += 1
 
+        elif word == "PINS":
+            declared = section_count(lines, index, path)
+            index += 1
+            while True:
+                index, text = section_lines(lines, index, path, word)
+                if text is None:
+                    break
+                tokens, last = statement_tokens(lines, index, path)
+                name, direction = read_port(tokens, path, index)
+                if name in design.ports:
+                    raise InputError(f"{path}:{index + 1}: pin {name} given twice")
+                design.ports[name] = direction
+                index = last + 1
+            if len(design.ports) != declared:
+                raise InputError(f"{path}: PINS declares {declared}, section holds {len(design.ports)}")
+            index += 1
+
+        elif word == "NETS":
+            if design.nets_line is not None:
+                raise InputError(f"{path}:{index + 1}: second NETS section")
+            declared = section_count(lines, index, path)
+            design.nets_line = index
+            index += 1
+            while True:
+                index, text = section_lines(lines, index, path, word)
+                if text is None:
+                    break
+                net = read_net(lines, index, path)
+                if net.name in design.nets:
+                    raise InputError(f"{path}:{index + 1}: net {net.name} given twice")
+                design.nets[net.name] = net
+                index = net.last_line + 1
+            if len(design.nets) != declared:
+                raise InputError(f"{path}: NETS declares {declared}, section holds {len(design.nets)}")
+            index += 1
+
         elif text.split()[:2] == ["END", "DESIGN"]:
             break
         else:
@@ -216,10 +404,193 @@ def read_def(path, lines):
     else:
         raise InputError(f"{path}: no END DESIGN, file truncated")
 
-    for field, keyword in ((design.units, "UNITS"), (design.die, "DIEAREA"), (design.header_line, "COMPONENTS")):
+    for field, keyword in ((design.units, "UNITS"), (design.die, "DIEAREA"),
+                           (design.header_line, "COMPONENTS"), (design.nets_line, "NETS")):
         if field is None:
             raise InputError(f"{path}: no {keyword}")
     return design
+
+
+# ============================================================================
+# Connectivity
+# ============================================================================
+
+class Netlist:
+    def __init__(self, design, library, path):
+        self.design = design
+        self.library = library
+        self.masters = {unescape(component.name): component.master for component in design.components}
+        self.pin_net = {}
+        self.drivers = {}
+        for net in design.nets.values():
+            for instance, pin in net.pins:
+                if instance is None:
+                    if pin not in design.ports:
+                        raise InputError(f"{path}: net {net.name} connects pin {pin}, which PINS lacks")
+                else:
+                    master = self.masters.get(instance)
+                    if master is None:
+                        raise InputError(f"{path}: net {net.name} connects {instance}, which COMPONENTS lacks")
+                    if master in library.pins and pin not in library.pins[master]:
+                        raise InputError(f"{path}: net {net.name} connects {instance}/{pin}, a pin {master} lacks")
+                key = (instance, pin)
+                if key in self.pin_net:
+                    raise InputError(f"{path}: {pin_text(key)} is on nets {self.pin_net[key]} and {net.name}")
+                self.pin_net[key] = net.name
+
+    def direction(self, instance, pin):
+        if instance is None:
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.design.ports[pin])
+        return self.library.pins.get(self.masters[instance], {}).get(pin)
+
+    def driver(self, net_name):
+        if net_name not in self.drivers:
+            found = [key for key in self.design.nets[net_name].pins if self.direction(*key) == "OUTPUT"]
+            self.drivers[net_name] = found[0] if len(found) == 1 else None
+        return self.drivers[net_name]
+
+    def source(self, instance, pin, through_gates=False):
+        # Walks back through buffers, inverters and delay cells, and through
+        # clock gates when asked. Returns the source pin, the inverter
+        # count and a fault, if any.
+        inversions = 0
+        seen = set()
+        while True:
+            net_name = self.pin_net.get((instance, pin))
+            if net_name is None:
+                return None, inversions, f"{pin_text((instance, pin))} on no net"
+            if net_name in seen:
+                return None, inversions, f"loop through net {net_name}"
+            seen.add(net_name)
+            driver = self.driver(net_name)
+            if driver is None:
+                return None, inversions, f"net {net_name} without a single driver"
+            instance, pin = driver
+            if instance is None:
+                return driver, inversions, None
+            master = self.masters[instance]
+            if is_buffer(master) or is_inverter(master):
+                inputs = self.library.inputs(master)
+                if len(inputs) != 1:
+                    return driver, inversions, None
+                inversions += is_inverter(master)
+                pin = inputs[0]
+            elif through_gates and is_clock_gate(master):
+                pin = "CLK"
+            else:
+                return driver, inversions, None
+
+
+def pin_text(key):
+    instance, pin = key
+    return f"port {pin}" if instance is None else f"{instance}/{pin}"
+
+
+def source_text(source, inversions, fault):
+    if fault:
+        return fault
+    text = pin_text(source)
+    return f"{text} through {inversions} inverter{'s' if inversions > 1 else ''}" if inversions % 2 else text
+
+
+# ============================================================================
+# Spare wiring
+# ============================================================================
+
+def group_faults(number, netlist, design):
+    prefix = f"spare_{number}_"
+    faults = []
+
+    # Tied inputs on the group's own tie nets
+    for suffix, tie, loads in TIE_NETS:
+        net_name = prefix + suffix
+        for kind, pin in loads:
+            actual = netlist.pin_net.get((prefix + kind, pin))
+            if actual != net_name:
+                faults.append(f"{prefix}{kind}/{pin} on {actual or 'no net'}, not {net_name}")
+    for suffix, tie, loads in TIE_NETS:
+        net_name = prefix + suffix
+        net = design.nets.get(net_name)
+        if net is None:
+            faults.append(f"no net {net_name}")
+            continue
+        wanted = {(prefix + tie, "L_LO")} | {(prefix + kind, pin) for kind, pin in loads}
+        if (prefix + tie, "L_LO") not in net.pins:
+            faults.append(f"{net_name} not driven by {prefix}{tie}")
+        for key in net.pins:
+            if key not in wanted:
+                faults.append(f"{net_name} also holds {pin_text(key)}")
+
+    # Gate outputs open
+    for kind in GATES:
+        instance = prefix + kind
+        for pin in netlist.library.outputs(SPARE_CELLS[kind]):
+            if (instance, pin) in netlist.pin_net:
+                faults.append(f"{instance}/{pin} drives {netlist.pin_net[(instance, pin)]}")
+
+    # Flip-flop output into its chain only
+    flop = prefix + "flop_0"
+    for pin in netlist.library.outputs(SPARE_CELLS["flop_0"]):
+        net_name = netlist.pin_net.get((flop, pin))
+        if pin != "Q" and net_name:
+            faults.append(f"{flop}/{pin} drives {net_name}")
+        elif pin == "Q" and net_name != prefix + "flop_q":
+            faults.append(f"{flop}/Q on {net_name or 'no net'}, not {prefix}flop_q")
+        elif pin == "Q":
+            fault = chain_fault(netlist, design, (flop, "Q"))
+            if fault:
+                faults.append(fault)
+    return faults
+
+
+def chain_fault(netlist, design, driver):
+    # Q may pass hold buffers, each net holding one driver and one load.
+    seen = set()
+    while True:
+        net_name = netlist.pin_net[driver]
+        if net_name in seen:
+            return f"loop through net {net_name}"
+        seen.add(net_name)
+        loads = [key for key in design.nets[net_name].pins if key != driver]
+        if len(loads) != 1:
+            return f"{net_name} holds {len(loads)} loads, not one scan data pin"
+        instance, pin = loads[0]
+        if instance is None:
+            if SCAN_OUT.fullmatch(pin) and design.ports[pin] == "OUTPUT":
+                return None
+            return f"{net_name} feeds port {pin}"
+        master = netlist.masters[instance]
+        if (is_scan_flop(master) and pin == "SCD" and instance != driver[0]
+                or is_lockup_latch(master) and pin == "D"):
+            return None
+        outputs = netlist.library.outputs(master) if master in netlist.library.pins else []
+        if is_buffer(master) and len(outputs) == 1 and (instance, outputs[0]) in netlist.pin_net:
+            driver = (instance, outputs[0])
+            continue
+        return f"{net_name} feeds {instance}/{pin}"
+
+
+def flop_faults(netlist, flop):
+    # Returns the clock port and the faults of one spare flip-flop
+    faults = []
+    clock, inversions, fault = netlist.source(flop, "CLK")
+    port = clock[1] if clock and clock[0] is None and not fault and inversions % 2 == 0 else None
+    if port not in DOMAIN_RESETS:
+        faults.append(("clock", f"CLK from {source_text(clock, inversions, fault)}"))
+        port = None
+
+    reset, inversions, fault = netlist.source(flop, "RESET_B")
+    resets = {name: domain for domain, name in DOMAIN_RESETS.items()}
+    domain = resets.get(reset[0]) if reset and not fault and inversions % 2 == 0 else None
+    if domain is None:
+        faults.append(("reset", f"RESET_B from {source_text(reset, inversions, fault)}"))
+    elif port and domain != port:
+        faults.append(("pairing", f"CLK from port {port} with RESET_B from {reset[0]}, the {domain} reset"))
+
+    enable, inversions, fault = netlist.source(flop, "SCE")
+    if not (enable == (None, SCAN_ENABLE) and not fault and inversions % 2 == 0):
+        faults.append(("enable", f"SCE from {source_text(enable, inversions, fault)}"))
+    return port, faults
 
 
 # ============================================================================
@@ -231,16 +602,33 @@ class Result:
         self.reasons = []
         self.groups = {}
         self.complete = []
+        self.counted = []
         self.centres = []
         self.incomplete = []
+        self.used = {}
         self.stray = []
+        self.flops = {}
+        self.miswired = {}
         self.spare_cells = 0
         self.spare_area = 0.0
         self.checked = 0
         self.beyond = 0
         self.worst = []
         self.orphans = {}
+        self.clocks = {}
+        self.unclocked = []
         self.summary = ""
+        self.clock_summary = ""
+        self.details = []
+
+
+class ClockReach:
+    def __init__(self):
+        self.spares = []
+        self.free = []
+        self.flops = 0
+        self.beyond = 0
+        self.worst = None
 
 
 def box(component, sizes, units):
@@ -251,14 +639,18 @@ def box(component, sizes, units):
     return component.x, component.y, component.x + width, component.y + height
 
 
-def measure(design, sizes, max_um, path):
+def measure(design, library, max_um, path):
     result = Result()
+    sizes = library.sizes
     units = design.units
     limit = round(2 * max_um * units)
     die_x0, die_y0, die_x1, die_y1 = design.die
+    netlist = Netlist(design, library, path)
 
     # Cells and spare groups
     cells = []
+    functional_flops = []
+    centres_of = {}
     for component in design.components:
         name = unescape(component.name)
         spare = name.startswith("spare_")
@@ -271,6 +663,7 @@ def measure(design, sizes, max_um, path):
         x0, y0, x1, y1 = box(component, sizes, units)
         if x0 < die_x0 or y0 < die_y0 or x1 > die_x1 or y1 > die_y1:
             raise InputError(f"{path}: component {component.name} lies outside the die area")
+        centres_of[name] = (x0 + x1, y0 + y1)
         if spare:
             result.spare_cells += 1
             width, height = sizes[component.master]
@@ -281,27 +674,44 @@ def measure(design, sizes, max_um, path):
                 members[match.group(2)] = (component.master, (x0, y0, x1, y1))
             else:
                 result.stray.append(component.name)
+        elif is_scan_flop(component.master):
+            functional_flops.append((name, component.name))
         if component.master.startswith("sg13g2_") and not component.master.startswith("sg13g2_fill_"):
             cells.append((component.name, component.master, x0 + x1, y0 + y1))
     result.checked = len(cells)
 
-    # Complete groups and their centres
+    # Spare flip-flop wiring
+    for number in sorted(result.groups):
+        master = result.groups[number].get("flop_0", (None,))[0]
+        if master and is_scan_flop(master):
+            flop = f"spare_{number}_flop_0"
+            port, faults = flop_faults(netlist, flop)
+            result.flops[number] = port
+            if faults:
+                result.miswired[number] = faults
+
+    # Complete and unused groups, and their centres
     centres = []
     for number in sorted(result.groups):
         members = result.groups[number]
-        if {kind: master for kind, (master, _) in members.items()} == SPARE_CELLS:
-            boxes = [bounds for _, bounds in members.values()]
-            centres.append((number,
-                            min(b[0] for b in boxes) + max(b[2] for b in boxes),
-                            min(b[1] for b in boxes) + max(b[3] for b in boxes)))
-            result.complete.append(number)
-        else:
+        if {kind: master for kind, (master, _) in members.items()} != SPARE_CELLS:
             result.incomplete.append(number)
+            continue
+        result.complete.append(number)
+        faults = group_faults(number, netlist, design)
+        if faults:
+            result.used[number] = faults
+            continue
+        boxes = [bounds for _, bounds in members.values()]
+        centres.append((number,
+                        min(b[0] for b in boxes) + max(b[2] for b in boxes),
+                        min(b[1] for b in boxes) + max(b[3] for b in boxes)))
+        result.counted.append(number)
     result.centres = centres
 
     # Nearest and second-nearest centre of every cell, in doubled units
     distances = []
-    orphans = dict.fromkeys(result.complete, 0)
+    orphans = dict.fromkeys(result.counted, 0)
     for name, master, x, y in cells:
         best = second = None
         nearest = None
@@ -325,17 +735,53 @@ def measure(design, sizes, max_um, path):
         result.beyond = len(distances)
     result.worst = distances[:WORST_LISTED]
 
+    # Reach of spare flip-flops on each clock
+    clocks = {port: ClockReach() for port in DOMAIN_RESETS}
+    for number, port in result.flops.items():
+        if port:
+            centre = centres_of[f"spare_{number}_flop_0"]
+            clocks[port].spares.append(centre)
+            if number in result.counted and number not in result.miswired:
+                clocks[port].free.append(centre)
+    for name, shown in functional_flops:
+        clock, inversions, fault = netlist.source(name, "CLK", through_gates=True)
+        port = clock[1] if clock and clock[0] is None and not fault and inversions % 2 == 0 else None
+        if port not in clocks:
+            result.unclocked.append((shown, source_text(clock, inversions, fault)))
+            continue
+        reach = clocks[port]
+        reach.flops += 1
+        x, y = centres_of[name]
+        nearest = min((abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in reach.free), default=None)
+        if nearest is None or nearest > limit:
+            reach.beyond += 1
+        if nearest is not None and (reach.worst is None or nearest > reach.worst[0]):
+            reach.worst = (nearest, shown)
+    result.clocks = clocks
+
     # Verdict
     if not result.complete:
         result.reasons.append("no complete group")
+    elif not result.counted:
+        result.reasons.append("no unused group")
     if result.incomplete:
         result.reasons.append("incomplete group")
     if result.stray:
         result.reasons.append("spare name without group")
+    if result.miswired:
+        result.reasons.append("spare flip-flop miswired")
     if result.beyond:
         result.reasons.append(f"cells beyond {max_um:g} um")
 
+    for number, faults in sorted(result.used.items()):
+        result.details.append(f"spare_coverage: group {number} used or miswired, {'; '.join(faults)}")
+    for number, faults in sorted(result.miswired.items()):
+        texts = "; ".join(text for _, text in faults)
+        result.details.append(f"spare_coverage: spare_{number}_flop_0 miswired, {texts}")
+
     incomplete = f" ({' '.join(str(number) for number in result.incomplete)})" if result.incomplete else ""
+    used = f" ({' '.join(str(number) for number in sorted(result.used))})" if result.used else ""
+    miswired = f" ({' '.join(str(number) for number in sorted(result.miswired))})" if result.miswired else ""
     stray = f", {len(result.stray)} spare names without group (first {result.stray[0]})" if result.stray else ""
     if result.worst and result.worst[0][0] is not None:
         worst = f"worst {um(result.worst[0][0], units):.1f} um at {result.worst[0][1]}"
@@ -343,10 +789,25 @@ def measure(design, sizes, max_um, path):
         worst = "worst none (no group)"
     verdict = "PASS" if not result.reasons else f"FAIL ({', '.join(result.reasons)})"
     result.summary = (f"spare_coverage: {verdict}, {len(result.complete)} complete groups, "
+                      f"{len(result.used)} used or miswired{used}, "
                       f"{len(result.incomplete)} incomplete groups{incomplete}{stray}, "
+                      f"{len(result.miswired)} spare flip-flops miswired{miswired}, "
                       f"{result.spare_cells} spare cells, {result.spare_area:.1f} um2 spare area, "
                       f"{result.checked} cells checked, {worst}, "
                       f"{result.beyond} cells beyond {max_um:g} um")
+
+    parts = []
+    for port, reach in clocks.items():
+        free = "" if len(reach.free) == len(reach.spares) else f" ({len(reach.free)} in unused groups)"
+        if reach.worst:
+            worst = f"worst {um(reach.worst[0], units):.1f} um at {reach.worst[1]}"
+        else:
+            worst = "worst none (no spare flip-flop)"
+        parts.append(f"{port} {len(reach.spares)} spare flip-flops{free}, {reach.flops} flip-flops, "
+                     f"{reach.beyond} beyond {max_um:g} um, {worst}")
+    if result.unclocked:
+        parts.append(f"{len(result.unclocked)} flip-flops on no clock port (first {result.unclocked[0][0]})")
+    result.clock_summary = f"spare_coverage: clocks {'; '.join(parts)}"
     return result
 
 
@@ -354,14 +815,23 @@ def um(doubled, units):
     return doubled / (2.0 * units)
 
 
-def check(path, sizes, max_um):
+def check(path, library, max_um):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
     design = read_def(path, lines)
-    return design, lines, measure(design, sizes, max_um, path)
+    return design, lines, measure(design, library, max_um, path)
+
+
+def print_result(result):
+    for line in result.details[:DETAILS_LISTED]:
+        print(line)
+    if len(result.details) > DETAILS_LISTED:
+        print(f"spare_coverage: {len(result.details) - DETAILS_LISTED} more groups and flip-flops not listed")
+    print(result.summary)
+    print(result.clock_summary)
 
 
 # ============================================================================
@@ -375,22 +845,49 @@ def write_report(report, path, max_um, design, result, error=None):
     else:
         units = design.units
         lines += ["Groups", "",
-                  f"{'group':>6}  {'centre x (um)':>14}  {'centre y (um)':>14}  {'cells':>5}  status"]
+                  f"{'group':>6}  {'centre x (um)':>14}  {'centre y (um)':>14}  {'cells':>5}  "
+                  f"{'clock':<9}  status"]
         centres = {number: (x, y) for number, x, y in result.centres}
         for number in sorted(result.groups):
             count = len(result.groups[number])
+            clock = result.flops.get(number) or "-"
             if number in centres:
                 x, y = centres[number]
-                lines.append(f"{number:>6}  {um(x, units):>14.2f}  {um(y, units):>14.2f}  {count:>5}  complete")
+                lines.append(f"{number:>6}  {um(x, units):>14.2f}  {um(y, units):>14.2f}  {count:>5}  "
+                             f"{clock:<9}  complete, unused")
+            elif number in result.used:
+                lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  {clock:<9}  used or miswired")
+                lines += [f"{'':>8}{fault}" for fault in result.used[number]]
             else:
-                lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  incomplete")
+                lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  {clock:<9}  incomplete")
+
+        lines += ["", "Spare flip-flop wiring", ""]
+        if result.miswired:
+            for number, faults in sorted(result.miswired.items()):
+                lines += [f"spare_{number}_flop_0  {text}" for _, text in faults]
+        else:
+            lines.append(f"Every spare flip-flop has CLK, RESET_B and SCE from its own domain "
+                         f"({len(result.flops)} checked).")
+
         lines += ["", "Worst cells", "",
                   f"{'distance (um)':>13}  {'x (um)':>9}  {'y (um)':>9}  {'group':>5}  {'cell':<18}  instance"]
         for distance, name, master, x, y, nearest in result.worst:
             shown = "-" if distance is None else f"{um(distance, units):.2f}"
             group = "-" if nearest is None else str(nearest)
             lines.append(f"{shown:>13}  {um(x, units):>9.2f}  {um(y, units):>9.2f}  {group:>5}  {master:<18}  {name}")
-        lines += ["", result.summary]
+
+        lines += ["", "Spare flip-flops by clock", "",
+                  "Reach counts the spare flip-flops of complete, unused groups only.", "",
+                  f"{'clock':<9}  {'spares':>6}  {'unused':>6}  {'flip-flops':>10}  "
+                  f"{'beyond':>6}  {'worst (um)':>10}  worst flip-flop"]
+        for port, reach in result.clocks.items():
+            worst = f"{um(reach.worst[0], units):.2f}" if reach.worst else "-"
+            name = reach.worst[1] if reach.worst else "-"
+            lines.append(f"{port:<9}  {len(reach.spares):>6}  {len(reach.free):>6}  {reach.flops:>10}  "
+                         f"{reach.beyond:>6}  {worst:>10}  {name}")
+        for name, source in result.unclocked[:WORST_LISTED]:
+            lines.append(f"no clock port: {name}, CLK from {source}")
+        lines += ["", result.summary, result.clock_summary]
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -416,7 +913,51 @@ def write_lines(folder, name, lines):
     return path
 
 
-def without_components(design, lines, names):
+def name_pattern(name):
+    return "".join(re.escape(char) if char.isalnum() or char == "_" else r"\\?" + re.escape(char)
+                   for char in name)
+
+
+def remove_connection(lines, net, key):
+    # Returns the connection as written, escapes included
+    pattern = re.compile(r"\(\s*" + name_pattern(key[0]) + r"\s+" + name_pattern(key[1]) + r"\s*\)\s?")
+    for index in range(net.first_line, net.last_line + 1):
+        match = pattern.search(lines[index])
+        if match:
+            lines[index] = lines[index][:match.start()] + lines[index][match.end():]
+            return match.group(0).strip()
+    raise InputError(f"cannot move {pin_text(key)}, it is not on net {net.name}")
+
+
+def add_connection(lines, net, connection):
+    lines[net.first_line] = re.sub(r"^(\s*-\s+\S+)", lambda match: f"{match.group(1)} {connection}",
+                                   lines[net.first_line], count=1)
+
+
+def move_connection(design, lines, key, source, target):
+    lines = list(lines)
+    add_connection(lines, design.nets[target], remove_connection(lines, design.nets[source], key))
+    return lines
+
+
+def without_components(design, netlist, lines, names):
+    # Nets lose the pins of the removed cells, and the chain link of a
+    # removed spare flip-flop is closed again, so that only the cells go
+    # missing.
+    lines = list(lines)
+    for net in design.nets.values():
+        for key in net.pins:
+            if key[0] in names:
+                remove_connection(lines, net, key)
+    for name in names:
+        if not name.endswith("_flop_0"):
+            continue
+        flop_q = design.nets.get(name[:-len("flop_0")] + "flop_q")
+        loads = [key for key in flop_q.pins if key[0] not in names] if flop_q else []
+        previous = netlist.pin_net.get((name, "SCD"))
+        if len(loads) == 1 and previous:
+            add_connection(lines, design.nets[previous], remove_connection(lines, flop_q, loads[0]))
+
     dropped = set()
     kept = len(design.components)
     for component in design.components:
@@ -428,10 +969,34 @@ def without_components(design, lines, names):
     return result
 
 
-def selftest(path, sizes, max_um, report):
+def nearest_data_net(design, library, netlist, centre):
+    best = None
+    for component in design.components:
+        name = unescape(component.name)
+        if not is_scan_flop(component.master) or name.startswith("spare_"):
+            continue
+        x0, y0, x1, y1 = box(component, library.sizes, design.units)
+        distance = abs(x0 + x1 - centre[0]) + abs(y0 + y1 - centre[1])
+        if (name, "D") in netlist.pin_net and (best is None or distance < best[0]):
+            best = (distance, netlist.pin_net[(name, "D")])
+    return best[1] if best else None
+
+
+def clock_net(design, netlist, port, preferred):
+    # CLK net of a flip-flop on the clock tree of port, spares first
+    names = preferred + [unescape(component.name) for component in design.components
+                         if is_scan_flop(component.master)]
+    for name in names:
+        source, inversions, fault = netlist.source(name, "CLK")
+        if source == (None, port) and not fault and inversions % 2 == 0:
+            return netlist.pin_net[(name, "CLK")]
+    return None
+
+
+def selftest(path, library, max_um, report):
     prefix = "spare_coverage selftest:"
     try:
-        design, lines, good = check(path, sizes, max_um)
+        design, lines, good = check(path, library, max_um)
     except InputError as error:
         print(f"{prefix} good DEF {path}: spare_coverage: FAIL, {error}")
         print(f"{prefix} FAIL, the good DEF does not pass")
@@ -439,51 +1004,110 @@ def selftest(path, sizes, max_um, report):
     if report:
         write_report(report, path, max_um, design, good)
     print(f"{prefix} good DEF {path}: {good.summary}")
+    print(f"{prefix} good DEF {path}: {good.clock_summary}")
     if good.reasons:
         print(f"{prefix} FAIL, the good DEF does not pass")
         return 1
+    netlist = Netlist(design, library, path)
 
+    # Groups and nets for the bad copies
     interior = interior_groups(good)
     if not interior:
         print(f"{prefix} FAIL, no complete group has other groups on both sides in x and y")
         return 1
     removed = max(interior, key=lambda number: (good.orphans[number], -number))
-    first = good.complete[0]
+    first = good.counted[0]
+    centre = next((x, y) for number, x, y in good.centres if number == removed)
+    data_net = nearest_data_net(design, library, netlist, centre)
+
+    moved = other = other_net = None
+    for port in DOMAIN_RESETS:
+        flops = [number for number, clock in sorted(good.flops.items()) if clock == port]
+        other = next(name for name in DOMAIN_RESETS if name != port)
+        spares = [f"spare_{number}_flop_0" for number, clock in sorted(good.flops.items()) if clock == other]
+        other_net = clock_net(design, netlist, other, spares)
+        if flops and other_net:
+            moved = flops[0]
+            break
+    if data_net is None or moved is None:
+        print(f"{prefix} FAIL, no functional data net or no clock net of the other domain to move a pin to")
+        return 1
+    moved_flop = f"spare_{moved}_flop_0"
+    own_net = netlist.pin_net[(moved_flop, "CLK")]
+
     cut = (design.header_line + design.end_line) // 2
+    first_net = design.nets[next(iter(design.nets))]
+    damaged = list(lines)
+    damaged[first_net.first_line] = damaged[first_net.first_line].replace(" )", "", 1)
 
-    cases = [
-        (f"(a) interior group {removed} removed, {good.orphans[removed]} cells left with no group in reach",
-         without_components(design, lines, {f"spare_{removed}_{kind}" for kind in SPARE_CELLS}),
-         f"cells beyond {max_um:g} um"),
-        (f"(b) spare_{first}_nor_0 removed",
-         without_components(design, lines, {f"spare_{first}_nor_0"}),
-         "incomplete group"),
-        (f"(c) truncated at line {cut + 1}, inside COMPONENTS",
-         lines[:cut],
-         "input error"),
-    ]
+    beyond = f"cells beyond {max_um:g} um"
+    try:
+        cases = [
+            (f"(a) interior group {removed} removed, {good.orphans[removed]} cells left with no group in reach",
+             without_components(design, netlist, lines, {f"spare_{removed}_{kind}" for kind in SPARE_CELLS}),
+             beyond, None, None),
+            (f"(b) spare_{first}_nor_0 removed",
+             without_components(design, netlist, lines, {f"spare_{first}_nor_0"}),
+             "incomplete group", None, None),
+            (f"(c) truncated at line {cut + 1}, inside COMPONENTS",
+             lines[:cut],
+             "input error", None, None),
+            (f"(d) spare_{removed}_nand_0/A moved from spare_{removed}_low_0 to functional net {data_net}",
+             move_connection(design, lines, (f"spare_{removed}_nand_0", "A"), f"spare_{removed}_low_0", data_net),
+             beyond, removed, None),
+            (f"(e) {moved_flop}/CLK moved from {own_net} to {other_net} of {other}",
+             move_connection(design, lines, (moved_flop, "CLK"), own_net, other_net),
+             "spare flip-flop miswired", None, moved),
+            (f"(f) spare_{first}_nor_0/A moved from spare_{first}_low_1 to spare_{first}_low_0",
+             move_connection(design, lines, (f"spare_{first}_nor_0", "A"),
+                             f"spare_{first}_low_1", f"spare_{first}_low_0"),
+             None, first, None),
+            (f"(g) first connection of net {first_net.name} without its ')'",
+             damaged,
+             "input error", None, None),
+        ]
+    except InputError as error:
+        print(f"{prefix} FAIL, {error}")
+        return 1
 
-    failed = 0
+    refused = 0
     with tempfile.TemporaryDirectory(prefix="spare_coverage_") as folder:
-        for title, bad_lines, expected in cases:
+        for title, bad_lines, expected, used, paired in cases:
             bad_path = write_lines(folder, "bad.def", bad_lines)
             try:
-                _, _, bad = check(bad_path, sizes, max_um)
+                _, _, bad = check(bad_path, library, max_um)
                 given, reasons = bad.summary, bad.reasons
             except InputError as error:
-                given, reasons = f"spare_coverage: FAIL, {error}", ["input error"]
-            if expected in reasons:
-                print(f"{prefix} {title}: failed as it must: {given}")
-                failed += 1
-            elif reasons:
-                print(f"{prefix} {title}: failed, but not for {expected}: {given}")
-            else:
-                print(f"{prefix} {title}: passed, which is wrong: {given}")
+                bad, given, reasons = None, f"spare_coverage: FAIL, {error}", ["input error"]
 
-    if failed != len(cases):
-        print(f"{prefix} FAIL, {len(cases) - failed} of {len(cases)} bad inputs not refused as expected")
+            misses = []
+            findings = []
+            if expected and expected not in reasons:
+                misses.append(f"not failed for {expected}" if reasons else "passed")
+            if used is not None:
+                if bad and used in bad.used:
+                    findings.append(f"group {used} used or miswired, {'; '.join(bad.used[used])}")
+                else:
+                    misses.append(f"group {used} not reported used or miswired")
+            if paired is not None:
+                faults = bad.miswired.get(paired, []) if bad else []
+                findings += [f"spare_{paired}_flop_0 miswired, {text}" for _, text in faults]
+                if all(kind != "pairing" for kind, _ in faults):
+                    misses.append(f"spare_{paired}_flop_0 not reported for its clock and reset pairing")
+
+            if misses:
+                print(f"{prefix} {title}: wrong, {', '.join(misses)}: {given}")
+            else:
+                refused += 1
+                outcome = "failed as it must" if expected else "reported as it must"
+                print(f"{prefix} {title}: {outcome}: {given}")
+            for line in findings:
+                print(f"{prefix}     {line}")
+
+    if refused != len(cases):
+        print(f"{prefix} FAIL, {len(cases) - refused} of {len(cases)} bad inputs not refused as expected")
         return 1
-    print(f"{prefix} PASS, good DEF passed and {failed} of {len(cases)} bad inputs failed")
+    print(f"{prefix} PASS, good DEF passed and {refused} of {len(cases)} bad inputs were refused as expected")
     return 0
 
 
@@ -493,7 +1117,7 @@ def selftest(path, sizes, max_um, report):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Check that every standard cell of a DEF lies within reach of a complete spare group.")
+        description="Check that every standard cell of a DEF lies within reach of a complete, unused spare group.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--max-um", type=float, default=200.0)
     parser.add_argument("--report", default=None)
@@ -505,16 +1129,16 @@ def main():
         parser.error("--max-um must be positive")
 
     try:
-        sizes = read_sizes(args.lef or [default_lef()])
+        library = read_library(args.lef or [default_lef()])
     except InputError as error:
         print(f"spare_coverage: FAIL, {error}")
         return 1
 
     if args.selftest:
-        return selftest(args.def_file, sizes, args.max_um, args.report)
+        return selftest(args.def_file, library, args.max_um, args.report)
 
     try:
-        design, _, result = check(args.def_file, sizes, args.max_um)
+        design, _, result = check(args.def_file, library, args.max_um)
     except InputError as error:
         print(f"spare_coverage: FAIL, {error}")
         if args.report:
@@ -522,7 +1146,7 @@ def main():
         return 1
     if args.report:
         write_report(args.report, args.def_file, args.max_um, design, result)
-    print(result.summary)
+    print_result(result)
     return 1 if result.reasons else 0
 
 
