@@ -586,8 +586,9 @@ specification.
      - Each enable is exactly its group's load condition, so that sign-off
        proves such a mutant harmless; CI counts the mutants of the patched
        RTL with the design's bench alone, from ``rdp_lp_bench``.
-     - ``check-mutants-lp`` in CI: 29 of 30 and 16 of 20 in control logic
-       (run record ``release_1_3``).
+     - ``check-mutants-lp``, which ran in CI until release 1.4 and now runs
+       in ``make signoff`` and ``make release`` with the same count: 29 of
+       30 and 16 of 20 in control logic (run record ``release_1_3``).
    * - P4
      - In release 1.1 free FIFO entries hold zero, so TDATA and TLAST are 0
        while TVALID is low; an output register that keeps its last word
@@ -679,3 +680,221 @@ specification.
        limit of the port budgets (section 8.1), whichever subtree clocks
        them.
      - Sign-off's port skew and output budget checks of ``rdp_lp``.
+
+5. Release 1.4, spare-cell base
+===============================
+
+Rows S1 to S5 come from the review of the plan of the spare-cell base,
+before the base was built. Rows S6 to S15 come from a review of section 14
+of the specification by a reviewer who had only the requirements and the
+specification. Layout figures are in the run records ``spare_placement``
+and ``spare_clock_tree``, and a row that no run covers says so.
+
+The table below gives every finding with its failing case, severity, fix and
+covering test or run. Sections cited are those of the Bourget-RDP
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Release 1.3 places at 52.62% and the layout check allows at most
+       53.0%. The plan's 58 groups of 330 um2 on a 180 x 150 um grid add
+       about 19,150 um2 and take the base to about 53.4%. That grid is also
+       so dense that removing one interior group uncovers no cell, so the
+       coverage self-test could not fail.
+     - serious
+     - Groups of 12 cells (161.48 um2) on a staggered grid with points
+       360 um and rows 203 um apart: 36 groups, 5,813 um2, placed
+       utilization 52.86%. The layout check is not widened (sections 14.4
+       and 14.6).
+     - The project's layout check in ``make check-own-spare``, and the
+       coverage self-test, in which removing interior group 17 leaves
+       3,086 cells beyond 200 um.
+   * - S2
+     - The scan swap wires SCE, Q and SCD only of the flip-flops that it
+       swaps, and stitching follows each flip-flop's Q net. A spare
+       flip-flop placed before the swap with Q open gives stitching no net
+       to follow, and one with SCE floating reads X in shift and fails the
+       scan shift simulation.
+     - serious
+     - The spare stage runs after the scan swap and wires each spare
+       flip-flop as the swap wires the others, with SCE on ``scan_en`` and
+       Q looped to its own SCD until stitching (section 14.2).
+     - Stitching in CI's flow through placement (``check-placed-spare``)
+       and the scan shift simulation through all eight chains in ``make
+       check-own-spare``.
+   * - S3
+     - The landing registers are placed at their SRAM pins inside global
+       placement and step aside only from blockages. Groups placed before
+       them would lie under fixed registers in the sum register channel,
+       where both columns of registers run, and the placement check would
+       fail. Moving the registers instead breaks the SRAM read path.
+     - serious
+     - The spare step runs after the landing registers are placed and
+       fixed, counts placed cells as taken and keeps the groups off the
+       landing rows (section 14.4).
+     - The placement check of CI's flow and sign-off's placement check on
+       ``rdp_spare``.
+   * - S4
+     - The tie fanout repair after the clock tree would give every tied
+       spare input a tie cell of its own, on a net without the ``spare_``
+       prefix. That adds area after the utilization check and hides the
+       spare nets from a search by name.
+     - minor
+     - ``FLOW_KEEP_TIES`` keeps the 108 spare tie cells and their nets
+       through the repair stage, which fails if a kept tie cell loses a pin
+       (section 14.7).
+     - The spare map, with three tie cells a group and every spare net
+       named ``spare_``, and the wiring check of
+       ``scripts/spare_coverage.py`` on the final DEF.
+   * - S5
+     - The plan's points covered the band under the macros and the two
+       channels but not the east corridor (x 1,969 to 2,180 um, y 633 to
+       1,100 um), whose rows hold some cells. A cell at its north-east
+       corner lay about 375 um from the nearest point.
+     - minor
+     - Points on a macro or halo are dropped, and places still out of reach
+       get groups of their own, added from the west, which puts groups in
+       the east corridor, the read channel and the sum register channel.
+       Every cell but fill counts (sections 14.4 and 14.5).
+     - The coverage script on the final DEF: 0 of 33,975 cells beyond
+       200 um, worst 194.4 um.
+   * - S6
+     - Any complete group counted for reach, while each spare flip-flop has
+       the clock of its place. One grid origin leaves a combiner lane cell
+       76 um from an ``axi_clk`` group and about 300 um from every
+       ``core_clk`` group, and nothing puts an ``axi_clk`` group near the
+       register block, the likeliest place of a fix. How the 40 um of the
+       clock rule was measured was not stated.
+     - serious
+     - The clock rule is a box, the register block region widened by 40 um
+       on every side (section 14.2). The coverage script checks each spare
+       flip-flop's clock, reset and scan enable and reports, per clock, the
+       functional flip-flops without a spare flip-flop of their own clock
+       within 200 um (section 14.5). A change that needs the other clock
+       takes a farther spare flip-flop or rewires one at its clock pin
+       (section 14.8).
+     - The coverage script on the final DEF, with 34 spare flip-flops on
+       ``core_clk`` and 2 on ``axi_clk``: 262 of 4,130 ``core_clk`` and 2 of
+       155 ``axi_clk`` flip-flops have no spare flip-flop of their own clock
+       within 200 um (run record ``spare_placement``). Open: no rule puts a
+       spare flip-flop of each clock within reach of every cell; two more
+       groups at the register block would cover both clocks there, and
+       38 groups would take 6,136 um2, above the budget.
+   * - S7
+     - A used spare keeps its name and cell, so its group stays complete.
+       After a change has used a group, the coverage check still passes,
+       while the next unused spare flip-flop may be 360 to 383 um away.
+     - serious
+     - A group counts for reach only when it is complete and unused, with
+       every tied input on its own tie net, every tie net holding only its
+       tie cell and those loads, gate outputs open and Q feeding only a scan
+       data pin or ``scan_out`` (section 14.5). The check after a change
+       therefore shows the places that lost an unused spare.
+     - The coverage self-test on a copy with one spare input joined to a
+       functional net. On the base's final DEF 36 of 36 groups are complete
+       and unused.
+   * - S8
+     - Nothing checked that a change stays in the metal. Equivalence,
+       sign-off and the coverage check pass a database with a repair
+       buffer added, a driver resized or a fill cell moved, which needs new
+       base masks. No sign-off configuration was named for a change.
+     - serious
+     - A change gets its own configuration, whose frozen comparison starts
+       from release 1.4's final DEF and keeps every cell's name, master,
+       place and orientation besides the ports, pins, pin order and
+       outline, and the coverage check runs on the changed DEF. A change
+       may alter only Metal1 to Metal5 and Via1 to Via4 (section 14.8).
+     - No run: no change has been made, so the configuration does not
+       exist yet. Open.
+   * - S9
+     - Nothing checked the wiring of the base. A spare flip-flop on the
+       wrong clock passes the scan shift simulation, where both clocks run
+       at 40 ns, equivalence with ``scan_en`` low sees neither the spare
+       gates nor the flip-flop's clock, and the tie check of the repair
+       stage counts pins only, so two swapped loads pass. Each fault would
+       be fixed in the masks and show only when a change needs the spare.
+     - serious
+     - The coverage script checks the wiring on the final DEF against the
+       tables of section 14.2: tie nets and their loads, open outputs, and
+       each spare flip-flop's clock, reset and scan enable.
+     - The coverage self-test on copies with a spare flip-flop on the other
+       clock's tree and with a tie load moved to another tie net, and the
+       check passing on the base's final DEF.
+   * - S10
+     - A change cannot add cells, so hold must be fixed with spares. At the
+       fast corner a group's two inverters and buffer give about 0.15 to
+       0.2 ns together, against 0.24 ns or more for one
+       ``sg13g2_dlygate4sd3_1``, and release 1.1's change needed 22 hold
+       cells.
+     - serious
+     - None. A delay cell in every group would take 6,401 um2, above the
+       6,000 um2 budget, and one in place of the ``buf_4`` would leave the
+       group without a strong driver. Hold is fixed with the inverter pair
+       and the buffer, or with several groups, and this is stated as a limit
+       of the base (section 14.8).
+     - No run: documentation only.
+   * - S11
+     - The 22.56 um quoted as the free side of the sum register channel
+       matched neither one column of landing registers nor two, and where
+       both columns run side by side only a few um remain. The upper part of
+       the channel can be reached only from inside it, so without a group
+       there the stage fails.
+     - serious
+     - Derived from the built layout: the two columns run side by side only
+       from y 640 to 920 um, with 5.8 um of row free, and beside one column
+       22.6 um is free, which takes the 16.8 um group (section 14.4).
+     - The spare placement run: groups 20 at (199.9, 633.2) and 28 at
+       (182.2, 943.1) sit in the channel, and every sampled place is
+       reached.
+   * - S12
+     - Samples 3 um apart leave up to about 2.8 um beyond the last sample at
+       the end of a free span, and more if samples sit on row edges, so the
+       2 um margin between 198 and 200 um did not hold everywhere. Only the
+       final check would find the miss.
+     - minor
+     - Samples lie on row centres, 3 um apart and at the end of every free
+       span, and the coverage script measures the cells of the final DEF
+       (section 14.4).
+     - The coverage script on the final DEF: worst distance 194.4 um.
+   * - S13
+     - Only the tie cells were marked ``dont_touch``, and only before the
+       tie repair, so another stage could remove or resize a spare. The rule
+       that the groups get smaller did not fit the fixed 12-cell group of
+       section 14.2.
+     - minor
+     - The groups are placed fixed, and a repair that removed or resized a
+       spare fails the coverage and wiring check on the final DEF. The
+       shrink rule is what produced the 12-cell group, and the group as
+       built is fixed for release 1.4 (sections 14.6 and 14.7).
+     - The check on the final DEF: 36 of 36 groups complete and unused
+       after every stage. The spare map lists 432 cells.
+   * - S14
+     - The rules for a change left out the fanout limit on a spare
+       flip-flop's Q, the hold uncertainty of crossings, the missing set of
+       the spare flip-flop, antenna repair and routing over the SRAMs, and
+       no capacity was stated.
+     - minor
+     - Section 14.8 gives the rules and the capacity: 36 spare flip-flops,
+       34 on ``core_clk`` and 2 on ``axi_clk``, and one of each gate within
+       reach of every cell.
+     - No run: documentation only.
+   * - S15
+     - The integration notes lacked release 1.4's chain lengths and lockup
+       latches, the untestable faults of the spare gates, the layers a
+       change may alter, the clock of each spare flip-flop in the map and
+       the views renewed after a change. Section 9.3 still said that the
+       landing registers are the only cells placed by script.
+     - minor
+     - Section 7 of the Bourget-RDP integration notes gives each of these,
+       and section 9.3 names the spare groups.
+     - The chain figures from the base's scan chain listing: seven chains
+       of 541 flip-flops and one of 534, with 4 lockup latches. The rest is
+       documentation only.

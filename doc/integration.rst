@@ -272,3 +272,102 @@ still time and check its side again with the derivative's views:
 * antennas with the new abstract, whose antenna figures are new;
 * static IR drop and current density with the derivative's power;
 * test patterns, made again from the release 1.3 netlist.
+
+7. Release 1.4 (spare-cell base)
+================================
+
+Release 1.4 is release 1.3 implemented anew with groups of spare cells, so
+that a later fix can be made in the metal masks alone. It has the function,
+clocks, constraints and limits of release 1.3 (Bourget-RDP specification,
+section 14). ``make spare-views`` writes its views into
+``build/spare/views`` under the names of section 2, from the base's build,
+and ``make spare-map`` writes the spare map ``rdp_spare_map.txt`` beside
+them from the final database. The table below gives what changes for the
+top between the views of releases 1.3 and 1.4.
+
+========================  ====================================================
+View or rule              Release 1.4 against release 1.3
+========================  ====================================================
+Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
+                          die as releases 1.1 and 1.3, so the block drops
+                          into the same slot
+``rdp.lef``               the same footprint, pins and pin order, with
+                          obstructions from the new layout
+``rdp.v``, ``rdp_pg.v``   release 1.3's synthesized netlist, placed and routed
+                          anew with 36 spare groups of 12 cells (432 cells).
+                          Every spare instance and net is named
+                          ``spare_<n>_...``, where n is the group, every
+                          spare gate output is unconnected, and the spare
+                          inputs are tied low by the groups' own
+                          ``sg13g2_tielo`` cells
+``rdp.gds``               a new layout inside the same outline
+Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` with the
+                          same port arcs, made as in section 2, with values
+                          from the new layout
+Power                     at most 51.0 mW on the workload at the typical
+                          corner, as for release 1.3. The spare flip-flops
+                          take 0.217 mW and the clock network 0.50 mW more
+                          than in release 1.3 (run record
+                          ``spare_clock_tree``). The run record of release
+                          1.4 gives the block's power.
+``rdp_*.spef``            extraction of the new layout
+SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
+                          1.3's content
+Clock insertion           new, and included in the timing models' output
+                          delays. The mean register latency at the slow
+                          corner is about 0.1 ns longer than in release 1.3
+                          on both clocks (run record ``spare_clock_tree``).
+Port timing, resets       unchanged
+Scan chains               the same eight chains and ports, balanced and
+                          stitched anew with the 36 spare flip-flops: seven
+                          chains of 541 flip-flops and one of 534, with 4
+                          lockup latches (the base's scan chain listing).
+                          Test patterns must be generated from the 1.4
+                          netlist.
+Test coverage             the stuck-at faults of the spare gates cannot be
+                          tested, because their inputs are tied and their
+                          outputs open, and are listed as untestable. The
+                          spare flip-flops are tested by scan shift.
+Software                  unchanged. No register tells release 1.4 from
+                          release 1.3.
+========================  ====================================================
+
+The drop-in covers the footprint, the pins and the constraints. As for
+release 1.3, the top must still time and check its side again with the new
+views (section 6).
+
+The spares are not part of the function. The top's lint must accept the
+unconnected spare outputs, the tie cells and the spare flip-flops whose Q
+feeds only the scan chain. A top-level equivalence check must accept the
+spare flip-flops as registers without a counterpart in the RTL, which with
+``scan_en`` held low drive no compared point.
+
+The spare map lists every spare cell, one line each, in the columns below.
+Places are the lower-left corners in um.
+
+============  ============================================================
+Column        Contents
+============  ============================================================
+group         the group's number n
+instance      ``spare_<n>_<name>``
+cell          the kit cell
+x_um, y_um    lower-left corner of the cell
+orient        orientation of the cell
+wiring        for a flip-flop its clock (``core_clk`` or ``axi_clk``),
+              reset source, scan-enable source and scan-out net, and for a
+              tie cell its net
+============  ============================================================
+
+The base holds 36 spare flip-flops, 34 on ``core_clk`` and 2 on
+``axi_clk``. A metal-only change at the top picks the spares from the map by
+name and place, within reach of the logic that it changes, and takes a
+flip-flop whose clock and reset in the map are those the function needs.
+The change may cut spare inputs from their tie nets, connect spare outputs
+and rewire a flip-flop's D and Q, and must add, move, remove or resize no
+cell (Bourget-RDP specification, section 14.8). It may alter Metal1 to
+Metal5 and Via1 to Via4 only. TopVia1 and TopMetal1, which carry the supply
+grid, stay as they are, and TopMetal2 stays free for the top.
+
+After a change the block's views are written again from the changed
+database, new Liberty models, netlists and SPEF among them, and the top
+checks its side with them as for any new release of the block.

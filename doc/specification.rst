@@ -804,8 +804,9 @@ two rows beyond the macro's halo, before global placement and fixed there.
 The pins are 11.24 um apart and a scan flip-flop is 16.8 um wide, so the
 registers of even and odd bits take alternate rows. These 452 registers (384
 of the sample pairs, 68 of the sum buffers) are the only cells that the
-flow places by script. Every other unit is placed by the timing-driven
-placer without fences.
+flow places by script, except that release 1.4 also places its spare
+groups by script (section 14.4). Every other unit is placed by the
+timing-driven placer without fences.
 
 The table below gives where the units were placed, measured on the
 detailed-placement DEF of the layout that was signed off (run record
@@ -2214,4 +2215,414 @@ release 1.1's (section 12.4).
 Release 1.3 is signed off when one whole sign-off from a clean checkout
 gives a pass on all four configurations (``rdp``, ``rdp_detect``,
 ``rdp_160`` and ``rdp_lp``) and the project's own checks pass on all four
+layouts.
+
+14. Spare cells (release 1.4)
+=============================
+
+14.1 Release
+------------
+
+Release 1.4 is release 1.3 implemented anew with spare cells, so that a
+later fix of the function can be made in the metal masks alone, without new
+masks for the base layers. It has release 1.3's function, RTL, testbench,
+ports, pins, pin order and outline of 2,200 x 1,120 um, the clocks,
+uncertainties and port budgets of sections 4 and 8.1, and the power goal of
+at most 51.0 mW on the workload (section 13.1). The top places it in
+release 1.1's slot with the same constraints.
+
+The base is built from release 1.3's synthesized netlist to GDS with
+release 1.3's stages and settings, in a build folder of its own, and adds
+one stage that places the spare cells. Its functional and shift constraints
+are copies whose content make holds equal to release 1.3's, and its design
+file is release 1.3's. Before the first stage make checks the digests of
+release 1.3's synthesized netlist and final DEF, and those of releases 1.0
+to 1.2 as for release 1.3. Releases 1.0 to 1.3 do not change. The base is
+signed off under its own configuration, ``rdp_spare``.
+
+A spare cell is kept for later changes and is not part of the function.
+Until a change uses it, every spare is inert (section 14.3).
+
+14.2 Groups
+-----------
+
+The spares are placed in groups. A group is a compact cluster of 12 cells on
+three adjacent rows, 16.8 x 11.34 um, so that one group can build a small
+function with short wires. The group is narrow enough to sit beside one
+column of landing registers in the sum register channel (section 14.4). The
+table below gives the cells of group n and their rows, from the lowest.
+
+==========================================  ====================  ======  ===============
+Instance                                    Cell                  Row     Tied inputs
+==========================================  ====================  ======  ===============
+``spare_<n>_flop_0``                        ``sg13g2_sdfrbpq_1``  lower   D
+``spare_<n>_mux_0``                         ``sg13g2_mux2_1``     middle  A0, A1, S
+``spare_<n>_buf_0``                         ``sg13g2_buf_4``      middle  A
+``spare_<n>_aoi_0``                         ``sg13g2_a21oi_1``    middle  A1, A2, B1
+``spare_<n>_oai_0``                         ``sg13g2_o21ai_1``    middle  A1, A2, B1
+``spare_<n>_nand_0``                        ``sg13g2_nand2_1``    middle  A, B
+``spare_<n>_nor_0``                         ``sg13g2_nor2_1``     upper   A, B
+``spare_<n>_inv_0``, ``spare_<n>_inv_1``    ``sg13g2_inv_1``      upper   A of each
+``spare_<n>_tie_0`` to ``spare_<n>_tie_2``  ``sg13g2_tielo``      upper   none
+==========================================  ====================  ======  ===============
+
+Every logic input of a group, 17 in all, is tied low by one of the group's
+own three tie cells, and no gate output is connected. The table below gives
+the tie nets. No tie drives more than 8 inputs, the fanout limit of every
+net (section 11.6).
+
+=======================  =====================  ===============================================
+Net                      Driver                 Loads
+=======================  =====================  ===============================================
+``spare_<n>_low_0``      ``spare_<n>_tie_0``    ``flop_0/D``, ``inv_0/A``, ``inv_1/A``,
+                                                ``buf_0/A``, ``nand_0/A``, ``nand_0/B``
+``spare_<n>_low_1``      ``spare_<n>_tie_1``    ``nor_0/A``, ``nor_0/B``, ``mux_0/A0``,
+                                                ``mux_0/A1``, ``mux_0/S``, ``aoi_0/A1``
+``spare_<n>_low_2``      ``spare_<n>_tie_2``    ``aoi_0/A2``, ``aoi_0/B1``, ``oai_0/A1``,
+                                                ``oai_0/A2``, ``oai_0/B1``
+=======================  =====================  ===============================================
+
+The spare flip-flop is the design's scan flip-flop, wired as the scan swap
+wires every other. It takes the clock and reset of the place where its
+group sits, so that a change that uses it rewires only D and Q. The table
+below gives its pins.
+
+===========  ==================================================================
+Pin          Connection
+===========  ==================================================================
+``CLK``      the ``core_clk`` port net, ungated, or the ``axi_clk`` port net
+             where the group's centre lies inside the register block region
+             (x 20 to 180 um, y 140 to 480 um, section 9.3) widened by 40 um
+             on every side
+``RESET_B``  the synchronized reset of that clock's domain, the output of
+             ``u_core_reset.u_bypass`` or ``u_axi_reset.u_bypass``, which
+             ``test_mode`` routes around the synchronizer in ``shift``
+``SCE``      ``scan_en``
+``SCD``      the previous link of its chain, or the chain's ``scan_in`` port
+``D``        ``spare_<n>_low_0``
+``Q``        ``spare_<n>_flop_q``, which feeds only the next link's ``SCD``,
+             or ``scan_out`` where the flip-flop ends a chain, directly or
+             through hold buffers
+===========  ==================================================================
+
+The register block's flip-flops are on ``axi_clk``, so a spare in or beside
+it takes that clock. In the base 34 spare flip-flops are on ``core_clk`` and
+2 on ``axi_clk``. Since the clock is taken from the port net, the clock tree
+adds the spare flip-flop at leaf level like any other sink. The spare stage
+first loops Q to the flip-flop's own ``SCD``, as the scan swap does for
+every flip-flop, and the stitching stage then takes it into a chain by
+location. Every flip-flop therefore stays on one of the eight balanced
+chains of section 7, and scan shift tests the spares too. In the base the
+chains hold seven of 541 flip-flops and one of 534, with 4 lockup latches.
+
+Every spare instance and net begins with ``spare_<n>_``, where n is the
+group's number, counted from 0 in decimal without padding. Scripts, checks
+and a later change find the spares by these names.
+
+14.3 Inert spares
+-----------------
+
+In ``func`` ``scan_en`` is held low (section 7), so a spare flip-flop loads
+its D, which is tied low, at every edge of its clock and holds 0 from its
+first edge or its domain's reset on. Its Q reaches only the scan data pin of
+the next link, which that flip-flop reads only while ``scan_en`` is high, or
+``scan_out``, which carries no function in ``func``. A spare gate has every
+input tied low and its output open, so it never switches and draws leakage
+only. In ``shift`` the spare flip-flop is a link of its chain and shifts like
+every other, while the gates stay constant. In neither mode can a spare
+change a port, a register of the function or a gated clock.
+
+The spares cost leakage and the clock power of the spare flip-flops, which
+sit on the ungated clocks. The 36 spare flip-flops take 0.217 mW themselves,
+with a clock edge at every cycle and no change at D. The clock network takes
+0.50 mW more than in release 1.3, more than their share of the leaf buffers,
+because 11 of them have no other flip-flop within 50 um and the tree reaches
+them through its upper levels. The table below compares the clock trees (run
+record ``spare_clock_tree``).
+
+===========================  ===========  ===========
+Clock tree                   Release 1.3  Release 1.4
+===========================  ===========  ===========
+Clock buffers                847          868
+Routed clock wire (mm)       134.8        140.2
+Clock sinks                  4,297        4,333
+===========================  ===========  ===========
+
+The run record of release 1.4 gives the base's power on the workload.
+
+14.4 Grid and placement
+-----------------------
+
+The groups are placed by a stage inside global placement. It runs after the
+452 landing registers have been placed at their SRAM pins and fixed
+(section 9.3) and before the placer starts, so that the placer places the
+design around the groups and the scan, clock and reset nets reach them in
+the ordinary stages. The stage runs only in the base's build, through a
+parameter that the released builds do not set.
+
+The free rows are the rows less the macros and their halos, which are
+placement blockages. Within them every placed instance is taken, and so are
+the landing rows, which are the box of each SRAM's landing registers widened
+by one row above and below and by two sites on each side. Groups are kept off
+the landing rows because the SRAM read path needs the landing registers at
+the pins (section 8.3). Cell places are sampled on the centre line of every
+free row, 3 um apart and at the end of every free span. The landing rows are
+sampled too, since the landing registers must be reached like every other
+cell.
+
+The grid has points 360 um apart in a row and rows 203 um apart, with
+alternate rows shifted by 180 um. A staggered grid with points 400 um and
+rows 200 um apart is the cheapest for the reach of section 14.5 on paper,
+because its Manhattan diamonds of radius 200 um tile the plane exactly. It
+leaves no room for a group to sit off its point, and every group does,
+because a group's centre can only lie on the row and site grid and points
+near halos and landing registers move. The chosen grid has a covering radius
+of 191.5 um, which leaves room for that offset.
+
+The grid's origin is chosen among x offsets in steps of 45 um and y offsets
+in steps of 40.6 um (a fifth of the 203 um row pitch), as the one that needs
+the fewest groups, judged on cell places 24 um apart. The groups are then
+planned on the places 3 um apart, as follows:
+
+- each grid point on the free rows gets a group in the nearest free place
+  of three rows,
+- points that fall on a macro, a halo or outside the core are dropped,
+- places still out of reach are covered from the west. Each added group
+  reaches the westernmost open place and as many other open places as it
+  can, which puts groups in the read channel between the sample SRAM rows,
+  in the east corridor and in the sum register channel,
+- groups that the others make needless are taken out, the last placed
+  first.
+
+A place counts as reached within 198 um of a group's centre, which leaves
+2 um for the spacing of the samples. The check of section 14.5 then measures
+the cells themselves on the final DEF. The stage fails if a place stays out
+of reach or if the groups take more than the spare budget of section 14.6.
+The groups are placed fixed, so global and detailed placement and the
+repairs place the design around them.
+
+The sum register channel needs groups of its own, because its upper part can
+be reached only from inside it. It has 40 um of free row between the halos
+of ``SUM_A`` and ``SUM_B``, and each macro's landing registers stand in one
+column at its pins. The column of ``SUM_A`` runs alone from y 480 to 640 um,
+the two columns run side by side from y 640 to 920 um, and the column of
+``SUM_B`` runs alone from y 920 to 1,100 um. Beside both columns only 5.8 um
+of row is free. Beside one column 22.6 um is free, which takes the 16.8 um
+group. Were the channel too narrow for a group, the stage would fail on the
+places left out of reach.
+
+The table below gives what the stage placed in the base (run record
+``spare_placement``).
+
+=========================================  ==========================================
+Figure                                     Base
+=========================================  ==========================================
+Grid origin                                the core's lower-left corner
+Places sampled                             130,507, every one reached within 198 um
+Groups at grid points                      28
+Groups for places out of their reach       8 (five in the read channel, one in the
+                                           sum register channel, two in the east
+                                           corridor)
+Points dropped                             27
+Groups in the sum register channel         group 20 at (199.9, 633.2) beside the
+                                           column of ``SUM_A``, group 28 at
+                                           (182.2, 943.1) beside that of ``SUM_B``
+=========================================  ==========================================
+
+14.5 Coverage
+-------------
+
+The centre of every standard cell but fill (``sg13g2_fill_*``) must lie
+within 200 um, Manhattan, of the centre of a complete and unused group. A
+group's centre is the centre of the bounding box of its 12 instances. The
+rule holds for every cell of the design, the spares and the landing
+registers included, so that a change anywhere in the block finds a group
+within reach.
+
+A group is complete when all 12 instances of section 14.2 are present with
+their cells. It is unused while its wiring is that of section 14.2:
+
+- every tied input is on its own tie net, as the table of tie nets gives,
+  and every tie net holds only its tie cell and those loads,
+- every gate output is open,
+- the flip-flop's Q is on ``spare_<n>_flop_q`` and feeds only a scan data
+  pin or ``scan_out``, directly or through hold buffers.
+
+In the base every group must be complete and unused, and every spare
+flip-flop must have the clock, reset and scan enable that the pin table of
+section 14.2 gives for its place. After a change a used group no longer
+counts, so the check shows the places that have lost an unused spare within
+reach.
+
+The check also reports, for each clock, how many functional flip-flops have
+no spare flip-flop of their own clock within 200 um. That figure is reported
+and not bounded. On the base's final DEF it is 262 of 4,130 ``core_clk``
+flip-flops (worst 375.1 um, near the register block, whose two groups are on
+``axi_clk``) and 2 of 155 ``axi_clk`` flip-flops (worst 203.8 um), run record
+``spare_placement``.
+Section 14.8 gives what a change does where it needs a flip-flop of the
+other clock.
+
+The table below gives the coverage on the base's final DEF (run record
+``spare_placement``).
+
+========================================  ================================
+Figure                                    Base
+========================================  ================================
+Cells checked, fill left out              33,975
+Cells beyond 200 um                       0
+Worst distance to a group                 194.4 um (``load_slew14563``)
+Groups complete and unused                36 of 36
+========================================  ================================
+
+14.6 Area and utilization
+-------------------------
+
+The project's layout check holds every release to 52 +/- 1.0% utilization
+(standard cells and SRAMs over the core, on the detailed-placement DEF), and
+it is not widened for the base. The spares must therefore fit into the room
+that release 1.3 leaves below 53.0%, with margin for the repairs. Where they
+did not fit, the groups were made smaller, not the margin.
+
+The group was first planned with 15 cells of 190.5 um2, with an XOR gate and
+a second NAND and NOR gate beside the cells of section 14.2. A trial run of
+the spare stage on release 1.3's scan-swapped database needed 36 groups on
+the grid of section 14.4 to reach every free row place, and 40 at best on a
+grid with points 400 um and rows 190 um apart. 36 groups of 15 cells would
+take 6,858 um2, above the budget, so the XOR gate and the second NAND and
+NOR gate were dropped. The group of section 14.2 is fixed for release 1.4,
+and the base's own placement also needed 36 groups. The table below gives
+the budget, with release 1.3 as placed in a clean release build and the
+base as placed (run record ``spare_placement``).
+
+===============================================  ==========  ===========
+Item                                             um2         Utilization
+===============================================  ==========  ===========
+Release 1.3, placed                                          52.62%
+Room below 53.0% on the core of section 9.2      8,880
+Spare budget                                     6,000
+Spares, 36 groups of 161.48 um2 (432 cells)      5,813.3     +0.25
+Base, expected after placement                               52.87%
+Base, placed, by the project's layout check                  52.86%
+===============================================  ==========  ===========
+
+14.7 Ties through the repairs
+-----------------------------
+
+The repair stage after the clock tree takes the buffer trees off constant
+nets and then repairs the fanout of the tie cells, which would give every
+tied input a tie cell of its own on a net without the spare name. A
+parameter that only the base sets keeps the spare tie cells and their nets.
+The tree removal passes them by, and they are marked ``dont_touch`` before
+the tie repair and checked afterwards. Each kept tie cell must still drive
+its own net with the same number of pins, or the stage fails.
+
+Only the tie cells are kept in this way. The other spares are placed fixed,
+and a stage that removed or resized one would fail the check of section 14.5
+on the final DEF. In the base the spare map written from the final
+database lists 432 spare cells in 36 groups, with three tie cells in each.
+
+14.8 Metal-only changes
+-----------------------
+
+A later change of the function is made in the metal and via layers alone.
+It may alter Metal1 to Metal5 and Via1 to Via4. The base layers, Cont
+included, stay as they are, and so do TopVia1 and TopMetal1, which carry the
+supply grid, and TopMetal2, which is left to the top (section 9.5). A change
+may use:
+
+- a spare gate. The inputs that the change uses are cut from their tie net
+  and joined to the function's nets, and the output is connected. Inputs
+  that the change does not use stay tied low, so a constant high can be
+  taken from a spare inverter whose input stays tied,
+- the spare flip-flop, by rewiring D and Q. D is cut from
+  ``spare_<n>_low_0`` and joined to the new function, and the loads that the
+  change needs are added to ``spare_<n>_flop_q``, which keeps its link to
+  the chain. The flip-flop runs on the clock of its group and is cleared by
+  that domain's reset (section 14.2),
+- routing in Metal1 to Metal5, as for every signal.
+
+A change must keep the base layers. No cell is added, moved, removed or
+resized, and the fill cells stay. A used flip-flop keeps its clock (except
+as below), reset, scan enable and scan data wiring, and the order of every
+scan chain is kept. A used spare keeps its name, and the spare map
+of the released base and the names of section 14.2 are the reference for
+the cells and their places.
+
+A change must also keep to the following rules, which follow from the
+limits and from the cells of a group:
+
+- a spare flip-flop's Q takes at most 7 loads besides its scan link, within
+  the fanout limit of 8, and a net already at the limit takes a new load
+  only through the group's ``buf_4``,
+- a new path between the clocks must meet hold with the 0.25 ns uncertainty
+  of the crossings (section 4),
+- the spare flip-flop has a reset and no set, so a register that resets to
+  1 takes the group's inverters on D and Q,
+- an antenna violation can be repaired only by a layer jump, since no diode
+  can be added,
+- over an SRAM only Metal5 is free for the change's routes.
+
+A change cannot add a delay cell, so hold is fixed with the group's inverter
+pair and buffer, which give about 0.05 to 0.1 ns each at the fast corner, or
+with the cells of several groups. This is a limit of the base. A
+``sg13g2_dlygate4sd3_1`` in every group would have taken 6,401 um2, above
+the 6,000 um2 budget of section 14.6, and one in place of the ``buf_4``
+would leave the group without a strong driver.
+
+The base holds 36 spare flip-flops, 34 on ``core_clk`` and 2 on
+``axi_clk``, and every cell has at least one group, with one of each spare
+gate, within 200 um. A change that needs more draws on groups farther away.
+A function that needs a flip-flop of the other clock where none is within
+reach takes a farther spare flip-flop of that clock, or a spare flip-flop in
+reach whose clock and reset pins are rewired to the other clock's tree and
+reset nets. That is a metal change and allowed, but the flip-flop then
+joins the other tree at that point, with its skew. No rule of the base puts a spare flip-flop of each
+clock within reach of every cell, and this stays open.
+
+A change is signed off under a configuration of its own, with the limits
+of ``rdp_spare``. Its frozen comparison starts from release 1.4's final DEF
+and keeps the placement, that is every cell's name, master, place and
+orientation, besides the ports, pins, pin order and outline. The equivalence
+check, that sign-off and the check of section 14.5 are run on the changed
+database. No change has been made, so this configuration does not exist yet
+and no run covers it.
+
+14.9 Verification and sign-off
+------------------------------
+
+The base is verified as follows:
+
+- a script of the project checks the coverage rule and the wiring of every
+  group (section 14.5) on the final DEF, and in CI on the placed DEF. On the
+  base it fails on an incomplete or used group, on a spare flip-flop with
+  another clock, reset or scan enable than its place gives, on a DEF without
+  groups and on a DEF that it cannot read. Its self-test must see it fail on copies
+  of the DEF with one interior group removed, with one cell of a group
+  removed, with a spare input joined to a functional net, with a spare
+  flip-flop moved to the other clock's tree, with a tie load moved to
+  another tie net, and cut short. In the base the copy without interior
+  group 17 leaves 3,086 cells beyond 200 um (run record
+  ``spare_placement``),
+- a script writes the spare map from the final database with the views, a
+  line for each spare cell with its place and wiring, the clock of each
+  flip-flop included (Bourget-RDP integration notes, section 7),
+- the scan shift simulation runs through every chain, the spare flip-flops
+  included,
+- the equivalence tool proves the placed and the final netlists equal to
+  release 1.3's RTL. It holds ``scan_en`` low, under which the spares reach
+  no compared point (section 14.3).
+
+The sign-off configuration ``rdp_spare`` holds release 1.3's limits, which
+are release 1.1's with the frozen outline and the power goal of section
+14.1, and times ``func`` and ``shift`` at the slow, typical and fast
+corners. Its frozen comparison with release 1.3's final layout keeps the
+ports, pins, pin order and outline. Its design file is release 1.3's, whose
+bench part make holds equal to release 1.1's. Where a check of sign-off
+lists cells by name, the spares are listed with the reason of section 14.3,
+and no listing names a cell of the function.
+
+Release 1.4 is signed off when one whole sign-off from a clean checkout gives
+a pass on all five configurations (``rdp``, ``rdp_detect``, ``rdp_160``,
+``rdp_lp`` and ``rdp_spare``) and the project's own checks pass on all five
 layouts.

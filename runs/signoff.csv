@@ -63,3 +63,19 @@ rdp_lp,setup_slack_ns,0.849103
 rdp_lp,synth_cells,26769
 rdp_lp,timed_endpoints,25350
 rdp_lp,wire_length_um,2.14823e+06
+rdp_spare,bench_dwell_cycles,16967
+rdp_spare,bench_lags,8
+rdp_spare,cell_area_um2,564362
+rdp_spare,core_area_um2,2.32645e+06
+rdp_spare,die_area_um2,2.464e+06
+rdp_spare,dwell_overhead_cycles,583
+rdp_spare,excepted_endpoints,2666
+rdp_spare,exceptions,6
+rdp_spare,hold_slack_ns,0.06397
+rdp_spare,max_delays_ns,21.375
+rdp_spare,period_ns,7.5
+rdp_spare,power_mw,47.3298
+rdp_spare,setup_slack_ns,0.434624
+rdp_spare,synth_cells,26769
+rdp_spare,timed_endpoints,25530
+rdp_spare,wire_length_um,2.22064e+06
