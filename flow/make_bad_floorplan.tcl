@@ -48,7 +48,9 @@ switch $::env(FAULT) {
     }
     cell_in_halo {
         # One flip-flop moves into the read channel's keep-out under row 1.
+        # Fixed cells, such as spare flip-flops, cannot be moved.
         foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
             if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
                 set row_one 0
                 foreach macro [$block getInsts] {

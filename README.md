@@ -6,8 +6,10 @@ was sent, forms the 16 segment sums of each of 256 range lags, combines them
 under eight Doppler hypotheses and streams out the strongest hypothesis of
 each range bin. The block is one flat level, `rdp`, in IHP SG13G2, with eight
 SRAM macros and 8 parallel lags, closed at 7.5 ns on `core_clk` at the slow
-corner, as a 160 MHz grade at 6.25 ns, and as a low-power derivative with
-register groups behind clock gates of their own. The Bourget-RDP specification,
+corner, as a 160 MHz grade at 6.25 ns, as a low-power derivative with
+register groups behind clock gates of their own, and as the derivative's
+spare-cell base, whose spare groups allow a later fix in the metal layers
+alone. The Bourget-RDP specification,
 the Bourget-RDP interface (ports and registers), the integration notes and
 the review table of the plan are in `doc/`.
 
@@ -242,7 +244,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild the four releases, whole sign-off of each, own checks on each
+    make signoff        # rebuild the five releases, whole sign-off of each, own checks on each
     make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
     make eco-views      # release 1.1 views in build/eco/detect/views
     make eco-report     # the ECO's new leaves, sink latency and new paths
@@ -253,8 +255,12 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make lp-views       # release 1.3 views in build/lp/views
     make lp-lockstep    # release 1.1's RTL beside the derivative on every run of the bench
     make lp-gates       # the derivative's gate checker on three runs and the four-state run
+    make spare-route    # release 1.4: the spare-cell base from release 1.3's netlist to GDS in build/spare
+    make spare-views    # release 1.4 views in build/spare/views
+    make spare-map      # the spare map, rdp_spare_map.txt, beside the release 1.4 views
+    make spare-coverage # reach of the spare groups and their wiring on the base's final DEF
     make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
-    make release        # from a clean checkout: the four releases, release bars, own checks
+    make release        # from a clean checkout: the five releases, release bars, own checks
 
 ## Test command
 
@@ -273,18 +279,27 @@ DEF. For the 160 MHz grade it runs the groups lock, design and bench of
 the digest checks of releases 1.0 and 1.1, the self-test of the grade's
 make checks, the equivalence of its placed netlist, the floorplan check and
 `signoff run --early`. For the low-power derivative it runs the groups
-lock, design, bench and coverage of `signoff/rdp_lp.toml`, its mutants
-counted with the design's bench alone from `signoff/rdp_lp_bench.toml`, as
-a release counts them, the lockstep of release 1.1's RTL beside the
-derivative on every run of the bench and the gate checker, each with its
-self-test, the derivative's flow through detailed placement after the digest
-checks, the self-test of its make checks, the equivalence of its placed
-netlist, the floorplan check and `signoff run --early`. `.ci/run` calls it.
+lock, design, bench and coverage of `signoff/rdp_lp.toml`, the lockstep of
+release 1.1's RTL beside the derivative on every run of the bench and the
+gate checker, each with its self-test, the derivative's flow through
+detailed placement after the digest checks, the self-test of its make
+checks, the equivalence of its placed netlist, the floorplan check and
+`signoff run --early`. For the spare-cell base it runs the groups lock and
+design of `signoff/rdp_spare.toml`, release 1.3 routed and checked against
+the digests of its synthesized netlist and final DEF, the base's flow
+through detailed placement with the spare step, the self-test of its make
+checks, the equivalence of its placed netlist, the floorplan and scan check
+with the spare flip-flops on the chains, the spare coverage and wiring check
+on the placed DEF with its self-test, and `signoff run --early`. `.ci/run`
+calls it.
 
-The coverage and mutant runs of releases 1.0 and 1.1 moved out of CI with
-release 1.3, to keep CI near 20 minutes: their RTL, bench and patch are
+The derivative's mutant run (`make check-mutants-lp`, the design's bench
+alone) moved out of CI with release 1.4, to keep CI near 20 minutes, and
+runs in `make signoff` and `make release`; the derivative's RTL and bench
+did not change. The coverage and mutant runs of releases 1.0 and 1.1 moved
+out of CI with release 1.3, for the same reason: their RTL, bench and patch are
 held by the lock, and `make signoff` and `make release` run every check on
-all four configurations. The grade has no RTL change of its own, so
+all five configurations. The grade has no RTL change of its own, so
 release 1.1's runs cover its RTL and bench.
 
 ## Layout of the repository
@@ -295,12 +310,13 @@ release 1.1's runs cover its RTL and bench.
 | `tb/` | self-checking testbench with its own reference, scan and four-state benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
-| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade and of the low-power derivative |
-| `flow/` | layout stages, ECO stages, pin order, floorplan and scan check |
-| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep |
+| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative and of the spare-cell base |
+| `flow/` | layout stages, ECO stages, the spare step and spare map, pin order, floorplan and scan check |
+| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep; the spare coverage and wiring check and the spare groups' picture |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
 | `grade/` | the 160 MHz grade's design file and the digests of release 1.1's final layout and netlist |
 | `lp/` | the low-power derivative's power patch, design file, gate checker and lockstep bench, and the digests of release 1.2's final layout and netlist |
+| `spare/` | the digests of release 1.3's synthesized netlist and final layout, which the spare-cell base starts from |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
