@@ -55,3 +55,9 @@ lp_signoff,2026-12-24,fe9f3c4,final,8,33591,,559178,0.849,0.000,0.077,40,0,SIGNO
 release_1_3,2026-12-24,26f132e,final,8,33591,,559178,0.849,0.000,0.076,40,0,make release from a clean checkout in 45 min 23 s; SIGNOFF PASS rdp (30) rdp_detect (31) rdp_160 (31) rdp_lp (31) at the release bars; own checks on the four layouts; four sets of views read back; 46.49 mW; lag loop +0.940 SRAM read +1.676
 ci_1_3,2026-12-24,26f132e,placement,8,,,,,,,,,.ci/run in a clean clone: check 14 passed 0 failed in 24 min 54 s beside the release run; derivative mutants 29 of 30 and 16 of 20 with the design's bench
 ci_1_3_alone,2026-12-24,0bfdcc2,placement,8,,,,,,,,,.ci/run in a clean clone alone on the machine: check 14 passed 0 failed in 20 min 4 s
+spare_trials,2026-12-24,60a0b90,global_place,8,,,,,,,,,spare step trials on release 1.3's scan-swapped database (uncommitted): 15-cell groups 400 x 200 um grid 57 groups and 1408 places out of reach; best 15-cell three-row 40 groups 7621 um2; 12-cell 38 groups 6136 um2; all over the 6000 um2 budget
+spare_placement,2026-12-24,e159b03,detail_place,8,,,528974,,,,,,36 groups of 12 cells 5813 um2 on a 360 x 203 um grid; placed utilization 52.86% (release 1.3 52.62%); worst reach 193.4 um placed 194.4 um final; 0 cells beyond 200 um
+spare_clock_tree,2026-12-24,e159b03,final,8,,,,,,,,,49 gates 868 buffers 140.2 mm clock wire 4333 sinks (release 1.3 847 buffers 134.8 mm 4297 sinks); clock network 8.66 mW against 8.15
+spare_signoff,2026-12-24,e159b03,final,8,33974,,564362,0.435,0.000,0.064,,0,SIGNOFF PASS rdp_spare 30 passed with --record; 47.33 mW; core_clk +0.435 axi_clk +0.763 slow; 24 min 58 s; no ECO stage
+release_1_4,2026-12-24,fc85061,final,8,33974,,564362,0.435,0.000,0.064,,0,make release from a clean checkout in 63 min 16 s; SIGNOFF PASS rdp (30) rdp_detect (31) rdp_160 (31) rdp_lp (31) rdp_spare (31) at the release bars; own checks and spare coverage on the five layouts; five sets of views read back; 47.33 mW; 36 spare groups 5813 um2; lag loop +0.619 SRAM read +1.714
+ci_1_4,2026-12-24,fc85061,placement,8,,,,,,,,,.ci/run in a clean clone: check 16 passed 0 failed in 25 min 15 s beside the release run

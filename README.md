@@ -26,8 +26,20 @@ grade and low-power derivative, on the same floorplan, in
 
 ## Status
 
-The block has four signed-off releases. Each is named by its commit; the
+The block has five signed-off releases. Each is named by its commit; the
 repository carries no release tags.
+
+- **Release 1.4**, commit fc85061, is the spare-cell base of release 1.3,
+  the database for tape-out: release 1.3's function, RTL, bench, ports,
+  pins, pin order, outline, clocks, constraints and power goal,
+  implemented anew from release 1.3's synthesized netlist in
+  `build/spare` with 36 spare groups of 12 cells (432 cells, 5,813 um2),
+  so that a later fix can be made in the metal layers alone. Every cell
+  lies within 200 um of a complete, unused group, and a spare map is
+  written with the views. It is signed off as `signoff/rdp_spare.toml`
+  (specification, section 14; integration notes, section 7; run records
+  `spare_placement`, `spare_clock_tree`, `spare_closure` and
+  `release_1_4`).
 
 - **Release 1.3**, commit 26f132e, is the low-power derivative of release
   1.1: the same function, ports, pins, pin order, outline, clocks and
@@ -55,6 +67,15 @@ repository carries no release tags.
   removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
+
+`make release` from a clean checkout of fc85061 rebuilt releases 1.0 to
+1.2 and checked them against their digests, rebuilt release 1.3 and
+checked its synthesized netlist and final DEF against the digests in
+`spare/`, built the spare-cell base, and gave SIGNOFF PASS at the release
+bars on the five configurations (`rdp` 30 passed, `rdp_detect` 31,
+`rdp_160` 31, `rdp_lp` 31, `rdp_spare` 31), with the project's own checks
+on the five layouts and the five sets of views read back, in 63 min 16 s
+(run record `release_1_4`).
 
 `make release` from a clean checkout of 26f132e rebuilt releases 1.0, 1.1
 and 1.2, checked their final layouts and netlists against the recorded
@@ -89,6 +110,31 @@ corner, runs from `scan_in[1]` to the scan data pin of
 `u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
 there. The worst functional register-port path is given beside it in each
 table.
+
+### Release 1.4
+
+Sign-off figures are from the release run `release_1_4`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | `release_1_4` |
+| Power, workload | at most 51.0 mW | 47.33 mW: clock network 8.66, sequential 19.21, combinational 12.60, SRAMs 6.87 mW (release 1.3: 46.49 mW) | `release_1_4`, `spare_clock_tree` |
+| Spare groups | every cell within 200 um of a complete group; at most 6,000 um2 | 36 groups of 12 cells, 5,813 um2; 0 of 33,975 cells beyond 200 um, worst 194.4 um; 36 of 36 groups complete and unused | `release_1_4`, `spare_placement` |
+| Utilization, placed | 52% +/- 1.0 | 52.86% (release 1.3: 52.62%) | `release_1_4`, `spare_placement` |
+| Slot of releases 1.1 and 1.3 | same ports, pins, pin order, outline | frozen table against release 1.3: 0 changes; abstract against release 1.3: 289 pins and 346 shapes equal | `release_1_4` |
+| Equivalence | placed and final netlists equal to the RTL | EQUIVALENT (final in the release run, placed in CI) | `release_1_4` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.435, typical +1.891, fast +2.476 ns, TNS 0 | `release_1_4`, `spare_closure` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.763, typical +1.497, fast +1.935 ns, TNS 0 | `release_1_4` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.064, `axi_clk` +0.073 ns (fast), TNS 0 | `release_1_4` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.919, typical +13.002, fast +14.223 ns, TNS 0 | `release_1_4` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.757, typical +14.161, fast +14.985 ns, TNS 0 | `release_1_4` |
+| Clock tree | spare flip-flops at leaf level | 49 gates, 868 buffers, 140.2 mm of clock wire (release 1.3: 847, 134.8 mm) | `spare_clock_tree` |
+| Dwell overhead | at most 700 cycles | 583 | `release_1_4` |
+| Static IR drop | at most 3% per rail | VDD 0.108% (1.30 mV), VSS 0.131% (1.57 mV) | `release_1_4` |
+| Cells | at most 60,000 | 33,974 placed (432 spare), 26,769 synthesized (release 1.3's netlist) | `release_1_4` |
+| DRC, LVS | clean | 0 markers, LVS match | `release_1_4` |
+| Coverage, mutants | 90%; 85% and 70% | release 1.3's RTL and bench: 99.65% lines, 99.56% branches; 29 of 30, 16 of 20 with the design's bench | `release_1_4` |
+| Scan chains | eight, balanced, every flip-flop | seven of 541 flip-flops and one of 534, spares included; 4 lockup latches | `release_1_4` |
 
 ### Release 1.3
 
@@ -227,6 +273,13 @@ Open points, for every release unless named:
   and no mutant run sees it (review row P7). Power was judged on routed
   layouts only, and the eight hypothesis subtrees of a lane overlap, which
   added 37 mm of clock wire (run record `lp_clock_tree`).
+- Release 1.4: 262 of 4,130 `core_clk` flip-flops and 2 of 155 `axi_clk`
+  flip-flops have no spare flip-flop of their own clock within 200 um;
+  the groups carry no delay cell for a metal-only hold fix; no metal-only
+  change has been made, so the configuration that would sign one off
+  with placement frozen has not been run (review rows S6, S8 and S10).
+  The base's worst `core_clk` setup slack is 0.5 ns below release 1.3's,
+  with no class missed (run record `spare_closure`).
 - Release 1.2: no gate-level run with delays of a reset at the arming edge,
   and no sweep of the skew between the two reset pins, was made (review
   rows G8 and G16). The resets' paths through set and clear arcs are timed
