@@ -64,6 +64,9 @@ include tools/equivalence.mk
 -include tools/lp.mk
 -include flow/spare.mk
 -include tools/spare.mk
+-include flow/meco.mk
+-include tools/meco.mk
+-include tools/meco_synthesis.mk
 -include tools/lockstep.mk
 -include tools/checks.mk
 -include scripts/checks.mk

@@ -606,6 +606,9 @@ class Result:
         self.centres = []
         self.incomplete = []
         self.used = {}
+        self.declared = []
+        self.taken = []
+        self.idle = []
         self.stray = []
         self.flops = {}
         self.miswired = {}
@@ -639,8 +642,9 @@ def box(component, sizes, units):
     return component.x, component.y, component.x + width, component.y + height
 
 
-def measure(design, library, max_um, path):
+def measure(design, library, max_um, path, declared=()):
     result = Result()
+    result.declared = sorted(declared)
     sizes = library.sizes
     units = design.units
     limit = round(2 * max_um * units)
@@ -699,6 +703,12 @@ def measure(design, library, max_um, path):
             continue
         result.complete.append(number)
         faults = group_faults(number, netlist, design)
+        if number in declared:
+            if faults:
+                result.taken.append(number)
+            else:
+                result.idle.append(number)
+            continue
         if faults:
             result.used[number] = faults
             continue
@@ -770,8 +780,17 @@ def measure(design, library, max_um, path):
         result.reasons.append("spare name without group")
     if result.miswired:
         result.reasons.append("spare flip-flop miswired")
-    if result.beyond:
+    # After a change from spares the reach of the groups left is a figure,
+    # and every group that the change does not name must stay unused.
+    if result.beyond and not declared:
         result.reasons.append(f"cells beyond {max_um:g} um")
+    if declared and result.used:
+        result.reasons.append("used group that the mapping does not name")
+    if result.idle:
+        result.reasons.append("group named used is unused")
+    missing = [number for number in declared if number not in result.taken and number not in result.idle]
+    if missing:
+        result.reasons.append("group named used is missing or incomplete")
 
     for number, faults in sorted(result.used.items()):
         result.details.append(f"spare_coverage: group {number} used or miswired, {'; '.join(faults)}")
@@ -788,7 +807,11 @@ def measure(design, library, max_um, path):
     else:
         worst = "worst none (no group)"
     verdict = "PASS" if not result.reasons else f"FAIL ({', '.join(result.reasons)})"
-    result.summary = (f"spare_coverage: {verdict}, {len(result.complete)} complete groups, "
+    named = ""
+    if declared:
+        named = (f"{len(result.taken)} used as the mapping names ({' '.join(str(number) for number in result.taken)}), "
+                 f"{len(result.idle)} named but unused, ")
+    result.summary = (f"spare_coverage: {verdict}, {len(result.complete)} complete groups, {named}"
                       f"{len(result.used)} used or miswired{used}, "
                       f"{len(result.incomplete)} incomplete groups{incomplete}{stray}, "
                       f"{len(result.miswired)} spare flip-flops miswired{miswired}, "
@@ -815,14 +838,14 @@ def um(doubled, units):
     return doubled / (2.0 * units)
 
 
-def check(path, library, max_um):
+def check(path, library, max_um, declared=()):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
     design = read_def(path, lines)
-    return design, lines, measure(design, library, max_um, path)
+    return design, lines, measure(design, library, max_um, path, declared)
 
 
 def print_result(result):
@@ -993,10 +1016,10 @@ def clock_net(design, netlist, port, preferred):
     return None
 
 
-def selftest(path, library, max_um, report):
+def selftest(path, library, max_um, report, declared=()):
     prefix = "spare_coverage selftest:"
     try:
-        design, lines, good = check(path, library, max_um)
+        design, lines, good = check(path, library, max_um, declared)
     except InputError as error:
         print(f"{prefix} good DEF {path}: spare_coverage: FAIL, {error}")
         print(f"{prefix} FAIL, the good DEF does not pass")
@@ -1066,6 +1089,14 @@ def selftest(path, library, max_um, report):
              damaged,
              "input error", None, None),
         ]
+        if declared:
+            # Reach is a figure here, so the removed group fails nothing, and
+            # the moved pin makes a group used that the mapping does not name.
+            cases = [case for case in cases if not case[0].startswith("(a)")]
+            cases = [(title, bad, "used group that the mapping does not name" if title.startswith("(d)") else expected,
+                      used, paired) for title, bad, expected, used, paired in cases]
+            cases.append((f"(h) unused group {first} named used beside groups {' '.join(str(n) for n in declared)}",
+                          lines, "group named used is unused", None, None))
     except InputError as error:
         print(f"{prefix} FAIL, {error}")
         return 1
@@ -1074,8 +1105,9 @@ def selftest(path, library, max_um, report):
     with tempfile.TemporaryDirectory(prefix="spare_coverage_") as folder:
         for title, bad_lines, expected, used, paired in cases:
             bad_path = write_lines(folder, "bad.def", bad_lines)
+            named = list(declared) + [first] if title.startswith("(h)") else declared
             try:
-                _, _, bad = check(bad_path, library, max_um)
+                _, _, bad = check(bad_path, library, max_um, named)
                 given, reasons = bad.summary, bad.reasons
             except InputError as error:
                 bad, given, reasons = None, f"spare_coverage: FAIL, {error}", ["input error"]
@@ -1124,6 +1156,8 @@ def main():
     parser.add_argument("--lef", action="append", default=None,
                         help="cell LEF (repeatable; default $PLATFORM_DIR/lef/sg13g2_stdcell.lef)")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--used", type=int, nargs="+", default=[],
+                        help="groups that a change from spares uses, as its mapping names them")
     args = parser.parse_args()
     if args.max_um <= 0:
         parser.error("--max-um must be positive")
@@ -1135,10 +1169,10 @@ def main():
         return 1
 
     if args.selftest:
-        return selftest(args.def_file, library, args.max_um, args.report)
+        return selftest(args.def_file, library, args.max_um, args.report, args.used)
 
     try:
-        design, _, result = check(args.def_file, library, args.max_um)
+        design, _, result = check(args.def_file, library, args.max_um, args.used)
     except InputError as error:
         print(f"spare_coverage: FAIL, {error}")
         if args.report:

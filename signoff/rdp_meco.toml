@@ -1,0 +1,160 @@
+# =============================================================================
+# rdp_meco.toml
+# Sign-off of the metal-only change, release 1.5
+# =============================================================================
+
+include = "signoff/rdp_meco.limits.toml"
+design  = "meco/design.json"
+
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The layout's build folder, which a trial run can point elsewhere
+[vars]
+flow_out = "build/meco/flow"
+
+# =============================================================================
+# Built files
+# =============================================================================
+
+# The change's reference is the patched RTL, synthesized for this check
+# alone. The layout is release 1.4's with the change's wiring.
+[files]
+synth = "build/meco/synth/rdp.v"
+def   = "$flow_out/final.def"
+gds   = "$flow_out/rdp.gds"
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdp_meco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdp_meco_shift.sdc"]
+
+# =============================================================================
+# Pin checks
+# =============================================================================
+
+# The same testbench with checkers bound to the clock-gate and SRAM cells,
+# which judge the clock pulses and SRAM accesses against the rules of the
+# specification. The bench of design.json must stay at the ports, so the
+# binds stand in a bench of their own. The derivative's gates on
+# sg13g2_lgcp_1 have a checker of their own beside release 1.1's. Not every
+# run uses every FIFO entry, so each run lists its idle gates, and make
+# lp-gates requires every gate to pulse in one of its runs.
+[[extra_bench]]
+top       = "rdp_tb"
+files     = ["build/meco/src/tb/rdp_reference.sv", "build/meco/src/tb/rdp_pins.sv", "build/meco/src/tb/rdp_watch.sv", "lp/bench/rdp_lp_gates.sv", "build/meco/src/tb/rdp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=1 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=2 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=extreme +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=stalls +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=tlast +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_core +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_axi +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_both +seed=1 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=registers +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=start_reset +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=threshold +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok"]
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+# In shift mode test_mode bypasses both synchronizers, so each reset pin
+# reaches its domain's flops directly and scan controls them.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes each reset pin around its synchronizer for scan"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters a two-stage synchronizer of its own domain"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "+test=workload +cases=build/meco/src/tests/cases/"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from axi_clk to core_clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "s_axil_bresp", "s_axil_rresp"]
+reason = "result word bits 31:26 are zero and every register response is OKAY, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[3]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-aligned and at most 22 bits wide, so the byte address bits, data bits 31:22 and their strobe are ignored"
+
+# =============================================================================
+# Release 1.4's base layers and upper masks
+# =============================================================================
+
+# Every cell of release 1.4, spares and fill included, keeps its master,
+# place and orientation, and the masks of Metal5 and above keep every
+# shape. Metal1 to Metal4 and Via1 to Via3 carry the change's wiring.
+[frozen]
+start  = "build/spare/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1"]
+reason = "release 1.5 changes release 1.4 in Metal1 to Metal4 and Via1 to Via3 alone, from its spare cells (specification, section 15)"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# =============================================================================
+# Outline, fixed at RTL freeze
+# =============================================================================
+
+[[goal]]
+figure = "die_width_um"
+min    = 2200
+max    = 2200
+
+[[goal]]
+figure = "die_height_um"
+min    = 1120
+max    = 1120
