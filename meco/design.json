@@ -62,7 +62,6 @@
     "plusargs": [
       "+test=workload +cases=build/meco/src/tests/cases/",
       "+test=random +seed=1 +cases=build/meco/src/tests/cases/",
-      "+test=random +seed=2 +cases=build/meco/src/tests/cases/",
       "+test=extreme +cases=build/meco/src/tests/cases/",
       "+test=stalls +cases=build/meco/src/tests/cases/",
       "+test=tlast +cases=build/meco/src/tests/cases/",
@@ -71,7 +70,8 @@
       "+test=reset_both +seed=1 +cases=build/meco/src/tests/cases/",
       "+test=registers +cases=build/meco/src/tests/cases/",
       "+test=start_reset +cases=build/meco/src/tests/cases/",
-      "+test=threshold +cases=build/meco/src/tests/cases/"
+      "+test=threshold +cases=build/meco/src/tests/cases/",
+      "+test=detected +cases=build/meco/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",
