@@ -111,14 +111,16 @@ endef
 .PHONY: check-function-grade check-placed-grade check-early-grade
 .PHONY: check-function-lp check-mutants-lp check-lockstep-lp check-placed-lp check-early-lp
 .PHONY: check-function-spare check-placed-spare check-early-spare
+.PHONY: check-function-meco check-mapping-meco
 
 # The derivative's mutant run moved to make signoff and make release when
 # the spare-cell base joined, so that CI stays near 20 minutes.
 check: check-model check-function check-function-detect check-placed check-early \
        check-function-grade check-placed-grade check-early-grade \
        check-function-lp check-lockstep-lp check-placed-lp check-early-lp \
-       check-function-spare check-placed-spare check-early-spare
-	@echo "check: 16 passed, 0 failed"
+       check-function-spare check-placed-spare check-early-spare \
+       check-function-meco check-mapping-meco
+	@echo "check: 18 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -225,6 +227,21 @@ check-early-spare: spare-place
 	    2>&1 | tee $(BUILD)/ci/early-spare.log
 	$(call signoff_verdict,$(BUILD)/ci/early-spare.log)
 
+# The metal-only change. Its bench runs on its patched RTL here, and its
+# mapping script refuses bad mappings on release 1.4's placed layout, which
+# holds the same spare cells and ties as the routed one. The layout itself
+# needs releases 1.3 and 1.4 routed and is built by make signoff.
+SIGNOFF_MECO := signoff/rdp_meco.toml
+
+check-function-meco: meco-design
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_MECO) --only lock,design,bench --out $(BUILD)/ci/function-meco \
+	    2>&1 | tee $(BUILD)/ci/function-meco.log
+	$(call signoff_verdict,$(BUILD)/ci/function-meco.log)
+
+check-mapping-meco: spare-place
+	$(MAKE) --no-print-directory meco-selftest-mapping MECO_SELFTEST_BASE=$(SPARE_PLACED).def
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -237,6 +254,7 @@ SIGNOFF_DETECT_OUT := $(BUILD)/signoff/rdp_detect
 SIGNOFF_GRADE_OUT  := $(BUILD)/signoff/rdp_160
 SIGNOFF_LP_OUT     := $(BUILD)/signoff/rdp_lp
 SIGNOFF_SPARE_OUT  := $(BUILD)/signoff/rdp_spare
+SIGNOFF_MECO_OUT   := $(BUILD)/signoff/rdp_meco
 
 # The project's own checks on the ECO's layout, netlists and chains
 ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
@@ -275,19 +293,32 @@ SPARE_CHECKS := CHECKS_OUT=$(BUILD)/checks-spare SCAN_NETLIST=$(SPARE_FLOW)/fina
 SPARE_READ_BACK := VIEWS_DIR=$(SPARE_VIEWS) CHECKS_OUT=$(BUILD)/checks-spare \
                    READ_BACK_FLAGS="--func-sdc $(SPARE_SDC) --shift-sdc $(SPARE_SHIFT_SDC)"
 
+# The same for the metal-only change's layout. The scan shift run goes
+# through release 1.5's chains, which are release 1.4's.
+MECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-meco SCAN_NETLIST=$(MECO_FLOW)/final.v SCAN_CHAINS=$(MECO_FLOW)/scan_chains.txt \
+               XSTATE_NETLIST=$(MECO_SYNTH_DIR)/rdp.v TARGETS_DEF=$(MECO_FLOW)/final.def \
+               TARGETS_PLACED_DEF=$(SPARE_FLOW)/6_detail_place.def TARGETS_SDC=$(MECO_SDC) \
+               TARGETS_SPEF_slow=$(MECO_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(MECO_FLOW)/final_fast.spef \
+               RTL_FILES="$(MECO_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv" XSTATE_PLUSARGS=+lp_gates_idle_ok
+MECO_READ_BACK := VIEWS_DIR=$(MECO_VIEWS) CHECKS_OUT=$(BUILD)/checks-meco \
+                  READ_BACK_FLAGS="--func-sdc $(MECO_SDC) --shift-sdc $(MECO_SHIFT_SDC)"
+
 .PHONY: signoff signoff-run signoff-run-detect signoff-run-grade signoff-run-lp
 .PHONY: check-own-detect check-own-grade check-own-lp check-own-spare grade-build lp-build spare-build signoff-run-spare
-signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build
+.PHONY: check-own-meco meco-build signoff-run-meco
+signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-run-detect
 	$(MAKE) --no-print-directory signoff-run-grade
 	$(MAKE) --no-print-directory signoff-run-lp
 	$(MAKE) --no-print-directory signoff-run-spare
+	$(MAKE) --no-print-directory signoff-run-meco
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory check-own-lp
 	$(MAKE) --no-print-directory check-own-spare
+	$(MAKE) --no-print-directory check-own-meco
 	$(MAKE) --no-print-directory check-mutants-lp
 
 check-own-detect:
@@ -310,6 +341,14 @@ check-own-spare:
 	    SLOT_LEF=$(LP_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(SPARE_VIEWS)/rdp.lef
 	$(MAKE) --no-print-directory spare-coverage spare-coverage-selftest
 
+# The change's own checks add the coverage with the mapping's groups used
+# and the check that only the change's nets differ from release 1.4.
+check-own-meco:
+	$(MAKE) --no-print-directory check-own check-own-selftest $(MECO_CHECKS)
+	$(MAKE) --no-print-directory check-slot check-slot-selftest $(MECO_CHECKS) \
+	    SLOT_LEF=$(SPARE_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(MECO_VIEWS)/rdp.lef
+	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires
+
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
@@ -325,6 +364,12 @@ lp-build: lp-design lp-views
 spare-build: spare-design spare-views
 	$(MAKE) --no-print-directory spare-map spare-selftest
 	$(MAKE) --no-print-directory spare-equivalence SPARE_EQ_NETLIST=$(SPARE_FLOW)/final.v
+
+# The change's layout, views and spare map, its reference synthesis, the
+# equivalence of its final netlist, and the self-tests of its checks
+meco-build: meco-design meco-views meco-synth
+	$(MAKE) --no-print-directory meco-selftest
+	$(MAKE) --no-print-directory meco-equivalence
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -353,6 +398,12 @@ signoff-run-lp:
 	@tail -n 1 $(BUILD)/signoff/rdp_lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_lp.log)"; exit 1; }
 
+signoff-run-meco:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_MECO) $(SIGNOFF_FLAGS) --out $(SIGNOFF_MECO_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_meco.log
+	@tail -n 1 $(BUILD)/signoff/rdp_meco.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_meco.log)"; exit 1; }
+
 signoff-run-spare:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(SIGNOFF_SPARE) $(SIGNOFF_FLAGS) --out $(SIGNOFF_SPARE_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_spare.log
@@ -373,22 +424,25 @@ RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
 RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
 RELEASE_LP_OUT     := $(BUILD)/release/rdp_lp
 RELEASE_SPARE_OUT  := $(BUILD)/release/rdp_spare
+RELEASE_MECO_OUT   := $(BUILD)/release/rdp_meco
 
-.PHONY: release release-run release-run-detect release-run-grade release-run-lp release-run-spare
+.PHONY: release release-run release-run-detect release-run-grade release-run-lp release-run-spare release-run-meco
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
-	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build
+	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build
 	$(MAKE) --no-print-directory release-run
 	$(MAKE) --no-print-directory release-run-detect
 	$(MAKE) --no-print-directory release-run-grade
 	$(MAKE) --no-print-directory release-run-lp
 	$(MAKE) --no-print-directory release-run-spare
+	$(MAKE) --no-print-directory release-run-meco
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory check-own-lp
 	$(MAKE) --no-print-directory check-own-spare
+	$(MAKE) --no-print-directory check-own-meco
 	$(MAKE) --no-print-directory check-mutants-lp
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
@@ -409,7 +463,8 @@ release:
 	$(MAKE) --no-print-directory read-back-views $(GRADE_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(LP_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(SPARE_READ_BACK)
-	@echo "release: SIGNOFF PASS on the five configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(MECO_READ_BACK)
+	@echo "release: SIGNOFF PASS on the six configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
@@ -434,6 +489,12 @@ release-run-lp:
 	$(SIGNOFF) run $(SIGNOFF_LP) --release --out $(RELEASE_LP_OUT) 2>&1 | tee $(BUILD)/release/rdp_lp.log
 	@tail -n 1 $(BUILD)/release/rdp_lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_lp.log)"; exit 1; }
+
+release-run-meco:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_MECO) --release --out $(RELEASE_MECO_OUT) 2>&1 | tee $(BUILD)/release/rdp_meco.log
+	@tail -n 1 $(BUILD)/release/rdp_meco.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_meco.log)"; exit 1; }
 
 release-run-spare:
 	@mkdir -p $(BUILD)/release

@@ -216,20 +216,119 @@ meco-selftest: $(MECO_DIR)/released.same
 	@sed -e "1s/^./0/; 1s/^00/11/" $(MECO_DIGEST_1_4) > $(MECO_SELFTEST)/release_1_4.sha256
 	@if $(MAKE) --no-print-directory -s meco-check-released-1-4 MECO_CHECK_1_4=$(MECO_SELFTEST)/release_1_4.sha256 \
 	    > $(MECO_SELFTEST)/digest_1_4.log 2>&1; then echo "meco-selftest: a wrong 1.4 digest passed"; exit 1; fi
-	$(PYTHON) scripts/meco_wires.py hold $(MECO_BASE) $(MECO_SELFTEST)/meco_base.def > /dev/null
-	@sed -e 's/^spare  spare_13_nand_0 /spare  spare_13_nor_0  /' $(MECO_MAPPING) > $(MECO_SELFTEST)/wrong_type.txt
-	@sed -e 's/^spare  spare_13_nand_0 /spare  spare_99_nand_0 /' $(MECO_MAPPING) > $(MECO_SELFTEST)/missing.txt
-	@cp $(MECO_MAPPING) $(MECO_SELFTEST)/used.txt
-	@sed -e '/^    - spare_13_low_[0-9] /s/ ( spare_13_nand_0 A )//' \
-	    -e '/^    - _00826_ /s/ + USE/ ( spare_13_nand_0 A ) + USE/' $(MECO_SELFTEST)/meco_base.def > $(MECO_SELFTEST)/used_base.def
-	@cp $(MECO_SELFTEST)/meco_base.def $(MECO_SELFTEST)/wrong_type_base.def
-	@cp $(MECO_SELFTEST)/meco_base.def $(MECO_SELFTEST)/missing_base.def
-	@for fault in wrong_type missing used; do \
-	    mkdir -p $(MECO_SELFTEST)/$$fault; \
-	    if $(MECO_ENV) FLOW_OUT=$(MECO_SELFTEST)/$$fault MECO_MAPPING=$(MECO_SELFTEST)/$$fault.txt \
-	        MECO_BASE_DEF=$(MECO_SELFTEST)/$${fault}_base.def \
-	        $(PNR) -log $(MECO_SELFTEST)/$$fault.log flow/meco_1_change.tcl > /dev/null 2>&1; then \
-	        echo "meco-selftest: the mapping with a $$fault cell was taken"; exit 1; fi; \
-	    grep -h "refused" $(MECO_SELFTEST)/$$fault.log | head -n 3; done
 	@grep -h "^meco: " $(MECO_SELFTEST)/digest_1_4.log
+	$(MAKE) --no-print-directory meco-selftest-mapping
 	@echo "meco-selftest: each check fails its bad input"
+
+# The mapping script's refusals alone, on any DEF that holds release 1.4's
+# spare cells and ties
+MECO_SELFTEST_BASE ?= $(MECO_BASE)
+
+.PHONY: meco-selftest-mapping
+meco-selftest-mapping:
+	@rm -rf $(MECO_SELFTEST)/mapping && mkdir -p $(MECO_SELFTEST)/mapping
+	@cp $(MECO_SELFTEST_BASE) $(MECO_SELFTEST)/mapping/good_base.def
+	@sed -e 's/^spare  spare_13_nand_0 /spare  spare_13_nor_0  /' $(MECO_MAPPING) > $(MECO_SELFTEST)/mapping/wrong_type.txt
+	@sed -e 's/^spare  spare_13_nand_0 /spare  spare_99_nand_0 /' $(MECO_MAPPING) > $(MECO_SELFTEST)/mapping/missing.txt
+	@cp $(MECO_MAPPING) $(MECO_SELFTEST)/mapping/used.txt
+	@cp $(MECO_MAPPING) $(MECO_SELFTEST)/mapping/good.txt
+	@sed -e '/^    - spare_13_low_[0-9] /s/ ( spare_13_nand_0 A )//' \
+	    -e '/^    - _00826_ /s/ + USE/ ( spare_13_nand_0 A ) + USE/' $(MECO_SELFTEST_BASE) > $(MECO_SELFTEST)/mapping/used_base.def
+	@grep -q "_00826_ .*spare_13_nand_0 A" $(MECO_SELFTEST)/mapping/used_base.def \
+	    || { echo "meco-selftest-mapping: FAIL, the used cell could not be made"; exit 1; }
+	@cp $(MECO_SELFTEST_BASE) $(MECO_SELFTEST)/mapping/wrong_type_base.def
+	@cp $(MECO_SELFTEST_BASE) $(MECO_SELFTEST)/mapping/missing_base.def
+	@for case in good wrong_type missing used; do \
+	    mkdir -p $(MECO_SELFTEST)/mapping/$$case; \
+	    base=$(MECO_SELFTEST)/mapping/$${case}_base.def; [ $$case = good ] && base=$(MECO_SELFTEST)/mapping/good_base.def; \
+	    status=0; $(MECO_ENV) FLOW_OUT=$(MECO_SELFTEST)/mapping/$$case MECO_MAPPING=$(MECO_SELFTEST)/mapping/$$case.txt \
+	        MECO_BASE_DEF=$$base $(PNR) -log $(MECO_SELFTEST)/mapping/$$case.log flow/meco_1_change.tcl > /dev/null 2>&1 || status=$$?; \
+	    if [ $$case = good ] && [ $$status -ne 0 ]; then echo "meco-selftest-mapping: FAIL, the mapping itself was refused"; \
+	        tail -n 5 $(MECO_SELFTEST)/mapping/$$case.log; exit 1; fi; \
+	    if [ $$case != good ] && [ $$status -eq 0 ]; then echo "meco-selftest-mapping: FAIL, the mapping with a $$case cell was taken"; exit 1; fi; \
+	    if [ $$case != good ] && ! grep -q "refused" $(MECO_SELFTEST)/mapping/$$case.log; then \
+	        echo "meco-selftest-mapping: FAIL, the $$case case stopped without a refusal"; exit 1; fi; \
+	    grep -h "refused\|groups used" $(MECO_SELFTEST)/mapping/$$case.log | head -n 2; done
+	@echo "meco-selftest-mapping: the mapping is taken, and a used, a missing and a wrong-type cell are refused"
+
+# ---------------------------------------------------------------------------
+# Coverage and wiring after the change
+# ---------------------------------------------------------------------------
+
+# The groups that the mapping uses are taken as used, the cells beyond the
+# reach of the groups left are a figure, and every other group must stay
+# complete, unused and rightly wired.
+MECO_USED_GROUPS = $(shell sed -n 's/^spare  *spare_\([0-9]*\)_.*/\1/p' $(MECO_MAPPING) | sort -un)
+MECO_REPORTS     := $(BUILD)/checks-meco
+
+.PHONY: meco-coverage meco-coverage-selftest meco-wires
+meco-coverage:
+	@mkdir -p $(MECO_REPORTS)
+	$(PYTHON) scripts/spare_coverage.py $(MECO_FLOW)/final.def --used $(MECO_USED_GROUPS) \
+	    --report $(MECO_REPORTS)/spare_coverage.rpt
+
+meco-coverage-selftest:
+	@mkdir -p $(MECO_REPORTS)
+	$(PYTHON) scripts/spare_coverage.py --selftest $(MECO_FLOW)/final.def --used $(MECO_USED_GROUPS) \
+	    --report $(MECO_REPORTS)/spare_coverage_selftest.rpt
+
+# The final DEF against release 1.4's, and the comparison seen to fail on a
+# copy with one other net's wire moved
+meco-wires:
+	@mkdir -p $(MECO_REPORTS)
+	$(PYTHON) scripts/meco_wires.py compare $(MECO_BASE) $(MECO_FLOW)/final.def $(MECO_FLOW)/meco_nets.txt \
+	    --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_SRAMS) --frozen $(MECO_KEPT_LAYERS) | tee $(MECO_REPORTS)/meco_wires.rpt
+	@awk '/^NETS /{ nets = 1 } nets && /^    - net2703 /{ moved = 1 } moved && /Metal3 \( 330240 39060 \)/ \
+	    { sub(/330240 39060/, "330240 39480"); moved = 0 } { print }' $(MECO_FLOW)/final.def > $(MECO_REPORTS)/moved.def
+	@if $(PYTHON) scripts/meco_wires.py compare $(MECO_BASE) $(MECO_REPORTS)/moved.def $(MECO_FLOW)/meco_nets.txt \
+	    --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_SRAMS) --frozen $(MECO_KEPT_LAYERS) > $(MECO_REPORTS)/meco_wires_moved.rpt; then \
+	    echo "meco-wires: FAIL, a moved wire of an unnamed net passed"; exit 1; fi
+	@grep -h "FAIL" $(MECO_REPORTS)/meco_wires_moved.rpt | head -n 2
+
+# ---------------------------------------------------------------------------
+# Paths of the change
+# ---------------------------------------------------------------------------
+
+# Setup and hold into the three registers that the change loads, at each
+# sign-off corner with sign-off's extraction of the run given.
+MECO_PATHS_RUN ?= $(BUILD)/signoff/rdp_meco
+MECO_PATHS_OUT ?= $(MECO_REPORTS)/paths
+MECO_SPEF_slow    = $(MECO_PATHS_RUN)/parasitics/slow_1p08V_125C.spef
+MECO_SPEF_typical = $(MECO_PATHS_RUN)/parasitics/typ_1p20V_25C.spef
+MECO_SPEF_fast    = $(MECO_PATHS_RUN)/parasitics/fast_1p32V_m40C.spef
+MECO_TYPICAL_LIBS := $(foreach cell,$(LIB_SRAMS),$(LIBERTY_DIR)/$(cell)_typ_1p20V_25C.lib)
+
+.PHONY: meco-paths
+meco-paths: $(MECO_TYPICAL_LIBS)
+	@mkdir -p $(MECO_PATHS_OUT)
+	@for corner in slow typical fast; do \
+	    case $$corner in slow) spef=$(MECO_SPEF_slow);; typical) spef=$(MECO_SPEF_typical);; fast) spef=$(MECO_SPEF_fast);; esac; \
+	    test -r $$spef || { echo "meco-paths: no extraction $$spef"; exit 1; }; \
+	    rm -f $(MECO_PATHS_OUT)/meco_paths_$${corner}_full.rpt; \
+	    FLOW_OUT=$(MECO_FLOW) FLOW_SDC=$(MECO_SDC) MECO_CORNER=$$corner MECO_SPEF=$$spef MECO_PATHS_OUT=$(MECO_PATHS_OUT) \
+	        $(PNR) -log $(MECO_PATHS_OUT)/$$corner.log flow/report_meco_paths.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(MECO_PATHS_OUT)/$$corner.log; exit 1; }; \
+	    grep -h "^meco_paths" $(MECO_PATHS_OUT)/$$corner.log; done
+
+# The masks: release 1.5's GDS against release 1.4's, layer by layer, with
+# Metal1 to Metal4 and Via1 to Via3 alone allowed to differ, and the check
+# seen to fail on a box added on Activ and on Metal5.
+MECO_MAY_CHANGE := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+
+.PHONY: meco-masks
+meco-masks: $(MECO_FLOW)/rdp.gds
+	@mkdir -p $(MECO_REPORTS)
+	$(PYTHON) scripts/compare_masks.py $(SPARE_FLOW)/rdp.gds $(MECO_FLOW)/rdp.gds --names $(PLATFORM_DIR)/sg13g2.lyp \
+	    --may-change $(MECO_MAY_CHANGE) --selftest | tee $(MECO_REPORTS)/masks.rpt; exit $${PIPESTATUS[0]}
+
+# Worst setup and hold through the five nets that the change taps, on
+# release 1.4 and on release 1.5, each with the flow's own extraction
+.PHONY: meco-taps
+meco-taps:
+	@mkdir -p $(MECO_REPORTS)
+	@for release in spare meco; do for corner in slow fast; do \
+	    flow=$(BUILD)/$$release/flow; \
+	    FLOW_OUT=$$flow FLOW_SDC=$(MECO_SDC) MECO_CORNER=$$corner MECO_SPEF=$$flow/final_$$corner.spef \
+	        $(PNR) -log $(MECO_REPORTS)/taps_$${release}_$$corner.log flow/report_meco_taps.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(MECO_REPORTS)/taps_$${release}_$$corner.log; exit 1; }; \
+	    sed -n "s/^meco_taps /$$release /p" $(MECO_REPORTS)/taps_$${release}_$$corner.log; done; done | tee $(MECO_REPORTS)/taps.rpt

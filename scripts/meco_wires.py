@@ -108,7 +108,7 @@ def via_layers(lef_paths, def_path):
         via = None
         for line in open(path):
             words = line.split()
-            if len(words) >= 2 and words[0] == "VIA":
+            if len(words) >= 2 and words[0].upper() == "VIA":
                 via = words[1]
                 layers[via] = []
             elif via and words[:1] == ["LAYER"]:
@@ -116,7 +116,9 @@ def via_layers(lef_paths, def_path):
             elif via and words[:2] == ["END", via]:
                 via = None
     for name, text in statements(def_path, "VIAS").items():
-        layers[name] = re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text)
+        found = re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text)
+        generated = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+        layers[name] = found + (list(generated.groups()) if generated else [])
     return layers
 
 
@@ -147,6 +149,17 @@ def element_layers(element, vias):
     return drawn
 
 
+def segment_length(element):
+    """Length in DEF units of a wire segment, 0 for a via or patch."""
+    points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", element)
+    if len(points) != 2 or "RECT" in element:
+        return 0
+    (x0, y0), (x1, y1) = points
+    x1 = x0 if x1 == "*" else x1
+    y1 = y0 if y1 == "*" else y1
+    return abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+
+
 def compare(args):
     base_nets = statements(args.base, "NETS")
     eco_nets = statements(args.eco, "NETS")
@@ -169,6 +182,8 @@ def compare(args):
 
     shapes_added = {}
     shapes_removed = {}
+    length_added = {}
+    length_removed = {}
     report = []
     for name in sorted(set(base_nets) | set(eco_nets)):
         before = base_nets.get(name)
@@ -189,18 +204,24 @@ def compare(args):
         for element in gone:
             for layer in element_layers(element, vias):
                 shapes_removed[layer] = shapes_removed.get(layer, 0) + 1
+            layer = element.split()[0]
+            length_removed[layer] = length_removed.get(layer, 0) + segment_length(element)
         for element in new:
             for layer in element_layers(element, vias):
                 shapes_added[layer] = shapes_added.get(layer, 0) + 1
+            layer = element.split()[0]
+            length_added[layer] = length_added.get(layer, 0) + segment_length(element)
         report.append("%-22s pins %2d -> %2d  elements kept %3d, removed %3d, added %3d" %
                       (name, len(pins_before), len(pins_after), len(kept), len(gone), len(new)))
 
     print("nets changed %d (of %d named)" % (len(report), len(named)))
     for line in report:
         print("  " + line)
-    print("layer        shapes added  shapes removed")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(args.eco).read(4096)).group(1))
+    print("layer        shapes added  shapes removed  wire added um  wire removed um")
     for layer in sorted(set(shapes_added) | set(shapes_removed)):
-        print("%-12s %12d %15d" % (layer, shapes_added.get(layer, 0), shapes_removed.get(layer, 0)))
+        print("%-12s %12d %15d %14.1f %16.1f" % (layer, shapes_added.get(layer, 0), shapes_removed.get(layer, 0),
+                                              length_added.get(layer, 0) / units, length_removed.get(layer, 0) / units))
     for layer in args.frozen:
         if shapes_added.get(layer) or shapes_removed.get(layer):
             faults.append("layer %s changed, whose mask the change keeps" % layer)
