@@ -341,13 +341,16 @@ check-own-spare:
 	    SLOT_LEF=$(LP_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(SPARE_VIEWS)/rdp.lef
 	$(MAKE) --no-print-directory spare-coverage spare-coverage-selftest
 
-# The change's own checks add the coverage with the mapping's groups used
-# and the check that only the change's nets differ from release 1.4.
+# The change's own checks add the coverage with the mapping's groups used,
+# the check that only the change's nets and masks differ from release 1.4,
+# the lockstep against release 1.4, the mutants of the changed RTL and
+# release 1.1's locked bench on release 1.5.
 check-own-meco:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(MECO_CHECKS)
 	$(MAKE) --no-print-directory check-slot check-slot-selftest $(MECO_CHECKS) \
 	    SLOT_LEF=$(SPARE_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(MECO_VIEWS)/rdp.lef
-	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires
+	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires meco-masks
+	$(MAKE) --no-print-directory meco-lockstep meco-lockstep-selftest meco-mutants meco-locked-bench
 
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
@@ -457,6 +460,8 @@ release:
 	$(MAKE) --no-print-directory spare-paths SPARE_SPEF_slow=$(RELEASE_SPARE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory spare-classes SPARE_SPEF_slow=$(RELEASE_SPARE_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SPARE_SPEF_fast=$(RELEASE_SPARE_OUT)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory meco-paths MECO_PATHS_RUN=$(RELEASE_MECO_OUT)
+	$(MAKE) --no-print-directory meco-taps
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)

@@ -63,6 +63,22 @@ rdp_lp,setup_slack_ns,0.849103
 rdp_lp,synth_cells,26769
 rdp_lp,timed_endpoints,25350
 rdp_lp,wire_length_um,2.14823e+06
+rdp_meco,bench_dwell_cycles,16967
+rdp_meco,bench_lags,8
+rdp_meco,cell_area_um2,564362
+rdp_meco,core_area_um2,2.32645e+06
+rdp_meco,die_area_um2,2.464e+06
+rdp_meco,dwell_overhead_cycles,583
+rdp_meco,excepted_endpoints,2666
+rdp_meco,exceptions,6
+rdp_meco,hold_slack_ns,0.063983
+rdp_meco,max_delays_ns,21.375
+rdp_meco,period_ns,7.5
+rdp_meco,power_mw,47.3115
+rdp_meco,setup_slack_ns,0.434637
+rdp_meco,synth_cells,26834
+rdp_meco,timed_endpoints,25534
+rdp_meco,wire_length_um,2.22297e+06
 rdp_spare,bench_dwell_cycles,16967
 rdp_spare,bench_lags,8
 rdp_spare,cell_area_um2,564362
