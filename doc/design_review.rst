@@ -898,3 +898,234 @@ specification.
      - The chain figures from the base's scan chain listing: seven chains
        of 541 flip-flops and one of 534, with 4 lockup latches. The rest is
        documentation only.
+
+6. Release 1.5, metal-only change
+=================================
+
+Rows M1 to M4 come from a review of the plan of release 1.5 before the
+change was made. The reviewer had the requirements, the plans of releases
+1.4 and 1.5 and the project as built, and read release 1.4's netlist, DEF
+and scripts against the plan. The plan was corrected for each finding.
+Layout figures are in the run records ``meco_change`` and ``meco_paths``.
+Sign-off's own results are in the run records ``meco_signoff`` and
+``release_1_5``.
+
+The table below gives every finding with its failing case, severity, fix,
+covering test or run, and status. Sections cited are those of the
+Bourget-RDP specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - In release 1.4's netlist every term of the D input of
+       ``u_regs.s_axil_rdata[4]`` is gated by the read handshake, while the
+       STATUS address decode comes straight from the address pins. With the
+       planned term (address = STATUS) AND DETECTED, a CTRL response held by
+       ``s_axil_rready`` low changes bit 4 from 0 to 1 when the master
+       already shows 0x04 on the address pins. That breaks the AXI rule that
+       read data hold while RVALID waits, and equivalence with the patched
+       RTL fails.
+     - serious
+     - The term is (read accepted) AND (address = STATUS) AND DETECTED,
+       built in group 13 at the register block from the read-accepted net
+       ``_00826_`` and the decode net ``_00833_``. The read data register
+       keeps its value between reads (sections 15.2 and 15.3).
+     - The bench case ``detected_held_read``, which holds a CTRL response
+       while the address pins show STATUS, and fails on release 1.4's RTL.
+       Equivalence of the final netlist with the patched RTL: proved, and
+       sign-off's equivalence passes. The lockstep ``make meco-lockstep``:
+       12 runs pass.
+     - fixed
+   * - M2
+     - The grid of release 1.4 has no slack, since removing group 17 leaves
+       3,086 cells out of reach. Using groups 1, 7, 8 and 13 leaves 4,598
+       cells beyond 200 um of a complete group (worst 380.5 um), and the
+       project's own checks, which ``make release`` runs on every layout,
+       fail on release 1.5.
+     - serious
+     - On release 1.5 the coverage check takes the mapping's groups as
+       used, fails on any other group that is incomplete, used or miswired,
+       and reports the cells beyond reach as a figure. On release 1.4 it
+       stays a bar. The read gates come from group 13 alone, and the change
+       uses groups 1, 13 and 14 (section 15.7).
+     - The coverage check with groups 1, 13 and 14 as used: 33 groups
+       complete and unused, 3,171 cells beyond 200 um, worst 381.5 um.
+       Release 1.4 stays at 0. Its self-test case (h), which names unused
+       group 0 as used, fails as it must.
+     - fixed
+   * - M3
+     - The lockstep compares ``s_axil_rdata`` at every edge, and the read
+       data register holds its value between reads. After a STATUS read
+       with bit 4 at 1 the two releases therefore differ at every edge until
+       the next accepted read, outside any response.
+     - minor
+     - ``s_axil_rdata[4]`` may differ from the edge that accepts a STATUS
+       read made after a dwell with a detection until the edge that accepts
+       the next read (section 15.8).
+     - The lockstep with that allowance: 12 runs pass. Its self-test fails
+       on each of three faults.
+     - fixed
+   * - M4
+     - Release 1.4 has no accepted-TLAST net, so DETECTED's select is built
+       from the handshake and the FIFO head's TLAST bit, whose net
+       ``net13668`` has a Metal5 segment (x 334.6 to 391.2 um) and two Via4.
+       The usual route of a change takes up and reroutes every touched net
+       and moves its neighbours, so the frozen check on Metal5 and Via4
+       fails.
+     - minor
+     - Every wire of release 1.4 is held fixed. A net that gains a load
+       keeps every old wiring element and gets a branch spliced on, a net
+       that gains two loads gets them in two rounds, and the routed nets go
+       back into release 1.4's DEF (section 15.5).
+     - The frozen check of ``rdp_meco`` with Metal5, Via4, TopVia1 and
+       TopMetal1 in its layers, in sign-off. The wiring comparison ``make
+       meco-wires`` and the GDS comparison ``make meco-masks`` find only
+       Metal1 to Metal4 and Via1 to Via3 changed.
+     - fixed
+
+One reviewer, with only the requirements, the specification and the
+interface, then reviewed section 15 of the specification and the field
+STATUS.DETECTED. The reviewer found the mapping's logic correct, and its
+findings R1 to R10 are given in the table below with their fix or
+disposition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or disposition
+     - Test or run
+     - Status
+   * - R1
+     - The metal-only claim was checked on DEF alone, which holds neither
+       the cell layouts nor any fill, so nothing proved the base layers and
+       frozen layers of the GDS identical.
+     - serious
+     - A layer-by-layer XOR of the GDS against release 1.4's GDS runs in
+       ``make release`` (section 15.5). The block has no metal fill in any
+       release, so none is kept or regenerated. The density rules are not
+       run, as for every release (open).
+     - ``make meco-masks``: Metal1 to Metal4 and Via1 to Via3 differ, every
+       other layer is identical. Its self-test fails on a box added on
+       Activ and on Metal5.
+     - fixed in part
+   * - R2
+     - The new ``core_clk`` to ``axi_clk`` crossing had no hold target, no
+       estimate and no cells reserved for delay.
+     - serious
+     - DETECTED runs through group 13's inverter pair and buffer. The
+       target is the SDC's 0.25 ns crossing hold uncertainty. The flow's
+       0.20 ns repair keep is not reached with spare cells, and section
+       15.6 states that it is not a sign-off bar.
+     - ``make meco-paths``: hold +0.116 ns fast (+0.043 ns without the
+       inverter pair and buffer), +0.345 ns typical, +0.718 ns slow.
+       Sign-off's figures are in ``meco_paths``.
+     - fixed
+   * - R3
+     - No case held a STATUS response, and the lockstep allowance covers
+       the whole held response.
+     - serious
+     - ``detected_held_read`` also holds a STATUS response while bin 255 of
+       a dwell without a detection is accepted, and checks in every cycle
+       that the read data stay stable while RVALID waits. The lockstep
+       allowance stays as row M3 defines it and is not narrowed (open,
+       minor).
+     - ``detected_held_read``. The mutant ``regs_ungated`` is killed by it
+       alone.
+     - fixed in part
+   * - R4
+     - Reset and crossing cases around the TLAST edge were missing, and
+       several outcomes were not given.
+     - serious
+     - The interface gives the outcome of a STATUS read at the bin-255
+       edge for both edge parities, and of a core reset between that edge
+       and DONE's axi edge, as far as its rules determine them. Not added
+       (open): core-reset and AXI-reset sweeps around the TLAST edge for
+       both parities, a first read after each reset, and a four-state
+       start for the two used spare flip-flops. The four-state run of the
+       project's own checks runs on release 1.5's synthesized reference
+       netlist.
+     - ``detected_read_edge`` reads at both parities. The mutants
+       ``result_reset_running`` and ``result_reset_detected`` are among
+       the 14 killed.
+     - fixed in part
+   * - R5
+     - No hand-off statement covered release 1.5, and the Liberty,
+       netlist, SPEF, LEF and scan patterns could be taken over from
+       release 1.4 by mistake.
+     - serious
+     - Section 15.9 and the integration notes, section 8, list each view as
+       changed or unchanged. Scan patterns must be generated again from
+       release 1.5's netlist. The Liberty models are written by the same
+       script and are not compared arc by arc (open).
+     - ``make check-slot`` compares the LEF's pins and outline with release
+       1.4's in ``make release``.
+     - fixed in part
+   * - R6
+     - The tight paths through the branched nets were not reported.
+     - minor
+     - ``make meco-taps`` gives the worst setup through each tapped net on
+       releases 1.4 and 1.5 (section 15.6).
+     - ``make meco-taps``, slow corner: ``_00618_`` +0.763 to +0.455 ns,
+       ``net13668`` +2.657 to +2.604 ns, ``net13659`` +2.805 to +2.749 ns,
+       ``_00826_`` +4.211 to +3.454 ns, ``_00833_`` +3.390 to +3.076 ns.
+       Hold at fast at least +0.163 ns.
+     - fixed
+   * - R7
+     - The change stage did not itself check antenna, DRC or layers.
+     - minor
+     - The change stage fails on any router violation, on a wiring fault (a
+       ring or an open) and on an antenna violation, and the wiring
+       comparison fails on a Metal5 or Via4 shape. No self-test maps
+       DETECTED into group 8 (open, minor).
+     - The change stage's route checks and ``make meco-wires``.
+     - fixed in part
+   * - R8
+     - The interface's reset wording for DETECTED was inconsistent, and
+       its reset and outcome tables lacked DETECTED.
+     - minor
+     - The field reads 0 after a core reset, since no dwell has finished
+       since. DETECTED is given in interface sections 6.2, 6.3 and 6.5,
+       and section 8 has rows for a read at the bin-255 edge, a core reset
+       between that edge and DONE's axi edge, a held STATUS response and an
+       AXI reset. Software gets a note to read STATUS promptly after DONE
+       in place of a pairing rule. The crossing table of section 5.1 and
+       the reset table of section 6.6 of the specification list the two
+       registers.
+     - The rows are covered by ``detected_read_edge``,
+       ``detected_held_read``, ``detected_reset_core`` and
+       ``detected_reset_axi``. The row of a core reset between the bin-255
+       edge and DONE's axi edge has no case (row R4).
+     - fixed in part
+   * - R9
+     - The equivalence run and the locked bench's scope were not defined
+       well enough to run.
+     - minor
+     - Equivalence is proved with registers matched freely, without a
+       compare-point map. The locked bench runs unedited, and a run stops
+       at its first STATUS read after a detection.
+     - Equivalence proved, and sign-off's equivalence passes. Locked bench
+       of release 1.1 on release 1.5: 4 of 12 runs pass, and 8 stop at
+       that read, which differs in bit 4 alone, so the checks after it do
+       not run.
+     - fixed
+   * - R10
+     - The coverage check counts whole groups, so the free cells of used
+       groups are lost to the figure, and ``spare_1_tie_1`` is left
+       driving a net without loads.
+     - minor
+     - Coverage per cell type is not reported (open). ``spare_1_tie_1``
+       keeps its empty net.
+     - Sign-off's structure check passes with the empty net.
+     - open

@@ -371,3 +371,79 @@ grid, stay as they are, and TopMetal2 stays free for the top.
 After a change the block's views are written again from the changed
 database, new Liberty models, netlists and SPEF among them, and the top
 checks its side with them as for any new release of the block.
+
+8. Release 1.5 (detection summary, metal-only change)
+=====================================================
+
+Release 1.5 is release 1.4 changed in the metal and via layers alone. It
+adds the field STATUS.DETECTED at offset 0x04, bit 4, which is 1 when at
+least one result word of the last finished dwell carried DETECT at 1
+(Bourget-RDP interface, section 4.3). The field is built from 14 spare cells
+of groups 1, 13 and 14, and every cell of release 1.4 keeps its master,
+place and orientation (Bourget-RDP specification, section 15). ``make
+meco-views`` writes the views into ``build/meco/views`` under the names of
+section 2, with the spare map ``rdp_spare_map.txt`` beside them. The table
+below gives each view and rule of release 1.5 against release 1.4.
+
+========================  ====================================================
+View or rule              Release 1.5 against release 1.4
+========================  ====================================================
+Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
+                          die, so the block stays in release 1.4's slot
+``rdp.gds``               changed. Release 1.4's layout with new routes, which
+                          need new masks for Metal1 to Metal4 and Via1 to Via3
+                          only. A layer-by-layer comparison with release
+                          1.4's GDS finds every other layer identical: the
+                          base layers, Metal5, Via4, TopVia1, TopMetal1, the
+                          pin and text layers and the boundary. TopMetal2
+                          stays free for the top. The block has no metal
+                          fill, as in every release
+``rdp.lef``               unchanged pins and outline, checked against release
+                          1.4's LEF in ``make release``
+``rdp.v``, ``rdp_pg.v``   changed. The same cells as release 1.4, none added,
+                          removed, moved or resized. 14 spare cells of groups
+                          1, 13 and 14 are connected, and one gate of the
+                          read data path drives a new net
+Timing models             changed. ``rdp_slow.lib`` and ``rdp_fast.lib`` have
+                          the same arcs as release 1.4, written by the same
+                          script as in section 2, with values from the
+                          changed layout. They were not compared arc by arc
+                          with release 1.4's
+``rdp_*.spef``            changed, extraction of the changed layout
+SDC                       unchanged, ``rdp_func.sdc`` and ``rdp_shift.sdc``
+                          with release 1.4's content
+``rdp_spare_map.txt``     changed. Every spare cell as for release 1.4, and a
+                          used cell ends with ``used``, its function and the
+                          nets of its pins, as the change's mapping gives them
+Power                     at most 51.0 mW on the workload at the typical
+                          corner, as for release 1.4. The run record
+                          ``release_1_5`` gives the block's power.
+Clock insertion           unchanged, the clock tree is release 1.4's
+Port timing, resets       unchanged
+Scan chains               release 1.4's chains, order and ports. The two used
+                          spare flip-flops stay links of their chains
+Scan patterns             must be generated again from the release 1.5
+                          netlist. The used spare flip-flops and read data
+                          bit 4 capture other values than in release 1.4, so
+                          release 1.4's patterns do not apply
+Software                  STATUS.DETECTED at bit 4, which reads 0 in release
+                          1.4. No register tells the releases apart until a
+                          dwell with a detection has finished.
+========================  ====================================================
+
+The drop-in covers the footprint, the pins, the constraints and the base
+masks. The top must still time and check its side again with the new
+netlist, SPEF and timing models, as for release 1.4 (section 6). A
+top-level equivalence check must match ``spare_1_flop_0`` and
+``spare_14_flop_0`` with the running flag and DETECTED of the RTL's result
+block. The other spare flip-flops stay registers without a counterpart in
+the RTL, as in section 7.
+
+A further metal-only change takes its spares from the release 1.5 map and
+leaves the cells marked used. Groups 1, 13 and 14 no longer count for the
+reach of section 14.5 of the Bourget-RDP specification, so 3,171 cells have
+no complete and unused group within 200 um, the farthest at 381.5 um. Group
+13 held one of the two ``axi_clk`` spare flip-flops, and 51 ``axi_clk``
+flip-flops now have no spare flip-flop of their clock within 200 um. The
+free cells of groups 1, 13 and 14 stay unconnected with their inputs tied
+and can still be used, but the coverage check does not count them.

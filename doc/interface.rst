@@ -195,7 +195,8 @@ Offset   Name         Access  Reset               Bits
 =======  ===========  ======  ==================  ===================================
 0x00     CTRL         RW      0x0000_0000         [0] START, [1] CONTINUOUS
 0x04     STATUS       RO      core state          [0] BUSY, [1] ARMED,
-                                                  [2] CORE_RESET, [3] PENDING
+                                                  [2] CORE_RESET, [3] PENDING,
+                                                  [4] DETECTED (release 1.5)
 0x08     IRQ_STATUS   RW1C    0x0000_0000         [0] DONE, [1] FRAME_ERROR
 0x0C     IRQ_ENABLE   RW      0x0000_0000         [0] DONE, [1] FRAME_ERROR
 0x10     CODE_TAPS    RW      0x0000_0053         [11:0] TAPS
@@ -206,7 +207,7 @@ Offset   Name         Access  Reset               Bits
 =======  ===========  ======  ==================  ===================================
 
 In release 1.0 offset 0x20 is outside the register map, reads 0 and ignores
-writes.
+writes. Before release 1.5 STATUS bit 4 reads 0.
 
 The fields behave as the table below states.
 
@@ -219,6 +220,13 @@ STATUS.BUSY           1 while a dwell is armed, capturing, correlating, combinin
 STATUS.ARMED          1 from the arming edge to the edge that accepts the capture's last beat.
 STATUS.CORE_RESET     1 while the core is in reset.
 STATUS.PENDING        1 while a START is waiting for the core to arm.
+STATUS.DETECTED       Release 1.5. 1 when at least one result word of the last finished
+                      dwell carried DETECT at 1. A dwell finishes at the edge that accepts
+                      its word of bin 255. Only accepted words count, so stalls change
+                      nothing, and in continuous mode each value covers exactly the 256
+                      words of its own dwell. After a core reset no dwell has finished
+                      since, so it reads 0 until the next dwell finishes, and a dwell cut
+                      by the reset leaves no value. An AXI reset alone leaves it.
 IRQ_STATUS.DONE       Set when the result word of bin 255 is accepted. Writing 1 clears it.
 IRQ_STATUS.           Set by an early TLAST or by a missing TLAST on beat 543.
 FRAME_ERROR           Writing 1 clears it.
@@ -231,8 +239,17 @@ THRESHOLD.THRESHOLD   Release 1.1. Detection threshold of the next dwell to arm.
                       lanes 0 to 2 follow ``s_axil_wstrb``. Any value is accepted.
 ====================  =====================================================================
 
-STATUS.BUSY, ARMED and CORE_RESET are core levels read directly at the edge
-that accepts the read. A hardware set of an IRQ_STATUS bit at the same edge as
+STATUS.BUSY, ARMED, CORE_RESET and, from release 1.5, DETECTED are core
+levels read directly at the edge that accepts the read, so a read returns
+them as they stood before that edge. When the word of bin 255 is accepted at
+an axi edge, a STATUS read accepted at that edge returns the previous
+dwell's DETECTED and a read at the next axi edge the new one. When the word
+is accepted at a core edge between two axi edges, a read at the next axi
+edge returns the new value. DETECTED therefore takes a dwell's value before
+IRQ_STATUS.DONE of that dwell can be read. It keeps that value only until
+the next dwell finishes, which after a stall of the result stream can
+follow DONE closely, so software that needs a given dwell's summary reads
+STATUS promptly after DONE. A hardware set of an IRQ_STATUS bit at the same edge as
 a write that clears it leaves the bit set. CODE_TAPS, CODE_SEED and
 THRESHOLD are copied by the core when it arms, so a write during a dwell
 takes effect at the next arm and never changes a dwell under way.
@@ -347,8 +364,9 @@ register block, CODE_TAPS, CODE_SEED, THRESHOLD and CONTINUOUS keep their
 values, and the core's copy of THRESHOLD returns to 0x3F_FFFF until the next
 arm.
 A read accepted at or after the first axi edge that sees the core in reset
-returns STATUS.CORE_RESET at 1, and BUSY and ARMED at 0, until the core leaves
-reset. Because the capture keeps no frame alignment, a source that
+returns STATUS.CORE_RESET at 1, and BUSY, ARMED and, from release 1.5,
+DETECTED at 0, until the core leaves reset. DETECTED then stays 0 until the
+next dwell finishes. Because the capture keeps no frame alignment, a source that
 was in mid-frame must restart its frame after the reset, or the next capture
 ends with an early TLAST.
 
@@ -364,7 +382,8 @@ response is not sent. A read whose response had not been accepted is lost. The c
 the core's copies of the code registers and THRESHOLD, and its result words
 are sent. Its
 events whose axi edge falls in the reset are lost, so neither IRQ_STATUS nor
-DWELL_COUNT records them. Because CONTINUOUS returns to 0, the core does not
+DWELL_COUNT records them. STATUS.DETECTED is a core level and keeps its
+value, and DWELL_COUNT restarts from 0. Because CONTINUOUS returns to 0, the core does not
 arm again after the dwells that have armed.
 
 6.4 Both resets
@@ -397,8 +416,9 @@ data                                                      ``s_axil_wready`` low,
 Write response      unaffected                            ``s_axil_bvalid`` low, a pending
                                                           response is lost
 Read address and    unaffected, STATUS shows              ``s_axil_arready`` and
-data                CORE_RESET                            ``s_axil_rvalid`` low, a pending
-                                                          response is lost
+data                CORE_RESET at 1, and BUSY, ARMED      ``s_axil_rvalid`` low, a pending
+                    and DETECTED (1.5) at 0               response is lost. STATUS.DETECTED
+                                                          (1.5) keeps its value
 ``irq``             unaffected                            low
 Events to the       DONE and FRAME_ERROR of the aborted   events whose axi edge falls in the
 register block      dwell are never raised                reset are lost
@@ -432,6 +452,13 @@ same bit                                       the other bits it names
 IRQ_STATUS clear of one bit while the other    each bit follows its own rule
 is set
 DWELL_COUNT read at the edge of a DONE         the read returns the count before the event
+STATUS read at the axi edge that accepts the   DETECTED of the previous dwell, and the new
+word of bin 255 (1.5)                          value from the next axi edge
+STATUS read at the first axi edge after a      DETECTED of the new dwell
+core edge that accepts the word of bin 255
+(1.5)
+STATUS response held by ``s_axil_rready`` low  the read data hold their value, including
+while a dwell finishes (1.5)                   DETECTED, until the response is accepted
 Write to DWELL_COUNT, STATUS or CONFIG         ignored, response OKAY
 START while busy                               stays pending, taken at the next arm
 START while PENDING is already 1               no further effect, one arm takes both
@@ -467,8 +494,16 @@ Core reset during an acknowledge               PENDING cleared by the reset rule
 Core reset between an event's loading edge     the event is lost (section 5.3)
 and its axi edge
 Core reset entered at an event's axi edge      the event is recorded
+Core reset between the edge that accepts the   the word stays delivered and DONE is lost
+word of bin 255 and DONE's axi edge (1.5)      (section 5.3). DETECTED reads the dwell's
+                                               value until the first axi edge that sees
+                                               the core in reset, and 0 from that edge
+Core reset after a dwell finished (1.5)        DETECTED reads 0 from the first axi edge
+                                               that sees the core in reset until the next
+                                               dwell finishes
 AXI reset during a write                       write lost if not committed, no response
 AXI reset during a read                        response lost
 AXI reset during a dwell                       dwell completes, its events in the reset lost,
                                                CONTINUOUS cleared
+AXI reset alone (1.5)                          STATUS.DETECTED kept, DWELL_COUNT cleared
 =============================================  =================================================

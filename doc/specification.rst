@@ -338,6 +338,8 @@ section 4. The core copies CODE_TAPS and CODE_SEED into its own registers when
 it arms, so a dwell is never affected by a register write made while it runs.
 From release 1.1 the block also holds THRESHOLD, which the core copies at the
 same edge (section 11).
+From release 1.5 STATUS also reads DETECTED, a summary of the last finished
+dwell that the result block keeps (section 15).
 
 4. Clocks
 =========
@@ -391,6 +393,7 @@ FRAME_ERROR           core to axi  pulse of two core_clk cycles
 START acknowledge     core to axi  pulse of two core_clk cycles
 BUSY, ARMED           core to axi  level, read into STATUS
 CORE_RESET            core to axi  level, read into STATUS and the PENDING clear
+DETECTED (1.5)        core to axi  level, read into STATUS (section 15)
 ====================  ===========  ===========================================
 
 A pulse of two ``core_clk`` cycles spans exactly one axi edge, so the register
@@ -575,6 +578,7 @@ Unit                  Control registers                                         
                       hypothesis, done, result valid and word
 ``rdp_result``        FIFO occupancy and entries, bin count, credits                      0
 ``rdp_result`` (1.1)  DETECT bit of each entry                                            0
+``rdp_result`` (1.5)  running flag and DETECTED (spare flip-flops of groups 1 and 14)     0
 ``rdp_result`` (1.1)  arm copy and dwell copy of THRESHOLD                                0x3F_FFFF
 ====================  ==================================================================  ========
 
@@ -2585,8 +2589,8 @@ of ``rdp_spare``. Its frozen comparison starts from release 1.4's final DEF
 and keeps the placement, that is every cell's name, master, place and
 orientation, besides the ports, pins, pin order and outline. The equivalence
 check, that sign-off and the check of section 14.5 are run on the changed
-database. No change has been made, so this configuration does not exist yet
-and no run covers it.
+database. The first change, release 1.5, is signed off under ``rdp_meco``
+(section 15.8).
 
 14.9 Verification and sign-off
 ------------------------------
@@ -2626,3 +2630,454 @@ Release 1.4 is signed off when one whole sign-off from a clean checkout gives
 a pass on all five configurations (``rdp``, ``rdp_detect``, ``rdp_160``,
 ``rdp_lp`` and ``rdp_spare``) and the project's own checks pass on all five
 layouts.
+
+15. Detection summary by metal-only change (release 1.5)
+========================================================
+
+15.1 Release
+------------
+
+Release 1.5 is release 1.4 changed in the metal and via layers alone. It adds
+one status bit, STATUS.DETECTED, built from spare cells of release 1.4
+(section 14). Every cell of release 1.4, spares and fill cells included, keeps
+its master, place and orientation, so the base masks of release 1.4 serve
+release 1.5 unchanged. Ports, pins, pin order, outline, clocks, constraints,
+port budgets, the clock tree, the scan chains and the power goal of at most
+51.0 mW on the workload are release 1.4's, and the top places release 1.5
+in the same slot. Releases 1.0 to 1.4 do not change, and release 1.4 keeps
+its sign-off.
+
+The change to the RTL, the reference model and the testbench is one patch
+on release 1.3's sources, which are also release 1.4's, and make applies it
+to a copy. The patched RTL is synthesized only as the reference of the
+equivalence check and is never placed. The layout starts from release 1.4's
+routed database, which make rebuilds and checks against its recorded DEF
+digest before the change, as it checks releases 1.0 to 1.3. The change is a
+scripted stage in a build folder of its own, rerun by make from release
+1.4's committed inputs and the committed mapping file.
+
+15.2 Function
+-------------
+
+STATUS.DETECTED (offset 0x04, bit 4, read-only) is 1 when at least one
+result word of the last finished dwell carried DETECT at 1. The field is
+given in the Bourget-RDP interface, section 4.3. A dwell is finished at the
+edge that accepts its word of bin 255, which is also the edge that raises
+the DONE event.
+
+The result block keeps two ``core_clk`` registers for the summary, a running
+flag and DETECTED. At an edge that accepts a result word they change as
+follows:
+
+- a word without TLAST sets the running flag if its DETECT is 1, and
+  DETECTED holds,
+- the TLAST word loads DETECTED with the running flag OR its own DETECT, and
+  clears the running flag.
+
+Both registers change only on accepted words, so a stall on
+``m_axis_tready`` changes nothing. In continuous mode dwell n+1 arms while
+dwell n is still sending, but the words leave in dwell order and the TLAST
+word closes each dwell, so each summary covers exactly the 256 words of its
+own dwell. A core reset clears both registers. After a core reset no dwell
+has finished since, so DETECTED reads 0 until the next dwell finishes, and a
+dwell cut by the reset has no summary. An AXI reset alone leaves both
+registers, as it leaves BUSY and ARMED.
+
+DETECTED is a core level read directly at the edge that accepts the read,
+like BUSY, ARMED and CORE_RESET, and it is a new crossing from ``core_clk``
+to ``axi_clk`` of the kind that section 5.1 gives for them. A read takes the
+value as it stood before its accepting edge. When the TLAST word is accepted
+at an axi edge, a STATUS read accepted at that edge returns the previous
+summary and a read at the next axi edge the new one. When the TLAST word is
+accepted at a core edge between two axi edges, a read at the next axi edge
+returns the new summary. Either way DETECTED is current before
+IRQ_STATUS.DONE of the same dwell can be read, because the DONE event
+reaches the register block at the first axi edge after the TLAST edge.
+STATUS bits [31:5] read 0, and every other bit, register and port keeps its
+release 1.4 behaviour.
+
+The read data register holds its value between reads, and in release 1.4
+every term of its D input is gated by the read handshake. The new term is
+gated the same way, as (read accepted) AND (address = STATUS) AND DETECTED,
+so a response held by ``s_axil_rready`` low does not change while the
+address pins already show STATUS. The reference model has the same rule.
+
+15.3 Spare cells and connections
+--------------------------------
+
+No tool computes a functional patch, so the logic is mapped by hand onto
+spare cells. A committed mapping file names every cell that the change uses,
+its function and each pin connection, and the change stage applies it to
+release 1.4's routed database. A spare input that the change uses leaves its
+tie net, and pins that the mapping does not name keep their nets. The spare
+flip-flops keep their clock, reset, scan enable and scan data (section 14.2),
+and their Q nets keep the link to the next flip-flop of the chain.
+
+Three groups are used, as the table below gives. Places are the lower-left
+corners of the groups' flip-flops in release 1.4's spare map.
+
+=======  ============  ===============  ========================================
+Group    Clock         Place (um)       Use
+=======  ============  ===============  ========================================
+1        ``core_clk``  (372.0, 22.7)    running flag and the select terms, south
+                                        of the result FIFO head
+14       ``core_clk``  (372.0, 423.4)   DETECTED, north of the result FIFO head
+13       ``axi_clk``   (20.2, 423.4)    STATUS read term and the hold delay of
+                                        the crossing, in the register block
+=======  ============  ===============  ========================================
+
+Group 8, east of the FIFO head, was tried first for DETECTED and dropped.
+Its mux output could not be reached without a Metal1 spacing violation to
+the unused buffer output beside it, and the router left that one violation,
+so group 14 is used in its place.
+
+The table below lists the cells and their connections as the mapping gives
+them. The split cell ``_23315_`` is a cell of the function. It keeps its
+place and inputs and drives a new net, so that the new term enters between
+it and its old load.
+
+=====================  ============================  ==========================================
+Instance               Function                      Pins and nets
+=====================  ============================  ==========================================
+``spare_1_flop_0``     running flag                  D ``eco_running_next``,
+                                                     Q ``spare_1_flop_q``
+``spare_1_nor_0``      running flag or DETECT, low   A ``spare_1_flop_q``, B ``net13659``,
+                                                     Y ``eco_flag_n``
+``spare_1_inv_0``      running flag or DETECT        A ``eco_flag_n``, Y ``eco_flag``
+``spare_1_nand_0``     TLAST word accepted, low      A ``_00618_``, B ``net13668``,
+                                                     Y ``eco_last_n``
+``spare_1_inv_1``      TLAST word accepted           A ``eco_last_n``, Y ``eco_last``
+``spare_1_aoi_0``      running flag unless TLAST     A1 ``eco_last``, A2 ``eco_flag``,
+                                                     B1 ``eco_flag_n``, Y ``eco_running_set``
+``spare_1_mux_0``      running flag next state       A0 ``spare_1_flop_q``,
+                                                     A1 ``eco_running_set``, S ``_00618_``,
+                                                     X ``eco_running_next``
+``spare_14_flop_0``    DETECTED                      D ``eco_detected_next``,
+                                                     Q ``spare_14_flop_q``
+``spare_14_mux_0``     DETECTED next state           A0 ``eco_flag``, A1 ``spare_14_flop_q``,
+                                                     S ``eco_last_n``, X ``eco_detected_next``
+``spare_13_nand_0``    STATUS read accepted, low     A ``_00826_``, B ``_00833_``,
+                                                     Y ``eco_status_read_n``
+``spare_13_inv_0``     DETECTED, low                 A ``spare_14_flop_q``, Y ``eco_detected_n``
+``spare_13_inv_1``     DETECTED, held back for hold  A ``eco_detected_n``,
+                                                     Y ``eco_detected_late``
+``spare_13_buf_0``     DETECTED, held back for hold  A ``eco_detected_late``,
+                                                     X ``eco_detected_held``
+``spare_13_mux_0``     read data bit 4 next state    A0 ``eco_detected_held``,
+                                                     A1 ``eco_rdata_4_terms``,
+                                                     S ``eco_status_read_n``, X ``_00899_``
+``_23315_`` (split)    read data bit 4, other terms  Y ``eco_rdata_4_terms``, inputs kept
+=====================  ============================  ==========================================
+
+The running flag's mux holds the flag when no word is accepted. At an
+accepted word it takes the AND-OR-invert output, which is (running flag OR
+DETECT) when the word is not the TLAST word and 0 when it is. DETECTED's mux
+holds DETECTED except at an accepted TLAST word, where it takes the running
+flag OR DETECT. At the register block the mux takes DETECTED for read data
+bit 4 when a STATUS read is accepted, and otherwise passes the existing terms
+of the bit, which load the other registers' bit 4 and hold the register
+between reads. For a STATUS read those terms are 0 in release 1.4, so
+nothing else is lost. DETECTED reaches that mux through group 13's inverter
+pair and buffer, which delay the only new crossing for hold at the fast
+corner (section 15.6).
+
+The change uses 14 spare cells, 7 of group 1, 2 of group 14 and 5 of group
+13. The other cells of these groups stay unconnected with their inputs tied,
+among them the ``axi_clk`` flip-flop of group 13. Every load of
+``spare_1_low_1`` is used, so ``spare_1_tie_1`` is left driving a net
+without loads. No cell is added, removed, moved or resized.
+
+15.4 Nets touched and taps
+--------------------------
+
+The change reads four nets of the result FIFO head and two of the register
+block, and splits the D net of read data bit 4. The table below gives these
+taps with their loads in release 1.4 and after the change, all within the
+fanout limit of 8 (section 14.8).
+
+=============  ================================================  =====  =====
+Net            Function and driver                               Loads  Loads
+                                                                 1.4    1.5
+=============  ================================================  =====  =====
+``_00618_``    result word accepted, the AND of the buffered     4      6
+               ``m_axis_tready`` and ``occupied[0]``
+``net13668``   TLAST of the head entry, Q of its bit 26          4      5
+               (``u_result.entry[26]``)
+``net13659``   DETECT of the head entry, Q of its bit 25         3      4
+               (``u_result.entry[25]``)
+``_00826_``    read address accepted                             5      6
+``_00833_``    read address decode of STATUS                     4      5
+``_00899_``    D of ``u_regs.s_axil_rdata[4]``, now driven by    1      1
+               ``spare_13_mux_0`` in place of ``_23315_``
+=============  ================================================  =====  =====
+
+The change touches 27 nets, in the four classes of the table below.
+
+=========  ======================================================================
+Class      Nets
+=========  ======================================================================
+New        ``eco_running_next``, ``eco_running_set``, ``eco_flag``,
+           ``eco_flag_n``, ``eco_last``, ``eco_last_n``, ``eco_detected_next``,
+           ``eco_status_read_n``, ``eco_detected_n``, ``eco_detected_late``,
+           ``eco_detected_held``, ``eco_rdata_4_terms``
+Branched   ``_00618_``, ``net13668``, ``net13659``, ``_00826_``, ``_00833_``,
+           ``spare_1_flop_q``, ``spare_14_flop_q``
+Rerouted   ``_00899_``, ``spare_1_low_0``, ``spare_1_low_2``,
+           ``spare_14_low_0``, ``spare_14_low_1``, ``spare_13_low_0``,
+           ``spare_13_low_1``
+Emptied    ``spare_1_low_1``, left with its tie cell alone
+=========  ======================================================================
+
+A branched net keeps every wiring element of release 1.4 and gains loads. A
+rerouted net is a tie net that loses loads, or the split net ``_00899_``,
+and is routed anew. The emptied net loses its wiring. Every other net of
+release 1.4 keeps its wiring.
+
+15.5 Routing and layers
+-----------------------
+
+The router rewrites every net that it reroutes and moves its neighbours, so
+it is not given the touched nets whole. The stage holds every wire of
+release 1.4 fixed and routes only the change's nets, as follows:
+
+- a new net is routed whole,
+- a branched net keeps every old wiring element, and the router adds a
+  branch to the new load, spliced on from a lower-metal stub,
+- a net that gains two loads (``_00618_``, ``spare_1_flop_q`` and
+  ``spare_14_flop_q``) gets them in two rounds, one load each, with the
+  first round's wiring held in the second, so no ring can form,
+- a rerouted net is taken up and routed anew.
+
+The stage fails on any violation that the router reports, on a wiring fault
+(a ring or an open) and on an antenna violation. The TLAST net ``net13668``
+has a Metal5 segment (x 334.6 to 391.2 um) and two Via4, which stay as they
+are. The routed statements of the change's nets are then put into release
+1.4's DEF, so every other statement is release 1.4's. A script of the
+project compares the two DEFs (``make meco-wires``) and fails unless only
+the named nets changed, each branched net kept its old elements, and no
+shape on Metal5, Via4, TopVia1 or TopMetal1 changed.
+
+The GDS of release 1.5 is compared with release 1.4's layer by layer, as an
+XOR of every layer and datatype (``make meco-masks``, also run by ``make
+release``). It finds the drawing layers Metal1 to Metal4 and Via1 to Via3
+changed and every other layer identical. The comparison's self-test fails
+on a copy with a box added on Activ and on one with a box added on Metal5.
+The table below gives the layers of release 1.5 against release 1.4. The
+shape counts of each changed layer are in the run record ``meco_change``.
+
+=========================================  ======================================
+Layers                                     Release 1.5 against release 1.4
+=========================================  ======================================
+Activ, GatPoly, Cont, pSD, NWell           identical
+Metal1 to Metal4                           changed, new masks
+Via1 to Via3                               changed, new masks
+Metal5, Via4                               identical
+TopVia1, TopMetal1                         identical, the supply grid
+Pin and text layers, prBoundary            identical
+TopMetal2                                  none, left to the top (section 9.5)
+=========================================  ======================================
+
+The block has no metal fill in any release, so no fill is kept or
+regenerated for release 1.5. The density rules are not run, which has been
+open since release 1.0.
+
+15.6 Timing of the new paths
+----------------------------
+
+The new paths are given below, with the uncertainties of section 4. Setup and
+hold are met with the spares' own buffers and inverters or with a different
+tap, never with a new cell (section 14.8).
+
+- The running flag loop runs from ``spare_1_flop_q`` through the NOR,
+  inverter, AND-OR-invert and mux of group 1 back to its D, a ``core_clk``
+  path inside one group.
+- The accepted-word path runs from ``m_axis_tready``, which enters at
+  3.75 ns (section 8.1), through its input buffer and the AND gate of
+  ``_00618_`` to the select of group 1's mux, and through the NAND to the
+  AND-OR-invert and to the select of group 14's mux, about 400 um north.
+- The DETECT and TLAST paths run from the head entry's bits 25 and 26 into
+  group 1, and on into group 14 through ``eco_flag`` and ``eco_last_n``.
+- DETECTED runs from group 14 about 350 um west to group 13, through its two
+  inverters, its buffer and its mux into ``u_regs.s_axil_rdata[4]``. It is a
+  ``core_clk`` to ``axi_clk`` crossing of 7.5 ns with 0.65 ns of setup and
+  0.25 ns of hold uncertainty, which include the 0.2 ns of pin skew (section
+  5.2).
+- The read terms run from ``s_axil_araddr`` and ``s_axil_arvalid``, which
+  enter at 8.25 ns, through the STATUS decode and the read handshake to group
+  13's NAND and mux. The existing terms of bit 4 run from ``_23315_`` through
+  the same mux, one level and a detour to group 13 longer than in release
+  1.4.
+
+The table below gives the slack of the new paths from ``make meco-paths``,
+which times the final database with the flow's own extraction. The slacks
+include the uncertainties. Sign-off's figures are in the run record
+``meco_paths``.
+
+=====================================  =====  ========  ========  ========
+Path                                   Check  Slow      Typical   Fast
+=====================================  =====  ========  ========  ========
+DETECTED to read data bit 4            hold   +0.718    +0.345    +0.116
+DETECTED to read data bit 4            setup  +5.23     +5.87     +6.22
+``m_axis_tready`` to the running flag  setup  +0.813
+``m_axis_tready`` to DETECTED          setup  +0.971
+=====================================  =====  ========  ========  ========
+
+Slacks are in ns. The sign-off target of the crossing's hold is the 0.25 ns
+hold uncertainty of the SDC, which the slack includes. Without the inverter
+pair and buffer of group 13 the hold slack at the fast corner was
++0.043 ns. The 0.20 ns that the flow's repair keeps on every crossing
+(section 11.5) is not reached with spare cells, and it is not a sign-off bar.
+
+The change also loads the five nets that it taps. The table below gives the
+worst setup slack through each at the slow corner, from ``make meco-taps``
+with the flow's extraction, on release 1.4 and on release 1.5. Hold through
+all of them at the fast corner is at least +0.163 ns.
+
+=============  =======================  ==========================  ========  ========
+Net            Signal                   Worst endpoint              1.4 (ns)  1.5 (ns)
+=============  =======================  ==========================  ========  ========
+``_00618_``    accepted word            ``u_result.write_slot[3]``  +0.763    +0.455
+``net13668``   TLAST                    ``m_axis_tlast``            +2.657    +2.604
+``net13659``   DETECT                   ``m_axis_tdata[25]``        +2.805    +2.749
+``_00826_``    read address accepted                                +4.211    +3.454
+``_00833_``    STATUS decode                                        +3.390    +3.076
+=============  =======================  ==========================  ========  ========
+
+15.7 Spare coverage after the change
+------------------------------------
+
+Groups 1, 13 and 14 are used, so they no longer count for reach (section
+14.5), and 33 of the 36 groups stay complete and unused. The grid of release
+1.4 has no slack, since removing interior group 17 alone leaves 3,086 cells
+beyond 200 um (section 14.9), so every used group leaves cells beyond reach
+of a complete and unused group. That is the cost of the change.
+
+On release 1.5 the coverage check therefore takes the groups of the mapping
+as used. It fails on any other group that is incomplete, used or miswired,
+and on a group that the mapping names but that is unused, missing or
+incomplete. It reports the cells beyond 200 um of a complete and unused
+group as a figure. On release 1.4 the rule of section 14.5 stays a bar. The
+check counts whole groups, so the free cells of groups 1, 13 and 14,
+among them the ``axi_clk`` flip-flop of group 13, do not count for reach.
+The table below gives its figures.
+
+=========================================================  ===========  ===========
+Figure                                                     Release 1.4  Release 1.5
+=========================================================  ===========  ===========
+Complete and unused groups                                 36           33
+Cells beyond 200 um of such a group                        0            3,171
+Worst distance (um)                                        194.4        381.5
+``core_clk`` flip-flops without a spare flip-flop of       262          596
+their clock within 200 um
+``axi_clk`` flip-flops without a spare flip-flop of        2            51
+their clock within 200 um
+=========================================================  ===========  ===========
+
+The spare map of release 1.5 lists every spare cell as for release 1.4, and
+marks each cell that the mapping uses with its function and the nets of its
+pins.
+
+15.8 Verification and sign-off
+------------------------------
+
+The change was verified by the runs in the table below.
+
+=========================  ============================================================
+Run                        Result
+=========================  ============================================================
+Bench                      12 runs of the patched design file. One of them
+                           (``+test=detected``) holds seven cases in one simulation,
+                           ``detected_dwells``, ``detected_stall``,
+                           ``detected_continuous``, ``detected_reset_core``,
+                           ``detected_reset_axi``, ``detected_read_edge`` and
+                           ``detected_held_read``. Each of the seven fails on
+                           release 1.4's RTL
+Lockstep                   ``make meco-lockstep``, release 1.5 against release 1.4
+                           on the 12 runs: pass. Its self-test fails on each of
+                           three faults
+Mutants                    14 of 14 mutants of the changed RTL killed by the
+                           design's bench
+Locked bench               ``make meco-locked-bench``, release 1.1's locked bench on
+                           release 1.5: 4 of 12 runs pass (``workload``,
+                           ``random_1``, ``start_reset``, ``threshold``)
+Scan shift                 all 8 chains, 7 of 541 flip-flops and 1 of 534: pass
+Equivalence                final netlist against the patched RTL, registers
+                           matched freely without a compare-point map: proved.
+                           Sign-off's equivalence: pass
+Coverage                   releases 1.4 and 1.5 in ``make release`` (section 15.7).
+                           The self-test fails on a mapping that names unused
+                           group 0 as used
+Wiring and masks           ``make meco-wires`` and ``make meco-masks`` (section 15.5)
+Change stage and digest    the stage refuses a mapping that names a used, missing
+                           or wrong-type cell, and make refuses a release 1.4
+                           database whose DEF does not match the recorded digest.
+                           Each refusal is seen once on such an input
+=========================  ============================================================
+
+``detected_read_edge`` accepts the TLAST word at two core edges before a
+STATUS read, at the read's own edge and at two after, so both edge parities
+of section 15.2 are read. ``detected_held_read`` holds a CTRL response while
+the address pins show STATUS, and a STATUS response while the word of bin
+255 of a dwell without a detection is accepted, and compares the read data
+in every cycle while RVALID waits. The design file holds at most 12 runs, so
+the bench's second random seed runs in sign-off's extra bench.
+
+The lockstep compares every output port at every edge. The only difference
+allowed is ``s_axil_rdata[4]``, from the edge that accepts a STATUS read
+made after a dwell with a detection until the edge that accepts the next
+read, since the read data register holds its value between reads.
+
+The locked bench compares whole STATUS words and stops at its first
+failure. In 8 of its 12 runs the first STATUS read after a dwell with a
+detection differs in bit 4 alone, as the field requires, and the run stops
+there, so the checks that follow that read in those 8 runs do not run. The
+locked files are not edited.
+
+The following are not covered. No case sweeps a core reset or an AXI reset
+around the TLAST edge at both edge parities, and none reads STATUS in the
+first axi cycle after each reset. The four-state run of the project's own
+checks runs on release 1.5's synthesized reference netlist, so it does not
+start the two used spare flip-flops at X.
+
+The sign-off configuration ``rdp_meco`` includes locked limits that are
+release 1.4's. Its design file is the patched one and its netlist the
+change's, and it times ``func`` and ``shift`` at the slow, typical and fast
+corners. Its frozen comparison starts from release 1.4's final DEF and keeps
+the ports, pins, pin order, outline, placement, base layers and clock tree,
+and the layers Metal5, Via4, TopVia1 and TopMetal1. A layer of Metal1 to
+Metal4 or Via1 to Via3 that a change leaves as it was joins them, and this
+change leaves none. Its goals hold the cells added, removed, moved and
+resized at 0. The allowed unread inputs and constant outputs follow the
+change.
+
+Release 1.5 is signed off when one whole sign-off from a clean checkout
+gives a pass on all six configurations (``rdp``, ``rdp_detect``,
+``rdp_160``, ``rdp_lp``, ``rdp_spare`` and ``rdp_meco``) and the project's
+own checks pass on all six layouts. Sign-off's results are in the run
+records ``meco_signoff`` and ``release_1_5``, which compare release 1.5 with
+release 1.4.
+
+15.9 Hand-off
+-------------
+
+The table below gives each view of release 1.5 against release 1.4.
+
+========================  ============  ==============================================
+View                      Status        Note
+========================  ============  ==============================================
+GDS                       changed       masks Metal1 to Metal4 and Via1 to Via3 only,
+                                        every other layer identical (section 15.5)
+LEF                       unchanged     pins and outline, checked against release
+                                        1.4's LEF by ``make check-slot`` in ``make
+                                        release``
+Liberty, slow and fast    changed       the same arcs, written by the same script,
+                                        with new values. The arcs are not compared
+                                        one by one with release 1.4's
+Netlists                  changed       the used spares and the split cell connected
+SPEF, slow and fast       changed       extraction of the changed layout
+SDC                       unchanged     release 1.4's ``func`` and ``shift``
+Spare map                 changed       the used cells marked
+Scan patterns             regenerate    chains and order unchanged, but the two used
+                                        spare flip-flops and read data bit 4 capture
+                                        other values
+========================  ============  ==============================================

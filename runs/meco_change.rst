@@ -51,10 +51,11 @@ stay complete and unused.
 Nets and taps
 =============
 
-Twenty-six nets changed, all named by the mapping or tie nets of the
-three groups. Eleven are new, eight were routed anew (the six tie nets that
-lost loads and the read data register's D net ``_00899_``, whose driver
-is now the group 13 multiplexer), and seven gained loads and kept every
+Twenty-seven nets changed, all named by the mapping or tie nets of the
+three groups. Twelve are new, eight were routed anew (the seven tie nets
+that lost loads, one of which keeps only its tie cell, and the read data
+register's D net ``_00899_``, whose driver is now the group 13
+multiplexer), and seven gained loads and kept every
 wiring element of release 1.4. The taps are listed below.
 
 ==================  =====================================  =====  =====
@@ -79,7 +80,7 @@ Layers
 
 The comparison of the final DEF with release 1.4's
 (``build/meco/flow/reports/meco_wires.rpt``) finds the components, pins
-and supply wiring unchanged and only the 26 nets above changed. The
+and supply wiring unchanged and only the 27 nets above changed. The
 shapes per layer are given below.
 
 ==========  ============  ==============  =============  ===============
