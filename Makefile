@@ -151,9 +151,10 @@ check-early: flow-place
 	$(call signoff_verdict,$(BUILD)/ci/early.log)
 
 # The 160 MHz grade. Without a patch of its own the grade runs release
-# 1.1's RTL, whose coverage and mutants check-function-detect runs.
+# 1.1's RTL and bench, which check-function-detect runs, so CI leaves its
+# bench to make signoff and make release, as it leaves coverage and mutants.
 SIGNOFF_GRADE      := signoff/rdp_160.toml
-GRADE_CHECK_GROUPS := $(if $(GRADE_PATCH),$(CHECK_GROUPS),lock,design,bench)
+GRADE_CHECK_GROUPS := $(if $(GRADE_PATCH),$(CHECK_GROUPS),lock,design)
 GRADE_PLACED       := $(GRADE_FLOW)/6_detail_place
 
 check-function-grade: grade-design
@@ -227,7 +228,9 @@ check-early-spare: spare-place
 	    2>&1 | tee $(BUILD)/ci/early-spare.log
 	$(call signoff_verdict,$(BUILD)/ci/early-spare.log)
 
-# The metal-only change. Its bench runs on its patched RTL here, and its
+# The metal-only change. Its bench runs here on its patched RTL, every run
+# in lockstep with release 1.4's RTL, which takes a fifth of the sign-off's
+# own bench build; the sign-off's bench group runs in make signoff. Its
 # mapping script refuses bad mappings on release 1.4's placed layout, which
 # holds the same spare cells and ties as the routed one. The layout itself
 # needs releases 1.3 and 1.4 routed and is built by make signoff.
@@ -235,9 +238,10 @@ SIGNOFF_MECO := signoff/rdp_meco.toml
 
 check-function-meco: meco-design
 	@mkdir -p $(BUILD)/ci
-	$(SIGNOFF) run $(SIGNOFF_MECO) --only lock,design,bench --out $(BUILD)/ci/function-meco \
+	$(SIGNOFF) run $(SIGNOFF_MECO) --only lock,design --out $(BUILD)/ci/function-meco \
 	    2>&1 | tee $(BUILD)/ci/function-meco.log
 	$(call signoff_verdict,$(BUILD)/ci/function-meco.log)
+	$(MAKE) --no-print-directory meco-lockstep
 
 check-mapping-meco: spare-place
 	$(MAKE) --no-print-directory meco-selftest-mapping MECO_SELFTEST_BASE=$(SPARE_PLACED).def
