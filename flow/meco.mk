@@ -332,3 +332,11 @@ meco-taps:
 	        $(PNR) -log $(MECO_REPORTS)/taps_$${release}_$$corner.log flow/report_meco_taps.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(MECO_REPORTS)/taps_$${release}_$$corner.log; exit 1; }; \
 	    sed -n "s/^meco_taps /$$release /p" $(MECO_REPORTS)/taps_$${release}_$$corner.log; done; done | tee $(MECO_REPORTS)/taps.rpt
+
+# The groups left and the groups used, over release 1.5's layout
+.PHONY: meco-picture
+meco-picture: $(MECO_DIR)/img/meco_groups.png
+
+$(MECO_DIR)/img/meco_groups.png: $(MECO_FLOW)/final.def scripts/draw_spare_groups.py $(MECO_MAPPING)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/draw_spare_groups.py $< $@ --used $(MECO_USED_GROUPS)

@@ -4,7 +4,7 @@ Metal-only change: STATUS.DETECTED from spares
 
 :Run: meco_change
 :Date: 2026-12-24
-:Commit: the commit of this record
+:Commit: 57984a1
 :Command: ``make meco-flow meco-views``, then ``make meco-wires``,
           ``make meco-coverage`` and ``make meco-selftest``
 
@@ -125,7 +125,9 @@ axi_clk flip-flops beyond 200 um of a     2            51
 spare flip-flop of their clock
 ========================================  ===========  ===========
 
-The worst cells lie around group 13 in the west of the register block,
+``runs/img/meco_groups.png`` (``make meco-picture``) draws the three
+used groups in blue and the reach of the 33 groups left. The worst cells
+lie around group 13 in the west of the register block,
 which group 13 alone reached. The check's self-test on release 1.5
 refuses seven bad inputs, among them a mapping that names unused group 0
 as used.

@@ -4,7 +4,7 @@ Timing of the metal-only change's paths
 
 :Run: meco_paths
 :Date: 2026-12-24
-:Commit: the commit of this record
+:Commit: 57984a1
 :Command: ``make signoff-run-meco SIGNOFF_FLAGS=--record`` (run
           ``meco_signoff``), then ``make meco-paths``, which times the
           final database at each corner with that run's extraction, and

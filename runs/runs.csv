@@ -61,6 +61,7 @@ spare_clock_tree,2026-12-24,e159b03,final,8,,,,,,,,,49 gates 868 buffers 140.2 m
 spare_signoff,2026-12-24,e159b03,final,8,33974,,564362,0.435,0.000,0.064,,0,SIGNOFF PASS rdp_spare 30 passed with --record; 47.33 mW; core_clk +0.435 axi_clk +0.763 slow; 24 min 58 s; no ECO stage
 release_1_4,2026-12-24,fc85061,final,8,33974,,564362,0.435,0.000,0.064,,0,make release from a clean checkout in 63 min 16 s; SIGNOFF PASS rdp (30) rdp_detect (31) rdp_160 (31) rdp_lp (31) rdp_spare (31) at the release bars; own checks and spare coverage on the five layouts; five sets of views read back; 47.33 mW; 36 spare groups 5813 um2; lag loop +0.619 SRAM read +1.714
 ci_1_4,2026-12-24,fc85061,placement,8,,,,,,,,,.ci/run in a clean clone: check 16 passed 0 failed in 25 min 15 s beside the release run
-meco_change,2026-12-24,,eco,8,33974,,564362,,,,,0,14 spare cells of groups 1 13 14 wired by mapping; 27 nets touched (12 new 8 rerouted 7 branched); Metal1-4 and Via1-3 changed; GDS identical on every other layer; 0 router violations 0 wiring faults 0 antennas; coverage 3171 cells beyond 200 um worst 381.5 um (1.4: 0)
-meco_paths,2026-12-24,,final,8,,,,0.794,,0.113,,,new paths with sign-off extraction: running flag +0.794 DETECTED +0.948 read data bit 4 +3.429 setup slow; crossing hold +0.113 fast (+0.041 before the group 13 inverter pair and buffer); _00618_ path +0.763 -> +0.455 (flow extraction)
-meco_signoff,2026-12-24,,final,8,33974,,564362,0.435,0.000,0.064,,0,SIGNOFF PASS rdp_meco 30 passed with --record; 47.31 mW; core_clk +0.435/+1.711/+2.371 axi_clk +0.765/+1.498/+1.935; cells added removed moved resized 0; 27 nets rerouted by sign-off's count
+meco_change,2026-12-24,57984a1,eco,8,33974,,564362,,,,,0,14 spare cells of groups 1 13 14 wired by mapping; 27 nets touched (12 new 8 rerouted 7 branched); Metal1-4 and Via1-3 changed; GDS identical on every other layer; 0 router violations 0 wiring faults 0 antennas; coverage 3171 cells beyond 200 um worst 381.5 um (1.4: 0)
+meco_paths,2026-12-24,57984a1,final,8,,,,0.794,,0.113,,,new paths with sign-off extraction: running flag +0.794 DETECTED +0.948 read data bit 4 +3.429 setup slow; crossing hold +0.113 fast (+0.041 before the group 13 inverter pair and buffer); _00618_ path +0.763 -> +0.455 (flow extraction)
+meco_signoff,2026-12-24,57984a1,final,8,33974,,564362,0.435,0.000,0.064,,0,SIGNOFF PASS rdp_meco 30 passed with --record; 47.31 mW; core_clk +0.435/+1.711/+2.371 axi_clk +0.765/+1.498/+1.935; cells added removed moved resized 0; 27 nets rerouted by sign-off's count
+meco_checks,2026-12-24,7f460a2,final,8,,,,,,,,,make check-own-meco: scan shift 8 chains PASS; four-state RTL and netlist PASS; layout targets PASS; slot against release 1.4 LEF 289 pins 346 shapes; coverage with groups 1 13 14 used PASS and self-test 7 of 7; wiring comparison PASS and fails on a moved wire; GDS masks only Metal1-4 Via1-3 differ, self-test fails on Activ and Metal5 boxes; lockstep 12 runs PASS, self-test 3 faults; mutants 14 of 14 killed; release 1.1 locked bench 4 of 12 pass 8 stop at STATUS bit 4 alone

@@ -25,6 +25,7 @@ MARGIN = 14
 TEXT_SCALE = 2
 CELLS = (214, 214, 214)
 GROUP = (200, 30, 30)
+USED = (30, 60, 200)
 REACH = (230, 140, 140)
 REACH_UM = 200.0
 SPARE = re.compile(r"spare_([0-9]+)_")
@@ -35,6 +36,8 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("png_file", metavar="PNG")
     parser.add_argument("--lef", action="append", help="LEF with cell sizes (default: the platform's)")
+    parser.add_argument("--used", type=int, nargs="+", default=[],
+                        help="groups that a change uses, drawn in blue without their reach")
     arguments = parser.parse_args()
 
     try:
@@ -83,7 +86,9 @@ def main():
         x1 = max(cell.x + cell.width for cell in cells)
         y1 = max(cell.y + cell.height for cell in cells)
         centres[number] = ((x0 + x1) / 2, (y0 + y1) / 2, (x0, y0, x1, y1))
-    for cx, cy, _ in centres.values():
+    for number, (cx, cy, _) in centres.items():
+        if number in arguments.used:
+            continue
         for step in range(0, 400, 4):
             along = step / 100.0 * REACH_UM
             for dx, dy in ((along, REACH_UM - along), (along - REACH_UM, -along),
@@ -96,12 +101,14 @@ def main():
     for number, (cx, cy, outline) in sorted(centres.items()):
         x0, y0, x1, y1 = box(*outline)
         px, py = point(cx, cy)
-        canvas.fill(px - 3, py - 3, px + 4, py + 4, GROUP)
-        canvas.text(px + 6, py - GLYPH_HEIGHT, str(number), 1, GROUP)
+        colour = USED if number in arguments.used else GROUP
+        canvas.fill(px - 3, py - 3, px + 4, py + 4, colour)
+        canvas.text(px + 6, py - GLYPH_HEIGHT, str(number), 1, colour)
     canvas.outline(*box(*design.die), BLACK)
 
     cells = sum(len(cells) for cells in groups.values())
-    canvas.text(MARGIN, MARGIN, f"spare groups: {len(groups)} groups, {cells} cells, with their 200 um reach",
+    used = f", groups {' '.join(str(number) for number in arguments.used)} used (blue)" if arguments.used else ""
+    canvas.text(MARGIN, MARGIN, f"spare groups: {len(groups)} groups, {cells} cells, with their 200 um reach{used}",
                 TEXT_SCALE)
     canvas.text(MARGIN, bottom + 8, "light grey: cells, dark grey: SRAMs, red: spare group centres, die {:.0f} x {:.0f} um".format(
         die_x1 - die_x0, die_y1 - die_y0), TEXT_SCALE)
