@@ -374,7 +374,7 @@ spare-build: spare-design spare-views
 
 # The change's layout, views and spare map, its reference synthesis, the
 # equivalence of its final netlist, and the self-tests of its checks
-meco-build: meco-design meco-views meco-synth
+meco-build: meco-design meco-views meco-synth $(MECO_FLOW)/scan_chains.txt
 	$(MAKE) --no-print-directory meco-selftest
 	$(MAKE) --no-print-directory meco-equivalence
 
