@@ -26,8 +26,19 @@ grade and low-power derivative, on the same floorplan, in
 
 ## Status
 
-The block has five signed-off releases. Each is named by its commit; the
+The block has six signed-off releases. Each is named by its commit; the
 repository carries no release tags.
+
+- **Release 1.5**, commit f4b9f6c, is release 1.4 changed in the metal
+  and via layers alone: it adds STATUS.DETECTED (offset 0x04, bit 4, 1 when
+  a result word of the last finished dwell carried DETECT) from 14 spare
+  cells of groups 1, 13 and 14, wired as `meco/mapping.txt` names them.
+  Every cell of release 1.4 keeps its master, place and orientation, and
+  only the Metal1 to Metal4 and Via1 to Via3 masks change. The change's
+  RTL, model and bench are one patch, `meco/detected.patch`, on release
+  1.3's, and it is signed off as `signoff/rdp_meco.toml` (specification,
+  section 15; interface, section 4.3; integration notes, section 8; run
+  records `meco_change`, `meco_paths` and `release_1_5`).
 
 - **Release 1.4**, commit fc85061, is the spare-cell base of release 1.3,
   the database for tape-out: release 1.3's function, RTL, bench, ports,
@@ -67,6 +78,20 @@ repository carries no release tags.
   removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
+
+`make release` from a clean checkout of 092cdfe rebuilt releases 1.0 to
+1.4 and checked them against their digests, release 1.4's final DEF
+against `meco/release_1_4.sha256` before the change's first stage, built
+release 1.5 from release 1.4's routed database, and gave SIGNOFF PASS at
+the release bars on the six configurations (`rdp` 30 passed, `rdp_detect`
+31, `rdp_160` 31, `rdp_lp` 31, `rdp_spare` 31, `rdp_meco` 31), with the
+project's own checks on the layouts of releases 1.0 to 1.4. It then
+stopped at release 1.5's own checks, because the scan chain list that its
+scan shift check reads was not a prerequisite of `meco-build`. Commit
+f4b9f6c adds it, and the rest of the release target, from release 1.5's
+own checks to the views read back, ran in the same clone on f4b9f6c (run
+record `release_1_5`). A single `make release` of f4b9f6c has not been
+run.
 
 `make release` from a clean checkout of fc85061 rebuilt releases 1.0 to
 1.2 and checked them against their digests, rebuilt release 1.3 and
@@ -110,6 +135,30 @@ corner, runs from `scan_in[1]` to the scan data pin of
 `u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
 there. The worst functional register-port path is given beside it in each
 table.
+
+### Release 1.5
+
+Sign-off figures are from the release run `release_1_5`; the change's own checks are in `meco_checks`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars (31 passed) | `release_1_5` |
+| Metal-only | every cell of release 1.4 kept; Metal5, Via4, TopVia1, TopMetal1 kept | cells added, removed, moved, resized 0; GDS differs from release 1.4's on Metal1 to Metal4 and Via1 to Via3 alone | `meco_checks`, `meco_change` |
+| Spare cells used | from complete groups near the result FIFO head and at the register block | 14 cells of groups 1, 14 (`core_clk`) and 13 (`axi_clk`); 27 nets changed (12 new, 8 routed anew, 7 with a branch spliced on) | `meco_change` |
+| Power, workload | at most 51.0 mW | 47.31 mW: clock network 8.66, sequential 19.19, combinational 12.60, SRAMs 6.87 mW (release 1.4: 47.33 mW) | `release_1_5` |
+| Equivalence | final netlist equal to the patched RTL | EQUIVALENT; sign-off equiv and rtl PASS | `release_1_5`, `meco_checks` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.435, typical +1.711, fast +2.371 ns, TNS 0 | `release_1_5`, `meco_paths` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.765, typical +1.498, fast +1.935 ns, TNS 0 | `release_1_5` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.064, `axi_clk` +0.073 ns (fast), TNS 0; new crossing +0.113 ns | `release_1_5`, `meco_paths` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.913, typical +12.999, fast +14.222 ns, TNS 0 | `release_1_5` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.751, typical +14.157, fast +14.982 ns, TNS 0 | `release_1_5` |
+| Static IR drop | at most 3% per rail | VDD 0.108% (1.30 mV), VSS 0.131% (1.57 mV) | `release_1_5` |
+| Cells | at most 60,000 | 33,974 placed (432 spare, 14 of them used), 26,834 synthesized in the reference of the patched RTL | `release_1_5` |
+| DRC, LVS | clean | 0 markers, LVS match | `release_1_5` |
+| Bench, coverage, mutants | 90%; 85% and 70% | 12 runs pass; 99.66% lines, 99.57% branches; 29 of 30, 16 of 20 with the design's bench; mutants of the changed RTL 14 of 14 killed | `release_1_5`, `meco_checks` |
+| Lockstep with release 1.4 | only `s_axil_rdata[4]`, only after a STATUS read that follows a detection | 12 runs pass; self-test fails on three read-data faults | `meco_checks` |
+| Scan chains | release 1.4's | seven of 541 flip-flops and one of 534; shift passes through all eight | `meco_checks` |
+| Spare coverage | release 1.5: a figure; release 1.4: every cell within 200 um | 33 complete, unused groups; 3,171 cells beyond 200 um, worst 381.5 um | `meco_change` |
 
 ### Release 1.4
 
@@ -274,12 +323,30 @@ Open points, for every release unless named:
   layouts only, and the eight hypothesis subtrees of a lane overlap, which
   added 37 mm of clock wire (run record `lp_clock_tree`).
 - Release 1.4: 262 of 4,130 `core_clk` flip-flops and 2 of 155 `axi_clk`
-  flip-flops have no spare flip-flop of their own clock within 200 um;
-  the groups carry no delay cell for a metal-only hold fix; no metal-only
-  change has been made, so the configuration that would sign one off
-  with placement frozen has not been run (review rows S6, S8 and S10).
+  flip-flops have no spare flip-flop of their own clock within 200 um, and
+  the groups carry no delay cell for a metal-only hold fix (review rows S6
+  and S10). Release 1.5 made the first metal-only change and signed it off
+  with placement frozen (review row S8).
   The base's worst `core_clk` setup slack is 0.5 ns below release 1.3's,
   with no class missed (run record `spare_closure`).
+- Release 1.5: the coverage of the 33 groups left is a figure, not a bar:
+  3,171 cells lie beyond 200 um of a complete, unused group (worst
+  381.5 um), against none on release 1.4 (run record `meco_change`). The
+  accepted-word net's paths lost 0.31 ns to its branch, which lowers the
+  worst `core_clk` setup slack at the typical and fast corners. Release
+  1.1's locked bench passes 4 of its 12 runs on release 1.5; the other 8
+  stop at the first STATUS read after a detection, which differs in bit 4
+  alone, so the checks behind that read do not run there. Sweeps of the
+  core and AXI resets around the TLAST edge, and a four-state start of the
+  two new flip-flops, were not added (review rows R4); the lockstep's
+  allowance is review M3's and not narrower (R3); Liberty arcs are not
+  compared arc by arc with release 1.4's (R5); no self-test routes a bad
+  mapping (R7); spare coverage is not reported per cell type (R10). Metal
+  density is not checked on the changed layers, as for every release. No
+  single `make release` of f4b9f6c has run: the run of 092cdfe stopped at
+  release 1.5's own checks on a missing prerequisite, and the rest of the
+  target ran after the fix in the same clone. CI's time alone on the final
+  commit is not measured.
 - Release 1.2: no gate-level run with delays of a reset at the arming edge,
   and no sweep of the skew between the two reset pins, was made (review
   rows G8 and G16). The resets' paths through set and clear arcs are timed
@@ -297,7 +364,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild the five releases, whole sign-off of each, own checks on each
+    make signoff        # rebuild the six releases, whole sign-off of each, own checks on each
     make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
     make eco-views      # release 1.1 views in build/eco/detect/views
     make eco-report     # the ECO's new leaves, sink latency and new paths
@@ -312,8 +379,12 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make spare-views    # release 1.4 views in build/spare/views
     make spare-map      # the spare map, rdp_spare_map.txt, beside the release 1.4 views
     make spare-coverage # reach of the spare groups and their wiring on the base's final DEF
+    make meco-flow      # release 1.5: release 1.4 rebuilt and checked, the mapping wired, the change's nets routed, GDS
+    make meco-views     # release 1.5 views and the spare map with the used cells, in build/meco/views
+    make meco-masks     # release 1.5's GDS against release 1.4's, layer by layer
+    make meco-lockstep  # release 1.4's RTL beside release 1.5 on every run of the bench
     make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
-    make release        # from a clean checkout: the five releases, release bars, own checks
+    make release        # from a clean checkout: the six releases, release bars, own checks
 
 ## Test command
 
@@ -343,7 +414,12 @@ the digests of its synthesized netlist and final DEF, the base's flow
 through detailed placement with the spare step, the self-test of its make
 checks, the equivalence of its placed netlist, the floorplan and scan check
 with the spare flip-flops on the chains, the spare coverage and wiring check
-on the placed DEF with its self-test, and `signoff run --early`. `.ci/run`
+on the placed DEF with its self-test, and `signoff run --early`. For the
+metal-only change it runs the groups lock and design of
+`signoff/rdp_meco.toml` on the patched copy, the change's twelve bench runs
+in lockstep with release 1.4's RTL (each run must also give the bench's
+own pass), and the mapping script's self-test, which refuses a used, a
+missing and a wrong-type cell on release 1.4's placed layout. `.ci/run`
 calls it.
 
 The derivative's mutant run (`make check-mutants-lp`, the design's bench
@@ -353,7 +429,16 @@ did not change. The coverage and mutant runs of releases 1.0 and 1.1 moved
 out of CI with release 1.3, for the same reason: their RTL, bench and patch are
 held by the lock, and `make signoff` and `make release` run every check on
 all five configurations. The grade has no RTL change of its own, so
-release 1.1's runs cover its RTL and bench.
+release 1.1's runs cover its RTL and bench. The metal-only change's
+layout needs releases 1.3 and 1.4 routed, so its layout, lockstep,
+mutants and the run of release 1.1's bench on it stand in `make signoff`
+and `make release` alone. With the sign-off's bench group on the change,
+CI took 29 min 38 s alone (commit 7f460a2), 528 s of it that group, most
+of which is the bench's build. That group moved to `make signoff` and
+`make release`, where every configuration runs whole, and the grade's
+bench group left CI too, since it is release 1.1's bench on release 1.1's
+RTL, which CI runs for release 1.1. CI then took 22 min 36 s beside a
+release run; its time alone on the final commit is not yet measured.
 
 ## Layout of the repository
 
@@ -363,13 +448,14 @@ release 1.1's runs cover its RTL and bench.
 | `tb/` | self-checking testbench with its own reference, scan and four-state benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
-| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative and of the spare-cell base |
+| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative, of the spare-cell base and of the metal-only change |
 | `flow/` | layout stages, ECO stages, the spare step and spare map, pin order, floorplan and scan check |
 | `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep; the spare coverage and wiring check and the spare groups' picture |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
 | `grade/` | the 160 MHz grade's design file and the digests of release 1.1's final layout and netlist |
 | `lp/` | the low-power derivative's power patch, design file, gate checker and lockstep bench, and the digests of release 1.2's final layout and netlist |
 | `spare/` | the digests of release 1.3's synthesized netlist and final layout, which the spare-cell base starts from |
+| `meco/` | the metal-only change's patch, mapping, design file, lockstep bench and its faults, and the digest of release 1.4's final layout |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
