@@ -111,16 +111,16 @@ $(MECO_LOCKSTEP_BENCH): $(MECO_LOCKSTEP)/inputs.sha256
 # any run failed.
 # $(call meco_lockstep_verdict,LIST,FOLDER,TARGET)
 define meco_lockstep_verdict
-failed=0; printf '%-22s %-8s %10s %10s %8s %8s %8s\n' run verdict core_edges axi_edges windows allowed seconds; \
+failed=0; printf '%-22s %-8s %10s %10s %8s %8s %8s %8s\n' run verdict core_edges axi_edges windows allowed checked seconds; \
 while read name arguments; do \
     log=$(2)/$$name.log; read status seconds < $(2)/$$name.status; \
     counts=$$(sed -n 's/^LOCKSTEP \([0-9]*\) core_clk and \([0-9]*\) axi_clk .*/\1 \2/p' $$log); \
     core=$${counts% *}; axi=$${counts#* }; \
-    allowance=$$(sed -n 's/^LOCKSTEP ALLOWANCE [0-9]* reads accepted, \([0-9]*\) STATUS .*, \([0-9]*\) edges .*/\1 \2/p' $$log); \
-    windows=$${allowance% *}; allowed=$${allowance#* }; \
+    allowance=$$(sed -n 's/^LOCKSTEP ALLOWANCE [0-9]* reads accepted, \([0-9]*\) STATUS .*, \([0-9]*\) edges with .*, \([0-9]*\) edges of bit 4 .*/\1 \2 \3/p' $$log); \
+    set -- $$allowance; windows=$$1; allowed=$$2; checked=$$3; \
     if [ "$$status" -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|LOCKSTEP FAIL\|%Error\|%Fatal' $$log \
         && [ "$${core:-0}" -gt 0 ] && [ "$${axi:-0}" -gt 0 ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-    printf '%-22s %-8s %10s %10s %8s %8s %8s\n' $$name $$verdict "$${core:--}" "$${axi:--}" "$${windows:--}" "$${allowed:--}" $$seconds; \
+    printf '%-22s %-8s %10s %10s %8s %8s %8s %8s\n' $$name $$verdict "$${core:--}" "$${axi:--}" "$${windows:--}" "$${allowed:--}" "$${checked:--}" $$seconds; \
     if [ $$verdict = FAIL ]; then \
         echo "    $$(grep -m 1 'LOCKSTEP FAIL\|BENCH FAIL\|%Error\|%Fatal' $$log || echo "exit $$status, no BENCH PASS or no edges compared")"; fi; \
 done < $(1); \
@@ -145,12 +145,14 @@ meco-lockstep: $(MECO_LOCKSTEP_BENCH) $(MECO_RUNS)
 #   status_bit3  bit 3 inverted on a STATUS read while DETECTED is 1
 #   other_bit4   bit 4 set from DETECTED on any read but STATUS
 #   held_bit4    bit 4 kept at 1 across the next read
+#   stuck_bit4   bit 4 of a STATUS read at 0, as release 1.4 reads it,
+#                which only the check inside the window can see
 MECO_FAULTS          := $(MECO_DIR)/faults
 MECO_FAULTS_BENCH    := $(MECO_FAULTS)/lockstep/bench
 MECO_FAULT_PATCH     := $(MECO_BENCH_DIR)/lockstep_selftest.patch
 MECO_SELFTEST_RUN    ?= extreme
 MECO_SELFTEST_DIR    := $(MECO_LOCKSTEP)/selftest
-MECO_SELFTEST_FAULTS := status_bit3:8 other_bit4:10 held_bit4:10
+MECO_SELFTEST_FAULTS := status_bit3:8 other_bit4:10 held_bit4:10 stuck_bit4:window
 
 $(MECO_FAULTS)/applied: $(MECO_SRC)/applied $(MECO_FAULT_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -183,7 +185,8 @@ meco-lockstep-selftest: $(MECO_FAULTS_BENCH) $(MECO_RUNS)
 	    first=$$(grep -m 1 -o 'LOCKSTEP FAIL .*' $$log || echo "no lockstep failure"); \
 	    echo "$$name, $(MECO_SELFTEST_RUN): $$first"; \
 	    case "$$first" in "LOCKSTEP FAIL s_axil_rdata "*", bits 32'h$$bits") ;; \
-	        *) echo "    FAIL, expected s_axil_rdata with bits 32'h$$bits"; failed=$$((failed + 1)) ;; esac; \
+	        "LOCKSTEP FAIL s_axil_rdata[4] "*"inside a STATUS read's $$bits: release 1.5 reads 0, the summary 1") ;; \
+	        *) echo "    FAIL, expected s_axil_rdata with bits 32'h$$bits, or bit 4 in the window"; failed=$$((failed + 1)) ;; esac; \
 	done; [ $$failed -eq 0 ] || { echo "$@: FAIL in $$failed of the faults"; exit 1; }
 	@echo "$@: each fault of the read data fails the lockstep"
 
@@ -289,11 +292,48 @@ meco-mutants: meco-mutant-benches $(MECO_RUNS)
 # Scan shift
 # ============================================================================
 
-# Release 1.4's scan shift check, run on the change's netlist with its chains
-MECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-meco SCAN_NETLIST=$(MECO_FLOW)/final.v SCAN_CHAINS=$(MECO_FLOW)/scan_chains.txt
-
+# Release 1.4's scan shift check, run on the change's netlist with its
+# chains, with the settings of the Makefile's MECO_CHECKS
 meco-scan:
 	$(MAKE) --no-print-directory check-scan-shift $(MECO_CHECKS)
+
+# ============================================================================
+# Four-state run of the final netlist
+# ============================================================================
+
+# The change's bench runs on release 1.5's final netlist in four states from
+# X, so that a spare flip-flop that starts unknown shows in the read data.
+# The self-test cuts the reset of each of the two flip-flops in a copy, and
+# each copy must fail.
+MECO_GATE_DIR     := $(MECO_DIR)/gate_level
+MECO_GATE_RUN     ?= detected
+MECO_GATE_NETLIST ?= $(MECO_FLOW)/final.v
+MECO_GATE_FLOPS   := spare_14_flop_q spare_1_flop_q
+
+.PHONY: meco-gate-level
+meco-gate-level: $(MECO_RUNS)
+	$(call meco_need,$@,$(MECO_GATE_NETLIST) $(MECO_TB_FILES) $(SIM_CELL_MODELS))
+	@rm -rf $(MECO_GATE_DIR) && mkdir -p $(MECO_GATE_DIR)
+	@grep "^$(MECO_GATE_RUN) " $(MECO_RUNS) | cut -d ' ' -f 2- | sed -e 's:build/meco/src/:$(MECO_SRC)/:g' \
+	    > $(MECO_GATE_DIR)/plusargs.txt
+	@test -s $(MECO_GATE_DIR)/plusargs.txt || { echo "$@: FAIL, no run $(MECO_GATE_RUN) in $(MECO_BENCH_JSON)"; exit 1; }
+	@for flop in $(MECO_GATE_FLOPS); do \
+	    $(PYTHON) scripts/cut_output_reset.py $(MECO_GATE_NETLIST) $$flop $(MECO_GATE_DIR)/$$flop.v | sed 's: in .*::'; done
+	@for copy in final $(MECO_GATE_FLOPS); do \
+	    netlist=$(MECO_GATE_DIR)/$$copy.v; [ $$copy = final ] && netlist=$(MECO_GATE_NETLIST); \
+	    printf '%s\n' +define+FUNCTIONAL $(SIM_CELL_MODELS) $$netlist $(MECO_TB_FILES) > $(MECO_GATE_DIR)/$$copy.f; \
+	    ( $(call check_simulate,$(MECO_GATE_DIR)/$$copy.f,rdp_tb,$(CHECK_NETLIST_OPTIONS) $$(cat $(MECO_GATE_DIR)/plusargs.txt),$(MECO_GATE_DIR)/$$copy.log); \
+	      echo $$? > $(MECO_GATE_DIR)/$$copy.status ) & \
+	done; wait
+	@status=$$(cat $(MECO_GATE_DIR)/final.status); \
+	if [ "$$status" -ne 0 ] || ! grep -q '^BENCH PASS' $(MECO_GATE_DIR)/final.log || grep -q 'BENCH FAIL\|ERROR' $(MECO_GATE_DIR)/final.log; then \
+	    grep -m 3 'BENCH FAIL\|ERROR' $(MECO_GATE_DIR)/final.log; echo "$@: FAIL, run $(MECO_GATE_RUN) on $(MECO_GATE_NETLIST) (exit $$status)"; exit 1; fi
+	@grep -h '^summary\|^$(MECO_GATE_RUN):' $(MECO_GATE_DIR)/final.log
+	@failed=0; for flop in $(MECO_GATE_FLOPS); do \
+	    if grep -q '^BENCH PASS' $(MECO_GATE_DIR)/$$flop.log || ! grep -q 'BENCH FAIL' $(MECO_GATE_DIR)/$$flop.log; then \
+	        echo "$@: FAIL, the copy with $$flop unreset passed"; failed=1; \
+	    else echo "$$flop unreset: $$(grep -m 1 'BENCH FAIL' $(MECO_GATE_DIR)/$$flop.log)"; fi; done; [ $$failed -eq 0 ]
+	@echo "$@: PASS, run $(MECO_GATE_RUN) on the final netlist from X, and each unreset spare flip-flop fails it"
 
 # ============================================================================
 # Locked bench of release 1.1 on release 1.5
