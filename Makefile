@@ -298,9 +298,11 @@ SPARE_READ_BACK := VIEWS_DIR=$(SPARE_VIEWS) CHECKS_OUT=$(BUILD)/checks-spare \
                    READ_BACK_FLAGS="--func-sdc $(SPARE_SDC) --shift-sdc $(SPARE_SHIFT_SDC)"
 
 # The same for the metal-only change's layout. The scan shift run goes
-# through release 1.5's chains, which are release 1.4's.
+# through release 1.5's chains, which are release 1.4's. The four-state
+# run takes the final netlist, which alone holds the spare flip-flops that
+# the change uses.
 MECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-meco SCAN_NETLIST=$(MECO_FLOW)/final.v SCAN_CHAINS=$(MECO_FLOW)/scan_chains.txt \
-               XSTATE_NETLIST=$(MECO_SYNTH_DIR)/rdp.v TARGETS_DEF=$(MECO_FLOW)/final.def \
+               XSTATE_NETLIST=$(MECO_FLOW)/final.v TARGETS_DEF=$(MECO_FLOW)/final.def \
                TARGETS_PLACED_DEF=$(SPARE_FLOW)/6_detail_place.def TARGETS_SDC=$(MECO_SDC) \
                TARGETS_SPEF_slow=$(MECO_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(MECO_FLOW)/final_fast.spef \
                RTL_FILES="$(MECO_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv" XSTATE_PLUSARGS=+lp_gates_idle_ok
@@ -346,15 +348,16 @@ check-own-spare:
 	$(MAKE) --no-print-directory spare-coverage spare-coverage-selftest
 
 # The change's own checks add the coverage with the mapping's groups used,
-# the check that only the change's nets and masks differ from release 1.4,
-# the lockstep against release 1.4, the mutants of the changed RTL and
-# release 1.1's locked bench on release 1.5.
+# the check that only the change's nets, masks and timing values differ
+# from release 1.4, the route of a mapping into group 8, the lockstep
+# against release 1.4, the mutants of the changed RTL, the change's bench
+# on the final netlist and release 1.1's locked bench on release 1.5.
 check-own-meco:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(MECO_CHECKS)
 	$(MAKE) --no-print-directory check-slot check-slot-selftest $(MECO_CHECKS) \
 	    SLOT_LEF=$(SPARE_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(MECO_VIEWS)/rdp.lef
-	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires meco-masks
-	$(MAKE) --no-print-directory meco-lockstep meco-lockstep-selftest meco-mutants meco-locked-bench
+	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires meco-masks meco-liberty meco-selftest-route
+	$(MAKE) --no-print-directory meco-lockstep meco-lockstep-selftest meco-mutants meco-gate-level meco-locked-bench
 
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
@@ -410,6 +413,25 @@ signoff-run-meco:
 	$(SIGNOFF) run $(SIGNOFF_MECO) $(SIGNOFF_FLAGS) --out $(SIGNOFF_MECO_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_meco.log
 	@tail -n 1 $(BUILD)/signoff/rdp_meco.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_meco.log)"; exit 1; }
+
+# The kit's density rules on release 1.5's GDS, from a copy of rdp_meco's
+# configuration that turns them on and runs the DRC decks alone. The block
+# carries no fill, so the rules fail, and the run is a measurement that
+# stays out of sign-off and release.
+DENSITY_OUT := $(BUILD)/density
+
+.PHONY: density-probe
+density-probe: meco-flow
+	@mkdir -p $(DENSITY_OUT)
+	@printf '%s\n' 'include = "$(SIGNOFF_MECO)"' 'name = "rdp_meco_density"' '[decks]' 'density = true' \
+	    > $(DENSITY_OUT)/rdp_meco_density.toml
+	$(SIGNOFF) run $(DENSITY_OUT)/rdp_meco_density.toml --only drc -j 4 --out $(DENSITY_OUT)/run \
+	    > $(DENSITY_OUT)/run.log 2>&1 || true
+	@grep -q '^SIGNOFF' $(DENSITY_OUT)/run.log || { tail -n 5 $(DENSITY_OUT)/run.log; echo "$@: FAIL, no verdict"; exit 1; }
+	@grep -h 'Density % =' $(DENSITY_OUT)/run/drc/density.log | sed 's/.*: \([A-Za-z0-9]* *Density\)/\1/' \
+	    | tee $(DENSITY_OUT)/density.rpt
+	@test -s $(DENSITY_OUT)/density.rpt || { echo "$@: FAIL, no density table in $(DENSITY_OUT)/run/drc/density.log"; exit 1; }
+	@grep -h '^ *fail rule/\|^SIGNOFF' $(DENSITY_OUT)/run.log | cut -c 1-110
 
 signoff-run-spare:
 	@mkdir -p $(BUILD)/signoff

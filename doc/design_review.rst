@@ -1038,28 +1038,40 @@ disposition.
      - serious
      - ``detected_held_read`` also holds a STATUS response while bin 255 of
        a dwell without a detection is accepted, and checks in every cycle
-       that the read data stay stable while RVALID waits. The lockstep
-       allowance stays as row M3 defines it and is not narrowed (open,
-       minor).
+       that the read data stay stable while RVALID waits. Inside the
+       allowance of row M3 the lockstep also requires release 1.4 to read 0
+       in bit 4 and release 1.5 to read the dwell summary that it follows
+       at the ports, or one value for the whole window where the summary
+       moved at the accepting edge. A window in which the AXI reset pin is
+       seen low keeps only the allowance.
      - ``detected_held_read``. The mutant ``regs_ungated`` is killed by it
-       alone.
-     - fixed in part
+       alone. ``make meco-lockstep``: 12 runs pass, with bit 4 checked at
+       every edge of each window. Its self-test fault ``stuck_bit4``, a
+       STATUS read with bit 4 at 0 as release 1.4 reads it, fails only that
+       check.
+     - fixed
    * - R4
      - Reset and crossing cases around the TLAST edge were missing, and
        several outcomes were not given.
      - serious
      - The interface gives the outcome of a STATUS read at the bin-255
        edge for both edge parities, and of a core reset between that edge
-       and DONE's axi edge, as far as its rules determine them. Not added
-       (open): core-reset and AXI-reset sweeps around the TLAST edge for
-       both parities, a first read after each reset, and a four-state
-       start for the two used spare flip-flops. The four-state run of the
-       project's own checks runs on release 1.5's synthesized reference
-       netlist.
-     - ``detected_read_edge`` reads at both parities. The mutants
-       ``result_reset_running`` and ``result_reset_detected`` are among
-       the 14 killed.
-     - fixed in part
+       and DONE's axi edge, and states that a reset entering at that edge
+       leaves no read of the dwell's value. The case
+       ``detected_reset_sweep``, written from the interface alone, sweeps
+       a core reset over six edges around the TLAST edge and an AXI reset
+       over six points, at both parities, and checks the first read after
+       each reset (section 15.8). The four-state run of the project's own
+       checks and ``make meco-gate-level`` start release 1.5's final
+       netlist at X. BUSY and ARMED are not checked around the edge.
+     - ``detected_reset_sweep`` passes on release 1.5 and fails on release
+       1.4's RTL, and on copies whose DETECTED lacks the core reset, is
+       updated a cycle late, or is cleared a cycle after the reset enters;
+       the last passes every other case. ``make meco-gate-level`` fails on
+       a copy of the final netlist with the reset of either used spare
+       flip-flop cut. The mutants ``result_reset_running`` and
+       ``result_reset_detected`` are among the 14 killed.
+     - fixed
    * - R5
      - No hand-off statement covered release 1.5, and the Liberty,
        netlist, SPEF, LEF and scan patterns could be taken over from
@@ -1067,11 +1079,15 @@ disposition.
      - serious
      - Section 15.9 and the integration notes, section 8, list each view as
        changed or unchanged. Scan patterns must be generated again from
-       release 1.5's netlist. The Liberty models are written by the same
-       script and are not compared arc by arc (open).
+       release 1.5's netlist. ``make meco-liberty`` compares the Liberty
+       models with release 1.4's arc by arc at both corners, and reports
+       the largest value changes.
      - ``make check-slot`` compares the LEF's pins and outline with release
-       1.4's in ``make release``.
-     - fixed in part
+       1.4's in ``make release``. ``make meco-liberty``: the same 287 pins
+       and 522 arcs at both corners; setup of ``s_axil_arvalid`` up to
+       0.84 ns longer at the slow corner. Its self-test, an arc given
+       another related pin, fails.
+     - fixed
    * - R6
      - The tight paths through the branched nets were not reported.
      - minor
@@ -1087,10 +1103,13 @@ disposition.
      - minor
      - The change stage fails on any router violation, on a wiring fault (a
        ring or an open) and on an antenna violation, and the wiring
-       comparison fails on a Metal5 or Via4 shape. No self-test maps
-       DETECTED into group 8 (open, minor).
-     - The change stage's route checks and ``make meco-wires``.
-     - fixed in part
+       comparison fails on a Metal5 or Via4 shape. ``make
+       meco-selftest-route`` maps DETECTED into group 8, as first tried, and
+       requires the route to stop on a router violation.
+     - The change stage's route checks and ``make meco-wires``. ``make
+       meco-selftest-route``: the route stops with one Metal1 spacing
+       violation between ``eco_detected_next`` and ``spare_8_buf_0/X``.
+     - fixed
    * - R8
      - The interface's reset wording for DETECTED was inconsistent, and
        its reset and outcome tables lacked DETECTED.
@@ -1105,9 +1124,9 @@ disposition.
        registers.
      - The rows are covered by ``detected_read_edge``,
        ``detected_held_read``, ``detected_reset_core`` and
-       ``detected_reset_axi``. The row of a core reset between the bin-255
-       edge and DONE's axi edge has no case (row R4).
-     - fixed in part
+       ``detected_reset_axi``, and the row of a core reset between the
+       bin-255 edge and DONE's axi edge by ``detected_reset_sweep``.
+     - fixed
    * - R9
      - The equivalence run and the locked bench's scope were not defined
        well enough to run.
@@ -1125,7 +1144,12 @@ disposition.
        groups are lost to the figure, and ``spare_1_tie_1`` is left
        driving a net without loads.
      - minor
-     - Coverage per cell type is not reported (open). ``spare_1_tie_1``
-       keeps its empty net.
-     - Sign-off's structure check passes with the empty net.
-     - open
+     - The coverage check reports the reach of each spare cell type as a
+       figure, with every free cell of a used group counted (section
+       15.7). ``spare_1_tie_1`` keeps its empty net.
+     - ``make meco-coverage``: for example 2,791 cells beyond 200 um of a
+       free ``sdfrbpq_1`` and 3,084 of a free ``mux2_1`` on release 1.5,
+       against 0 on release 1.4. A mapping that names a cell of unused
+       group 0 is refused. Sign-off's structure check passes with the
+       empty net.
+     - fixed

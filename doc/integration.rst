@@ -405,10 +405,14 @@ Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
                           1, 13 and 14 are connected, and one gate of the
                           read data path drives a new net
 Timing models             changed. ``rdp_slow.lib`` and ``rdp_fast.lib`` have
-                          the same arcs as release 1.4, written by the same
-                          script as in section 2, with values from the
-                          changed layout. They were not compared arc by arc
-                          with release 1.4's
+                          the same 287 pins and 522 arcs as release 1.4's,
+                          compared arc by arc by ``make meco-liberty``, with
+                          values from the changed layout. The setup time of
+                          ``s_axil_arvalid`` grows by up to 0.84 ns at the
+                          slow corner and 0.26 ns at the fast corner, that of
+                          ``s_axil_araddr[7:2]`` by up to 0.32 ns and that of
+                          ``m_axis_tready`` by up to 0.31 ns, since the
+                          change loads their nets
 ``rdp_*.spef``            changed, extraction of the changed layout
 SDC                       unchanged, ``rdp_func.sdc`` and ``rdp_shift.sdc``
                           with release 1.4's content
@@ -446,4 +450,5 @@ no complete and unused group within 200 um, the farthest at 381.5 um. Group
 13 held one of the two ``axi_clk`` spare flip-flops, and 51 ``axi_clk``
 flip-flops now have no spare flip-flop of their clock within 200 um. The
 free cells of groups 1, 13 and 14 stay unconnected with their inputs tied
-and can still be used, but the coverage check does not count them.
+and can still be used. The coverage check's rule does not count them, but
+its figures by cell type do (Bourget-RDP specification, section 15.7).

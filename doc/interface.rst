@@ -497,7 +497,11 @@ Core reset entered at an event's axi edge      the event is recorded
 Core reset between the edge that accepts the   the word stays delivered and DONE is lost
 word of bin 255 and DONE's axi edge (1.5)      (section 5.3). DETECTED reads the dwell's
                                                value until the first axi edge that sees
-                                               the core in reset, and 0 from that edge
+                                               the core in reset, and 0 from that edge.
+                                               A reset that enters at the accepting edge,
+                                               or at the core edge after it where that
+                                               edge is an axi edge, leaves no read that
+                                               returns the dwell's value
 Core reset after a dwell finished (1.5)        DETECTED reads 0 from the first axi edge
                                                that sees the core in reset until the next
                                                dwell finishes

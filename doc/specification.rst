@@ -2957,7 +2957,7 @@ as used. It fails on any other group that is incomplete, used or miswired,
 and on a group that the mapping names but that is unused, missing or
 incomplete. It reports the cells beyond 200 um of a complete and unused
 group as a figure. On release 1.4 the rule of section 14.5 stays a bar. The
-check counts whole groups, so the free cells of groups 1, 13 and 14,
+rule counts whole groups, so the free cells of groups 1, 13 and 14,
 among them the ``axi_clk`` flip-flop of group 13, do not count for reach.
 The table below gives its figures.
 
@@ -2973,6 +2973,33 @@ their clock within 200 um
 their clock within 200 um
 =========================================================  ===========  ===========
 
+The check also reports, as a figure, the reach of each spare cell type:
+the cells beyond 200 um of the nearest free cell of that type, where every
+spare cell of a complete group that the mapping does not name is free,
+whether its group is used or not. A mapping that names a cell outside the
+groups it uses is refused. The table below gives the figures of releases
+1.4 and 1.5 (run ``meco_change``).
+
+==================  ==========  ===============  ==========  ===============
+Cell type           Free, 1.4   Beyond, 1.4      Free, 1.5   Beyond, 1.5
+==================  ==========  ===============  ==========  ===============
+``sdfrbpq_1``       36          0                34          2,791
+``mux2_1``          36          0                33          3,084
+``nand2_1``         36          1                34          986
+``inv_1``           72          0                68          946
+``nor2_1``          36          0                35          661
+``a21oi_1``         36          0                35          619
+``buf_4``           36          0                35          339
+``o21ai_1``         36          0                36          0
+``tielo``           108         0                108         0
+==================  ==========  ===============  ==========  ===============
+
+The one cell of release 1.4 beyond reach of a free ``nand2_1`` lies at
+200.4 um, while the rule of section 14.5, which measures to a group's
+centre, finds every cell within 194.4 um. The multiplexer and the
+flip-flop, which the change takes from three and two groups, lose the most
+reach.
+
 The spare map of release 1.5 lists every spare cell as for release 1.4, and
 marks each cell that the mapping uses with its function and the nets of its
 pins.
@@ -2986,17 +3013,20 @@ The change was verified by the runs in the table below.
 Run                        Result
 =========================  ============================================================
 Bench                      12 runs of the patched design file. One of them
-                           (``+test=detected``) holds seven cases in one simulation,
+                           (``+test=detected``) holds eight cases in one simulation,
                            ``detected_dwells``, ``detected_stall``,
                            ``detected_continuous``, ``detected_reset_core``,
-                           ``detected_reset_axi``, ``detected_read_edge`` and
-                           ``detected_held_read``. Each of the seven fails on
-                           release 1.4's RTL
+                           ``detected_reset_axi``, ``detected_read_edge``,
+                           ``detected_held_read`` and ``detected_reset_sweep``.
+                           Each of the eight fails on release 1.4's RTL
 Lockstep                   ``make meco-lockstep``, release 1.5 against release 1.4
                            on the 12 runs: pass. Its self-test fails on each of
-                           three faults
+                           four faults
 Mutants                    14 of 14 mutants of the changed RTL killed by the
                            design's bench
+Final netlist              ``make meco-gate-level``, the run ``detected`` on the
+                           final netlist in four states from X: pass. A copy with
+                           the reset of either used spare flip-flop cut fails it
 Locked bench               ``make meco-locked-bench``, release 1.1's locked bench on
                            release 1.5: 4 of 12 runs pass (``workload``,
                            ``random_1``, ``start_reset``, ``threshold``)
@@ -3008,10 +3038,14 @@ Coverage                   releases 1.4 and 1.5 in ``make release`` (section 15.
                            The self-test fails on a mapping that names unused
                            group 0 as used
 Wiring and masks           ``make meco-wires`` and ``make meco-masks`` (section 15.5)
+Timing models              ``make meco-liberty``, the models against release 1.4's
+                           arc by arc (section 15.9)
 Change stage and digest    the stage refuses a mapping that names a used, missing
                            or wrong-type cell, and make refuses a release 1.4
                            database whose DEF does not match the recorded digest.
-                           Each refusal is seen once on such an input
+                           Each refusal is seen once on such an input. ``make
+                           meco-selftest-route`` maps DETECTED into group 8, and
+                           the route stops on the Metal1 spacing violation there
 =========================  ============================================================
 
 ``detected_read_edge`` accepts the TLAST word at two core edges before a
@@ -3022,10 +3056,34 @@ the address pins show STATUS, and a STATUS response while the word of bin
 in every cycle while RVALID waits. The design file holds at most 12 runs, so
 the bench's second random seed runs in sign-off's extra bench.
 
+``detected_reset_sweep`` takes the word of bin 255 at an axi edge and at a
+core edge between two, and at each parity enters a core reset at each of
+six edges from two before that edge to three after it, once after a dwell
+with a detection and once after one without. STATUS is read before DONE's
+axi edge, at it, through the reset and at the first axi edge after the
+reset, and every read's edge and value are checked, with DONE and the
+delivery of the word. At each parity it also places a 4-cycle AXI reset at
+six points from before the edge to after DONE's axi edge, and checks the
+first read after each reset, DONE and DWELL_COUNT. The AXI points start
+from DETECTED at 0, so those whose reset ends before the edge cannot see a
+design that clears DETECTED on an AXI reset. ``detected_reset_axi`` covers
+that with an AXI reset while DETECTED is 1. BUSY and ARMED are not checked
+around the edge, since no rule gives the edge at which BUSY falls. The
+sweep fails on a copy whose DETECTED register lacks the core reset, on one
+that updates DETECTED a core cycle late, and on one that clears it a cycle
+after the reset enters, which the seven other cases pass.
+
 The lockstep compares every output port at every edge. The only difference
 allowed is ``s_axil_rdata[4]``, from the edge that accepts a STATUS read
 made after a dwell with a detection until the edge that accepts the next
-read, since the read data register holds its value between reads.
+read, since the read data register holds its value between reads. Inside
+that window release 1.4 must read 0 in bit 4, and release 1.5 the dwell
+summary that the lockstep follows at the result stream's ports, or a
+single value for the whole window where the summary moved at the
+accepting edge. A window in which the AXI reset pin is seen low keeps only
+the allowance, since the register block's reset acts some edges after the
+pin. The self-test's fourth fault, a STATUS read with bit 4 at 0 as
+release 1.4 reads it, fails this check alone.
 
 The locked bench compares whole STATUS words and stops at its first
 failure. In 8 of its 12 runs the first STATUS read after a dwell with a
@@ -3033,11 +3091,10 @@ detection differs in bit 4 alone, as the field requires, and the run stops
 there, so the checks that follow that read in those 8 runs do not run. The
 locked files are not edited.
 
-The following are not covered. No case sweeps a core reset or an AXI reset
-around the TLAST edge at both edge parities, and none reads STATUS in the
-first axi cycle after each reset. The four-state run of the project's own
-checks runs on release 1.5's synthesized reference netlist, so it does not
-start the two used spare flip-flops at X.
+The four-state run of the project's own checks, and the run ``detected``
+in ``make meco-gate-level``, start release 1.5's final netlist at X, so
+the two used spare flip-flops start unknown and must be cleared by the
+core reset.
 
 The sign-off configuration ``rdp_meco`` includes locked limits that are
 release 1.4's. Its design file is the patched one and its netlist the
@@ -3070,9 +3127,13 @@ GDS                       changed       masks Metal1 to Metal4 and Via1 to Via3 
 LEF                       unchanged     pins and outline, checked against release
                                         1.4's LEF by ``make check-slot`` in ``make
                                         release``
-Liberty, slow and fast    changed       the same arcs, written by the same script,
-                                        with new values. The arcs are not compared
-                                        one by one with release 1.4's
+Liberty, slow and fast    changed       the same 287 pins and 522 arcs as release
+                                        1.4's, compared arc by arc by ``make
+                                        meco-liberty``. Setup of
+                                        ``s_axil_arvalid`` up to 0.84 ns longer
+                                        at the slow corner, of
+                                        ``s_axil_araddr[7:2]`` and
+                                        ``m_axis_tready`` up to 0.32 ns
 Netlists                  changed       the used spares and the split cell connected
 SPEF, slow and fast       changed       extraction of the changed layout
 SDC                       unchanged     release 1.4's ``func`` and ``shift``

@@ -251,6 +251,35 @@ meco-selftest-mapping:
 	    grep -h "refused\|groups used" $(MECO_SELFTEST)/mapping/$$case.log | head -n 2; done
 	@echo "meco-selftest-mapping: the mapping is taken, and a used, a missing and a wrong-type cell are refused"
 
+# DETECTED mapped into group 8, as first tried: the change's route must
+# stop on the router violation that group 8's multiplexer output leaves.
+MECO_SELFTEST_ROUTE := $(MECO_SELFTEST)/route
+
+.PHONY: meco-selftest-route
+meco-selftest-route: $(MECO_FLOW)/meco_1_change.def
+	@rm -rf $(MECO_SELFTEST_ROUTE) && mkdir -p $(MECO_SELFTEST_ROUTE)/logs $(MECO_SELFTEST_ROUTE)/reports
+	@sed -e 's/spare_14_/spare_8_/g' $(MECO_MAPPING) > $(MECO_SELFTEST_ROUTE)/group_8.txt
+	@grep -q '^spare  spare_8_flop_0 ' $(MECO_SELFTEST_ROUTE)/group_8.txt \
+	    || { echo "$@: FAIL, group 8's mapping could not be made"; exit 1; }
+	@$(MECO_ENV) FLOW_OUT=$(MECO_SELFTEST_ROUTE) MECO_MAPPING=$(MECO_SELFTEST_ROUTE)/group_8.txt \
+	    MECO_BASE_DEF=$(MECO_FLOW)/meco_base.def $(PNR) -log $(MECO_SELFTEST_ROUTE)/logs/meco_1_change.log \
+	    flow/meco_1_change.tcl > /dev/null 2>&1 || { echo "$@: FAIL, group 8's mapping was refused"; \
+	    tail -n 5 $(MECO_SELFTEST_ROUTE)/logs/meco_1_change.log; exit 1; }
+	@status=0; $(MECO_ENV) FLOW_OUT=$(MECO_SELFTEST_ROUTE) MECO_MAPPING=$(MECO_SELFTEST_ROUTE)/group_8.txt MECO_ROUND=1 \
+	    MECO_ROUTE_IN=$(MECO_SELFTEST_ROUTE)/meco_1_change.def MECO_ROUTE_OUT=$(MECO_SELFTEST_ROUTE)/meco_2_route_1.def \
+	    $(PNR) -log $(MECO_SELFTEST_ROUTE)/logs/meco_2_route_1.log flow/meco_2_route.tcl > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    $(PYTHON) scripts/meco_wires.py hold $(MECO_SELFTEST_ROUTE)/meco_2_route_1.def $(MECO_SELFTEST_ROUTE)/meco_2_route_1_held.def; \
+	    $(MECO_ENV) FLOW_OUT=$(MECO_SELFTEST_ROUTE) MECO_MAPPING=$(MECO_SELFTEST_ROUTE)/group_8.txt MECO_ROUND=2 \
+	        MECO_ROUTE_IN=$(MECO_SELFTEST_ROUTE)/meco_2_route_1_held.def MECO_ROUTE_OUT=$(MECO_SELFTEST_ROUTE)/meco_2_route_2.def \
+	        $(PNR) -log $(MECO_SELFTEST_ROUTE)/logs/meco_2_route_2.log flow/meco_2_route.tcl > /dev/null 2>&1 || status=$$?; \
+	fi; \
+	grep -h 'router violations\|antenna violations' $(MECO_SELFTEST_ROUTE)/logs/meco_2_route_*.log || true; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, DETECTED in group 8 routed without a violation"; exit 1; fi; \
+	grep -q 'router violations left' $(MECO_SELFTEST_ROUTE)/logs/meco_2_route_*.log \
+	    || { echo "$@: FAIL, the route stopped without a router violation"; exit 1; }
+	@echo "$@: DETECTED in group 8 stops the change's route on a router violation"
+
 # ---------------------------------------------------------------------------
 # Coverage and wiring after the change
 # ---------------------------------------------------------------------------
@@ -264,13 +293,19 @@ MECO_REPORTS     := $(BUILD)/checks-meco
 .PHONY: meco-coverage meco-coverage-selftest meco-wires
 meco-coverage:
 	@mkdir -p $(MECO_REPORTS)
-	$(PYTHON) scripts/spare_coverage.py $(MECO_FLOW)/final.def --used $(MECO_USED_GROUPS) \
+	$(PYTHON) scripts/spare_coverage.py $(MECO_FLOW)/final.def --used $(MECO_USED_GROUPS) --mapping $(MECO_MAPPING) \
 	    --report $(MECO_REPORTS)/spare_coverage.rpt
 
 meco-coverage-selftest:
 	@mkdir -p $(MECO_REPORTS)
 	$(PYTHON) scripts/spare_coverage.py --selftest $(MECO_FLOW)/final.def --used $(MECO_USED_GROUPS) \
 	    --report $(MECO_REPORTS)/spare_coverage_selftest.rpt
+	@sed -e 's/^spare  spare_1_flop_0 /spare  spare_0_flop_0 /' $(MECO_MAPPING) > $(MECO_REPORTS)/mapping_group_0.txt
+	@if $(PYTHON) scripts/spare_coverage.py $(MECO_FLOW)/final.def --used $(MECO_USED_GROUPS) \
+	    --mapping $(MECO_REPORTS)/mapping_group_0.txt > $(MECO_REPORTS)/mapping_group_0.log; then \
+	    echo "$@: FAIL, a mapping that names a cell of unused group 0 passed"; exit 1; fi
+	@grep 'spare_0_flop_0' $(MECO_REPORTS)/mapping_group_0.log
+	@echo "$@: a mapping that names a cell of an unused group fails"
 
 # The final DEF against release 1.4's, and the comparison seen to fail on a
 # copy with one other net's wire moved
@@ -320,6 +355,30 @@ meco-masks: $(MECO_FLOW)/rdp.gds
 	@mkdir -p $(MECO_REPORTS)
 	$(PYTHON) scripts/compare_masks.py $(SPARE_FLOW)/rdp.gds $(MECO_FLOW)/rdp.gds --names $(PLATFORM_DIR)/sg13g2.lyp \
 	    --may-change $(MECO_MAY_CHANGE) --selftest | tee $(MECO_REPORTS)/masks.rpt; exit $${PIPESTATUS[0]}
+
+# Release 1.5's timing models against release 1.4's, arc by arc: the same
+# pins and arcs must stand in both, and the largest value changes are
+# reported. The self-test gives the first arc of s_axil_rdata[4] another
+# related pin, which must fail.
+MECO_LIBERTY_SELFTEST := $(MECO_REPORTS)/liberty_selftest
+
+.PHONY: meco-liberty
+meco-liberty: $(MECO_VIEWS)/rdp_slow.lib $(MECO_VIEWS)/rdp_fast.lib $(SPARE_VIEWS)/rdp_slow.lib $(SPARE_VIEWS)/rdp_fast.lib
+	@mkdir -p $(MECO_LIBERTY_SELFTEST)
+	@for corner in slow fast; do \
+	    $(PYTHON) scripts/compare_liberty_arcs.py $(SPARE_VIEWS)/rdp_$$corner.lib $(MECO_VIEWS)/rdp_$$corner.lib \
+	        --report $(MECO_REPORTS)/liberty_$$corner.rpt > /dev/null || { cat $(MECO_REPORTS)/liberty_$$corner.rpt; exit 1; }; \
+	    sed -n '/^pins\|^  arc s_axil_arvalid .*fall_constraint\|^compare/p' $(MECO_REPORTS)/liberty_$$corner.rpt | sed "s/^/$$corner: /"; \
+	done
+	@sed -e '/pin("s_axil_rdata\[4\]")/,/related_pin/ s/related_pin : "axi_clk"/related_pin : "core_clk"/' \
+	    $(MECO_VIEWS)/rdp_slow.lib > $(MECO_LIBERTY_SELFTEST)/rdp_slow_bad.lib
+	@cmp -s $(MECO_VIEWS)/rdp_slow.lib $(MECO_LIBERTY_SELFTEST)/rdp_slow_bad.lib \
+	    && { echo "$@: FAIL, the self-test's copy is not changed"; exit 1; } || true
+	@if $(PYTHON) scripts/compare_liberty_arcs.py $(SPARE_VIEWS)/rdp_slow.lib $(MECO_LIBERTY_SELFTEST)/rdp_slow_bad.lib \
+	    --report $(MECO_LIBERTY_SELFTEST)/bad.rpt > /dev/null; then \
+	    echo "$@: FAIL, an arc with another related pin passed"; exit 1; fi
+	@grep '^MISMATCH' $(MECO_LIBERTY_SELFTEST)/bad.rpt
+	@echo "$@: PASS, the same pins and arcs at both corners, and a changed arc fails"
 
 # Worst setup and hold through the five nets that the change taps, on
 # release 1.4 and on release 1.5, each with the flow's own extraction

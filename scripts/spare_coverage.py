@@ -620,8 +620,10 @@ class Result:
         self.orphans = {}
         self.clocks = {}
         self.unclocked = []
+        self.types = {}
         self.summary = ""
         self.clock_summary = ""
+        self.type_summary = ""
         self.details = []
 
 
@@ -642,7 +644,7 @@ def box(component, sizes, units):
     return component.x, component.y, component.x + width, component.y + height
 
 
-def measure(design, library, max_um, path, declared=()):
+def measure(design, library, max_um, path, declared=(), taken_cells=()):
     result = Result()
     result.declared = sorted(declared)
     sizes = library.sizes
@@ -719,6 +721,21 @@ def measure(design, library, max_um, path, declared=()):
         result.counted.append(number)
     result.centres = centres
 
+    # Free cells of each spare type, the unnamed cells of used groups included
+    free = {master: [] for master in sorted(set(SPARE_CELLS.values()))}
+    known = set()
+    for number in result.complete:
+        for kind, (master, bounds) in result.groups[number].items():
+            name = f"spare_{number}_{kind}"
+            known.add(name)
+            if number in result.used or number in result.miswired or name in taken_cells:
+                continue
+            free[master].append((bounds[0] + bounds[2], bounds[1] + bounds[3]))
+    for name in sorted(taken_cells):
+        group = SPARE_NAME.fullmatch(name)
+        if name not in known or not group or int(group.group(1)) not in declared:
+            raise InputError(f"{path}: the mapping names {name}, which is no spare cell of a complete group it uses")
+
     # Nearest and second-nearest centre of every cell, in doubled units
     distances = []
     orphans = dict.fromkeys(result.counted, 0)
@@ -738,6 +755,18 @@ def measure(design, library, max_um, path, declared=()):
         if best <= limit and (second is None or second > limit):
             orphans[nearest] += 1
     result.orphans = orphans
+
+    # Nearest free cell of each spare type
+    for master, spots in free.items():
+        beyond = 0
+        worst = None
+        for name, _, x, y in cells:
+            nearest = min((abs(x - spot_x) + abs(y - spot_y) for spot_x, spot_y in spots), default=None)
+            if nearest is None or nearest > limit:
+                beyond += 1
+            if nearest is not None and (worst is None or nearest > worst[0]):
+                worst = (nearest, name)
+        result.types[master] = (len(spots), beyond, worst)
     if centres:
         result.beyond = sum(1 for entry in distances if entry[0] > limit)
         distances.sort(key=lambda entry: entry[0], reverse=True)
@@ -831,6 +860,8 @@ def measure(design, library, max_um, path, declared=()):
     if result.unclocked:
         parts.append(f"{len(result.unclocked)} flip-flops on no clock port (first {result.unclocked[0][0]})")
     result.clock_summary = f"spare_coverage: clocks {'; '.join(parts)}"
+    parts = [f"{master[7:]} {count} free, {beyond} beyond" for master, (count, beyond, _) in result.types.items()]
+    result.type_summary = f"spare_coverage: cell types (figure) {'; '.join(parts)}"
     return result
 
 
@@ -838,14 +869,14 @@ def um(doubled, units):
     return doubled / (2.0 * units)
 
 
-def check(path, library, max_um, declared=()):
+def check(path, library, max_um, declared=(), taken_cells=()):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
     design = read_def(path, lines)
-    return design, lines, measure(design, library, max_um, path, declared)
+    return design, lines, measure(design, library, max_um, path, declared, taken_cells)
 
 
 def print_result(result):
@@ -855,6 +886,7 @@ def print_result(result):
         print(f"spare_coverage: {len(result.details) - DETAILS_LISTED} more groups and flip-flops not listed")
     print(result.summary)
     print(result.clock_summary)
+    print(result.type_summary)
 
 
 # ============================================================================
@@ -881,6 +913,10 @@ def write_report(report, path, max_um, design, result, error=None):
             elif number in result.used:
                 lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  {clock:<9}  used or miswired")
                 lines += [f"{'':>8}{fault}" for fault in result.used[number]]
+            elif number in result.taken:
+                lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  {clock:<9}  used, as the mapping names")
+            elif number in result.idle:
+                lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  {clock:<9}  named used, but unused")
             else:
                 lines.append(f"{number:>6}  {'-':>14}  {'-':>14}  {count:>5}  {clock:<9}  incomplete")
 
@@ -910,7 +946,14 @@ def write_report(report, path, max_um, design, result, error=None):
                          f"{reach.beyond:>6}  {worst:>10}  {name}")
         for name, source in result.unclocked[:WORST_LISTED]:
             lines.append(f"no clock port: {name}, CLK from {source}")
-        lines += ["", result.summary, result.clock_summary]
+
+        lines += ["", "Spare cells by type", "",
+                  "Reach of the nearest free cell of each type, whether its group is used or not. A figure, not a bar.", "",
+                  f"{'cell':<18}  {'free':>5}  {'beyond':>6}  {'worst (um)':>10}  worst cell"]
+        for master, (count, beyond, worst) in result.types.items():
+            shown = f"{um(worst[0], units):.2f}" if worst else "-"
+            lines.append(f"{master:<18}  {count:>5}  {beyond:>6}  {shown:>10}  {worst[1] if worst else '-'}")
+        lines += ["", result.summary, result.clock_summary, result.type_summary]
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -1158,6 +1201,8 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--used", type=int, nargs="+", default=[],
                         help="groups that a change from spares uses, as its mapping names them")
+    parser.add_argument("--mapping", default=None,
+                        help="the change's mapping, whose spare cells count as taken in the figures by type")
     args = parser.parse_args()
     if args.max_um <= 0:
         parser.error("--max-um must be positive")
@@ -1171,8 +1216,23 @@ def main():
     if args.selftest:
         return selftest(args.def_file, library, args.max_um, args.report, args.used)
 
+    taken_cells = set()
+    if args.mapping:
+        try:
+            with open(args.mapping) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields and fields[0] == "spare":
+                        taken_cells.add(fields[1])
+        except OSError as error:
+            print(f"spare_coverage: FAIL, cannot read {args.mapping}: {error.strerror}")
+            return 1
+        if not taken_cells:
+            print(f"spare_coverage: FAIL, no spare cell in {args.mapping}")
+            return 1
+
     try:
-        design, _, result = check(args.def_file, library, args.max_um, args.used)
+        design, _, result = check(args.def_file, library, args.max_um, args.used, taken_cells)
     except InputError as error:
         print(f"spare_coverage: FAIL, {error}")
         if args.report:

@@ -56,13 +56,13 @@ sdc  = ["constraints/rdp_meco_shift.sdc"]
 # sg13g2_lgcp_1 have a checker of their own beside release 1.1's. Not every
 # run uses every FIFO entry, so each run lists its idle gates, and make
 # lp-gates requires every gate to pulse in one of its runs. The design
-# file holds at most 12 runs, so the change's seven STATUS.DETECTED runs
+# file holds at most 12 runs, so the change's eight STATUS.DETECTED runs
 # stand there as one, and the second random seed runs here alone.
 [[extra_bench]]
 top       = "rdp_tb"
 files     = ["build/meco/src/tb/rdp_reference.sv", "build/meco/src/tb/rdp_pins.sv", "build/meco/src/tb/rdp_watch.sv", "lp/bench/rdp_lp_gates.sv", "build/meco/src/tb/rdp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=workload +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=1 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=2 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=extreme +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=stalls +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=tlast +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_core +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_axi +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_both +seed=1 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=registers +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=start_reset +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=threshold +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_dwells +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_stall +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_continuous +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_core +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_axi +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_read_edge +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_held_read +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok"]
+plusargs  = ["+test=workload +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=1 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=2 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=extreme +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=stalls +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=tlast +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_core +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_axi +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_both +seed=1 +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=registers +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=start_reset +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=threshold +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_dwells +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_stall +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_continuous +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_core +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_axi +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_read_edge +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_held_read +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_sweep +cases=build/meco/src/tests/cases/ +lp_gates_idle_ok"]
 
 # =============================================================================
 # Crossings

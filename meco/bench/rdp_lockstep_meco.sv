@@ -124,8 +124,9 @@ module rdp_lockstep_meco #(
   // ==========================================================================
 
   // The summary follows the accepted words at the ports, as release 1.5
-  // keeps it. A core reset at the pin clears it here one edge later than in
-  // the block, which only keeps the allowance open a little longer.
+  // keeps it. The block's core reset acts at the second edge that sees the
+  // pin low, so at the first a word can still be accepted and a read still
+  // returns the summary. The summary here is cleared at that second edge.
   bit summary_running  = 1'b0;
   bit summary_detected = 1'b0;
   bit summary_before   = 1'b0;
@@ -133,7 +134,7 @@ module rdp_lockstep_meco #(
   task automatic follow_summary();
     bit flag;
     summary_before = summary_detected;
-    if (core_rst_n !== 1'b1) begin
+    if (core_rst_n !== 1'b1 && core_low_edges >= 1) begin
       summary_running  = 1'b0;
       summary_detected = 1'b0;
     end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
@@ -157,23 +158,39 @@ module rdp_lockstep_meco #(
   // moved already, so the value before the last core_clk edge counts too.
   // A compare at the same instant as a change of the window takes either
   // state, because the order of the two clocks' blocks is not defined.
+  // Inside the window release 1.4 must read 0 in bit 4, and release 1.5 the
+  // summary's value where the summary did not move at the accepting edge,
+  // or else one value for the whole window. The block's AXI reset acts some
+  // edges after the pin, so a window that sees the pin low keeps only the
+  // allowance.
   bit     window        = 1'b0;
   bit     window_before = 1'b0;
   realtime window_time  = -1.0;
+  bit     window_known  = 1'b0;
+  bit     window_value  = 1'b0;
+  bit     window_seen   = 1'b0;
+  bit     window_loose  = 1'b0;
   longint reads         = 0;
   longint windows       = 0;
   longint allowed_edges = 0;
+  longint held_edges    = 0;
 
   function automatic bit window_open();
     return window || (window_before && window_time == $realtime);
   endfunction
 
   task automatic follow_reads();
-    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+    if (axi_rst_n !== 1'b1) begin
+      window_loose = 1'b1;
+    end else if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
       reads++;
       window_before = window;
       window_time   = $realtime;
       window        = s_axil_araddr[7:2] === STATUS && (summary_detected || summary_before);
+      window_known  = summary_detected == summary_before;
+      window_value  = summary_detected;
+      window_seen   = 1'b0;
+      window_loose  = 1'b0;
       if (window) windows++;
     end
   endtask
@@ -211,6 +228,33 @@ module rdp_lockstep_meco #(
     end
   endfunction
 
+  // Bit 4 inside a window, from the edge after the one that accepted the
+  // STATUS read
+  function automatic void check_window(input string clock, input logic released, input logic changed);
+    string message;
+    if (!window || window_loose || axi_rst_n !== 1'b1 || window_time == $realtime) return;
+    message = "";
+    if (released !== 1'b0)
+      message = $sformatf("release 1.4 reads %b", released);
+    else if (window_known && changed !== window_value)
+      message = $sformatf("release 1.5 reads %b, the summary %b", changed, window_value);
+    else if (!window_known && window_seen && changed !== window_value)
+      message = $sformatf("release 1.5 changed to %b inside the window", changed);
+    window_value = changed;
+    window_seen  = 1'b1;
+    held_edges++;
+    if (message == "") return;
+    differences++;
+    message = $sformatf("LOCKSTEP FAIL s_axil_rdata[4] at the %s rising edge at %0.3f ns inside a STATUS read's window: %s",
+                        clock, $realtime, message);
+    if (!go_on) begin
+      $error("%s", message);
+      $finish;
+    end else if (differences <= 10) begin
+      $display("%s", message);
+    end
+  endfunction
+
   // The ports are read as the edge's own flip-flops read them, before any
   // register clocked by the edge has changed.
   function automatic void compare_ports(input string clock);
@@ -226,6 +270,7 @@ module rdp_lockstep_meco #(
     compare_port("s_axil_bvalid",  clock, 1,  32'(released_s_axil_bvalid),  32'(s_axil_bvalid));
     compare_port("s_axil_arready", clock, 1,  32'(released_s_axil_arready), 32'(s_axil_arready));
     compare_port("s_axil_rdata",   clock, 32, released_s_axil_rdata,        s_axil_rdata, allowed);
+    check_window(clock, released_s_axil_rdata[DETECTED], s_axil_rdata[DETECTED]);
     compare_port("s_axil_rresp",   clock, 2,  32'(released_s_axil_rresp),   32'(s_axil_rresp));
     compare_port("s_axil_rvalid",  clock, 1,  32'(released_s_axil_rvalid),  32'(s_axil_rvalid));
     compare_port("irq",            clock, 1,  32'(released_irq),            32'(irq));
@@ -257,8 +302,8 @@ module rdp_lockstep_meco #(
   final begin
     $display("LOCKSTEP %0d core_clk and %0d axi_clk rising edges compared on 14 output ports of %m, %0d differences",
              core_edges, axi_edges, differences);
-    $display("LOCKSTEP ALLOWANCE %0d reads accepted, %0d STATUS reads after a detection, %0d edges with s_axil_rdata[4] allowed to differ",
-             reads, windows, allowed_edges);
+    $display("LOCKSTEP ALLOWANCE %0d reads accepted, %0d STATUS reads after a detection, %0d edges with s_axil_rdata[4] allowed to differ, %0d edges of bit 4 checked inside the windows",
+             reads, windows, allowed_edges, held_edges);
   end
 
 endmodule

@@ -156,7 +156,7 @@ Sign-off figures are from the release run `release_1_5`; the change's own checks
 | Cells | at most 60,000 | 33,974 placed (432 spare, 14 of them used), 26,834 synthesized in the reference of the patched RTL | `release_1_5` |
 | DRC, LVS | clean | 0 markers, LVS match | `release_1_5` |
 | Bench, coverage, mutants | 90%; 85% and 70% | 12 runs pass; 99.66% lines, 99.57% branches; 29 of 30, 16 of 20 with the design's bench; mutants of the changed RTL 14 of 14 killed | `release_1_5`, `meco_checks` |
-| Lockstep with release 1.4 | only `s_axil_rdata[4]`, only after a STATUS read that follows a detection | 12 runs pass; self-test fails on three read-data faults | `meco_checks` |
+| Lockstep with release 1.4 | only `s_axil_rdata[4]`, only after a STATUS read that follows a detection | 12 runs pass, bit 4 inside each window equal to the dwell summary; self-test fails on four read-data faults | `meco_review` |
 | Scan chains | release 1.4's | seven of 541 flip-flops and one of 534; shift passes through all eight | `meco_checks` |
 | Spare coverage | release 1.5: a figure; release 1.4: every cell within 200 um | 33 complete, unused groups; 3,171 cells beyond 200 um, worst 381.5 um | `meco_change` |
 
@@ -299,8 +299,10 @@ Open points, for every release unless named:
   release counts the design's own bench alone, because the pin checks stand
   in an extra bench, and there mutants 90, 94, 102 and 109 survive too
   (15 of 20 in control logic at release 1.0).
-- Metal density is not checked, because the block carries no metal fill and
-  the sign-off DRC deck was run without its density rules.
+- The block carries no fill, and sign-off's DRC runs without the kit's
+  density rules. `make density-probe` runs them on release 1.5's GDS: every
+  metal and Activ lie below their minimum density, so the top must fill
+  over the block (run record `meco_review`).
 - The hand-off parasitics are the router's extraction scaled by 1.12 and
   0.88 for the slow and fast corners, as sign-off treats the kit's nominal
   rules.
@@ -331,22 +333,19 @@ Open points, for every release unless named:
   with no class missed (run record `spare_closure`).
 - Release 1.5: the coverage of the 33 groups left is a figure, not a bar:
   3,171 cells lie beyond 200 um of a complete, unused group (worst
-  381.5 um), against none on release 1.4 (run record `meco_change`). The
-  accepted-word net's paths lost 0.31 ns to its branch, which lowers the
-  worst `core_clk` setup slack at the typical and fast corners. Release
-  1.1's locked bench passes 4 of its 12 runs on release 1.5; the other 8
-  stop at the first STATUS read after a detection, which differs in bit 4
-  alone, so the checks behind that read do not run there. Sweeps of the
-  core and AXI resets around the TLAST edge, and a four-state start of the
-  two new flip-flops, were not added (review rows R4); the lockstep's
-  allowance is review M3's and not narrower (R3); Liberty arcs are not
-  compared arc by arc with release 1.4's (R5); no self-test routes a bad
-  mapping (R7); spare coverage is not reported per cell type (R10). Metal
-  density is not checked on the changed layers, as for every release. No
-  single `make release` of f4b9f6c has run: the run of 092cdfe stopped at
-  release 1.5's own checks on a missing prerequisite, and the rest of the
-  target ran after the fix in the same clone. CI's time alone on the final
-  commit is not measured.
+  381.5 um), against none on release 1.4, and by cell type 2,791 cells lie
+  beyond 200 um of a free spare flip-flop and 3,084 of a free multiplexer
+  (run records `meco_change` and `meco_review`). The accepted-word net's
+  paths lost 0.31 ns to its branch, which lowers the worst `core_clk`
+  setup slack at the typical and fast corners, and the setup time of
+  `s_axil_arvalid` in the timing models grew by up to 0.84 ns at the slow
+  corner (integration notes, section 8). Release 1.1's locked bench passes
+  4 of its 12 runs on release 1.5; the other 8 stop at the first STATUS
+  read after a detection, which differs in bit 4 alone, so the checks
+  behind that read do not run there. The reset sweep around the TLAST edge
+  does not check BUSY and ARMED there (review row R4). The block has no
+  metal fill, and the kit's density rules fail on it (run record
+  `meco_review`).
 - Release 1.2: no gate-level run with delays of a reset at the arming edge,
   and no sweep of the skew between the two reset pins, was made (review
   rows G8 and G16). The resets' paths through set and clear arcs are timed
@@ -383,6 +382,9 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make meco-views     # release 1.5 views and the spare map with the used cells, in build/meco/views
     make meco-masks     # release 1.5's GDS against release 1.4's, layer by layer
     make meco-lockstep  # release 1.4's RTL beside release 1.5 on every run of the bench
+    make meco-liberty   # release 1.5's timing models against release 1.4's, arc by arc
+    make meco-gate-level  # the change's combined bench run on release 1.5's final netlist, from X
+    make density-probe  # the kit's density rules on release 1.5's GDS, a measurement outside sign-off
     make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
     make release        # from a clean checkout: the six releases, release bars, own checks
 
