@@ -1014,8 +1014,10 @@ disposition.
      - serious
      - A layer-by-layer XOR of the GDS against release 1.4's GDS runs in
        ``make release`` (section 15.5). The block has no metal fill in any
-       release, so none is kept or regenerated. The density rules are not
-       run, as for every release (open).
+       release, so none is kept or regenerated. ``make density-probe``
+       runs the kit's density rules on release 1.5's GDS outside sign-off:
+       13 minimum-density rules fail for want of fill, and the top must
+       fill over the block (open, integration notes section 8).
      - ``make meco-masks``: Metal1 to Metal4 and Via1 to Via3 differ, every
        other layer is identical. Its self-test fails on a box added on
        Activ and on Metal5.

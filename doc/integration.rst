@@ -396,8 +396,12 @@ Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
                           1.4's GDS finds every other layer identical: the
                           base layers, Metal5, Via4, TopVia1, TopMetal1, the
                           pin and text layers and the boundary. TopMetal2
-                          stays free for the top. The block has no metal
-                          fill, as in every release
+                          stays free for the top. The block has no fill, as
+                          in every release, and the kit's density rules
+                          fail on it: Activ 30.85% and Metal1 to Metal5
+                          11.26% to 26.06% against a minimum of 35%, so the
+                          top's fill must cover the block's area (run
+                          record ``meco_review``)
 ``rdp.lef``               unchanged pins and outline, checked against release
                           1.4's LEF in ``make release``
 ``rdp.v``, ``rdp_pg.v``   changed. The same cells as release 1.4, none added,

@@ -2877,9 +2877,11 @@ Pin and text layers, prBoundary            identical
 TopMetal2                                  none, left to the top (section 9.5)
 =========================================  ======================================
 
-The block has no metal fill in any release, so no fill is kept or
-regenerated for release 1.5. The density rules are not run, which has been
-open since release 1.0.
+The block has no fill in any release, so no fill is kept or regenerated
+for release 1.5. Sign-off runs without the kit's density rules. Run with
+them outside sign-off (``make density-probe``), they fail on every minimum
+of Activ and Metal1 to TopMetal2, so the top's fill must cover the block.
+Fill inside the block would change masks that release 1.5 keeps.
 
 15.6 Timing of the new paths
 ----------------------------
