@@ -2980,7 +2980,7 @@ the cells beyond 200 um of the nearest free cell of that type, where every
 spare cell of a complete group that the mapping does not name is free,
 whether its group is used or not. A mapping that names a cell outside the
 groups it uses is refused. The table below gives the figures of releases
-1.4 and 1.5 (run ``meco_change``).
+1.4 and 1.5 (run ``meco_review``).
 
 ==================  ==========  ===============  ==========  ===============
 Cell type           Free, 1.4   Beyond, 1.4      Free, 1.5   Beyond, 1.5

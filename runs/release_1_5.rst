@@ -3,12 +3,11 @@ Release 1.5: metal-only change, STATUS.DETECTED
 ==================================================
 
 :Run: release_1_5
-:Date: 2026-12-24
-:Commit: 092cdfe, then f4b9f6c
-:Command: ``make release`` in a clean clone of 092cdfe, with an empty build
-          folder and an empty home, beside a CI run for its first 23
-          minutes; after it stopped, the rest of the release target in the
-          same clone on f4b9f6c
+:Date: 2026-12-25
+:Commit: 8511485
+:Command: ``make release`` in a clean clone of 8511485, with an empty build
+          folder and an empty home, beside a CI run of the same commit for
+          its first 24 minutes
 
 The run rebuilt releases 1.0 to 1.4 from committed files and checked them
 against their recorded digests (release 1.4's final DEF against
@@ -25,35 +24,44 @@ configurations at the release bars:
     SIGNOFF PASS rdp_spare: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS rdp_meco: 31 passed; not applicable: rebuilt, levels, faults
 
-The run then passed the own checks of releases 1.0 to 1.4 and stopped at
-release 1.5's: ``check-scan-shift: FAIL, cannot read
-build/meco/flow/scan_chains.txt``, after 73 min 38 s. The chain list is
-made by ``meco-flow`` but was not a prerequisite of ``meco-build``, which
-the release target builds. Commit f4b9f6c adds it and changes nothing
-else. The clone was moved to f4b9f6c, whose layout inputs equal 092cdfe's,
-and the recipe lines of the release target from release 1.5's own checks
-to its end ran there:
+It then ran the own checks of all six layouts and read back the six view
+sets. Release 1.5's own checks gave:
 
 .. code-block:: text
 
     check-scan-shift: SCAN SHIFT PASS (build/checks-meco/scan/shift.log)
-    check-four-state-rtl: XSTATE PASS (build/checks-meco/xstate/rtl.log)
     check-four-state-netlist: XSTATE PASS (build/checks-meco/xstate/netlist.log)
     LAYOUT TARGETS PASS on build/meco/flow/final.def, placed design build/spare/flow/6_detail_place.def
     spare_coverage: PASS, 36 complete groups, 3 used as the mapping names (1 13 14), ...
+    meco-coverage-selftest: a mapping that names a cell of an unused group fails
     meco_wires: PASS, only the named nets changed, and each net that gained loads kept its wiring
     compare_masks: PASS, only Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 may differ, and no other layer does
+    meco-liberty: PASS, the same pins and arcs at both corners, and a changed arc fails
+    meco-selftest-route: DETECTED in group 8 stops the change's route on a router violation
     meco-lockstep: PASS, 12 runs of meco/design.json with release 1.4 in lockstep
     meco-lockstep-selftest: each fault of the read data fails the lockstep
     meco-mutants: 14 of 14 mutants killed, survivors: none
+    meco-gate-level: PASS, run detected on the final netlist from X, and each unreset spare flip-flop fails it
     meco-locked-bench: 4 of 12 runs pass, 8 stop at a STATUS read that differs in bit 4 alone
-    meco_paths fast    read_data_bit_4  setup   5.202 ns ...  hold   0.113 ns from spare_14_flop_0/Q
     READ BACK PASS on build/meco/views (51 items), and on the five other view sets
-    release: SIGNOFF PASS on the six configurations, own checks, critical paths and views read back on f4b9f6c
+    release: SIGNOFF PASS on the six configurations, own checks, critical paths and views read back on 8511485
 
-The rest took 20 min 47 s.
+The whole target took 110 min 18 s. The four-state run takes release 1.5's
+final netlist, and the timing-model comparison, the group-8 route and the
+run on the final netlist are the checks added for the review findings (run
+record ``meco_review``).
 
-A single uninterrupted ``make release`` of f4b9f6c has not been run.
+The same target ran once more, uninterrupted, in a clean clone of e5f4047,
+before those checks were added: the same six verdicts and own checks, in
+97 min 58 s, ending "release: SIGNOFF PASS on the six configurations, own
+checks, critical paths and views read back on e5f4047". The two runs built
+release 1.5's final DEF and netlist to the same digests, their GDS files
+differ in no shape on any layer (layer-by-layer comparison), and every
+sign-off figure of the six configurations is the same. Commit e5f4047's
+layout inputs are those of f4b9f6c, on which the first release run had
+been split: ``make release`` of 092cdfe stopped at release 1.5's own checks,
+because the scan chain list was not a prerequisite of ``meco-build``, and
+the rest of the target ran in the same clone on f4b9f6c.
 
 Release 1.4 against release 1.5
 ===============================
@@ -100,7 +108,9 @@ Metal5, Via4, TopVia1 and TopMetal1 layers against release 1.4's final
 DEF, and counted 0 cells added, removed, moved or resized and 27 nets
 rerouted.
 
-Not checked: metal density (no fill, as in every release); Liberty arcs
-arc by arc against release 1.4's; the CI time of this commit alone (CI
-took 22 min 36 s beside this release run, and 29 min 38 s alone on
-commit 7f460a2, before the change's sign-off bench left CI).
+The kit's density rules fail on the GDS of release 1.5, which carries no
+fill, as every release (run record ``meco_review``); sign-off runs without
+them. The timing models have the same 287 pins and 522 arcs as release
+1.4's. CI took 20 min 54 s alone on e5f4047, at its landing, and 24 min
+20 s on 8511485 beside this release run, whose lockstep run ``detected``
+now holds the reset sweep; CI's time alone on 8511485 is the landing's.

@@ -29,7 +29,7 @@ grade and low-power derivative, on the same floorplan, in
 The block has six signed-off releases. Each is named by its commit; the
 repository carries no release tags.
 
-- **Release 1.5**, commit f4b9f6c, is release 1.4 changed in the metal
+- **Release 1.5**, commit 8511485, is release 1.4 changed in the metal
   and via layers alone: it adds STATUS.DETECTED (offset 0x04, bit 4, 1 when
   a result word of the last finished dwell carried DETECT) from 14 spare
   cells of groups 1, 13 and 14, wired as `meco/mapping.txt` names them.
@@ -38,7 +38,10 @@ repository carries no release tags.
   RTL, model and bench are one patch, `meco/detected.patch`, on release
   1.3's, and it is signed off as `signoff/rdp_meco.toml` (specification,
   section 15; interface, section 4.3; integration notes, section 8; run
-  records `meco_change`, `meco_paths` and `release_1_5`).
+  records `meco_change`, `meco_paths`, `meco_review` and `release_1_5`).
+  Its layout is the one first built and signed off on commit f4b9f6c;
+  8511485 adds checks for the review findings, and builds the same final
+  DEF, netlist and masks.
 
 - **Release 1.4**, commit fc85061, is the spare-cell base of release 1.3,
   the database for tape-out: release 1.3's function, RTL, bench, ports,
@@ -79,19 +82,18 @@ repository carries no release tags.
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
 
-`make release` from a clean checkout of 092cdfe rebuilt releases 1.0 to
-1.4 and checked them against their digests, release 1.4's final DEF
-against `meco/release_1_4.sha256` before the change's first stage, built
-release 1.5 from release 1.4's routed database, and gave SIGNOFF PASS at
-the release bars on the six configurations (`rdp` 30 passed, `rdp_detect`
-31, `rdp_160` 31, `rdp_lp` 31, `rdp_spare` 31, `rdp_meco` 31), with the
-project's own checks on the layouts of releases 1.0 to 1.4. It then
-stopped at release 1.5's own checks, because the scan chain list that its
-scan shift check reads was not a prerequisite of `meco-build`. Commit
-f4b9f6c adds it, and the rest of the release target, from release 1.5's
-own checks to the views read back, ran in the same clone on f4b9f6c (run
-record `release_1_5`). A single `make release` of f4b9f6c has not been
-run.
+`make release` from a clean checkout of 8511485, with an empty build folder
+and an empty home, rebuilt releases 1.0 to 1.4 and checked them against
+their digests, release 1.4's final DEF against `meco/release_1_4.sha256`
+before the change's first stage, built release 1.5 from release 1.4's
+routed database, and gave SIGNOFF PASS at the release bars on the six
+configurations (`rdp` 30 passed, `rdp_detect` 31, `rdp_160` 31, `rdp_lp`
+31, `rdp_spare` 31, `rdp_meco` 31), with the project's own checks on the
+six layouts and the six sets of views read back, in 110 min 18 s (run
+record `release_1_5`). The same target on e5f4047, before the review
+checks were added, gave the same verdicts in 97 min 58 s, with release
+1.5's final DEF and netlist at the same digests and no mask shape
+different.
 
 `make release` from a clean checkout of fc85061 rebuilt releases 1.0 to
 1.2 and checked them against their digests, rebuilt release 1.3 and
@@ -138,7 +140,7 @@ table.
 
 ### Release 1.5
 
-Sign-off figures are from the release run `release_1_5`; the change's own checks are in `meco_checks`.
+Sign-off figures are from the release run `release_1_5`; the change's own checks are in `meco_checks` and `meco_review`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -439,8 +441,10 @@ CI took 29 min 38 s alone (commit 7f460a2), 528 s of it that group, most
 of which is the bench's build. That group moved to `make signoff` and
 `make release`, where every configuration runs whole, and the grade's
 bench group left CI too, since it is release 1.1's bench on release 1.1's
-RTL, which CI runs for release 1.1. CI then took 22 min 36 s beside a
-release run; its time alone on the final commit is not yet measured.
+RTL, which CI runs for release 1.1. CI then took 20 min 54 s alone, at the
+landing of commit e5f4047. The reset sweep added to the change's combined
+bench run lengthens that run in the lockstep to 102 s, and CI took 24 min
+20 s on commit 8511485 beside a release run (run record `release_1_5`).
 
 ## Layout of the repository
 
