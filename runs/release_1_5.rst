@@ -113,4 +113,5 @@ fill, as every release (run record ``meco_review``); sign-off runs without
 them. The timing models have the same 287 pins and 522 arcs as release
 1.4's. CI took 20 min 54 s alone on e5f4047, at its landing, and 24 min
 20 s on 8511485 beside this release run, whose lockstep run ``detected``
-now holds the reset sweep; CI's time alone on 8511485 is the landing's.
+now holds the reset sweep. Alone, in a clean clone of fecf438 (records
+only after 8511485) with an empty home, CI took 21 min 36 s.

@@ -66,6 +66,6 @@ meco_paths,2026-12-24,57984a1,final,8,,,,0.794,,0.113,,,new paths with sign-off 
 meco_signoff,2026-12-24,57984a1,final,8,33974,,564362,0.435,0.000,0.064,,0,SIGNOFF PASS rdp_meco 30 passed with --record; 47.31 mW; core_clk +0.435/+1.711/+2.371 axi_clk +0.765/+1.498/+1.935; cells added removed moved resized 0; 27 nets rerouted by sign-off's count
 meco_checks,2026-12-24,7f460a2,final,8,,,,,,,,,make check-own-meco: scan shift 8 chains PASS; four-state RTL and netlist PASS; layout targets PASS; slot against release 1.4 LEF 289 pins 346 shapes; coverage with groups 1 13 14 used PASS and self-test 7 of 7; wiring comparison PASS and fails on a moved wire; GDS masks only Metal1-4 Via1-3 differ, self-test fails on Activ and Metal5 boxes; lockstep 12 runs PASS, self-test 3 faults; mutants 14 of 14 killed; release 1.1 locked bench 4 of 12 pass 8 stop at STATUS bit 4 alone
 release_1_5,2026-12-25,8511485,final,8,33974,,564362,0.435,0.000,0.064,,0,make release in a clean clone of 8511485 with empty build and home: SIGNOFF PASS rdp (30) rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco (31 each) at the release bars; own checks of six layouts incl. meco-liberty meco-selftest-route meco-gate-level; six view sets read back; 110 min 18 s; same on e5f4047 uninterrupted in 97 min 58 s with equal final DEF and netlist digests and no mask difference; 47.31 mW
-ci_1_5,2026-12-25,8511485,placement,8,,,,,,,,,.ci/run in a clean clone: check 18 passed 0 failed in 24 min 20 s beside the release run; e5f4047 at its landing 20 min 54 s alone; 092cdfe 22 min 36 s beside a release run; 7f460a2 alone 29 min 38 s before the change bench group left CI
+ci_1_5,2026-12-25,fecf438,placement,8,,,,,,,,,.ci/run in a clean clone with empty home: check 18 passed 0 failed in 21 min 36 s alone on fecf438; 24 min 20 s on 8511485 beside the release run; e5f4047 at its landing 20 min 54 s alone; 092cdfe 22 min 36 s beside a release run; 7f460a2 alone 29 min 38 s before the change bench group left CI
 meco_review,2026-12-25,ec6a228,final,8,,,,,,,,,review checks of release 1.5: detected_reset_sweep (36 dwells) passes and fails on 1.4 RTL and 3 faulty copies; lockstep bit 4 inside windows 12 runs PASS self-test 4 faults; four-state on final netlist PASS; meco-gate-level PASS and fails with either spare flop unreset; Liberty 287 pins 522 arcs equal (arvalid setup up to +0.84 ns slow); group-8 route stops on 1 Metal1 spacing violation; coverage by type sdfrbpq_1 2791 mux2_1 3084 beyond 200 um
 density_probe,2026-12-25,ec6a228,final,8,,,,,,,,,make density-probe on release 1.5 GDS: 13 minimum-density rules fail (no fill); Activ 30.85% M1 26.06% M2 15.37% M3 17.72% M4 16.98% M5 11.26% TM1 5.55% TM2 0%; no maximum exceeded; outside sign-off

@@ -443,8 +443,9 @@ of which is the bench's build. That group moved to `make signoff` and
 bench group left CI too, since it is release 1.1's bench on release 1.1's
 RTL, which CI runs for release 1.1. CI then took 20 min 54 s alone, at the
 landing of commit e5f4047. The reset sweep added to the change's combined
-bench run lengthens that run in the lockstep to 102 s, and CI took 24 min
-20 s on commit 8511485 beside a release run (run record `release_1_5`).
+bench run lengthens that run in the lockstep to 102 s: CI took 21 min 36 s
+alone on commit fecf438, in a clean clone with an empty home, and 24 min
+20 s on 8511485 beside a release run (run record `release_1_5`).
 
 ## Layout of the repository
 
