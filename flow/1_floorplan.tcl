@@ -11,6 +11,11 @@ set die_width   2200.0
 set die_height  1120.0
 set core_margin   20.0
 
+# A derivative gives its own die as FLOW_DIE_SIZE (width and height in um).
+if {[info exists ::env(FLOW_DIE_SIZE)] && $::env(FLOW_DIE_SIZE) ne ""} {
+    lassign $::env(FLOW_DIE_SIZE) die_width die_height
+}
+
 # Design
 read_lef $tech_lef
 read_lef $cell_lef
@@ -42,6 +47,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 
 source $flow_dir/floorplan_plan.tcl
+if {[info exists ::env(FLOW_PLAN_TCL)] && $::env(FLOW_PLAN_TCL) ne ""} { source $::env(FLOW_PLAN_TCL) }
 
 # Macros
 set macros {}
@@ -107,6 +113,20 @@ foreach entry $plan_macros {
 
 # Rows under macros
 cut_rows
+
+# A derivative's plan can name boxes whose rows go too, where no cell may
+# stand, so that no rail or supply via is drawn there.
+if {[info exists plan_row_cuts]} {
+    foreach box $plan_row_cuts {
+        lassign [um_box $box] bx0 by0 bx1 by1
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] >= $bx0 && [$row_box xMax] <= $bx1 && [$row_box yMin] >= $by0 && [$row_box yMax] <= $by1} {
+                odb::dbRow_destroy $row
+            }
+        }
+    }
+}
 
 # Halos
 set halos {}

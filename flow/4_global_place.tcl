@@ -82,8 +82,11 @@ if {[info exists ::env(FLOW_SPARE_TCL)] && $::env(FLOW_SPARE_TCL) ne ""} { sourc
 
 # Placement
 # A target density of 0.6 leaves room in every bin for the clock tree, the
-# SRAM hold cells and the repair buffers that later stages add.
-global_placement -timing_driven -density 0.60
+# SRAM hold cells and the repair buffers that later stages add. A
+# derivative in a smaller outline gives its own as FLOW_PLACE_DENSITY.
+set place_density 0.60
+if {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne ""} { set place_density $::env(FLOW_PLACE_DENSITY) }
+global_placement -timing_driven -density $place_density
 
 # Electrical repair
 # Long nets of the final spread carry no buffers yet, and without this the

@@ -17,6 +17,7 @@ set core  [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set core_top [expr {[$core yMax] / double($dbu)}]
 source $flow_dir/floorplan_plan.tcl
+if {[info exists ::env(FLOW_PLAN_TCL)] && $::env(FLOW_PLAN_TCL) ne ""} { source $::env(FLOW_PLAN_TCL) }
 
 set results {}
 proc result {item ok detail} {
@@ -31,6 +32,7 @@ proc result {item ok detail} {
 # trial range until RTL freeze fixes the outline at 52%.
 set utilization_min 45.0
 set utilization_max 60.0
+if {[info exists plan_utilization]} { lassign $plan_utilization utilization_min utilization_max }
 
 set cell_area  0.0
 set macro_area 0.0
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {([$core dx] / double($dbu)) * ([$core dy] / double($dbu))}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
-    [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2; range %.0f%% to %.0f%%)" \
+    [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2; range %g%% to %g%%)" \
         $utilization $cell_area $macro_area $core_area $utilization_min $utilization_max]
 
 # ============================================================================
@@ -153,16 +155,20 @@ result south_order [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $south] pins in the file's order, each within 0.5 um"}]
 
 # West order and clock pins
+# A derivative's plan gives its own span as west_span and clock place as
+# west_clock_y.
+set span [expr {[info exists west_span] ? $west_span : {40.0 460.0}}]
+set clock_y [expr {[info exists west_clock_y] ? $west_clock_y : 250.0}]
 set west [lsort -integer -index 2 [dict get $sides west]]
 set faults {}
 foreach pin $west name $west_pins {
     if {[lindex $pin 0] ne $name} { lappend faults "[lindex $pin 0] where the plan has $name" }
     set y [expr {[lindex $pin 2] / double($dbu)}]
-    if {$y < 40.0 - 0.5 || $y > 460.0 + 0.5} { lappend faults "[lindex $pin 0] at y $y" }
-    if {[lindex $pin 0] in {core_clk axi_clk} && abs($y - 250.0) > 10.0} { lappend faults "[lindex $pin 0] at y $y" }
+    if {$y < [lindex $span 0] - 0.5 || $y > [lindex $span 1] + 0.5} { lappend faults "[lindex $pin 0] at y $y" }
+    if {[lindex $pin 0] in {core_clk axi_clk} && abs($y - $clock_y) > 10.0} { lappend faults "[lindex $pin 0] at y $y" }
 }
 result west_order [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $west] pins from y 40 to 460, clocks near y 250"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : [format "%d pins from y %.0f to %.0f, clocks near y %.0f" [llength $west] {*}$span $clock_y]}]
 
 # ============================================================================
 # Routing layers

@@ -22,8 +22,17 @@ FLOW_CLOCK_LAYERS  ?= Metal2-Metal5
 FLOW_SPARE_TCL ?=
 FLOW_KEEP_TIES ?=
 
+# Outline, plan, placement density and spare groups, set by the compact
+# derivative alone
+FLOW_DIE_SIZE       ?=
+FLOW_PLAN_TCL       ?=
+FLOW_PLACE_DENSITY  ?=
+FLOW_SPARE_SETTINGS ?=
+FLOW_SPARE_PLAN     ?=
+
 export FLOW_OUT FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS
 export FLOW_SPARE_TCL FLOW_KEEP_TIES
+export FLOW_DIE_SIZE FLOW_PLAN_TCL FLOW_PLACE_DENSITY FLOW_SPARE_SETTINGS FLOW_SPARE_PLAN
 export FLOW_SOUTH_PINS := flow/south_pins.txt
 export QT_QPA_PLATFORM := offscreen
 export OMP_NUM_THREADS := $(FLOW_THREADS)
@@ -45,11 +54,12 @@ FLOW_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_de
 # A stage reruns when the sum of its inputs changes, not their dates. The
 # stamp keeps its date while the sum holds.
 stamp_inputs_1_floorplan     := flow/1_floorplan.tcl flow/common.tcl flow/floorplan_plan.tcl \
-                                $(FLOW_SOUTH_PINS) $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_VIEWS)
+                                $(FLOW_SOUTH_PINS) $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_VIEWS) $(FLOW_PLAN_TCL)
 stamp_inputs_2_power         := flow/2_power.tcl flow/common.tcl $(FLOW_OUT)/1_floorplan.odb
 stamp_inputs_3_scan_swap     := flow/3_scan_swap.tcl flow/common.tcl $(FLOW_OUT)/2_power.odb
 stamp_inputs_4_global_place  := flow/4_global_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/3_scan_swap.odb \
-                                $(if $(FLOW_SPARE_TCL),$(FLOW_SPARE_TCL) flow/floorplan_plan.tcl)
+                                $(if $(FLOW_SPARE_TCL),$(FLOW_SPARE_TCL) flow/floorplan_plan.tcl) \
+                                $(FLOW_PLAN_TCL) $(FLOW_SPARE_SETTINGS) $(FLOW_SPARE_PLAN)
 stamp_inputs_5_scan_stitch   := flow/5_scan_stitch.tcl flow/common.tcl $(FLOW_OUT)/4_global_place.odb
 stamp_inputs_6_detail_place  := flow/6_detail_place.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/5_scan_stitch.odb
 stamp_inputs_7_clock_tree    := flow/7_clock_tree.tcl flow/common.tcl $(FLOW_SDC) $(FLOW_OUT)/6_detail_place.odb
@@ -65,7 +75,7 @@ stamp_inputs_11_final        := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $(stamp_inputs_$*) > $@.new 2>/dev/null || { echo "flow: missing input of $*"; rm -f $@.new; exit 1; }
-	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))" >> $@.new
+	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))$(if $(FLOW_DIE_SIZE), FLOW_DIE_SIZE=$(FLOW_DIE_SIZE))$(if $(FLOW_PLACE_DENSITY), FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_OUT)/stamps/$(stage).sum: $(stamp_inputs_$(stage))))
@@ -268,7 +278,7 @@ flow-clean:
 # ---------------------------------------------------------------------------
 
 CHECK_DEF    ?= $(FLOW_OUT)/6_detail_place.def
-CHECK_FAULTS := swap_pins:south_order flip_macro:macros cell_in_halo:keep_outs bypass_latch:scan_chains
+CHECK_FAULTS ?= swap_pins:south_order flip_macro:macros cell_in_halo:keep_outs bypass_latch:scan_chains
 
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(CHECK_DEF)

@@ -78,6 +78,15 @@ switch $::env(FAULT) {
             break
         }
     }
+    shrink_core {
+        # The top tenth of the rows goes, which shrinks the core under the
+        # same cells and SRAMs.
+        set core [$block getCoreArea]
+        set cut [expr {[$core yMax] - [$core dy] / 10}]
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] >= $cut} { odb::dbRow_destroy $row }
+        }
+    }
     default { error "unknown fault $::env(FAULT)" }
 }
 write_def $::env(BAD_DEF)

@@ -58,6 +58,10 @@ set spare_ties {
     tie_2 {aoi_0/A2 aoi_0/B1 oai_0/A1 oai_0/A2 oai_0/B1}
 }
 
+# A derivative may change the group and its budget, and list each group's
+# clock in a plan file, in settings that FLOW_SPARE_SETTINGS names.
+if {[info exists ::env(FLOW_SPARE_SETTINGS)] && $::env(FLOW_SPARE_SETTINGS) ne ""} { source $::env(FLOW_SPARE_SETTINGS) }
+
 set spare_width 0
 for {set lower 0} {$lower < $spare_rows} {incr lower} {
     set width 0
@@ -240,6 +244,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # beside it.
 set core_top [expr {$core_y1 / double($dbu)}]
 source [file join $flow_dir floorplan_plan.tcl]
+if {[info exists ::env(FLOW_PLAN_TCL)] && $::env(FLOW_PLAN_TCL) ne ""} { source $::env(FLOW_PLAN_TCL) }
 set register_box [um_box [dict get $plan_regions register_block]]
 set axi_reach [expr {round(40.0 * $dbu)}]
 
@@ -396,6 +401,65 @@ if {[dict get $plan open]} { flow_fail "[dict get $plan open] cell places are ou
 puts [format "spare: grid origin %.2f %.2f um from the core corner, rows %.0f um apart, points %.0f um apart" \
           [expr {$origin_x / double($dbu)}] [expr {$origin_y / double($dbu)}] [expr {$row_step / double($dbu)}] [expr {$point_step / double($dbu)}]]
 
+# Spare plan
+# A plan file lists every group with its centre and clock. The grid's
+# groups must fall where the file has them, and the file's added groups
+# go to the free place nearest their centre, for flip-flops of a clock
+# that the grid's groups do not serve.
+set plan_clocks {}
+if {[info exists spare_plan_file]} {
+    set listed {}
+    set file [open $spare_plan_file]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 6 || ![string is integer -strict [lindex $line 0]]
+            || [lindex $line 3] ni {core_clk axi_clk} || [lindex $line 4] ni {yes no} || [lindex $line 5] ni {grid added}} {
+            flow_fail "cannot parse '$line' in $spare_plan_file"
+        }
+        lappend listed $line
+    }
+    close $file
+    foreach entry $listed {
+        lassign $entry number x y clock delay origin
+        if {$origin ne "added"} continue
+        set place [nearest_place [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [dict get $plan taken]]
+        if {![llength $place]} { flow_fail "no free place for added group $number near $x $y" }
+        lassign $place gx gy
+        plan_group plan $gx $gy "added for $clock"
+    }
+    set faults {}
+    set planned [dict get $plan groups]
+    if {[llength $planned] != [llength $listed]} {
+        lappend faults "the stage makes [llength $planned] groups, $spare_plan_file lists [llength $listed]"
+    }
+    foreach group $planned entry $listed {
+        if {$group eq "" || $entry eq ""} continue
+        lassign $group gx gy
+        lassign $entry number x y clock delay origin
+        set cx [expr {($gx + $spare_width / 2.0) / $dbu}]
+        set cy [expr {($gy + $spare_height / 2.0) / $dbu}]
+        if {abs($cx - $x) > 0.01 || abs($cy - $y) > 0.01} {
+            lappend faults [format "group %d at %.2f %.2f, the file %.2f %.2f" $number $cx $cy $x $y]
+        }
+        if {$delay ne "yes"} { lappend faults "group $number has no delay cell in the file, which this stage does not build" }
+        lappend plan_clocks $clock
+    }
+    if {[llength $faults]} {
+        set report [open $flow_out/reports/spare_plan.txt w]
+        puts $report [format "# %-6s %9s %9s %-9s %-6s %s" group x_um y_um clock delay origin]
+        set number 0
+        foreach group $planned {
+            lassign $group gx gy why
+            puts $report [format "%-8d %9.2f %9.2f %-9s %-6s %s" $number [expr {($gx + $spare_width / 2.0) / $dbu}] \
+                              [expr {($gy + $spare_height / 2.0) / $dbu}] core_clk yes [expr {[string match added* $why] ? "added" : "grid"}]]
+            incr number
+        }
+        close $report
+        flow_fail "the groups differ from $spare_plan_file ([join [lrange $faults 0 3] {; }]); the stage's own are in $flow_out/reports/spare_plan.txt"
+    }
+}
+
 # ============================================================================
 # Groups
 # ============================================================================
@@ -413,6 +477,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # beside it.
 set core_top [expr {$core_y1 / double($dbu)}]
 source [file join $flow_dir floorplan_plan.tcl]
+if {[info exists ::env(FLOW_PLAN_TCL)] && $::env(FLOW_PLAN_TCL) ne ""} { source $::env(FLOW_PLAN_TCL) }
 set register_box [um_box [dict get $plan_regions register_block]]
 set axi_reach [expr {round(40.0 * $dbu)}]
 
@@ -426,6 +491,7 @@ foreach group [dict get $plan groups] {
     lassign $register_box rx0 ry0 rx1 ry1
     set clock core_clk
     if {$cx >= $rx0 - $axi_reach && $cx <= $rx1 + $axi_reach && $cy >= $ry0 - $axi_reach && $cy <= $ry1 + $axi_reach} { set clock axi_clk }
+    if {[llength $plan_clocks]} { set clock [lindex $plan_clocks $number] }
 
     set lefts [lrepeat $spare_rows $x]
     foreach {name cell place} $spare_cells {

@@ -58,13 +58,17 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # The outline is fixed at RTL freeze from 52%, with the core rounded to about
 # 10 um as in 2,165 x 1,082 to 2,160 x 1,080 um. That rounding moves the figure
 # by up to 0.7 points, so the target is held to 52 +/- 1.0 from then on.
+# A derivative in another outline gives its own figure as
+# CHECK_UTILIZATION, derived in its floorplan from the same areas.
 set target    52.0
 set tolerance 1.0
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} { set target $::env(CHECK_UTILIZATION) }
+set band [format "%g%% +/- %.1f" $target $tolerance]
 set detail [format "%.2f%% (cells %.0f, SRAMs %.0f, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 if {!$frozen} {
-    result utilization report $detail "52% +/- 1.0 after RTL freeze"
+    result utilization report $detail "$band after RTL freeze"
 } else {
-    result utilization [expr {abs($utilization - $target) <= $tolerance ? "pass" : "FAIL"}] $detail "52% +/- 1.0"
+    result utilization [expr {abs($utilization - $target) <= $tolerance ? "pass" : "FAIL"}] $detail $band
 }
 
 # ============================================================================

@@ -15,6 +15,7 @@ TARGETS_SOUTH_PINS ?= flow/south_pins.txt
 TARGETS_SPEF_slow  ?= build/flow/final_slow.spef
 TARGETS_SPEF_fast  ?= build/flow/final_fast.spef
 RTL_FROZEN         ?= yes
+TARGETS_UTILIZATION ?=
 
 PYTHON          ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit
@@ -114,7 +115,7 @@ check-targets: $(TARGETS_LIBERTY)
 	@mkdir -p $(CHECKS_OUT)/targets
 	@failed=""; \
 	$(call targets_part,$(CHECKS_OUT)/targets/layout.rpt,target, \
-	    CHECK_DEF=$(TARGETS_DEF) CHECK_PLACED_DEF=$(TARGETS_PLACED_DEF) CHECK_RTL_FROZEN=$(RTL_FROZEN) \
+	    CHECK_DEF=$(TARGETS_DEF) CHECK_PLACED_DEF=$(TARGETS_PLACED_DEF) CHECK_RTL_FROZEN=$(RTL_FROZEN) CHECK_UTILIZATION=$(TARGETS_UTILIZATION) \
 	    CHECK_SOUTH_PINS=$(TARGETS_SOUTH_PINS) PLATFORM_DIR=$(CHECKS_PLATFORM),scripts/check_layout_targets.tcl); \
 	$(call targets_part,$(CHECKS_OUT)/targets/clocks_slow.rpt,corner, \
 	    CHECK_CORNER=slow CHECK_DEF=$(TARGETS_DEF) CHECK_SDC=$(TARGETS_SDC) CHECK_SPEF=$(TARGETS_SPEF_slow) \
@@ -175,6 +176,21 @@ check-targets-selftest:
 	done
 	@grep -h '^south_order\|TARGETS FAIL' $(CHECKS_OUT)/selftest/targets/layout.rpt $(CHECKS_OUT)/selftest/targets/clocks_*.rpt
 	@echo "$@: swapped pins and a missing tree fail the check"
+
+# The placed DEF loses the top tenth of its rows, which moves utilization
+# out of its band, for a layout whose figure is its own.
+.PHONY: check-targets-utilization-selftest
+check-targets-utilization-selftest:
+	@mkdir -p $(CHECKS_OUT)/selftest
+	@CHECK_DEF=$(TARGETS_PLACED_DEF) BAD_DEF=$(CHECKS_OUT)/selftest/shrink_core.def FAULT=shrink_core PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	    $(CHECKS_OPENROAD) flow/make_bad_floorplan.tcl > $(CHECKS_OUT)/selftest/shrink_core.make.log 2>&1 \
+	    || { echo "$@: could not make shrink_core.def"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets TARGETS_PLACED_DEF=$(CHECKS_OUT)/selftest/shrink_core.def \
+	    CHECKS_OUT=$(CHECKS_OUT)/selftest/utilization > $(CHECKS_OUT)/selftest/utilization.log 2>&1; then \
+	    echo "$@: FAIL, a core a tenth smaller passed"; exit 1; fi
+	@grep -q '^utilization  *FAIL' $(CHECKS_OUT)/selftest/utilization/targets/layout.rpt || { echo "$@: FAIL, utilization not failed"; exit 1; }
+	@grep -h '^utilization' $(CHECKS_OUT)/selftest/utilization/targets/layout.rpt
+	@echo "$@: a layout outside the utilization band fails the check"
 
 # ============================================================================
 # Unit placement
