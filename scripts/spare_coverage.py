@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import copy
+import math
 import os
 import re
 import sys
@@ -34,6 +36,11 @@ TIE_NETS = (
                         ("oai_0", "A2"), ("oai_0", "B1"))),
 )
 GATES = ("inv_0", "inv_1", "buf_0", "nand_0", "nor_0", "mux_0", "aoi_0", "oai_0")
+
+# Delay cell of a planned group, on the third tie net
+DELAY_KIND = "dly_0"
+DELAY_CELL = "sg13g2_dlygate4sd3_1"
+DELAY_NET = "low_2"
 
 # Clock ports and the reset of their domain
 DOMAIN_RESETS = {
@@ -83,6 +90,14 @@ def is_scan_flop(master):
 
 def is_lockup_latch(master):
     return master.startswith("sg13g2_dllrq_")
+
+
+def is_flop(master):
+    return master.startswith(("sg13g2_df", "sg13g2_sdf"))
+
+
+def is_physical(master):
+    return master.startswith(("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antenna"))
 
 
 # ============================================================================
@@ -497,18 +512,23 @@ def source_text(source, inversions, fault):
 # Spare wiring
 # ============================================================================
 
-def group_faults(number, netlist, design):
+def group_faults(number, netlist, design, delay=False):
     prefix = f"spare_{number}_"
     faults = []
+    tie_nets, gates = TIE_NETS, GATES
+    if delay:
+        tie_nets = tuple((suffix, tie, loads + ((DELAY_KIND, "A"),) if suffix == DELAY_NET else loads)
+                         for suffix, tie, loads in TIE_NETS)
+        gates = GATES + (DELAY_KIND,)
 
     # Tied inputs on the group's own tie nets
-    for suffix, tie, loads in TIE_NETS:
+    for suffix, tie, loads in tie_nets:
         net_name = prefix + suffix
         for kind, pin in loads:
             actual = netlist.pin_net.get((prefix + kind, pin))
             if actual != net_name:
                 faults.append(f"{prefix}{kind}/{pin} on {actual or 'no net'}, not {net_name}")
-    for suffix, tie, loads in TIE_NETS:
+    for suffix, tie, loads in tie_nets:
         net_name = prefix + suffix
         net = design.nets.get(net_name)
         if net is None:
@@ -522,9 +542,9 @@ def group_faults(number, netlist, design):
                 faults.append(f"{net_name} also holds {pin_text(key)}")
 
     # Gate outputs open
-    for kind in GATES:
+    for kind in gates:
         instance = prefix + kind
-        for pin in netlist.library.outputs(SPARE_CELLS[kind]):
+        for pin in netlist.library.outputs(SPARE_CELLS.get(kind) or netlist.masters[instance]):
             if (instance, pin) in netlist.pin_net:
                 faults.append(f"{instance}/{pin} drives {netlist.pin_net[(instance, pin)]}")
 
@@ -594,6 +614,59 @@ def flop_faults(netlist, flop):
 
 
 # ============================================================================
+# Spare plan
+# ============================================================================
+
+class PlanGroup:
+    __slots__ = ("number", "x", "y", "clock", "delay", "origin")
+
+
+PLAN_DELAYS = {"yes": True, "no": False}
+PLAN_ORIGINS = ("grid", "added")
+
+
+def read_plan(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    plan = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        group = PlanGroup()
+        try:
+            if len(words) != 6 or not re.fullmatch(r"0|[1-9][0-9]*", words[0]):
+                raise ValueError
+            group.number = int(words[0])
+            group.x, group.y = float(words[1]), float(words[2])
+            if not (math.isfinite(group.x) and math.isfinite(group.y)):
+                raise ValueError
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
+        group.clock, delay, group.origin = words[3:]
+        if group.clock not in DOMAIN_RESETS or delay not in PLAN_DELAYS or group.origin not in PLAN_ORIGINS:
+            raise InputError(f"{path}:{number}: cannot parse '{line.strip()}'")
+        group.delay = PLAN_DELAYS[delay]
+        if group.number in plan:
+            raise InputError(f"{path}:{number}: group {group.number} planned twice")
+        plan[group.number] = group
+    if not plan:
+        raise InputError(f"no group planned in {path}")
+    return plan
+
+
+def plan_text(plan):
+    lines = [f"# {'group':<6}  {'x_um':>9}  {'y_um':>9}  {'clock':<9}  delay  origin"]
+    for number, group in sorted(plan.items()):
+        lines.append(f"{number:<8}  {group.x:>9.2f}  {group.y:>9.2f}  {group.clock:<9}  "
+                     f"{'yes' if group.delay else 'no':<5}  {group.origin}")
+    return lines
+
+
+# ============================================================================
 # Coverage
 # ============================================================================
 
@@ -625,6 +698,7 @@ class Result:
         self.clock_summary = ""
         self.type_summary = ""
         self.details = []
+        self.plan = None
 
 
 class ClockReach:
@@ -644,7 +718,7 @@ def box(component, sizes, units):
     return component.x, component.y, component.x + width, component.y + height
 
 
-def measure(design, library, max_um, path, declared=(), taken_cells=()):
+def measure(design, library, max_um, path, declared=(), taken_cells=(), plan=None):
     result = Result()
     result.declared = sorted(declared)
     sizes = library.sizes
@@ -700,11 +774,14 @@ def measure(design, library, max_um, path, declared=(), taken_cells=()):
     centres = []
     for number in sorted(result.groups):
         members = result.groups[number]
-        if {kind: master for kind, (master, _) in members.items()} != SPARE_CELLS:
+        kinds = {kind: master for kind, (master, _) in members.items()}
+        if plan is not None:
+            kinds.pop(DELAY_KIND, None)
+        if kinds != SPARE_CELLS:
             result.incomplete.append(number)
             continue
         result.complete.append(number)
-        faults = group_faults(number, netlist, design)
+        faults = group_faults(number, netlist, design, plan is not None and DELAY_KIND in members)
         if number in declared:
             if faults:
                 result.taken.append(number)
@@ -722,13 +799,13 @@ def measure(design, library, max_um, path, declared=(), taken_cells=()):
     result.centres = centres
 
     # Free cells of each spare type, the unnamed cells of used groups included
-    free = {master: [] for master in sorted(set(SPARE_CELLS.values()))}
+    free = {master: [] for master in sorted(set(SPARE_CELLS.values()) | ({DELAY_CELL} if plan else set()))}
     known = set()
     for number in result.complete:
         for kind, (master, bounds) in result.groups[number].items():
             name = f"spare_{number}_{kind}"
             known.add(name)
-            if number in result.used or number in result.miswired or name in taken_cells:
+            if number in result.used or number in result.miswired or name in taken_cells or master not in free:
                 continue
             free[master].append((bounds[0] + bounds[2], bounds[1] + bounds[3]))
     for name in sorted(taken_cells):
@@ -826,6 +903,8 @@ def measure(design, library, max_um, path, declared=(), taken_cells=()):
     for number, faults in sorted(result.miswired.items()):
         texts = "; ".join(text for _, text in faults)
         result.details.append(f"spare_coverage: spare_{number}_flop_0 miswired, {texts}")
+    if plan is not None:
+        result.plan = check_plan(result, plan, design, netlist, cells, centres_of, limit, max_um)
 
     incomplete = f" ({' '.join(str(number) for number in result.incomplete)})" if result.incomplete else ""
     used = f" ({' '.join(str(number) for number in sorted(result.used))})" if result.used else ""
@@ -865,18 +944,228 @@ def measure(design, library, max_um, path, declared=(), taken_cells=()):
     return result
 
 
+# ============================================================================
+# Rules of the spare plan
+# ============================================================================
+
+PLAN_MISSING = "group of the plan missing or incomplete"
+PLAN_EXTRA = "group not in the plan"
+PLAN_DELAY = "delay cell not as planned"
+PLAN_CLOCK = "spare flip-flop clock or reset not as planned"
+PLAN_UNCLOCKED = "flip-flops on no clock port of the plan"
+
+
+def plan_flop_reason(max_um):
+    return f"flip-flops beyond {max_um:g} um of a spare flip-flop of their clock"
+
+
+def plan_cell_reason(max_um):
+    return f"cells beyond {max_um:g} um of a group with its delay cell"
+
+
+class PlanReach:
+    def __init__(self):
+        self.spares = []
+        self.flops = 0
+        self.beyond = []
+        self.worst = None
+
+
+class PlanCheck:
+    def __init__(self, plan):
+        self.plan = plan
+        self.faults = {}
+        self.unplanned = []
+        self.offsets = {}
+        self.clocks = {}
+        self.reach = {port: PlanReach() for port in DOMAIN_RESETS}
+        self.unclocked = []
+        self.flop_spares = []
+        self.delay_groups = []
+        self.checked = 0
+        self.beyond = 0
+        self.worst = []
+        self.orphans = {}
+        self.reasons = []
+        self.rules = {}
+        self.summary = ""
+
+
+def check_plan(result, plan, design, netlist, cells, centres_of, limit, max_um):
+    check = PlanCheck(plan)
+    units = design.units
+
+    # (a) groups, delay cells, clocks and resets as planned
+    for number, group in sorted(plan.items()):
+        prefix = f"spare_{number}_"
+        members = result.groups.get(number)
+        faults = []
+        if members is None:
+            check.faults[number] = [(PLAN_MISSING, f"group {number} of the plan is not in the DEF")]
+            continue
+        if number in result.incomplete:
+            lacking = [kind for kind, master in SPARE_CELLS.items() if members.get(kind, (None,))[0] != master]
+            others = [kind for kind in members if kind not in SPARE_CELLS and kind != DELAY_KIND]
+            text = f"group {number} incomplete, lacks {' '.join(lacking) or 'nothing'}"
+            faults.append((PLAN_MISSING, text + (f", holds {' '.join(others)}" if others else "")))
+        boxes = [bounds for _, bounds in members.values()]
+        centre_x = min(b[0] for b in boxes) + max(b[2] for b in boxes)
+        centre_y = min(b[1] for b in boxes) + max(b[3] for b in boxes)
+        check.offsets[number] = abs(centre_x - 2 * group.x * units) + abs(centre_y - 2 * group.y * units)
+
+        delay = members.get(DELAY_KIND)
+        instance = prefix + DELAY_KIND
+        if group.delay and delay is None:
+            faults.append((PLAN_DELAY, f"group {number} is planned with a delay cell and has no {instance}"))
+        elif not group.delay and delay is not None:
+            faults.append((PLAN_DELAY, f"group {number} is planned without a delay cell and holds {instance}"))
+        elif delay is not None:
+            if delay[0] != DELAY_CELL:
+                faults.append((PLAN_DELAY, f"{instance} is {delay[0]}, not {DELAY_CELL}"))
+            net_name = netlist.pin_net.get((instance, "A"))
+            if net_name != prefix + DELAY_NET:
+                faults.append((PLAN_DELAY, f"{instance}/A on {net_name or 'no net'}, not {prefix}{DELAY_NET}"))
+            for pin in netlist.library.outputs(delay[0]):
+                if (instance, pin) in netlist.pin_net:
+                    faults.append((PLAN_DELAY, f"{instance}/{pin} drives {netlist.pin_net[(instance, pin)]}"))
+
+        flop = prefix + "flop_0"
+        if is_scan_flop(members.get("flop_0", ("",))[0]):
+            clock, inversions, fault = netlist.source(flop, "CLK", through_gates=True)
+            port = clock[1] if clock and clock[0] is None and not fault and inversions % 2 == 0 else None
+            check.clocks[number] = port
+            if port != group.clock:
+                faults.append((PLAN_CLOCK, f"{flop}/CLK from {source_text(clock, inversions, fault)}, "
+                                           f"planned on port {group.clock}"))
+            reset, inversions, fault = netlist.source(flop, "RESET_B")
+            wanted = (DOMAIN_RESETS[group.clock], "X")
+            if reset != wanted or fault or inversions % 2:
+                faults.append((PLAN_CLOCK, f"{flop}/RESET_B from {source_text(reset, inversions, fault)}, "
+                                           f"planned on {pin_text(wanted)}, the {group.clock} reset"))
+        if faults:
+            check.faults[number] = faults
+    check.unplanned = sorted(number for number in result.groups if number not in plan)
+
+    # (b) every flip-flop near a spare flip-flop of its own clock
+    for number in result.counted:
+        faults = check.faults.get(number, [])
+        if number in plan and number not in result.miswired and all(kind != PLAN_CLOCK for kind, _ in faults):
+            port = plan[number].clock
+            check.reach[port].spares.append((number,) + centres_of[f"spare_{number}_flop_0"])
+    for component in design.components:
+        name = unescape(component.name)
+        if name.startswith("spare_") or not is_flop(component.master):
+            continue
+        clock, inversions, fault = netlist.source(name, "CLK", through_gates=True)
+        port = clock[1] if clock and clock[0] is None and not fault and inversions % 2 == 0 else None
+        if port not in check.reach:
+            check.unclocked.append((component.name, source_text(clock, inversions, fault)))
+            continue
+        reach = check.reach[port]
+        reach.flops += 1
+        x, y = centres_of[name]
+        nearest = None
+        within = []
+        for number, spare_x, spare_y in reach.spares:
+            distance = abs(x - spare_x) + abs(y - spare_y)
+            if distance <= limit:
+                within.append(number)
+            if nearest is None or distance < nearest[0]:
+                nearest = (distance, number)
+        check.flop_spares.append((name, port, tuple(within)))
+        if nearest is None or nearest[0] > limit:
+            reach.beyond.append((nearest, component.name, x, y))
+        if nearest is not None and (reach.worst is None or nearest[0] > reach.worst[0][0]):
+            reach.worst = (nearest, component.name)
+    for reach in check.reach.values():
+        reach.beyond.sort(key=lambda entry: -1 if entry[0] is None else entry[0][0], reverse=True)
+
+    # (c) every cell near a group with its delay cell
+    centres = [(number, x, y) for number, x, y in result.centres
+               if result.groups[number].get(DELAY_KIND, (None,))[0] == DELAY_CELL]
+    check.delay_groups = [number for number, _, _ in centres]
+    check.orphans = dict.fromkeys(check.delay_groups, 0)
+    distances = []
+    for name, master, x, y in cells:
+        if is_physical(master) or unescape(name).startswith("spare_"):
+            continue
+        best = second = nearest = None
+        for number, centre_x, centre_y in centres:
+            distance = abs(x - centre_x) + abs(y - centre_y)
+            if best is None or distance < best:
+                best, second, nearest = distance, best, number
+            elif second is None or distance < second:
+                second = distance
+        distances.append((best, name, master, x, y, nearest))
+        if best is not None and best <= limit and (second is None or second > limit):
+            check.orphans[nearest] += 1
+    check.checked = len(distances)
+    check.beyond = sum(1 for entry in distances if entry[0] is None or entry[0] > limit)
+    distances.sort(key=lambda entry: -1 if entry[0] is None else entry[0], reverse=True)
+    check.worst = distances[:WORST_LISTED]
+
+    # Verdict and details
+    kinds = {kind for faults in check.faults.values() for kind, _ in faults}
+    for reason in (PLAN_MISSING, PLAN_DELAY, PLAN_CLOCK):
+        if reason in kinds:
+            check.reasons.append(reason)
+    if check.unplanned:
+        check.reasons.append(PLAN_EXTRA)
+    check.rules = dict.fromkeys(check.reasons, "(a)")
+    if any(reach.beyond for reach in check.reach.values()):
+        check.reasons.append(plan_flop_reason(max_um))
+        check.rules[plan_flop_reason(max_um)] = "(b)"
+    if check.unclocked:
+        check.reasons.append(PLAN_UNCLOCKED)
+        check.rules[PLAN_UNCLOCKED] = "(b)"
+    if check.beyond:
+        check.reasons.append(plan_cell_reason(max_um))
+        check.rules[plan_cell_reason(max_um)] = "(c)"
+    result.reasons += check.reasons
+    for number, faults in sorted(check.faults.items()):
+        result.details.append(f"spare_coverage: plan group {number}, {'; '.join(text for _, text in faults)}")
+    if check.unplanned:
+        result.details.append(f"spare_coverage: groups not in the plan: {' '.join(map(str, check.unplanned))}")
+
+    planned = sum(1 for number in plan if number not in check.faults)
+    offset = max(check.offsets.values(), default=None)
+    offset = f"{um(offset, units):.2f} um" if offset is not None else "none"
+    parts = []
+    for port, reach in check.reach.items():
+        if reach.worst:
+            worst = f"worst {um(reach.worst[0][0], units):.1f} um at {reach.worst[1]}"
+        else:
+            worst = "worst none (no spare flip-flop)"
+        parts.append(f"{port} {len(reach.spares)} spare flip-flops, {reach.flops} flip-flops, "
+                     f"{len(reach.beyond)} beyond {max_um:g} um, {worst}")
+    if check.unclocked:
+        parts.append(f"{len(check.unclocked)} flip-flops on no clock port (first {check.unclocked[0][0]})")
+    if check.worst and check.worst[0][0] is not None:
+        worst = f"worst {um(check.worst[0][0], units):.1f} um at {check.worst[0][1]}"
+    else:
+        worst = "worst none (no group with its delay cell)"
+    verdict = "PASS" if not check.reasons else f"FAIL ({', '.join(check.reasons)})"
+    check.summary = (f"spare_coverage: plan {verdict}; "
+                     f"(a) {planned} of {len(plan)} planned groups as planned, "
+                     f"{len(check.unplanned)} groups not in the plan, largest centre offset {offset}; "
+                     f"(b) {'; '.join(parts)}; "
+                     f"(c) {len(check.delay_groups)} groups with their delay cell, {check.checked} cells checked, "
+                     f"{worst}, {check.beyond} cells beyond {max_um:g} um")
+    return check
+
+
 def um(doubled, units):
     return doubled / (2.0 * units)
 
 
-def check(path, library, max_um, declared=(), taken_cells=()):
+def check(path, library, max_um, declared=(), taken_cells=(), plan=None):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
     design = read_def(path, lines)
-    return design, lines, measure(design, library, max_um, path, declared, taken_cells)
+    return design, lines, measure(design, library, max_um, path, declared, taken_cells, plan)
 
 
 def print_result(result):
@@ -887,6 +1176,8 @@ def print_result(result):
     print(result.summary)
     print(result.clock_summary)
     print(result.type_summary)
+    if result.plan:
+        print(result.plan.summary)
 
 
 # ============================================================================
@@ -953,9 +1244,71 @@ def write_report(report, path, max_um, design, result, error=None):
         for master, (count, beyond, worst) in result.types.items():
             shown = f"{um(worst[0], units):.2f}" if worst else "-"
             lines.append(f"{master:<18}  {count:>5}  {beyond:>6}  {shown:>10}  {worst[1] if worst else '-'}")
+        if result.plan:
+            lines += plan_report(result, units, max_um)
         lines += ["", result.summary, result.clock_summary, result.type_summary]
+        if result.plan:
+            lines.append(result.plan.summary)
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def plan_report(result, units, max_um):
+    check = result.plan
+    lines = ["", "Spare plan", "",
+             f"Rule (a): every group of the plan is complete in the DEF, holds {DELAY_CELL} on "
+             f"spare_<n>_{DELAY_NET} where the plan gives a delay cell and none elsewhere, and its flip-flop "
+             "takes the planned clock port (through buffers, inverters and clock gates) and that clock's reset.",
+             "No group is in the DEF that the plan lacks. The offset is the distance from the planned centre to "
+             "the centre of the group's cells, a figure.", "",
+             f"{'group':>6}  {'x (um)':>9}  {'y (um)':>9}  {'clock':<9}  {'delay':<5}  {'origin':<6}  "
+             f"{'offset (um)':>11}  {'traced clock':<12}  status"]
+    for number, group in sorted(check.plan.items()):
+        offset = f"{um(check.offsets[number], units):.2f}" if number in check.offsets else "-"
+        traced = check.clocks.get(number) or "-"
+        faults = check.faults.get(number, [])
+        lines.append(f"{number:>6}  {group.x:>9.2f}  {group.y:>9.2f}  {group.clock:<9}  "
+                     f"{'yes' if group.delay else 'no':<5}  {group.origin:<6}  {offset:>11}  {traced:<12}  "
+                     f"{'as planned' if not faults else 'not as planned'}")
+        lines += [f"{'':>8}{text}" for _, text in faults]
+    for number in check.unplanned:
+        lines.append(f"{number:>6}  group in the DEF, not in the plan")
+
+    lines += ["", f"Rule (b): every flip-flop lies within {max_um:g} um (Manhattan, centre to centre) of the spare "
+              "flip-flop of a complete, unused group planned on its clock.",
+              "Flip-flops are the cells of the kit's flip-flop masters (sg13g2_df*, sg13g2_sdf*) whose names do "
+              "not begin with spare_, and their clock is traced back through buffers, inverters and clock gates "
+              "to a clock port. Latches (sg13g2_dl*, the lockup latches among them) and clock gates are not "
+              "flip-flops.", "",
+              f"{'clock':<9}  {'spares':>6}  {'flip-flops':>10}  {'beyond':>6}  {'worst (um)':>10}  worst flip-flop"]
+    for port, reach in check.reach.items():
+        worst = f"{um(reach.worst[0][0], units):.2f}" if reach.worst else "-"
+        lines.append(f"{port:<9}  {len(reach.spares):>6}  {reach.flops:>10}  {len(reach.beyond):>6}  "
+                     f"{worst:>10}  {reach.worst[1] if reach.worst else '-'}")
+    for name, source in check.unclocked[:WORST_LISTED]:
+        lines.append(f"no clock port: {name}, CLK from {source}")
+    for port, reach in check.reach.items():
+        if not reach.beyond:
+            continue
+        lines += ["", f"{port} flip-flops beyond {max_um:g} um, farthest first "
+                  f"({min(len(reach.beyond), WORST_LISTED)} of {len(reach.beyond)})", "",
+                  f"{'distance (um)':>13}  {'x (um)':>9}  {'y (um)':>9}  {'group':>5}  flip-flop"]
+        for nearest, name, x, y in reach.beyond[:WORST_LISTED]:
+            shown = "-" if nearest is None else f"{um(nearest[0], units):.2f}"
+            group = "-" if nearest is None else str(nearest[1])
+            lines.append(f"{shown:>13}  {um(x, units):>9.2f}  {um(y, units):>9.2f}  {group:>5}  {name}")
+
+    lines += ["", f"Rule (c): every standard cell lies within {max_um:g} um of the centre of a complete, unused "
+              "group that holds its delay cell. Spare cells and cells without function (fill, decap, antenna "
+              "diodes) are left out.",
+              f"{len(check.delay_groups)} groups hold their delay cell, {check.checked} cells checked, "
+              f"{check.beyond} beyond {max_um:g} um.", "",
+              f"{'distance (um)':>13}  {'x (um)':>9}  {'y (um)':>9}  {'group':>5}  {'cell':<18}  instance"]
+    for distance, name, master, x, y, nearest in check.worst:
+        shown = "-" if distance is None else f"{um(distance, units):.2f}"
+        group = "-" if nearest is None else str(nearest)
+        lines.append(f"{shown:>13}  {um(x, units):>9.2f}  {um(y, units):>9.2f}  {group:>5}  {master:<18}  {name}")
+    return lines
 
 
 # ============================================================================
@@ -1059,10 +1412,82 @@ def clock_net(design, netlist, port, preferred):
     return None
 
 
-def selftest(path, library, max_um, report, declared=()):
+def reset_net(design, netlist, port, preferred):
+    # RESET_B net of a flip-flop in the reset domain of port, spares first
+    names = preferred + [unescape(component.name) for component in design.components
+                         if is_scan_flop(component.master)]
+    for name in names:
+        source, inversions, fault = netlist.source(name, "RESET_B")
+        if source == (DOMAIN_RESETS[port], "X") and not fault and inversions % 2 == 0:
+            return netlist.pin_net[(name, "RESET_B")]
+    return None
+
+
+def plan_cases(design, netlist, lines, good, plan, max_um, first):
+    check = good.plan
+    cases = []
+
+    # The flip-flop with the fewest spare flip-flops of its clock in reach
+    # loses all of them to the other clock. The plan follows the DEF, so
+    # that only rule (b) is left to catch it.
+    spares = {port: len(reach.spares) for port, reach in check.reach.items()}
+    candidates = [(len(numbers), spares[port], name, port, numbers)
+                  for name, port, numbers in check.flop_spares if numbers]
+    if not candidates:
+        raise InputError("no flip-flop has a spare flip-flop of its clock in reach")
+    _, _, target, port, numbers = min(candidates)
+    other = next(name for name in DOMAIN_RESETS if name != port)
+    preferred = [f"spare_{number}_flop_0" for number, _, _ in check.reach[other].spares]
+    other_clock = clock_net(design, netlist, other, preferred)
+    other_reset = reset_net(design, netlist, other, preferred)
+    if other_clock is None or other_reset is None:
+        raise InputError(f"no clock or reset net of {other} to move a spare flip-flop to")
+    reclocked = lines
+    for number in numbers:
+        flop = f"spare_{number}_flop_0"
+        reclocked = move_connection(design, reclocked, (flop, "CLK"), netlist.pin_net[(flop, "CLK")], other_clock)
+        reclocked = move_connection(design, reclocked, (flop, "RESET_B"), netlist.pin_net[(flop, "RESET_B")],
+                                    other_reset)
+    moved_plan = {number: copy.copy(group) for number, group in plan.items()}
+    for number in numbers:
+        moved_plan[number].clock = other
+    groups = " ".join(str(number) for number in numbers)
+    plural = "s" if len(numbers) > 1 else ""
+    cases.append((f"(i) spare flip-flop{plural} of group{plural} {groups}, all {port} spares in reach of "
+                  f"{target}, moved to {other_clock} and {other_reset} of {other}, and so planned",
+                  reclocked, plan_flop_reason(max_um), None, None, plan_text(moved_plan), ()))
+
+    # Delay cell of the group that the most cells depend on
+    if not check.delay_groups:
+        raise InputError("no group holds its delay cell")
+    lacking = max(check.delay_groups, key=lambda number: (check.orphans[number], -number))
+    also = (plan_cell_reason(max_um),) if check.orphans[lacking] else ()
+    cases.append((f"(j) spare_{lacking}_{DELAY_KIND} removed, {check.orphans[lacking]} cells left with no group "
+                  f"with its delay cell in reach",
+                  without_components(design, netlist, lines, {f"spare_{lacking}_{DELAY_KIND}"}),
+                  PLAN_DELAY, None, None, None, also))
+
+    # Clock against the plan, a group that the plan lacks, an unparsed line
+    cases.append(("(k) the DEF of (i) against the plan as given", reclocked, PLAN_CLOCK, None, None, None, ()))
+    cases.append((f"(l) group {first} left out of the plan", lines, PLAN_EXTRA, None, None,
+                  plan_text({number: group for number, group in plan.items() if number != first}), ()))
+    broken = [" ".join(line.split()[:4]) if line.split()[:1] == [str(first)] else line for line in plan_text(plan)]
+    cases.append((f"(m) plan line of group {first} without its delay and origin", lines, "input error",
+                  None, None, broken, ()))
+    return cases
+
+
+def caught_by(bad, reasons):
+    if bad is None:
+        return [f"reader: {reason}" for reason in reasons]
+    rules = bad.plan.rules if bad.plan else {}
+    return [f"rule {rules[reason]}: {reason}" if reason in rules else f"base: {reason}" for reason in reasons]
+
+
+def selftest(path, library, max_um, report, declared=(), plan=None):
     prefix = "spare_coverage selftest:"
     try:
-        design, lines, good = check(path, library, max_um, declared)
+        design, lines, good = check(path, library, max_um, declared, plan=plan)
     except InputError as error:
         print(f"{prefix} good DEF {path}: spare_coverage: FAIL, {error}")
         print(f"{prefix} FAIL, the good DEF does not pass")
@@ -1071,6 +1496,8 @@ def selftest(path, library, max_um, report, declared=()):
         write_report(report, path, max_um, design, good)
     print(f"{prefix} good DEF {path}: {good.summary}")
     print(f"{prefix} good DEF {path}: {good.clock_summary}")
+    if good.plan:
+        print(f"{prefix} good DEF {path}: {good.plan.summary}")
     if good.reasons:
         print(f"{prefix} FAIL, the good DEF does not pass")
         return 1
@@ -1107,58 +1534,70 @@ def selftest(path, library, max_um, report, declared=()):
     damaged[first_net.first_line] = damaged[first_net.first_line].replace(" )", "", 1)
 
     beyond = f"cells beyond {max_um:g} um"
+    cell_reach = ()
+    if plan is not None and good.plan.orphans.get(removed):
+        cell_reach = (plan_cell_reason(max_um),)
     try:
         cases = [
             (f"(a) interior group {removed} removed, {good.orphans[removed]} cells left with no group in reach",
-             without_components(design, netlist, lines, {f"spare_{removed}_{kind}" for kind in SPARE_CELLS}),
-             beyond, None, None),
+             without_components(design, netlist, lines,
+                                {f"spare_{removed}_{kind}" for kind in good.groups[removed]}),
+             beyond, None, None, None, cell_reach),
             (f"(b) spare_{first}_nor_0 removed",
              without_components(design, netlist, lines, {f"spare_{first}_nor_0"}),
-             "incomplete group", None, None),
+             "incomplete group", None, None, None, ()),
             (f"(c) truncated at line {cut + 1}, inside COMPONENTS",
              lines[:cut],
-             "input error", None, None),
+             "input error", None, None, None, ()),
             (f"(d) spare_{removed}_nand_0/A moved from spare_{removed}_low_0 to functional net {data_net}",
              move_connection(design, lines, (f"spare_{removed}_nand_0", "A"), f"spare_{removed}_low_0", data_net),
-             beyond, removed, None),
+             beyond, removed, None, None, ()),
             (f"(e) {moved_flop}/CLK moved from {own_net} to {other_net} of {other}",
              move_connection(design, lines, (moved_flop, "CLK"), own_net, other_net),
-             "spare flip-flop miswired", None, moved),
+             "spare flip-flop miswired", None, moved, None, ()),
             (f"(f) spare_{first}_nor_0/A moved from spare_{first}_low_1 to spare_{first}_low_0",
              move_connection(design, lines, (f"spare_{first}_nor_0", "A"),
                              f"spare_{first}_low_1", f"spare_{first}_low_0"),
-             None, first, None),
+             None, first, None, None, ()),
             (f"(g) first connection of net {first_net.name} without its ')'",
              damaged,
-             "input error", None, None),
+             "input error", None, None, None, ()),
         ]
         if declared:
             # Reach is a figure here, so the removed group fails nothing, and
             # the moved pin makes a group used that the mapping does not name.
             cases = [case for case in cases if not case[0].startswith("(a)")]
             cases = [(title, bad, "used group that the mapping does not name" if title.startswith("(d)") else expected,
-                      used, paired) for title, bad, expected, used, paired in cases]
+                      used, paired, bad_plan, also) for title, bad, expected, used, paired, bad_plan, also in cases]
             cases.append((f"(h) unused group {first} named used beside groups {' '.join(str(n) for n in declared)}",
-                          lines, "group named used is unused", None, None))
+                          lines, "group named used is unused", None, None, None, ()))
+        if plan is not None:
+            cases += plan_cases(design, netlist, lines, good, plan, max_um, first)
     except InputError as error:
         print(f"{prefix} FAIL, {error}")
         return 1
 
     refused = 0
     with tempfile.TemporaryDirectory(prefix="spare_coverage_") as folder:
-        for title, bad_lines, expected, used, paired in cases:
+        for title, bad_lines, expected, used, paired, bad_plan, also in cases:
             bad_path = write_lines(folder, "bad.def", bad_lines)
             named = list(declared) + [first] if title.startswith("(h)") else declared
             try:
-                _, _, bad = check(bad_path, library, max_um, named)
+                given_plan = plan
+                if bad_plan is not None:
+                    given_plan = read_plan(write_lines(folder, "bad_plan.txt", bad_plan))
+                _, _, bad = check(bad_path, library, max_um, named, plan=given_plan)
                 given, reasons = bad.summary, bad.reasons
             except InputError as error:
                 bad, given, reasons = None, f"spare_coverage: FAIL, {error}", ["input error"]
 
             misses = []
             findings = []
-            if expected and expected not in reasons:
-                misses.append(f"not failed for {expected}" if reasons else "passed")
+            wanted = ([expected] if expected else []) + list(also)
+            if wanted and not reasons:
+                misses.append("passed")
+            else:
+                misses += [f"not failed for {reason}" for reason in wanted if reason not in reasons]
             if used is not None:
                 if bad and used in bad.used:
                     findings.append(f"group {used} used or miswired, {'; '.join(bad.used[used])}")
@@ -1178,6 +1617,8 @@ def selftest(path, library, max_um, report, declared=()):
                 print(f"{prefix} {title}: {outcome}: {given}")
             for line in findings:
                 print(f"{prefix}     {line}")
+            if plan is not None:
+                print(f"{prefix}     caught by {'; '.join(caught_by(bad, reasons)) or 'no rule'}")
 
     if refused != len(cases):
         print(f"{prefix} FAIL, {len(cases) - refused} of {len(cases)} bad inputs not refused as expected")
@@ -1203,6 +1644,8 @@ def main():
                         help="groups that a change from spares uses, as its mapping names them")
     parser.add_argument("--mapping", default=None,
                         help="the change's mapping, whose spare cells count as taken in the figures by type")
+    parser.add_argument("--plan", default=None,
+                        help="spare plan (group, x_um, y_um, clock, delay, origin), whose rules are checked too")
     args = parser.parse_args()
     if args.max_um <= 0:
         parser.error("--max-um must be positive")
@@ -1213,8 +1656,18 @@ def main():
         print(f"spare_coverage: FAIL, {error}")
         return 1
 
+    plan = None
+    if args.plan:
+        try:
+            plan = read_plan(args.plan)
+        except InputError as error:
+            print(f"spare_coverage: FAIL, {error}")
+            if args.report and not args.selftest:
+                write_report(args.report, args.def_file, args.max_um, None, None, error)
+            return 1
+
     if args.selftest:
-        return selftest(args.def_file, library, args.max_um, args.report, args.used)
+        return selftest(args.def_file, library, args.max_um, args.report, args.used, plan)
 
     taken_cells = set()
     if args.mapping:
@@ -1232,7 +1685,7 @@ def main():
             return 1
 
     try:
-        design, _, result = check(args.def_file, library, args.max_um, args.used, taken_cells)
+        design, _, result = check(args.def_file, library, args.max_um, args.used, taken_cells, plan)
     except InputError as error:
         print(f"spare_coverage: FAIL, {error}")
         if args.report:
