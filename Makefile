@@ -67,6 +67,8 @@ include tools/equivalence.mk
 -include flow/meco.mk
 -include tools/meco.mk
 -include tools/meco_synthesis.mk
+-include flow/compact.mk
+-include tools/compact.mk
 -include tools/lockstep.mk
 -include tools/checks.mk
 -include scripts/checks.mk
@@ -112,15 +114,18 @@ endef
 .PHONY: check-function-lp check-mutants-lp check-lockstep-lp check-placed-lp check-early-lp
 .PHONY: check-function-spare check-placed-spare check-early-spare
 .PHONY: check-function-meco check-mapping-meco
+.PHONY: check-function-compact check-placed-compact check-early-compact
 
 # The derivative's mutant run moved to make signoff and make release when
-# the spare-cell base joined, so that CI stays near 20 minutes.
+# the spare-cell base joined, and the lockstep runs of releases 1.3 and 1.5
+# when the compact derivative joined, so that CI stays near 20 minutes.
 check: check-model check-function check-function-detect check-placed check-early \
        check-function-grade check-placed-grade check-early-grade \
-       check-function-lp check-lockstep-lp check-placed-lp check-early-lp \
+       check-function-lp check-placed-lp check-early-lp \
        check-function-spare check-placed-spare check-early-spare \
-       check-function-meco check-mapping-meco
-	@echo "check: 18 passed, 0 failed"
+       check-function-meco check-mapping-meco \
+       check-function-compact check-placed-compact check-early-compact
+	@echo "check: 20 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -228,12 +233,13 @@ check-early-spare: spare-place
 	    2>&1 | tee $(BUILD)/ci/early-spare.log
 	$(call signoff_verdict,$(BUILD)/ci/early-spare.log)
 
-# The metal-only change. Its bench runs here on its patched RTL, every run
-# in lockstep with release 1.4's RTL, which takes a fifth of the sign-off's
-# own bench build; the sign-off's bench group runs in make signoff. Its
-# mapping script refuses bad mappings on release 1.4's placed layout, which
-# holds the same spare cells and ties as the routed one. The layout itself
-# needs releases 1.3 and 1.4 routed and is built by make signoff.
+# The metal-only change. Its lockstep against release 1.4's RTL and the
+# sign-off's bench group run in make signoff and make release, since its
+# patched sources are held to release 1.5's by the compact derivative's
+# digest check below. Its mapping script refuses bad mappings on release
+# 1.4's placed layout, which holds the same spare cells and ties as the
+# routed one. The layout itself needs releases 1.3 and 1.4 routed and is
+# built by make signoff.
 SIGNOFF_MECO := signoff/rdp_meco.toml
 
 check-function-meco: meco-design
@@ -241,10 +247,34 @@ check-function-meco: meco-design
 	$(SIGNOFF) run $(SIGNOFF_MECO) --only lock,design --out $(BUILD)/ci/function-meco \
 	    2>&1 | tee $(BUILD)/ci/function-meco.log
 	$(call signoff_verdict,$(BUILD)/ci/function-meco.log)
-	$(MAKE) --no-print-directory meco-lockstep
 
 check-mapping-meco: spare-place
 	$(MAKE) --no-print-directory meco-selftest-mapping MECO_SELFTEST_BASE=$(SPARE_PLACED).def
+
+# The compact derivative. Its sources must equal release 1.5's patched ones
+# by digest, and its flow runs through placement with the floorplan and
+# spare coverage checks. Its bench is release 1.5's, which the sign-off's
+# bench group runs in make signoff.
+SIGNOFF_COMPACT := signoff/rdp_compact.toml
+COMPACT_PLACED  := $(COMPACT_FLOW)/6_detail_place
+
+check-function-compact: compact-design
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_COMPACT) --only lock,design --out $(BUILD)/ci/function-compact \
+	    2>&1 | tee $(BUILD)/ci/function-compact.log
+	$(call signoff_verdict,$(BUILD)/ci/function-compact.log)
+
+check-placed-compact: compact-place compact-selftest
+	$(MAKE) --no-print-directory compact-equivalence COMPACT_EQ_NETLIST=$(COMPACT_PLACED).v
+	$(COMPACT_LAYOUT) check-floorplan check-floorplan-selftest CHECK_DEF=$(COMPACT_PLACED).def
+	$(MAKE) --no-print-directory compact-coverage compact-coverage-selftest COMPACT_COVERAGE_DEF=$(COMPACT_PLACED).def \
+	    COMPACT_REPORTS=$(BUILD)/ci/compact
+
+check-early-compact: compact-place
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_COMPACT) --early $(COMPACT_PLACED).def --out $(BUILD)/ci/early-compact \
+	    2>&1 | tee $(BUILD)/ci/early-compact.log
+	$(call signoff_verdict,$(BUILD)/ci/early-compact.log)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -259,6 +289,7 @@ SIGNOFF_GRADE_OUT  := $(BUILD)/signoff/rdp_160
 SIGNOFF_LP_OUT     := $(BUILD)/signoff/rdp_lp
 SIGNOFF_SPARE_OUT  := $(BUILD)/signoff/rdp_spare
 SIGNOFF_MECO_OUT   := $(BUILD)/signoff/rdp_meco
+SIGNOFF_COMPACT_OUT := $(BUILD)/signoff/rdp_compact
 
 # The project's own checks on the ECO's layout, netlists and chains
 ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
@@ -309,22 +340,35 @@ MECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-meco SCAN_NETLIST=$(MECO_FLOW)/final.v
 MECO_READ_BACK := VIEWS_DIR=$(MECO_VIEWS) CHECKS_OUT=$(BUILD)/checks-meco \
                   READ_BACK_FLAGS="--func-sdc $(MECO_SDC) --shift-sdc $(MECO_SHIFT_SDC)"
 
+# The same for the compact derivative's layout, whose utilization is held
+# to its own figure
+COMPACT_CHECKS := CHECKS_OUT=$(BUILD)/checks-compact SCAN_NETLIST=$(COMPACT_FLOW)/final.v SCAN_CHAINS=$(COMPACT_FLOW)/scan_chains.txt \
+                  XSTATE_NETLIST=$(COMPACT_FLOW)/final.v TARGETS_DEF=$(COMPACT_FLOW)/final.def \
+                  TARGETS_PLACED_DEF=$(COMPACT_FLOW)/6_detail_place.def TARGETS_SDC=$(COMPACT_SDC) \
+                  TARGETS_SPEF_slow=$(COMPACT_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(COMPACT_FLOW)/final_fast.spef \
+                  TARGETS_UTILIZATION=62.5 RTL_FILES="$(MECO_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv" \
+                  XSTATE_PLUSARGS=+lp_gates_idle_ok
+COMPACT_READ_BACK := VIEWS_DIR=$(COMPACT_VIEWS) CHECKS_OUT=$(BUILD)/checks-compact \
+                     READ_BACK_FLAGS="--func-sdc $(COMPACT_SDC) --shift-sdc $(COMPACT_SHIFT_SDC)"
+
 .PHONY: signoff signoff-run signoff-run-detect signoff-run-grade signoff-run-lp
 .PHONY: check-own-detect check-own-grade check-own-lp check-own-spare grade-build lp-build spare-build signoff-run-spare
-.PHONY: check-own-meco meco-build signoff-run-meco
-signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build
+.PHONY: check-own-meco meco-build signoff-run-meco check-own-compact compact-build signoff-run-compact
+signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build compact-build
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-run-detect
 	$(MAKE) --no-print-directory signoff-run-grade
 	$(MAKE) --no-print-directory signoff-run-lp
 	$(MAKE) --no-print-directory signoff-run-spare
 	$(MAKE) --no-print-directory signoff-run-meco
+	$(MAKE) --no-print-directory signoff-run-compact
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory check-own-lp
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-meco
+	$(MAKE) --no-print-directory check-own-compact
 	$(MAKE) --no-print-directory check-mutants-lp
 
 check-own-detect:
@@ -335,8 +379,11 @@ check-own-grade:
 	$(MAKE) --no-print-directory check-slot check-slot-selftest $(GRADE_CHECKS) \
 	    SLOT_LEF=$(ECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(GRADE_VIEWS)/rdp.lef
 
+# The derivative's own checks add its lockstep and gate checker, which
+# left CI when the compact derivative joined.
 check-own-lp:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(LP_CHECKS)
+	$(MAKE) --no-print-directory check-lockstep-lp
 	$(MAKE) --no-print-directory check-slot check-slot-selftest $(LP_CHECKS) \
 	    SLOT_LEF=$(ECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(LP_VIEWS)/rdp.lef
 
@@ -359,6 +406,15 @@ check-own-meco:
 	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires meco-masks meco-liberty meco-selftest-route
 	$(MAKE) --no-print-directory meco-lockstep meco-lockstep-selftest meco-mutants meco-gate-level meco-locked-bench
 
+# The derivative's own checks add the utilization self-test, the spare
+# plan's coverage rules and the change's combined run on the final
+# netlist from X, with the DETECTED register's reset cut in two copies.
+check-own-compact:
+	$(MAKE) --no-print-directory check-own check-own-selftest check-targets-utilization-selftest $(COMPACT_CHECKS)
+	$(MAKE) --no-print-directory compact-coverage compact-coverage-selftest
+	$(MAKE) --no-print-directory meco-gate-level MECO_GATE_NETLIST=$(COMPACT_FLOW)/final.v MECO_GATE_DIR=$(COMPACT_DIR)/gate_level \
+	    MECO_GATE_FLOPS="u_result.detected u_result.detect_running"
+
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
@@ -380,6 +436,14 @@ spare-build: spare-design spare-views
 meco-build: meco-design meco-views meco-synth $(MECO_FLOW)/scan_chains.txt
 	$(MAKE) --no-print-directory meco-selftest
 	$(MAKE) --no-print-directory meco-equivalence
+
+# The compact derivative's layout, views and spare map, the equivalence of
+# its final netlist, the self-tests of its checks, and the check that
+# release 1.5 still rebuilds to its digests
+compact-build: compact-design compact-views
+	$(MAKE) --no-print-directory compact-map compact-selftest
+	$(MAKE) --no-print-directory compact-equivalence COMPACT_EQ_NETLIST=$(COMPACT_FLOW)/final.v
+	$(MAKE) --no-print-directory compact-released compact-selftest-1-5
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -407,6 +471,12 @@ signoff-run-lp:
 	$(SIGNOFF) run $(SIGNOFF_LP) $(SIGNOFF_FLAGS) --out $(SIGNOFF_LP_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_lp.log
 	@tail -n 1 $(BUILD)/signoff/rdp_lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_lp.log)"; exit 1; }
+
+signoff-run-compact:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_compact.log
+	@tail -n 1 $(BUILD)/signoff/rdp_compact.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_compact.log)"; exit 1; }
 
 signoff-run-meco:
 	@mkdir -p $(BUILD)/signoff
@@ -454,24 +524,29 @@ RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
 RELEASE_LP_OUT     := $(BUILD)/release/rdp_lp
 RELEASE_SPARE_OUT  := $(BUILD)/release/rdp_spare
 RELEASE_MECO_OUT   := $(BUILD)/release/rdp_meco
+RELEASE_COMPACT_OUT := $(BUILD)/release/rdp_compact
 
 .PHONY: release release-run release-run-detect release-run-grade release-run-lp release-run-spare release-run-meco
+.PHONY: release-run-compact
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
-	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build
+	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build \
+	    compact-build
 	$(MAKE) --no-print-directory release-run
 	$(MAKE) --no-print-directory release-run-detect
 	$(MAKE) --no-print-directory release-run-grade
 	$(MAKE) --no-print-directory release-run-lp
 	$(MAKE) --no-print-directory release-run-spare
 	$(MAKE) --no-print-directory release-run-meco
+	$(MAKE) --no-print-directory release-run-compact
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
 	$(MAKE) --no-print-directory check-own-lp
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-meco
+	$(MAKE) --no-print-directory check-own-compact
 	$(MAKE) --no-print-directory check-mutants-lp
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
@@ -488,6 +563,9 @@ release:
 	    SPARE_SPEF_fast=$(RELEASE_SPARE_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory meco-paths MECO_PATHS_RUN=$(RELEASE_MECO_OUT)
 	$(MAKE) --no-print-directory meco-taps
+	$(MAKE) --no-print-directory compact-paths COMPACT_SPEF_slow=$(RELEASE_COMPACT_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory compact-classes COMPACT_SPEF_slow=$(RELEASE_COMPACT_OUT)/parasitics/slow_1p08V_125C.spef \
+	    COMPACT_SPEF_fast=$(RELEASE_COMPACT_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)
@@ -495,7 +573,8 @@ release:
 	$(MAKE) --no-print-directory read-back-views $(LP_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(SPARE_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(MECO_READ_BACK)
-	@echo "release: SIGNOFF PASS on the six configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(COMPACT_READ_BACK)
+	@echo "release: SIGNOFF PASS on the seven configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
@@ -526,6 +605,12 @@ release-run-meco:
 	$(SIGNOFF) run $(SIGNOFF_MECO) --release --out $(RELEASE_MECO_OUT) 2>&1 | tee $(BUILD)/release/rdp_meco.log
 	@tail -n 1 $(BUILD)/release/rdp_meco.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_meco.log)"; exit 1; }
+
+release-run-compact:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_COMPACT) --release --out $(RELEASE_COMPACT_OUT) 2>&1 | tee $(BUILD)/release/rdp_compact.log
+	@tail -n 1 $(BUILD)/release/rdp_compact.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_compact.log)"; exit 1; }
 
 release-run-spare:
 	@mkdir -p $(BUILD)/release
