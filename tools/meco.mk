@@ -333,7 +333,7 @@ meco-gate-level: $(MECO_RUNS)
 	    if grep -q '^BENCH PASS' $(MECO_GATE_DIR)/$$flop.log || ! grep -q 'BENCH FAIL' $(MECO_GATE_DIR)/$$flop.log; then \
 	        echo "$@: FAIL, the copy with $$flop unreset passed"; failed=1; \
 	    else echo "$$flop unreset: $$(grep -m 1 'BENCH FAIL' $(MECO_GATE_DIR)/$$flop.log)"; fi; done; [ $$failed -eq 0 ]
-	@echo "$@: PASS, run $(MECO_GATE_RUN) on the final netlist from X, and each unreset spare flip-flop fails it"
+	@echo "$@: PASS, run $(MECO_GATE_RUN) on the final netlist from X, and each copy with a listed flip-flop unreset fails it"
 
 # ============================================================================
 # Locked bench of release 1.1 on release 1.5
