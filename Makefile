@@ -406,11 +406,14 @@ check-own-meco:
 	$(MAKE) --no-print-directory meco-coverage meco-coverage-selftest meco-wires meco-masks meco-liberty meco-selftest-route
 	$(MAKE) --no-print-directory meco-lockstep meco-lockstep-selftest meco-mutants meco-gate-level meco-locked-bench
 
-# The derivative's own checks add the utilization self-test, the spare
-# plan's coverage rules and the change's combined run on the final
-# netlist from X, with the DETECTED register's reset cut in two copies.
+# The derivative's own checks add the utilization self-test, the south
+# pins' shapes against release 1.5's abstract, the spare plan's coverage
+# rules and the change's combined run on the final netlist from X, with
+# the DETECTED register's reset cut in two copies.
 check-own-compact:
 	$(MAKE) --no-print-directory check-own check-own-selftest check-targets-utilization-selftest $(COMPACT_CHECKS)
+	$(MAKE) --no-print-directory check-slot check-slot-selftest $(COMPACT_CHECKS) SLOT_FLAGS="--edge south" \
+	    SLOT_LEF=$(MECO_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(COMPACT_VIEWS)/rdp.lef SLOT_MOVED_PIN="m_axis_tdata[0]"
 	$(MAKE) --no-print-directory compact-coverage compact-coverage-selftest
 	$(MAKE) --no-print-directory meco-gate-level MECO_GATE_NETLIST=$(COMPACT_FLOW)/final.v MECO_GATE_DIR=$(COMPACT_DIR)/gate_level \
 	    MECO_GATE_FLOPS="u_result.detected u_result.detect_running"

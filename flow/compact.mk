@@ -24,7 +24,7 @@ COMPACT_FLOW_VARS := FLOW_OUT=$(COMPACT_FLOW) FLOW_NETLIST=$(COMPACT_NETLIST) FL
                      FLOW_GATE_CELLS="sg13g2_lgcp_1 sg13g2_slgcp_1" \
                      FLOW_SPARE_TCL=flow/spare_place.tcl FLOW_KEEP_TIES="spare_*_tie_*" \
                      FLOW_DIE_SIZE="2100 1000" FLOW_PLAN_TCL=flow/compact_plan.tcl FLOW_PLACE_DENSITY=0.65 \
-                     FLOW_SPARE_SETTINGS=flow/compact_spare.tcl FLOW_SPARE_PLAN=$(COMPACT_SPARE_PLAN) \
+                     FLOW_SPARE_SETTINGS=flow/compact_spare.tcl FLOW_SPARE_PLAN=$(COMPACT_SPARE_PLAN) FLOW_RESET_CROSSING=1 \
                      CHECK_FAULTS="swap_pins:south_order flip_macro:macros cell_in_halo:keep_outs bypass_latch:scan_chains shrink_core:utilization"
 
 COMPACT_LAYOUT := $(MAKE) --no-print-directory $(COMPACT_FLOW_VARS)
@@ -216,3 +216,29 @@ compact-check-constraints:
 	$(call spare_same_constraints,$(COMPACT_CHECK_SDC),$(MECO_SDC))
 
 all: compact-views
+
+# ---------------------------------------------------------------------------
+# Read channel demand and routing use
+# ---------------------------------------------------------------------------
+
+# Nets that leave the read channel at each end, the vertical tracks there,
+# routing use by region and overflow by place, from the global routes of
+# the derivative and of release 1.5 (release 1.4's global route).
+DEMAND_LEFS := $(addprefix --lef ,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef))
+
+# $(call channel_demand,REGIONS,FLOW,ROUTED_DEF,REPORT)
+define channel_demand
+	@mkdir -p $(dir $(4))
+	$(PYTHON) scripts/channel_demand.py $(1) --guide $(2)/9_global_route.guide --guide-def $(2)/9_global_route.def \
+	    $(if $(3),--routed-def $(3)) $(DEMAND_LEFS) --log $(2)/logs/9_global_route.log \
+	    --congestion $(2)/reports/9_global_route.congestion.rpt --nets $(basename $(4)).nets > $(4)
+	@sed -n '/^Global-route overflow/,$$p' $(4)
+endef
+
+.PHONY: compact-channel-demand compact-channel-demand-1-5
+compact-channel-demand:
+	$(call channel_demand,compact/route_regions.txt,$(COMPACT_FLOW),,$(COMPACT_REPORTS)/channel_demand.txt)
+
+compact-channel-demand-1-5:
+	$(call channel_demand,compact/route_regions_1_5.txt,$(SPARE_FLOW),$(MECO_FLOW)/final.def,$(COMPACT_REPORTS)/channel_demand_1_5.txt)

@@ -273,12 +273,13 @@ read-back-views-selftest:
 # directions, uses and pin shapes, supply pins included.
 SLOT_LEF       ?= build/eco/detect/views/rdp.lef
 SLOT_BLOCK_LEF ?= build/grade160/views/rdp.lef
-SLOT_MOVED_PIN := s_axil_araddr[4]
+SLOT_MOVED_PIN ?= s_axil_araddr[4]
+SLOT_FLAGS     ?=
 
 .PHONY: check-slot check-slot-selftest
 check-slot:
 	$(call checks_need,$@,$(SLOT_LEF) $(SLOT_BLOCK_LEF))
-	@$(PYTHON) scripts/compare_lef_slot.py $(SLOT_LEF) $(SLOT_BLOCK_LEF) || { echo "$@: FAIL"; exit 1; }
+	@$(PYTHON) scripts/compare_lef_slot.py $(SLOT_FLAGS) $(SLOT_LEF) $(SLOT_BLOCK_LEF) || { echo "$@: FAIL"; exit 1; }
 
 # A copy with one register-port pin moved 2 um north must fail.
 check-slot-selftest:
@@ -287,7 +288,7 @@ check-slot-selftest:
 	@awk -v pin='$(SLOT_MOVED_PIN)' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
 	    inside && $$1 == "RECT" { $$3 += 2; $$5 += 2 } $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
 	    $(SLOT_BLOCK_LEF) > $(CHECKS_OUT)/slot/moved.lef
-	@if $(PYTHON) scripts/compare_lef_slot.py $(SLOT_LEF) $(CHECKS_OUT)/slot/moved.lef > $(CHECKS_OUT)/slot/moved.log 2>&1; then \
+	@if $(PYTHON) scripts/compare_lef_slot.py $(SLOT_FLAGS) $(SLOT_LEF) $(CHECKS_OUT)/slot/moved.lef > $(CHECKS_OUT)/slot/moved.log 2>&1; then \
 	    echo "$@: FAIL, a moved pin passed"; exit 1; fi
 	@grep -m 1 -F "$(SLOT_MOVED_PIN)" $(CHECKS_OUT)/slot/moved.log
 	@echo "$@: a pin moved 2 um fails the check"

@@ -65,6 +65,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slot", help="abstract of the release whose slot is taken")
     parser.add_argument("block", help="abstract of the block that takes it")
+    parser.add_argument("--edge", choices=["south"],
+                        help="compare only the pins on this edge of the slot, for a block in another outline")
     arguments = parser.parse_args()
 
     try:
@@ -75,6 +77,19 @@ def main():
         return 1
 
     faults = []
+    if arguments.edge:
+        # Pins whose every shape touches the slot's south edge, in either
+        # abstract, and nothing else
+        def on_edge(shapes):
+            return bool(shapes) and all(shape[2] == 0.0 for shape in shapes)
+        names = {name for name, (_, shapes) in slot_pins.items() if on_edge(shapes)}
+        names |= {name for name, (_, shapes) in block_pins.items() if on_edge(shapes)}
+        if not names:
+            print(f"SLOT FAIL: no pin on the {arguments.edge} edge of {arguments.slot}")
+            return 1
+        slot_pins = {name: pin for name, pin in slot_pins.items() if name in names}
+        block_pins = {name: pin for name, pin in block_pins.items() if name in names}
+        slot_header = block_header = {}
     for key in sorted(set(slot_header) | set(block_header)):
         if slot_header.get(key) != block_header.get(key):
             faults.append(f"macro {key}: {block_header.get(key)} where the slot has {slot_header.get(key)}")
@@ -100,6 +115,9 @@ def main():
     if faults:
         print(f"SLOT FAIL: {len(faults)} differences")
         return 1
+    if arguments.edge:
+        print(f"SLOT PASS: same {arguments.edge} pins, directions, uses and shapes")
+        return 0
     print("SLOT PASS: same macro size, pins, directions, uses and shapes")
     return 0
 

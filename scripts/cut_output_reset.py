@@ -31,8 +31,11 @@ def main():
     # Walks back from the port through buffers to the flip-flop behind it.
     net = port
     for _ in range(8):
+        # A register's own net is escaped in the netlist where its name
+        # holds a dot, and is given here without the backslash.
+        names = (net, "\\" + net)
         drivers = [entry for entry in instances
-                   if entry[4].get("Q") == net or entry[4].get("X") == net]
+                   if entry[4].get("Q") in names or entry[4].get("X") in names]
         if len(drivers) != 1:
             fail(f"{len(drivers)} drivers of {net} in {source}")
         start, end, cell, name, pins = drivers[0]

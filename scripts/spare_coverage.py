@@ -699,6 +699,8 @@ class Result:
         self.type_summary = ""
         self.details = []
         self.plan = None
+        self.cells = []
+        self.places = {}
 
 
 class ClockReach:
@@ -759,6 +761,8 @@ def measure(design, library, max_um, path, declared=(), taken_cells=(), plan=Non
         if component.master.startswith("sg13g2_") and not component.master.startswith("sg13g2_fill_"):
             cells.append((component.name, component.master, x0 + x1, y0 + y1))
     result.checked = len(cells)
+    result.cells = cells
+    result.places = centres_of
 
     # Spare flip-flop wiring
     for number in sorted(result.groups):
@@ -982,6 +986,7 @@ class PlanCheck:
         self.unclocked = []
         self.flop_spares = []
         self.delay_groups = []
+        self.delays = []
         self.checked = 0
         self.beyond = 0
         self.worst = []
@@ -1047,6 +1052,7 @@ def check_plan(result, plan, design, netlist, cells, centres_of, limit, max_um):
     check.unplanned = sorted(number for number in result.groups if number not in plan)
 
     # (b) every flip-flop near a spare flip-flop of its own clock
+    group_centres = {number: (x, y) for number, x, y in result.centres}
     for number in result.counted:
         faults = check.faults.get(number, [])
         if number in plan and number not in result.miswired and all(kind != PLAN_CLOCK for kind, _ in faults):
@@ -1074,24 +1080,29 @@ def check_plan(result, plan, design, netlist, cells, centres_of, limit, max_um):
                 nearest = (distance, number)
         check.flop_spares.append((name, port, tuple(within)))
         if nearest is None or nearest[0] > limit:
-            reach.beyond.append((nearest, component.name, x, y))
+            # The nearest group centre is reported beside it, because the spare
+            # flip-flop sits a row off its centre.
+            centre = min(((abs(x - group_centres[number][0]) + abs(y - group_centres[number][1]), number)
+                          for number, _, _ in reach.spares), default=None)
+            reach.beyond.append((nearest, component.name, x, y, centre))
         if nearest is not None and (reach.worst is None or nearest[0] > reach.worst[0][0]):
             reach.worst = (nearest, component.name)
     for reach in check.reach.values():
         reach.beyond.sort(key=lambda entry: -1 if entry[0] is None else entry[0][0], reverse=True)
 
-    # (c) every cell near a group with its delay cell
-    centres = [(number, x, y) for number, x, y in result.centres
-               if result.groups[number].get(DELAY_KIND, (None,))[0] == DELAY_CELL]
-    check.delay_groups = [number for number, _, _ in centres]
+    # (c) every cell near the delay cell of a complete, unused group
+    delays = [(number,) + centres_of[f"spare_{number}_{DELAY_KIND}"] for number, _, _ in result.centres
+              if result.groups[number].get(DELAY_KIND, (None,))[0] == DELAY_CELL]
+    check.delays = delays
+    check.delay_groups = [number for number, _, _ in delays]
     check.orphans = dict.fromkeys(check.delay_groups, 0)
     distances = []
     for name, master, x, y in cells:
         if is_physical(master) or unescape(name).startswith("spare_"):
             continue
         best = second = nearest = None
-        for number, centre_x, centre_y in centres:
-            distance = abs(x - centre_x) + abs(y - centre_y)
+        for number, delay_x, delay_y in delays:
+            distance = abs(x - delay_x) + abs(y - delay_y)
             if best is None or distance < best:
                 best, second, nearest = distance, best, number
             elif second is None or distance < second:
@@ -1141,7 +1152,8 @@ def check_plan(result, plan, design, netlist, cells, centres_of, limit, max_um):
     if check.unclocked:
         parts.append(f"{len(check.unclocked)} flip-flops on no clock port (first {check.unclocked[0][0]})")
     if check.worst and check.worst[0][0] is not None:
-        worst = f"worst {um(check.worst[0][0], units):.1f} um at {check.worst[0][1]}"
+        worst = (f"worst {um(check.worst[0][0], units):.1f} um at {check.worst[0][1]} "
+                 f"to spare_{check.worst[0][5]}_{DELAY_KIND}")
     else:
         worst = "worst none (no group with its delay cell)"
     verdict = "PASS" if not check.reasons else f"FAIL ({', '.join(check.reasons)})"
@@ -1149,7 +1161,8 @@ def check_plan(result, plan, design, netlist, cells, centres_of, limit, max_um):
                      f"(a) {planned} of {len(plan)} planned groups as planned, "
                      f"{len(check.unplanned)} groups not in the plan, largest centre offset {offset}; "
                      f"(b) {'; '.join(parts)}; "
-                     f"(c) {len(check.delay_groups)} groups with their delay cell, {check.checked} cells checked, "
+                     f"(c) {len(check.delay_groups)} delay cells in complete, unused groups, "
+                     f"{check.checked} cells checked, "
                      f"{worst}, {check.beyond} cells beyond {max_um:g} um")
     return check
 
@@ -1292,22 +1305,29 @@ def plan_report(result, units, max_um):
             continue
         lines += ["", f"{port} flip-flops beyond {max_um:g} um, farthest first "
                   f"({min(len(reach.beyond), WORST_LISTED)} of {len(reach.beyond)})", "",
-                  f"{'distance (um)':>13}  {'x (um)':>9}  {'y (um)':>9}  {'group':>5}  flip-flop"]
-        for nearest, name, x, y in reach.beyond[:WORST_LISTED]:
+                  "Each flip-flop is given with its distance to the nearest spare flip-flop of its clock, "
+                  "which the rule measures, and to the nearest centre of a group on its clock, a figure.", "",
+                  f"{'to spare (um)':>13}  {'group':>5}  {'to centre (um)':>14}  {'group':>5}  "
+                  f"{'x (um)':>9}  {'y (um)':>9}  flip-flop"]
+        for nearest, name, x, y, centre in reach.beyond[:WORST_LISTED]:
             shown = "-" if nearest is None else f"{um(nearest[0], units):.2f}"
             group = "-" if nearest is None else str(nearest[1])
-            lines.append(f"{shown:>13}  {um(x, units):>9.2f}  {um(y, units):>9.2f}  {group:>5}  {name}")
+            to_centre = "-" if centre is None else f"{um(centre[0], units):.2f}"
+            centre_group = "-" if centre is None else str(centre[1])
+            lines.append(f"{shown:>13}  {group:>5}  {to_centre:>14}  {centre_group:>5}  "
+                         f"{um(x, units):>9.2f}  {um(y, units):>9.2f}  {name}")
 
-    lines += ["", f"Rule (c): every standard cell lies within {max_um:g} um of the centre of a complete, unused "
-              "group that holds its delay cell. Spare cells and cells without function (fill, decap, antenna "
+    lines += ["", f"Rule (c): every standard cell lies within {max_um:g} um (Manhattan, centre to centre) of the "
+              f"delay cell (spare_<n>_{DELAY_KIND}) of a complete, unused group that holds it. Rule 1 still "
+              "measures to the group centre. Spare cells and cells without function (fill, decap, antenna "
               "diodes) are left out.",
-              f"{len(check.delay_groups)} groups hold their delay cell, {check.checked} cells checked, "
+              f"{len(check.delay_groups)} delay cells in complete, unused groups, {check.checked} cells checked, "
               f"{check.beyond} beyond {max_um:g} um.", "",
-              f"{'distance (um)':>13}  {'x (um)':>9}  {'y (um)':>9}  {'group':>5}  {'cell':<18}  instance"]
+              f"{'distance (um)':>13}  {'x (um)':>9}  {'y (um)':>9}  {'delay cell':<14}  {'cell':<18}  instance"]
     for distance, name, master, x, y, nearest in check.worst:
         shown = "-" if distance is None else f"{um(distance, units):.2f}"
-        group = "-" if nearest is None else str(nearest)
-        lines.append(f"{shown:>13}  {um(x, units):>9.2f}  {um(y, units):>9.2f}  {group:>5}  {master:<18}  {name}")
+        delay = "-" if nearest is None else f"spare_{nearest}_{DELAY_KIND}"
+        lines.append(f"{shown:>13}  {um(x, units):>9.2f}  {um(y, units):>9.2f}  {delay:<14}  {master:<18}  {name}")
     return lines
 
 
@@ -1455,7 +1475,8 @@ def plan_cases(design, netlist, lines, good, plan, max_um, first):
     plural = "s" if len(numbers) > 1 else ""
     cases.append((f"(i) spare flip-flop{plural} of group{plural} {groups}, all {port} spares in reach of "
                   f"{target}, moved to {other_clock} and {other_reset} of {other}, and so planned",
-                  reclocked, plan_flop_reason(max_um), None, None, plan_text(moved_plan), ()))
+                  reclocked, plan_flop_reason(max_um), None, None, plan_text(moved_plan), (),
+                  ("(a)", "1", "(c)"), None))
 
     # Delay cell of the group that the most cells depend on
     if not check.delay_groups:
@@ -1465,23 +1486,264 @@ def plan_cases(design, netlist, lines, good, plan, max_um, first):
     cases.append((f"(j) spare_{lacking}_{DELAY_KIND} removed, {check.orphans[lacking]} cells left with no group "
                   f"with its delay cell in reach",
                   without_components(design, netlist, lines, {f"spare_{lacking}_{DELAY_KIND}"}),
-                  PLAN_DELAY, None, None, None, also))
+                  PLAN_DELAY, None, None, None, also, (), None))
 
     # Clock against the plan, a group that the plan lacks, an unparsed line
-    cases.append(("(k) the DEF of (i) against the plan as given", reclocked, PLAN_CLOCK, None, None, None, ()))
+    cases.append(("(k) the DEF of (i) against the plan as given", reclocked, PLAN_CLOCK, None, None, None,
+                  (), (), None))
     cases.append((f"(l) group {first} left out of the plan", lines, PLAN_EXTRA, None, None,
-                  plan_text({number: group for number, group in plan.items() if number != first}), ()))
+                  plan_text({number: group for number, group in plan.items() if number != first}), (), (), None))
     broken = [" ".join(line.split()[:4]) if line.split()[:1] == [str(first)] else line for line in plan_text(plan)]
     cases.append((f"(m) plan line of group {first} without its delay and origin", lines, "input error",
-                  None, None, broken, ()))
+                  None, None, broken, (), (), None))
+
+    # Rule 1 alone against the plan: the groups that alone reach some cells
+    # leave the DEF and the plan together. Their delay cells and spare
+    # flip-flops leave with them, so rules (b) and (c) may fail as well.
+    units = design.units
+    flop_reach = {name: frozenset(numbers) for name, _, numbers in check.flop_spares}
+    functional = [(x, y) for name, _, x, y in good.cells if not unescape(name).startswith("spare_")]
+    removed, count = smallest_cut(functional, good.centres, round(2 * max_um * units),
+                                  set(interior_groups(good)), flop_reach)
+    if not removed:
+        raise InputError("no set of interior groups alone reaches any cell")
+    names = {f"spare_{number}_{kind}" for number in removed for kind in good.groups[number]}
+    listed = " ".join(str(number) for number in sorted(removed))
+    plural = "s" if len(removed) > 1 else ""
+    cases.append((f"(n) interior group{plural} {listed} removed from the DEF and the plan, {count} "
+                  f"cell{'s' if count > 1 else ''} left with no group in reach",
+                  without_components(design, netlist, lines, names),
+                  f"cells beyond {max_um:g} um", None, None,
+                  plan_text({number: group for number, group in plan.items() if number not in removed}),
+                  (), ("(a)",), None))
+
+    # Rule (c) alone: delay cells removed and planned so
+    removed, count = smallest_cut(
+        [(x, y) for name, master, x, y in good.cells
+         if not is_physical(master) and not unescape(name).startswith("spare_")],
+        check.delays, round(2 * max_um * units), set(check.delay_groups))
+    if not removed:
+        raise InputError("no set of delay cells alone reaches any cell")
+    lean_plan = {number: copy.copy(group) for number, group in plan.items()}
+    for number in removed:
+        lean_plan[number].delay = False
+    listed = " ".join(f"spare_{number}_{DELAY_KIND}" for number in sorted(removed))
+    cases.append((f"(o) {listed} removed and the plan without {'them' if len(removed) > 1 else 'it'}, "
+                  f"{count} cell{'s' if count > 1 else ''} left with no delay cell in reach",
+                  without_components(design, netlist, lines, {f"spare_{number}_{DELAY_KIND}" for number in removed}),
+                  plan_cell_reason(max_um), None, None, plan_text(lean_plan), (), ("(a)", "1", "(b)"), None))
+
+    # Rules (b) and (c) measured to the spare flip-flop and the delay cell,
+    # not to the group centre
+    cases.append(moved_flop_case(design, netlist, lines, good, max_um))
+    cases.append(moved_logic_case(design, netlist, lines, good, max_um))
     return cases
 
 
-def caught_by(bad, reasons):
+def smallest_cut(cells, points, limit, allowed, flop_reach=None):
+    # A cell's reach set is every group within limit of it. The smallest
+    # set of allowed groups that is some cell's reach set leaves that cell
+    # out of reach once removed. Among equal sizes, sets that leave every
+    # flip-flop a spare of its clock come first, then the most cells.
+    counts = {}
+    for x, y in cells:
+        reach = frozenset(number for number, point_x, point_y in points
+                          if abs(x - point_x) + abs(y - point_y) <= limit)
+        if reach and reach <= allowed:
+            counts[reach] = counts.get(reach, 0) + 1
+    if not counts:
+        return None, 0
+
+    def key(numbers):
+        flops = sum(1 for reach in (flop_reach or {}).values() if reach and reach <= numbers)
+        return len(numbers), flops > 0, -counts[numbers], sorted(numbers)
+
+    chosen = min(counts, key=key)
+    return chosen, counts[chosen]
+
+
+def moved_cell(design, netlist, lines, good, max_um, setups):
+    # A cell is moved onto the diamond 1 um inside the reach of a group
+    # centre, to a place more than 1 um beyond every point that the rule
+    # measures to. Such places lie on the side away from the group's own
+    # point (its spare flip-flop or delay cell), which sits off the centre.
+    # Places within reach of a preferred point come first, so that the
+    # other rules still pass. Each setup is (anchors, points, movers,
+    # preferred), with anchors and points as (group, x, y).
+    units = design.units
+    limit = round(2 * max_um * units)
+    margin = 2 * units
+    radius = limit - margin
+    step = 4 * units
+    die_x0, die_y0, die_x1, die_y1 = (2 * value for value in design.die)
+    edge = 40 * units  # 20 um, so that the moved cell stays inside the die
+    best = None
+    for index, (anchors, points, movers, preferred) in enumerate(setups):
+        if not movers:
+            continue
+        for number, centre_x, centre_y in anchors:
+            for offset in range(0, 4 * radius, step):
+                side, along = divmod(offset, radius)
+                x, y = ((centre_x + radius - along, centre_y + along),
+                        (centre_x - along, centre_y + radius - along),
+                        (centre_x - radius + along, centre_y - along),
+                        (centre_x + along, centre_y - radius + along))[side]
+                if any(abs(x - point_x) + abs(y - point_y) <= limit + margin for _, point_x, point_y in points):
+                    continue
+                if not (die_x0 + edge < x < die_x1 - edge and die_y0 + edge < y < die_y1 - edge):
+                    continue
+                kept = all(any(abs(x - point_x) + abs(y - point_y) <= limit - margin for _, point_x, point_y in group)
+                           for group in preferred)
+                candidate = (not kept, number, index, offset, x, y)
+                if best is None or candidate < best:
+                    best = candidate
+    if best is None:
+        return None
+    missed, number, index, _, x, y = best
+    anchors, points, movers, _ = setups[index]
+
+    # The nearest mover takes the place
+    places = good.places
+    name = min(movers, key=lambda mover: (abs(places[mover][0] - x) + abs(places[mover][1] - y), mover))
+    component = next(component for component in design.components if unescape(component.name) == name)
+    x0, y0, x1, y1 = box(component, netlist.library.sizes, units)
+    new_x, new_y = (x - (x1 - x0)) // 2, (y - (y1 - y0)) // 2
+    moved = list(lines)
+    pattern = re.compile(r"\b(PLACED|FIXED|COVER)(\s*\(\s*)-?\d+(\s+)-?\d+(\s*\))")
+    for line in range(component.first_line, component.last_line + 1):
+        text, found = pattern.subn(lambda match: f"{match.group(1)}{match.group(2)}{new_x}{match.group(3)}{new_y}"
+                                                 f"{match.group(4)}", moved[line], count=1)
+        if found:
+            moved[line] = text
+            break
+    else:
+        raise InputError(f"cannot move {name}, its placement is not found")
+    x, y = 2 * new_x + (x1 - x0), 2 * new_y + (y1 - y0)
+    centre_x, centre_y = next((ax, ay) for anchor, ax, ay in anchors if anchor == number)
+    point_x, point_y = next((px, py) for point, px, py in points if point == number)
+    place = (f"moved to ({um(x, units):.2f}, {um(y, units):.2f}) um, "
+             f"{um(abs(x - centre_x) + abs(y - centre_y), units):.2f} um from the centre of group {number} and "
+             f"{um(abs(x - point_x) + abs(y - point_y), units):.2f} um from")
+    return component.name, number, index, place, moved, missed
+
+
+# The places of the spare flip-flops and delay cells are taken from the DEF,
+# not from the check, so that a check that measures to the centre fails.
+
+def moved_flop_case(design, netlist, lines, good, max_um):
+    check = good.plan
+    centres = {number: (x, y) for number, x, y in good.centres}
+    delays = [(number,) + good.places[f"spare_{number}_{DELAY_KIND}"] for number in check.delay_groups]
+    ports = list(check.reach)
+    setups = []
+    for port in ports:
+        numbers = [number for number, _, _ in check.reach[port].spares]
+        setups.append(([(number,) + centres[number] for number in numbers],
+                       [(number,) + good.places[f"spare_{number}_flop_0"] for number in numbers],
+                       [name for name, clock, _ in check.flop_spares if clock == port], [delays]))
+    moved = moved_cell(design, netlist, lines, good, max_um, setups)
+    if moved is None:
+        raise InputError("no place lies within reach of a group centre and beyond reach of every spare "
+                         "flip-flop of its clock")
+    name, number, index, place, moved_lines, missed = moved
+    port = ports[index]
+    return (f"(p) {name} of {port} {place} spare_{number}_flop_0", moved_lines, plan_flop_reason(max_um),
+            None, None, None, (), ("(a)", "1") if missed else ("(a)", "1", "(c)"), ("(b)", port, name))
+
+
+def moved_logic_case(design, netlist, lines, good, max_um):
+    check = good.plan
+    centres = {number: (x, y) for number, x, y in good.centres}
+    movers = [unescape(name) for name, master, _, _ in good.cells
+              if not (is_flop(master) or is_physical(master) or unescape(name).startswith("spare_"))]
+    setups = [([(number,) + centres[number] for number in check.delay_groups],
+               [(number,) + good.places[f"spare_{number}_{DELAY_KIND}"] for number in check.delay_groups],
+               movers, [])]
+    moved = moved_cell(design, netlist, lines, good, max_um, setups)
+    if moved is None:
+        raise InputError("no place lies within reach of a group centre and beyond reach of every delay cell")
+    name, number, _, place, moved_lines, _ = moved
+    return (f"(q) {name} {place} spare_{number}_{DELAY_KIND}", moved_lines, plan_cell_reason(max_um),
+            None, None, None, (), ("(a)", "1", "(b)"), ("(c)", None, name))
+
+
+PLAN_RULES = {PLAN_MISSING: "(a)", PLAN_EXTRA: "(a)", PLAN_DELAY: "(a)", PLAN_CLOCK: "(a)", PLAN_UNCLOCKED: "(b)"}
+
+
+def rule_label(reason, max_um):
+    # Rule 1 is the base reach to the group centre; the other base faults
+    # (wiring, incomplete groups) stay under "base".
+    if reason == "input error":
+        return "reader"
+    if reason == f"cells beyond {max_um:g} um":
+        return "1"
+    if reason == plan_flop_reason(max_um):
+        return "(b)"
+    if reason == plan_cell_reason(max_um):
+        return "(c)"
+    return PLAN_RULES.get(reason, "base")
+
+
+def label_text(rule):
+    return rule if rule in ("reader", "base") else f"rule {rule}"
+
+
+def rules_failed(bad, reasons, max_um):
+    failed = []
+    for reason in reasons:
+        rule = "reader" if bad is None else rule_label(reason, max_um)
+        if rule not in failed:
+            failed.append(rule)
+    return failed
+
+
+def caught_by(bad, reasons, max_um):
     if bad is None:
         return [f"reader: {reason}" for reason in reasons]
-    rules = bad.plan.rules if bad.plan else {}
-    return [f"rule {rules[reason]}: {reason}" if reason in rules else f"base: {reason}" for reason in reasons]
+    return [f"{label_text(rule_label(reason, max_um))}: {reason}" for reason in reasons]
+
+
+def watched_cell(bad, watch, max_um, units):
+    # The moved cell must be listed by its rule beyond the limit, and must
+    # lie within it of a group centre, as the report gives both.
+    rule, port, name = watch
+    if bad is None or bad.plan is None:
+        return [], [f"{name} not checked"]
+    limit = round(2 * max_um * units)
+    report = plan_report(bad, units, max_um)
+    misses = []
+    if rule == "(b)":
+        entry = next((entry for entry in bad.plan.reach[port].beyond if entry[1] == name), None)
+        if entry is None:
+            return [], [f"{name} not listed beyond {max_um:g} um of a spare flip-flop of {port}"]
+        nearest, _, _, _, centre = entry
+        if centre is None or centre[0] > limit:
+            misses.append(f"{name} not within {max_um:g} um of a group centre")
+        start = next(index for index, line in enumerate(report) if line.startswith(f"{port} flip-flops beyond"))
+        header = next(line for line in report[start:] if line.startswith("to spare (um)"))
+        spare = "no spare flip-flop" if nearest is None else (f"{um(nearest[0], units):.2f} um to "
+                                                              f"spare_{nearest[1]}_flop_0, the nearest of {port}")
+        text = (f"rule (b) lists {name}: {spare}, "
+                + ("no group centre" if centre is None else
+                   f"{um(centre[0], units):.2f} um to the centre of group {centre[1]}"))
+    else:
+        entry = next((entry for entry in bad.plan.worst if entry[1] == name), None)
+        if entry is None or entry[0] is None or entry[0] <= limit:
+            return [], [f"{name} not listed beyond {max_um:g} um of a delay cell"]
+        centre = next((item for item in bad.worst if item[1] == name), None)
+        if centre is None or centre[0] > limit:
+            misses.append(f"{name} not within {max_um:g} um of a group centre by rule 1")
+        start = next(index for index, line in enumerate(report) if line.startswith("Rule (c)"))
+        header = next(line for line in report[start:] if line.lstrip().startswith("distance (um)"))
+        text = (f"rule (c) lists {name}: {um(entry[0], units):.2f} um to spare_{entry[5]}_{DELAY_KIND}, "
+                f"the nearest delay cell, "
+                + ("rule 1 gives no distance" if centre is None else
+                   f"rule 1 {um(centre[0], units):.2f} um to the centre of group {centre[5]}"))
+    row = next((line for line in report[start:] if line.endswith(f"  {name}")), None)
+    if row is None:
+        misses.append(f"{name} not in the report's rule {rule} table")
+        return [text], misses
+    return [text, f"report: {header}", f"report: {row}"], misses
 
 
 def selftest(path, library, max_um, report, declared=(), plan=None):
@@ -1542,35 +1804,36 @@ def selftest(path, library, max_um, report, declared=(), plan=None):
             (f"(a) interior group {removed} removed, {good.orphans[removed]} cells left with no group in reach",
              without_components(design, netlist, lines,
                                 {f"spare_{removed}_{kind}" for kind in good.groups[removed]}),
-             beyond, None, None, None, cell_reach),
+             beyond, None, None, None, cell_reach, (), None),
             (f"(b) spare_{first}_nor_0 removed",
              without_components(design, netlist, lines, {f"spare_{first}_nor_0"}),
-             "incomplete group", None, None, None, ()),
+             "incomplete group", None, None, None, (), (), None),
             (f"(c) truncated at line {cut + 1}, inside COMPONENTS",
              lines[:cut],
-             "input error", None, None, None, ()),
+             "input error", None, None, None, (), (), None),
             (f"(d) spare_{removed}_nand_0/A moved from spare_{removed}_low_0 to functional net {data_net}",
              move_connection(design, lines, (f"spare_{removed}_nand_0", "A"), f"spare_{removed}_low_0", data_net),
-             beyond, removed, None, None, ()),
+             beyond, removed, None, None, (), (), None),
             (f"(e) {moved_flop}/CLK moved from {own_net} to {other_net} of {other}",
              move_connection(design, lines, (moved_flop, "CLK"), own_net, other_net),
-             "spare flip-flop miswired", None, moved, None, ()),
+             "spare flip-flop miswired", None, moved, None, (), (), None),
             (f"(f) spare_{first}_nor_0/A moved from spare_{first}_low_1 to spare_{first}_low_0",
              move_connection(design, lines, (f"spare_{first}_nor_0", "A"),
                              f"spare_{first}_low_1", f"spare_{first}_low_0"),
-             None, first, None, None, ()),
+             None, first, None, None, (), (), None),
             (f"(g) first connection of net {first_net.name} without its ')'",
              damaged,
-             "input error", None, None, None, ()),
+             "input error", None, None, None, (), (), None),
         ]
         if declared:
             # Reach is a figure here, so the removed group fails nothing, and
             # the moved pin makes a group used that the mapping does not name.
             cases = [case for case in cases if not case[0].startswith("(a)")]
             cases = [(title, bad, "used group that the mapping does not name" if title.startswith("(d)") else expected,
-                      used, paired, bad_plan, also) for title, bad, expected, used, paired, bad_plan, also in cases]
+                      used, paired, bad_plan, also, clean, watch)
+                     for title, bad, expected, used, paired, bad_plan, also, clean, watch in cases]
             cases.append((f"(h) unused group {first} named used beside groups {' '.join(str(n) for n in declared)}",
-                          lines, "group named used is unused", None, None, None, ()))
+                          lines, "group named used is unused", None, None, None, (), (), None))
         if plan is not None:
             cases += plan_cases(design, netlist, lines, good, plan, max_um, first)
     except InputError as error:
@@ -1578,8 +1841,9 @@ def selftest(path, library, max_um, report, declared=(), plan=None):
         return 1
 
     refused = 0
+    summary = []
     with tempfile.TemporaryDirectory(prefix="spare_coverage_") as folder:
-        for title, bad_lines, expected, used, paired, bad_plan, also in cases:
+        for title, bad_lines, expected, used, paired, bad_plan, also, clean, watch in cases:
             bad_path = write_lines(folder, "bad.def", bad_lines)
             named = list(declared) + [first] if title.startswith("(h)") else declared
             try:
@@ -1608,6 +1872,12 @@ def selftest(path, library, max_um, report, declared=(), plan=None):
                 findings += [f"spare_{paired}_flop_0 miswired, {text}" for _, text in faults]
                 if all(kind != "pairing" for kind, _ in faults):
                     misses.append(f"spare_{paired}_flop_0 not reported for its clock and reset pairing")
+            failed = rules_failed(bad, reasons, max_um)
+            misses += [f"rule {rule} failed too" for rule in clean if rule in failed]
+            if watch is not None:
+                shown, missed = watched_cell(bad, watch, max_um, design.units)
+                findings += shown
+                misses += missed
 
             if misses:
                 print(f"{prefix} {title}: wrong, {', '.join(misses)}: {given}")
@@ -1618,7 +1888,18 @@ def selftest(path, library, max_um, report, declared=(), plan=None):
             for line in findings:
                 print(f"{prefix}     {line}")
             if plan is not None:
-                print(f"{prefix}     caught by {'; '.join(caught_by(bad, reasons)) or 'no rule'}")
+                print(f"{prefix}     caught by {'; '.join(caught_by(bad, reasons, max_um)) or 'no rule'}")
+                target = label_text(rule_label(expected, max_um)) if expected else "base"
+                passed = ""
+                if clean:
+                    required = ", ".join(label_text(rule) for rule in clean)
+                    passed = f"; required to pass: {required}" if misses else f"; {required} passed as required"
+                summary.append(f"{title.split(' ', 1)[0]} target {target}, caught by "
+                               f"{', '.join(label_text(rule) for rule in failed) or 'no rule'}{passed}"
+                               f"{'' if not misses else ', WRONG'}")
+
+    for line in summary:
+        print(f"{prefix} summary {line}")
 
     if refused != len(cases):
         print(f"{prefix} FAIL, {len(cases) - refused} of {len(cases)} bad inputs not refused as expected")
