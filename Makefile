@@ -349,7 +349,8 @@ COMPACT_CHECKS := CHECKS_OUT=$(BUILD)/checks-compact SCAN_NETLIST=$(COMPACT_FLOW
                   TARGETS_UTILIZATION=62.5 RTL_FILES="$(MECO_RTL_FILES)" XSTATE_EXTRA="lp/bench/rdp_lp_gates.sv" \
                   XSTATE_PLUSARGS=+lp_gates_idle_ok
 COMPACT_READ_BACK := VIEWS_DIR=$(COMPACT_VIEWS) CHECKS_OUT=$(BUILD)/checks-compact \
-                     READ_BACK_FLAGS="--func-sdc $(COMPACT_SDC) --shift-sdc $(COMPACT_SHIFT_SDC)"
+                     READ_BACK_FLAGS="--func-sdc $(COMPACT_SDC) --shift-sdc $(COMPACT_SHIFT_SDC) \
+                     --plan-tcl flow/compact_plan.tcl --die 2100 1000"
 
 .PHONY: signoff signoff-run signoff-run-detect signoff-run-grade signoff-run-lp
 .PHONY: check-own-detect check-own-grade check-own-lp check-own-spare grade-build lp-build spare-build signoff-run-spare

@@ -1155,3 +1155,209 @@ disposition.
        group 0 is refused. Sign-off's structure check passes with the
        empty net.
      - fixed
+
+7. Release 1.6, compact derivative
+==================================
+
+Rows C1 to C5 come from a review of the plan of release 1.6 before the
+derivative was built. The reviewer had the requirements, the plan and the
+project as built (specification sections 9, 14 and 15, the integration
+notes and the spare, floorplan and closure records), and the plan was
+corrected for each finding. Rows D1 to D13 come from a review of section 16
+of the specification and section 9 of the integration notes by a reviewer
+who had only the requirements, the specification and the integration
+notes. Layout figures are in the run records ``compact_floorplan``,
+``compact_spares`` and ``compact_closure``, and sign-off's in
+``release_1_6``.
+
+The table below gives every finding with its failing case, severity, fix,
+covering test or run, and status. Sections cited are those of the
+Bourget-RDP specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - A gate of no global-route overflow before detailed routing would
+       reject the starting arrangement, since releases 1.0, 1.2 and 1.3
+       ended global route with 34 to 46 tracks at the pair 0 mouths, which
+       detailed routing cleared.
+     - serious
+     - The gate is at most 40 tracks, release 1.3's figure, and only at
+       the pair 0 landing-register mouths, with routing use recorded per
+       region. After detailed routing zero violations (section 16.8).
+     - ``make compact-channel-demand`` on each attempt: the layout ends
+       global route with 11 tracks, 9 at the mouths and 2 in the sum
+       register channel beside ``SUM_A``'s pins. Detailed route and final
+       check 0 violations; sign-off's DRC passes.
+     - open: the place is missed by 2 tracks
+   * - C2
+     - With a delay cell a group is 177.8 um2, so 6,000 um2 holds 33
+       groups, and groups that take their clock from their place break the
+       own-clock rule at the register block's border.
+     - serious
+     - Budget 6,500 um2, group count measured on the floorplan before the
+       content was fixed, one flip-flop and one clock a group, each group's
+       clock listed in the plan file and checked, and ``axi_clk`` groups
+       added where that clock's flip-flops are (section 16.7).
+     - Spare stage: 34 grid groups and 2 added, 6,401.2 um2. The coverage
+       check on the placed and final DEFs: every rule holds, 0 beyond
+       200 um. Its self-test fails on each case of section 16.7.
+     - fixed
+   * - C3
+     - CI took 21 min 36 s alone with four placement flows, and the plan
+       added a fifth without the placed-netlist equivalence and the early
+       sign-off run.
+     - minor
+     - Both are in CI. The lockstep runs of releases 1.3 and 1.5 moved to
+       ``make signoff`` and ``make release`` (section 16.9).
+     - CI's time measured alone on the release commit (run record
+       ``release_1_6``).
+     - fixed
+   * - C4
+     - The layout check was to hold the derivative to its own measured
+       utilization, which no layout can fail, and 954.6 um is not a whole
+       number of rows.
+     - minor
+     - The check holds 62.5% +/- 1.0 point, derived from the areas before
+       the first placement; the core is 253 rows, 956.34 um (section
+       16.2).
+     - The floorplan check and the layout check: 62.5% placed. The layout
+       check's self-test fails a copy whose core lost a tenth of its rows,
+       and the floorplan check's self-test the same copy.
+     - fixed
+   * - C5
+     - The own-clock rule measured to the group centre can pass a
+       flip-flop more than 200 um from the spare flip-flop, and release
+       1.4's ``control[27]`` class comes from post-tree repair buffers that
+       a placed design lacks.
+     - minor
+     - Reach to a flip-flop is measured to the spare flip-flop, and the
+       class is read on the first layout after the post-tree repair.
+     - The coverage self-test's flip-flop at 199 um from a centre and
+       202.5 um from the nearest spare flip-flop fails rule 2. Classes on
+       the layout after the post-tree repair: products +0.970 ns from
+       ``control_first[9]``, not ``control[27]`` (run record
+       ``compact_closure``).
+     - fixed
+   * - D1
+     - The requirements fix utilization at 52%, and at 52% the placed area
+       would need a core larger than the whole 2,100,000 um2 die.
+     - serious
+     - Section 16.2 states that the first slot keeps 52% and that the
+       second slot's outline comes from the derivative's plan and the
+       locked limits of ``rdp_compact``.
+     - Sign-off's lock and goals on ``rdp_compact``; the layout check holds
+       52% on releases 1.0 to 1.5 and 62.5% on release 1.6.
+     - fixed
+   * - D2
+     - Nothing checked the promised south pin places and strap places.
+     - serious
+     - The slot check compares the south pins of release 1.6's abstract
+       with release 1.5's shape by shape (section 16.4).
+     - ``make check-own-compact``: 166 south pins, 166 shapes equal, and a
+       copy with one pin moved 2 um fails. The straps' places are not
+       compared; sign-off's grid check and LVS pass.
+     - fixed, straps not compared
+   * - D3
+     - Every self-test case of the coverage check failed first on the plan
+       comparison, so rules 1 to 3 were never shown to fail alone.
+     - serious
+     - Cases in which the DEF and the plan agree, each failing one rule
+       with the plan comparison passing (section 16.7).
+     - ``make compact-coverage-selftest``: 16 of 16 cases fail as required
+       on the placed and the final DEF.
+     - fixed
+   * - D4
+     - Rule 3 measured reach to the group centre, not to the delay cell.
+     - minor
+     - Rule 3 measures to the delay cell (section 16.7).
+     - Coverage check: worst 193.6 um placed, 193.4 um final, against
+       190.1 um to the centre; the self-test case at 199 um from a centre
+       and 201.3 um from every delay cell fails.
+     - fixed
+   * - D5
+     - The two ``axi_clk`` groups' places rest on one placement, and two
+       spare flip-flops serve the register block.
+     - serious
+     - The coverage check holds the rule on every placed DEF in CI and on
+       the final DEF at sign-off. A third ``axi_clk`` group would take the
+       budget's last room, which the 90 um read channel's groups use.
+     - Coverage check: ``axi_clk`` worst 184.2 um placed and 186.4 um
+       final, 13.6 um inside the bar.
+     - open: a small margin, listed
+   * - D6
+     - The global-route gate is missed by 2 tracks outside the mouths,
+       and the layout was kept.
+     - serious
+     - Stated in sections 16.3 and 16.8 and listed as open. The gate's
+       40 tracks is release 1.3's figure, as the plan sets it.
+     - As row C1.
+     - open
+   * - D7
+     - The region table's boxes cannot hold the units the table names
+       (the combiner at 91%).
+     - serious
+     - The regions are the plan's bins for routing use, not fences, and a
+       table of the units' measured places follows (section 16.3).
+     - ``make unit-placement`` on the placed DEF.
+     - fixed
+   * - D8
+     - The budget sits just above 36 groups and bounded the floorplan,
+       and the read channel holds 10 groups in pairs.
+     - minor
+     - The budget is the plan's 6,500 um2. The pairs follow from the 90 um
+       channel, and a denser single row was not tried.
+     - Run record ``compact_spares``, section 5.
+     - open: listed as a weakness
+   * - D9
+     - The floorplan check's self-test was said to test only a smaller
+       core.
+     - minor
+     - Section 16.9 lists the floorplan check's faults: two south pins
+       swapped, a sample SRAM mirrored, a flip-flop in a halo, a chain
+       without its lockup latch, and a core a tenth smaller.
+     - ``make check-placed-compact`` in CI. A west pin pitch, the removed
+       rows and the density setting have no bad-input case.
+     - fixed, three items untested
+   * - D10
+     - The east corridor's free area, the utilization divisor and the
+       feed of ``SUM_A``'s VSS could not be reproduced.
+     - minor
+     - The free areas name their bounds (run record
+       ``compact_floorplan``), utilization divides by the box of the rows,
+       and the VSS strap at x 112.2 um crosses ``SUM_A``.
+     - Sign-off's grid check and LVS pass.
+     - fixed
+   * - D11
+     - Neither section gave the results: slack, power, IR drop, insertion
+       delays, final coverage, sign-off status.
+     - serious
+     - Section 16.10 and integration notes section 9 give them from the
+       release run.
+     - Run record ``release_1_6``.
+     - fixed
+   * - D12
+     - CI dropped the lockstep runs and did not say which run covers the
+       bench.
+     - minor
+     - Section 16.9 says that release 1.5's bench runs in sign-off's bench
+       group in ``make signoff`` and ``make release``, and CI holds its
+       sources by digest. Section 13.9 is updated.
+     - The CI log's groups.
+     - fixed
+   * - D13
+     - Editorial: the chains' latch count, the pin places after snapping,
+       the delay cell's row, the mouths' box and grid points just below
+       the core.
+     - editorial
+     - Corrected in sections 16.4, 16.7 and 16.8.
+     - -
+     - fixed

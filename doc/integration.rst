@@ -456,3 +456,126 @@ flip-flops now have no spare flip-flop of their clock within 200 um. The
 free cells of groups 1, 13 and 14 stay unconnected with their inputs tied
 and can still be used. The coverage check's rule does not count them, but
 its figures by cell type do (Bourget-RDP specification, section 15.7).
+
+9. Release 1.6 (compact derivative)
+===================================
+
+Release 1.6 has the function of release 1.5 in a smaller outline, for a
+second slot: a die of 2,100 x 1,000 um in place of 2,200 x 1,120 um, with
+the long edges north and south. It is implemented anew from synthesis to
+GDS, with a spare-cell base of its own (Bourget-RDP specification, section
+16). ``make compact-views`` writes its
+views into ``build/compact/views`` under the names of section 2, and
+``make compact-map`` writes the spare map ``rdp_spare_map.txt`` beside them
+from the final database. Releases 1.0 to 1.5 do not change.
+
+The function, register map, clocks, port budgets, resets, modes and scan of
+release 1.5 do not change. STATUS.DETECTED works as in release 1.5
+(Bourget-RDP interface, section 4.3), and no register tells the two
+releases apart. The requirements on the top of sections 3.1 to 3.4 hold,
+with the block's own insertion delays and IR drop taken from release 1.6's
+sign-off figures. The table below gives what changes for the top.
+
+========================  ====================================================
+View or rule              Release 1.6 against release 1.5
+========================  ====================================================
+Outline                   die 2,100 x 1,000 um, core from (20.16, 22.68) to
+                          (2,079.84, 979.02) um, 253 rows. The core's
+                          lower-left corner is release 1.5's
+South pins                unchanged: the 166 pins in the same order, at the
+                          same x places (x 100 to 440 um and 700 to
+                          2,000 um, 10 um pitch) and on Metal2, so the
+                          channel below and the neighbour's pins do not
+                          change
+West pins                 moved: the 121 pins keep their order on Metal3,
+                          from y 40 to 340 um at a 2.5 um pitch in place of
+                          y 40 to 460 um at 3.5 um, below the sum SRAMs'
+                          halo. ``core_clk`` is at y 187.32 um and
+                          ``axi_clk`` at y 189.84 um, mid-span
+North and east edges      no pins, as before
+``rdp.lef``               a new footprint, pins and obstructions. The
+                          TopMetal1 supply straps keep release 1.5's x places
+                          (VDD at x = 150 + 75.6k um, VSS 37.8 um east of
+                          each) within the narrower outline
+``rdp.v``, ``rdp_pg.v``   a new netlist: release 1.5's patched RTL synthesized
+                          with release 1.3's settings (26,834 cells), placed
+                          and routed anew with 36 spare groups of 13 cells
+                          (468 cells). No cell is kept from release 1.5
+``rdp.gds``               a new layout in the new outline. TopMetal2 stays
+                          free for the top. The block has no fill, as in
+                          every release, so the top's fill must cover its
+                          area for the kit's density rules (section 8)
+Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` for the
+                          same ports, made as in section 2, with values from
+                          the new layout
+``rdp_*.spef``            extraction of the new layout
+SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
+                          1.5's content
+Power                     at most 51.0 mW on the workload at the typical
+                          corner, as for release 1.5. The timing models
+                          carry no power
+Clock insertion           new, and included in the timing models' output
+                          delays
+``rdp_spare_map.txt``     new: 36 groups, each with a delay cell, 34 spare
+                          flip-flops on ``core_clk`` and 2 on ``axi_clk``
+Scan chains               the same eight chains and ports, stitched anew: 541,
+                          542, 542, 542, 541, 541, 541 and 536 cells, which
+                          hold 4,323 flip-flops, the 36 spare flip-flops
+                          included. Test patterns must be generated from
+                          the 1.6 netlist
+Test coverage             as in release 1.4, the stuck-at faults of the
+                          spare gates and delay cells are listed as
+                          untestable
+Software                  unchanged
+========================  ====================================================
+
+The table below gives the figures that the top takes from the block, from
+the derivative's recorded sign-off run and the read-back of its views, with
+release 1.5's (run records ``compact_closure`` and ``release_1_6``).
+
+==========================================  ====================  ====================
+Figure                                      Release 1.5           Release 1.6
+==========================================  ====================  ====================
+Power, workload (mW)                        47.31                 47.27
+Of it, clock network / sequential (mW)      8.66 / 19.19          8.78 / 19.17
+Of it, combinational / SRAMs (mW)           12.60 / 6.87          12.46 / 6.86
+Static IR drop, VDD                         0.108% (1.30 mV)      0.132% (1.59 mV)
+Static IR drop, VSS                         0.131% (1.57 mV)      0.116% (1.39 mV)
+Clock arrival, slow, ``core_clk``           1.99 ns               1.79 ns
+Clock arrival, slow, ``axi_clk``            2.09 ns               1.82 ns
+Result stream, slow, from the pin           +0.923 ns             +0.645 ns
+Result stream, slow, from the registers     +2.402 ns             +1.911 ns
+``scan_out``, slow, from the pin            -0.549 ns             -0.106 ns
+``scan_out``, slow, from the registers      +0.930 ns             +1.160 ns
+==========================================  ====================  ====================
+
+The port budgets of section 3.3 count from the mean clock arrival at the
+registers, as for every release, so ``scan_out`` meets its budget although
+read from the pin it is 0.106 ns short at the slow corner. The block's own
+static drop is its share of the 3% limit of section 3.4, and the top's
+grid may take the rest.
+
+The west pins keep release 1.5's order from south to north. Pin k, from
+``scan_in[0]`` at k = 0 to ``irq`` at k = 120, lies at 40 + 2.5k um
+snapped to the nearest 0.42 um track, so ``core_clk`` is pin 59 at
+y 187.32 um and ``axi_clk`` pin 60 at y 189.84 um. The south pins'
+shapes equal release 1.5's, as the project's slot check on the abstracts
+shows. The top's routes from the register interconnect must
+reach this shorter span. The south edge is release 1.5's, so the capture
+path and the baseband interconnect in the channel below need no change.
+
+The top must time and check its side again with the new views, as for
+release 1.3 (section 6), and check the new slot: the outline, the west pin
+span, the supply straps and antennas with the new abstract.
+
+The spare map has the columns of section 7. Each group holds one more cell
+than in release 1.4, ``spare_<n>_dly_0`` (``sg13g2_dlygate4sd3_1``), with
+its input tied on ``spare_<n>_low_2`` and its output open, so a metal-only
+change can fix hold with it. Each group has one clock, which the map gives
+with its flip-flop. Groups 34 and 35 are on ``axi_clk``, for the register
+block, and the other 34 on ``core_clk``. Every standard cell lies
+within 200 um of a complete and unused group that holds its delay cell,
+and every flip-flop within 200 um of a spare flip-flop of its own clock
+(Bourget-RDP specification, section 16.7). A metal-only change keeps the
+rules of section 14.8 of the specification, and the lint and equivalence
+notes of section 7 apply to the spares as before, the delay cells included.

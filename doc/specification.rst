@@ -2168,8 +2168,8 @@ part differs from release 1.1's. The final netlist is proved equal to the
 patched RTL by the equivalence checker.
 
 The lockstep runs release 1.1's RTL beside the derivative on the stimuli of
-every run of the design file, in a simulation of its own that make and CI
-run. A script renames release 1.1's modules and package so that both
+every run of the design file, in a simulation of its own that ``make
+signoff`` and ``make release`` run (in CI until release 1.6). A script renames release 1.1's modules and package so that both
 designs can be elaborated together, and a checker bound into ``rdp``
 instantiates the renamed top with the same inputs. Only the design's bench
 files are compiled with it, so the locked pin checks, which count the kit's
@@ -3144,3 +3144,545 @@ Scan patterns             regenerate    chains and order unchanged, but the two 
                                         spare flip-flops and read data bit 4 capture
                                         other values
 ========================  ============  ==============================================
+
+16. Compact derivative (release 1.6)
+====================================
+
+16.1 Release
+------------
+
+Release 1.6 is release 1.5's function in a smaller outline, for a second
+slot of the SoC family. Its die is 2,100 x 1,000 um in place of 2,200 x
+1,120 um, and it is implemented anew from synthesis to GDS with a spare-cell
+base of its own. The ports, register map, clocks, uncertainties, port
+budgets, modes, scan, layers, static IR drop limit of 3% per rail, power
+goal of at most 51.0 mW on the workload and dwell overhead of at most 700
+cycles are release 1.5's. Releases 1.0 to 1.5 do not change, and release
+1.5 stays the block of the first slot.
+
+The derivative is built from release 1.5's patched RTL, reference model,
+cases and testbench as make builds them (section 15.1). Before the first
+stage make checks their digests against the recorded ones, and a changed
+file fails the check, as ``make compact-selftest`` shows on a copy with one
+file changed. The patched RTL is synthesized with release 1.3's settings,
+in the synthesis run that also gives release 1.5's equivalence reference.
+That run gives 26,834 cells with 426,121 um2 of cell area, 619 of them
+buffers.
+
+The layout runs release 1.4's stages in a build folder of its own (section
+16.8). A stage script shared with the released builds takes the
+derivative's settings only as parameters that those builds do not set
+(``FLOW_DIE_SIZE``, ``FLOW_PLAN_TCL``, ``FLOW_PLACE_DENSITY``,
+``FLOW_SPARE_SETTINGS`` and ``FLOW_SPARE_PLAN``). ``make signoff`` and
+``make release`` rebuild release 1.5, which checks releases 1.0 to 1.4 on
+the way, and check release 1.5's final DEF and netlist against their
+recorded digests. The derivative is signed off under its own configuration,
+``rdp_compact`` (section 16.9).
+
+16.2 Outline and core
+---------------------
+
+The second slot takes a die of at most 2,100,000 um2 with the long edges
+north and south, 14.8% less than release 1.5's 2,464,000 um2 (Bourget-RDP
+Compact Derivative: Release 1.6, section 2). The requirements fixed the
+first slot's outline at 52% utilization at RTL freeze, and releases 1.0 to
+1.5 keep it. The second slot's outline is set by that plan and by the
+locked limits of ``rdp_compact``, so the derivative's utilization is
+derived anew below. The die is
+2,100 x 1,000 um, at an aspect of 2.1. The area comes out of the parts of
+release 1.5 that carry few cells, the east corridor beside the sample rows
+and the band under the macros. Release 1.5's free rows, 1,472,067 um2, hold
+about 529,000 um2 of standard cells, 36% on average.
+
+With the 20 um margins of section 9.2 the core snaps to the rows and sites
+from (20.16, 22.68) to (2,079.84, 979.02) um. It is 2,059.68 x 956.34 um,
+253 rows of 3.78 um, with an area of 1,969,754 um2. The core keeps release
+1.5's lower-left corner, so the south pins, the sum SRAMs and the supply
+straps keep their x places.
+
+Utilization is taken as in section 9.2, the standard-cell area after
+placement, before the clock tree, plus the 700,783 um2 of SRAMs, over the
+core area, the box of the rows. The rows removed in the west column
+(section 16.3) lie inside that box and do not change it. The figure that the checks hold was derived before the first
+placement from release 1.4's placed standard-cell area, about 529,000 um2
+with its spares, and the 36 delay cells that section 16.7 adds, about
+590 um2. This gives (529,000 + 590 + 700,783) / 1,969,754 = 62.5%. The
+floorplan check and the project's layout check hold the placed design to
+62.5% +/- 1.0 point. The placed DEF of the flow run recorded in
+``compact_floorplan`` is at 62.5%, with 530,993 um2 of standard cells, the
+36 spare groups included.
+
+The table below compares the outline with release 1.5's.
+
+=========================  =======================  =======================
+Figure                     Release 1.5              Release 1.6
+=========================  =======================  =======================
+Die (um)                   2,200 x 1,120            2,100 x 1,000
+Die area (um2)             2,464,000                2,100,000
+Core (um)                  2,159.52 x 1,077.30      2,059.68 x 956.34
+Rows                       285                      253
+Core area (um2)            2,326,451                1,969,754
+Utilization, held          52% +/- 1.0              62.5% +/- 1.0
+Utilization, placed        52.86%                   62.5%
+Band under row 3's halo    611 um tall              480 um tall
+East corridor              210.7 um wide            100.9 um wide
+=========================  =======================  =======================
+
+16.3 Floorplan
+--------------
+
+The floorplan keeps the arrangement of section 9.3 and follows the data
+flow counter-clockwise. The sum SRAMs stand turned in the north-west with
+their 60 um register channel, the three sample rows run along the north
+with the read channel between rows 1 and 2, and each SRAM read lands in a
+register at its pins. Row 1 and both sum SRAMs sit flush with the core
+top, so the height that the core loses comes out of the band under the
+macros. The table below gives the lower-left corners of the macros, the low
+and high macro of each pair side by side. A sample SRAM is 784.48 x
+118.78 um and a turned sum SRAM 118.78 x 596.48 um.
+
+=======  ================  ======  ======  =====  ==========================
+Macro    x (um)            y (um)  Orient  Pins   Place
+=======  ================  ======  ======  =====  ==========================
+Pair 1   390.00, 1,174.48  860.24  R0      south  row 1, flush with the top
+Pair 2   390.00, 1,174.48  651.46  MX      north  row 2
+Pair 0   390.00, 1,174.48  522.68  R0      south  row 3
+SUM_A    40.00             382.54  R90     east   flush with the top
+SUM_B    218.78            382.54  R270    west   flush with the top
+=======  ================  ======  ======  =====  ==========================
+
+The read channel between rows 1 and 2 is 90 um high (release 1.5: 80 um),
+and rows 2 and 3 stand 10 um apart. The sample rows start at x 390 um in
+place of 380 um. The halos are release 1.5's. The sample rows keep 20 um,
+except 10 um on the sides of the read channel and none at the core top.
+The sum SRAMs keep 20 um to the south, and 20 um west and 10 um east of
+``SUM_A``, 10 um west and 20 um east of ``SUM_B``. Gaps between halos of
+less than 25 um are closed (release 1.5: 10 um), so that the 12.4 um of
+rows between the halo of ``SUM_B`` and the west halo of the sample rows
+carry no cells. The rows of the column between ``SUM_B`` and the sample
+rows above the band, which lie wholly under halos and the closed gap, are
+removed, so that no Metal1 rail and no supply via stack from the TopMetal1
+straps at x 339.0 and 376.8 um stands in the column. The band under row 3's halo runs from y 22.68 to 502.68 um,
+480 um, and the east corridor from the sample rows' east halo at
+x 1,978.96 um to the core edge is 100.9 um wide (release 1.5: 210.7 um).
+
+The landing and write registers of pairs 1 and 2 sit in the read channel
+and reach the logic only round the ends of the sample rows, on the vertical
+layers Metal2 and Metal4, because over the SRAMs only Metal5 is free and it
+runs horizontally. The ends of the read channel were therefore measured on
+release 1.5 before the floorplan was fixed (run record
+``compact_floorplan``). By its global-route guides 443 nets leave the read
+channel, 221 at the west end and 222 at the east end. Its east traffic
+stays within the first 111 um of its corridor, where Metal4 is 43.5% used,
+against 2.4% beyond. From the sample rows' east halo to the core edge it
+has 440 vertical tracks on each of Metal2 and Metal4, 26 of them blocked by
+power, counted on its final DEF. The derivative's 100.9 um corridor gives
+211 on each layer, 15 of them blocked, by a plain count.
+
+The arrangement was settled by global-route attempts on the new outline
+(run record ``compact_floorplan``). The first kept release 1.5's
+arrangement, with an 80 um read channel and the sample rows at x 380 um.
+The second widened the read channel to 90 um and moved the sample rows
+10 um east. The third also closed the gaps under 25 um. The fourth moved
+the two ``axi_clk`` spare groups of section 16.7, which changed the
+placement, and the fifth removed the rows of the west column. The layout is the
+fifth attempt's floorplan with the reset arcs timed in the repair after
+the clock tree (section 16.8), which changed the repair's buffers. The table
+below gives the overflow in tracks by place after the repair's incremental
+route, with release 1.5's own global route, which is release 1.4's. The
+pair 0 landing-register mouths are the gcells where the west column
+meets the band, between pair 0's landing registers under row 3's west end
+and the column (x 338 to 396 um, y 504 to 540 um).
+
+===========================  =====  ========  ========  ======  ===========
+Global route                 Total  East end  West end  Mouths  Sum channel
+===========================  =====  ========  ========  ======  ===========
+Release 1.5                  45     0         7         24      14
+Attempt 1                    49     30        6         9       4
+Attempt 2                    48     0         30        14      4
+Attempt 3                    21     0         1         19      1
+Attempt 4                    19     0         5         11      3
+Attempt 5                    15     0         2         13      0
+The layout                   11     0         0         9       2
+===========================  =====  ========  ========  ======  ===========
+
+In the first attempt the overflow at the read channel's east end was
+horizontal, where about 240 nets leave the channel, and the wider channel
+cleared it. In the second attempt the placer had put 117 cells into the
+12.4 um row strip west of the sample rows, in the column that carries the
+read channel's west end down to the band, and closing the gaps under 25 um
+keeps that strip free for routes. In the fourth attempt the gcells of the
+column under the TopMetal1 straps had 13 and 15 tracks against 20
+elsewhere, because the rails of the column's empty rows put via stacks
+under the straps, and removing those rows gave them 20. Two trials were
+withdrawn. A region adjustment meant to free Metal2 in the column lowers
+the capacity there instead (35 tracks), and moving the sum SRAMs 5 um west
+cleared the west end but gave 17 tracks in the sum register channel after
+the repair. Sample rows further east need a 35th grid group for the
+narrower east corridor, above the spare budget (section 16.7).
+
+The layout's global route thus has 11 tracks of overflow, 9 at the pair 0
+mouths and 2 in the sum register channel, one track on each of two gcell
+edges beside ``SUM_A``'s pins (x 166 to 180 um, y 670 to 677 um), and
+detailed routing ended with 0 violations. The fifth attempt had 2 tracks
+at the read channel's west end instead. The gate of section 16.8 is met
+for the total and missed by those 2 tracks for the place.
+
+The table below gives the regions, with coordinates from the die's
+south-west corner. As in section 9.3 the units are placed by the
+timing-driven placer without fences, and only the landing registers are
+placed by script, at their SRAM pins. The regions are the plan's bins for
+the routing use recorded per region in the run record
+``compact_floorplan``, not the places of the units: the combiner, for
+example, holds about 157,000 um2 of cells against the 188,600 um2 of its
+box, and spreads over the band. The units' measured places on the
+placed DEF follow the region table.
+
+==========================  =============================================  =====================
+Region                      Contents                                       Place (um)
+==========================  =============================================  =====================
+Read channel                landing and write registers of pairs 1 and 2   x 390 to 1,958.96,
+                                                                           y 770.24 to 860.24
+Lag array                   window, lags, chip and clear copies, pair 0    x 700 to 1,700,
+                            landing registers                              y 325 to 502
+Code generator and control  code generator, correlator control, sum        x 390 to 700,
+                            write path                                     y 325 to 502
+Combiner and peak           lanes, phasor tables, peak unit                x 180 to 1,100,
+                                                                           y 120 to 325
+Register block              registers, reset synchronizers, clock entry    x 20 to 180,
+                                                                           y 120 to 362
+Result FIFO                 FIFO and stream registers over the result      x 40 to 700,
+                            pins                                           y 20 to 120
+Capture registers           capture and stream registers over the          x 700 to 2,010,
+                            sample pins                                    y 20 to 120
+Open area                   capture write path, repair buffers             x 1,100 to 1,979,
+                                                                           y 120 to 325
+East corridor               routes from the read channel and to rows 1     x 1,979 to 2,080,
+                            and 2                                          y 120 to 979
+==========================  =============================================  =====================
+
+The table below gives each unit's cells, the box that holds the central
+90% of its cells and its centroid on the placed DEF (``make
+unit-placement`` on the derivative's placed DEF, run record
+``compact_floorplan``).
+
+==========================  ======  ==========  ======================  ============
+Unit                        Cells   Area (um2)  Central 90% (um)        Centroid
+==========================  ======  ==========  ======================  ============
+Capture                     302     11,248      637,36 to 1855,796      1128,344
+Sample store landing        2,418   57,918      511,289 to 1881,841     1209,651
+Code generator and control  2,395   52,912      813,93 to 1823,478      1243,302
+Lag array                   11,085  139,460     1313,77 to 1824,459     1564,273
+Sum store                   446     11,042      175,372 to 1173,833     381,609
+Combiner lanes              9,710   157,174     119,89 to 905,459       459,300
+Peak                        1,563   28,900      589,66 to 910,296       767,165
+Result FIFO                 1,711   43,495      351,40 to 1200,225      946,136
+Register block              599     13,953      30,130 to 368,232       178,181
+==========================  ======  ==========  ======================  ============
+
+16.4 Pins
+---------
+
+The south edge keeps release 1.5's 166 pins in the order and at the x places
+of section 9.4, on Metal2 at a 10 um pitch, so the channel below the block
+and the neighbour's pins do not change. The west edge keeps its 121 pins in
+release 1.5's order on Metal3. The sum SRAMs' halo ends at y 362.54 um, so
+the west pins lie below it, from y 40 to 340 um at a 2.5 um pitch, each
+snapped to the 0.42 um track grid. Pin k from the south, from ``scan_in[0]``
+at k = 0 to ``irq`` at k = 120, lies at 40 + 2.5k um snapped to the
+nearest track, from y 39.90 to 340.20 um. ``core_clk`` lies at y 187.32 um
+and ``axi_clk`` at y 189.84 um, mid-span. The north and east edges carry
+no pins. The floorplan check holds the placed design to these sides, to
+the south pins' x places within 0.5 um, and to the west pins' order, span
+and clock places, and it fails a copy with two south pins swapped. The
+project's slot check compares the south pins of the final abstract with
+release 1.5's, shape by shape, and fails a copy with one pin moved 2 um.
+The frozen comparison of sign-off keeps release 1.5's ports and pin order
+(section 16.9).
+
+16.5 Power grid
+---------------
+
+The grid is that of section 9.5, with release 1.5's layers, widths and
+pitches laid from the core's lower-left corner: Metal1 rails on every row
+boundary, core Metal5 straps every 20 rows, TopMetal1 straps of 2.2 um at a
+75.6 um pitch as the block's supply pins, and the grids of the sample and
+sum SRAMs. TopMetal2 is left to the top. The core's corner is release
+1.5's, so the TopMetal1 straps keep their x places (VDD at
+x = 150 + 75.6k um and VSS 37.8 um east of each) within the narrower core,
+and a VDD strap still crosses the periphery supply band of each sum SRAM.
+The sample SRAMs' own Metal5 straps move with the macros. Static IR drop
+must stay within 3% on VDD and on VSS. The measured drop is given with the
+sign-off figures of the run record ``release_1_6``.
+
+16.6 Placement density
+----------------------
+
+The placer's target density is 0.65 (release 1.5: 0.60). It follows from
+the free row area, the rows less the macros and their halos, which the
+table below gives with the cells at placement in each part, and in the band
+also after the clock tree and repair (run record ``compact_floorplan``).
+
+==============================  ===============  =============  ======
+Part                            Free rows (um2)  Cells (um2)    Share
+==============================  ===============  =============  ======
+Band, y 22.68 to 502.68 um      940,455          476,441        50.7%
+Band, after tree and repair                      501,375        53.3%
+Read channel                    110,674          43,312         39.1%
+East corridor                   41,183
+Sum register channel            18,900
+All free rows                   1,111,212
+All free rows, release 1.5      1,472,067
+==============================  ===============  =============  ======
+
+The band carries most of the logic, and the lag array and the repair
+buffers sit above its average. A target of 0.65 leaves about 12 points
+above the band's average after repair for them, where 0.60 would leave
+about 7.
+
+16.7 Spare cells
+----------------
+
+The spare-cell base is built as release 1.4's (section 14), with the same
+cells, ties, names and scan wiring, placed fixed by the spare stage before
+global placement. Each group adds one cell, ``spare_<n>_dly_0``, a
+``sg13g2_dlygate4sd3_1`` whose input A is on the group's third tie net
+``spare_<n>_low_2`` and whose output is open, on the group's third row
+beside the inverters and ties, so that a metal-only change
+can fix hold within the group (section 14.8). The tie net then has six
+loads, within the fanout limit of 8. A group is 13 cells on three rows of
+at most 16.8 um, 177.8 um2. Release 1.4's budget of 6,000 um2 came from
+the room below its 53.0% check (section 14.6). The derivative's check is
+its own (section 16.2), and its spares may take at most 6,500 um2, about
+1.2% of the standard-cell area.
+
+A group keeps one flip-flop and one clock. The clock is not taken from the
+group's place as in section 14.2. Each group's clock is listed in the plan
+below, and its spare flip-flop takes that clock's port net and the
+synchronized reset of that clock's domain.
+
+The grid was chosen for the fewest groups among five staggered grids, each
+of which keeps its farthest place within 194 um. Given as the distance
+between points in a row by the distance between rows, they are 360 x 200,
+420 x 170, 400 x 180, 340 x 210 and 300 x 230 um. Sampled cell places are
+held 6 um inside the 200 um reach (release 1.4: 2 um), because reach to a
+flip-flop is measured to the spare flip-flop, which sits 3.78 um below its
+group's centre. The pair 420 x 170 um needs the fewest, 34 groups, and the
+stage searches it alone. Release 1.4's 360 x 203 um would need 37 with the
+same margin (run record ``compact_spares``).
+
+The grid's groups are all on ``core_clk``. Two groups on ``axi_clk`` are
+added for the register block, at centres (54.96, 168.21) and
+(315.12, 251.37) um, chosen from the places of the register block's
+flip-flops on a first placement, where all 155 ``axi_clk`` flip-flops lay
+within 134 um of them. The base has 36 groups, 468 cells and 6,401 um2
+against the budget of 6,500 um2, with 34 spare flip-flops on ``core_clk``
+and 2 on ``axi_clk``, and every group holds its delay cell.
+
+The table below is the spare plan, with each group's centre and clock. A
+committed plan file lists the same groups with their delay cell and their
+origin, grid or added. The spare stage fails if the groups that it places
+differ from the plan, and the coverage check compares each spare
+flip-flop's clock and reset with it.
+
+=====  ========  ======  ============  =====  ========  ======  ============
+Group  x (um)    y (um)  Clock         Group  x (um)    y (um)  Clock
+=====  ========  ======  ============  =====  ========  ======  ============
+0      177.84    28.35   ``core_clk``  18     28.56     145.53  ``core_clk``
+1      597.84    28.35   ``core_clk``  19     199.92    478.17  ``core_clk``
+2      1,017.84  28.35   ``core_clk``  20     366.00    493.29  ``core_clk``
+3      1,437.84  28.35   ``core_clk``  21     517.68    799.47  ``core_clk``
+4      1,857.84  28.35   ``core_clk``  22     517.68    829.71  ``core_clk``
+5      387.60    190.89  ``core_clk``  23     817.68    481.95  ``core_clk``
+6      807.60    190.89  ``core_clk``  24     859.44    799.47  ``core_clk``
+7      1,227.60  190.89  ``core_clk``  25     859.44    829.71  ``core_clk``
+8      1,647.60  190.89  ``core_clk``  26     1,198.80  799.47  ``core_clk``
+9      2,067.60  190.89  ``core_clk``  27     1,198.80  829.71  ``core_clk``
+10     177.84    360.99  ``core_clk``  28     1,237.68  481.95  ``core_clk``
+11     597.84    360.99  ``core_clk``  29     1,540.56  799.47  ``core_clk``
+12     1,017.84  360.99  ``core_clk``  30     1,540.56  829.71  ``core_clk``
+13     1,437.84  360.99  ``core_clk``  31     1,657.68  481.95  ``core_clk``
+14     1,857.84  360.99  ``core_clk``  32     1,719.60  829.71  ``core_clk``
+15     2,067.60  531.09  ``core_clk``  33     1,978.80  795.69  ``core_clk``
+16     177.84    822.15  ``core_clk``  34     54.96     168.21  ``axi_clk``
+17     2,067.60  871.29  ``core_clk``  35     315.12    251.37  ``axi_clk``
+=====  ========  ======  ============  =====  ========  ======  ============
+
+Groups 21, 22, 24 to 27, 29, 30 and 32 stand in the read channel and group
+33 at its east end. Groups 16 and 19 stand in the sum register channel,
+groups 15 and 17 in the east corridor, and the other 22 in the band.
+
+The coverage check (``make compact-coverage``) runs on the placed DEF in CI
+and on the final DEF at sign-off. It keeps the wiring rules of section 14.5
+and fails unless every group stands as planned, with the planned clock and
+reset on its spare flip-flop. Distances are Manhattan, from centre to
+centre, and three rules must hold:
+
+1. every standard cell but fill lies within 200 um of the centre of a
+   complete and unused group (section 14.5),
+2. every flip-flop lies within 200 um of a spare flip-flop of its own
+   clock, measured to that spare flip-flop,
+3. every standard cell but fill lies within 200 um of the delay cell of a
+   complete and unused group, measured to that delay cell.
+
+The table below gives the figures on the placed DEF of the flow run (run
+record ``compact_spares``).
+
+==========================================  ====================
+Figure                                      Placed DEF
+==========================================  ====================
+Cells checked, fill left out                32,161
+Rule 1, worst distance                      190.1 um
+Rule 2, 4,132 ``core_clk`` flip-flops       worst 190.1 um
+Rule 2, 155 ``axi_clk`` flip-flops          worst 184.2 um
+Rule 3, worst distance to a delay cell      193.6 um
+Beyond 200 um, each rule                    0
+Groups as planned, complete and unused      36 of 36
+==========================================  ====================
+
+The self-test (``make compact-coverage-selftest``) keeps the base's
+faults and adds two kinds. In the first the DEF and the plan disagree,
+which the plan comparison must catch: a spare flip-flop moved to the
+other clock, a group without its delay cell, a plan without one group and
+a plan line that cannot be parsed. In the second the DEF and the plan
+agree, and exactly one rule must fail with its own message while the plan
+comparison passes:
+
+- rule 1: interior group 24 removed from the DEF and the plan, which
+  leaves one cell 200.6 um from the nearest group,
+- rule 2: group 34's spare flip-flop rewired to ``core_clk`` in both, so
+  that ``axi_clk`` flip-flops lose their own-clock spare,
+- rule 3: group 8's delay cell removed and planned without it, which
+  leaves about 3,000 cells without a delay cell in reach,
+- reach to the spare flip-flop: a flip-flop moved 199 um from a group's
+  centre and more than 200 um from every spare flip-flop of its clock,
+  which must fail rule 2 although rule 1 passes,
+- reach to the delay cell: a cell moved 199 um from a group's centre and
+  more than 200 um from every delay cell, which must fail rule 3.
+
+Removing a group also removes its delay cell, so the rule 1 case fails
+rule 3 as well.
+
+16.8 Implementation and closure
+-------------------------------
+
+The derivative runs release 1.4's stages in a build folder of its own, with
+the floorplan, pins, grid, density and spares of sections 16.3 to 16.7.
+After the scan swap the landing registers are placed at their SRAM pins and
+fixed, the spare stage places the groups, and the placer places the rest at
+a target density of 0.65. The scan chains are stitched by location into
+eight chains of 541, 542, 542, 542, 541, 541, 541 and 536 cells, which hold
+all 4,323 flip-flops, the spare flip-flops included, and 3 lockup latches. The clock tree puts
+each clock gate at the root of its subtree (section 13.8), and the repair
+keeps the spare tie cells (section 14.7). Global and detailed routing,
+filler cells, extraction, GDS, the views and the spare map follow.
+
+Global route must end with at most 40 tracks of overflow, release 1.3's
+figure, and only at the pair 0 landing-register mouths, where releases 1.0,
+1.2 and 1.3 ended global route with 34 to 46 tracks that detailed routing
+cleared. Routing use is recorded per region. After detailed routing the
+layout must have zero violations.
+
+Timing is closed by class, and each violation is fixed at its cause.
+Release 1.4's worst ``core_clk`` class, the combiner products through the
+repair buffers that the repair after the clock tree put on
+``control[27]``, is read on the derivative's first layout after that
+repair, since a placed design does not hold those buffers. There its
+worst path starts at ``u_combiner.control_first[9]`` with +0.970 ns, and
+the class does not return. The first layout missed one class of the
+project's class report: the core reset's paths through the clear arcs of
+core registers into ``axi_clk`` registers had -0.551 ns with sign-off's
+extraction, through a chain of 13 slew buffers on the reset net. Sign-off
+leaves set and clear arcs out. The repair behind the clock tree therefore
+times those arcs, as for the 160 MHz grade (section 12), and the class has
++1.149 ns on the layout. No violation was left for an ECO stage. The
+classes and slacks are in the run record ``compact_closure``.
+
+16.9 Verification and sign-off
+-------------------------------
+
+The derivative's sources equal release 1.5's patched sources by digest, so
+release 1.5's mutant and coverage figures are the derivative's. The layout
+is verified as follows:
+
+- the equivalence check proves the placed netlist, in CI, and the final
+  netlist equal to release 1.5's patched RTL,
+- the scan shift simulation runs through every chain, the spare
+  flip-flops included,
+- the four-state run of the final netlist starts from X,
+- the change's combined run (``detected``, section 15.8) runs on the final
+  netlist from X, and fails on copies whose DETECTED register or running
+  flag loses its reset,
+- the layout and clock target checks hold utilization to 62.5% +/- 1.0
+  point, and their self-test fails on a copy of the placed DEF whose core
+  has lost a tenth of its rows,
+- the coverage check of section 16.7 runs on the final DEF with its
+  self-test,
+- the floorplan check runs on the placed DEF with its self-test, which
+  fails copies with two south pins swapped, a sample SRAM mirrored, a
+  flip-flop in a halo, a chain without its lockup latch and a core a tenth
+  smaller; a wrong west pin pitch, restored rows in the west column and
+  another density setting have no case of their own,
+- the slot check compares the final abstract's south pins with release
+  1.5's, and fails a copy with one pin moved 2 um,
+- ``make compact-selftest`` sees the source check fail on a changed source
+  file and the constraint check on a changed constraint file.
+
+The sign-off configuration ``rdp_compact`` includes locked limits that are
+release 1.5's with the outline goal replaced by a die of at most
+2,100,000 um2, and its own goals hold the die at 2,100 x 1,000 um. It runs
+release 1.5's design file and bench, with its runs and the extra bench with
+the pin and gate checkers, and times ``func`` and ``shift`` at the slow,
+typical and fast corners with release 1.5's macros, crossings, scan, power
+workload and structure allowances. Its frozen comparison with release 1.5's
+final DEF keeps the ports and the pin order, since the outline, pin places
+and placement are new.
+
+In CI the derivative runs sign-off's lock and design groups, its flow
+through placement with the floorplan and coverage checks and their
+self-tests, the equivalence of its placed netlist and the early sign-off
+run on its placed DEF. To keep CI near 20 minutes, the lockstep runs of
+releases 1.3 and 1.5 left CI for ``make signoff`` and ``make release``,
+where they run with the own checks of those layouts. Release 1.5's bench,
+which is the derivative's, runs in sign-off's bench group there too, and
+CI holds its sources by the derivative's digest check.
+
+Release 1.6 is signed off when one whole sign-off from a clean checkout
+gives a pass on all seven configurations (``rdp``, ``rdp_detect``,
+``rdp_160``, ``rdp_lp``, ``rdp_spare``, ``rdp_meco`` and ``rdp_compact``)
+and the project's own checks pass on all seven layouts. ``make signoff`` and
+``make release`` build and sign off all seven. Sign-off's figures are in
+the run record ``release_1_6``, which compares release 1.6 with release
+1.5.
+
+16.10 Results
+-------------
+
+The table below gives the derivative's figures from its recorded sign-off
+run, with release 1.5's from its release run (run records
+``compact_closure`` and ``release_1_5``). The release run of release 1.6
+repeats them (run record ``release_1_6``). TNS is 0 everywhere.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.5             Release 1.6
+==========================================  ======================  ======================
+Die, core area (um2)                        2,464,000, 2,326,451    2,100,000, 1,969,754
+Utilization, placed (layout check)          52.86%                  62.53%
+Power, workload (mW)                        47.31                   47.27
+``core_clk`` setup, ``func``, slow/typ/fast +0.435/+1.711/+2.371    +0.818/+2.191/+2.561
+``axi_clk`` setup, ``func``, slow/typ/fast  +0.765/+1.498/+1.935    +0.826/+1.518/+1.925
+``core_clk`` hold, slow/typ/fast            +0.221/+0.121/+0.064    +0.276/+0.153/+0.074
+``axi_clk`` hold, slow/typ/fast             +0.270/+0.138/+0.073    +0.281/+0.147/+0.080
+Lag loop, slow corner                       +0.619 (release 1.4)    +0.847
+Static IR drop, VDD / VSS                   0.108% / 0.131%         0.132% / 0.116%
+Placed cells, cell area (um2)               33,974, 564,362         33,927, 563,534
+Dwell overhead (cycles)                     583                     583
+==========================================  ======================  ======================
+
+Sign-off passed every check of ``rdp_compact``: DRC, LVS, antenna,
+equivalence with the patched RTL, the bench and coverage of release 1.5's
+design file, mutants, gate-level simulation, crossings, power, IR drop,
+the frozen ports and pin order against release 1.5's final DEF, and the
+die of 2,100 x 1,000 um. The spare coverage on the final DEF is given in
+section 16.7 and its run record.
+

@@ -69,3 +69,13 @@ release_1_5,2026-12-25,8511485,final,8,33974,,564362,0.435,0.000,0.064,,0,make r
 ci_1_5,2026-12-25,fecf438,placement,8,,,,,,,,,.ci/run in a clean clone with empty home: check 18 passed 0 failed in 21 min 36 s alone on fecf438; 24 min 20 s on 8511485 beside the release run; e5f4047 at its landing 20 min 54 s alone; 092cdfe 22 min 36 s beside a release run; 7f460a2 alone 29 min 38 s before the change bench group left CI
 meco_review,2026-12-25,ec6a228,final,8,,,,,,,,,review checks of release 1.5: detected_reset_sweep (36 dwells) passes and fails on 1.4 RTL and 3 faulty copies; lockstep bit 4 inside windows 12 runs PASS self-test 4 faults; four-state on final netlist PASS; meco-gate-level PASS and fails with either spare flop unreset; Liberty 287 pins 522 arcs equal (arvalid setup up to +0.84 ns slow); group-8 route stops on 1 Metal1 spacing violation; coverage by type sdfrbpq_1 2791 mux2_1 3084 beyond 200 um
 density_probe,2026-12-25,ec6a228,final,8,,,,,,,,,make density-probe on release 1.5 GDS: 13 minimum-density rules fail (no fill); Activ 30.85% M1 26.06% M2 15.37% M3 17.72% M4 16.98% M5 11.26% TM1 5.55% TM2 0%; no maximum exceeded; outside sign-off
+compact_channel_1_5,2026-12-25,4075317,global_route,8,,,,,,,45,,make compact-channel-demand-1-5 on release 1.5 (release 1.4's global route): 443 nets leave the read channel (221 west 222 east); east corridor 440 Metal2 and 440 Metal4 tracks (26 blocked); overflow 24 at pair 0 mouths 7 read west end 14 sum channel
+compact_gr1,2026-12-25,4075317,global_route,8,,,,0.671,0,0.080,49,,attempt 1: release 1.5's arrangement in 2100 x 1000 um (80 um read channel); 30 tracks at the read channel's east end 9 mouths 6 west end 4 sum channel; slack by the flow's estimate; uncommitted plan
+compact_gr2,2026-12-25,4075317,global_route,8,,,,0.755,0,0.080,48,,attempt 2: 90 um read channel and sample rows 10 um east; 30 at the west end (117 cells in the 12.4 um gap) 14 mouths 4 sum channel; uncommitted plan
+compact_gr3,2026-12-25,4075317,detail_route,8,,,,0.667,0,0.050,21,0,attempt 3: gaps under 25 um closed; 19 mouths 1 west end 1 sum channel; routed 0 violations; flow's final slack; uncommitted plan
+compact_gr4,2026-12-25,4075317,detail_route,8,,,,0.918,0,0.050,19,0,attempt 4: axi_clk spare groups moved to (54.96 168.21) and (315.12 251.37); 11 mouths 5 west end 3 sum channel; routed 0 violations
+compact_trial_adjust,2026-12-25,4075317,global_route,8,,,,0.736,0,0.080,35,,withdrawn: Metal2 region adjustment 0.15 over the west column lowered its capacity (20 to 18 a gcell); 7 mouths 8 west end 8 sum channel 12 elsewhere
+compact_gr5,2026-12-25,4075317,detail_route,8,,,,0.814,0,0.073,15,0,attempt 5: rows of the west column removed (no supply via stacks under the straps at x 339.0 and 376.8); 13 mouths 2 west end; routed 0 violations
+compact_trial_sum_shift,2026-12-25,4075317,global_route,8,,,,0.579,0,0.080,25,,withdrawn: sum SRAMs 5 um west; west end clear but 17 tracks in the sum register channel after the repair; 8 mouths
+compact_signoff_first,2026-12-25,4075317,signoff,8,34080,,566305,0.853,0,0.077,15,0,make signoff-run-compact on attempt 5: every check passed but record (no row yet); core reset arcs -0.551 ns by the class report with sign-off's extraction; 47.39 mW
+compact_signoff,2026-12-25,7db83ac,signoff,8,33927,,563534,0.818,0,0.074,11,0,make signoff-run-compact SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed; reset arcs timed in repair (core reset arcs +1.149 ns); overflow 9 mouths 2 sum channel; 47.27 mW; IR VDD 0.132% VSS 0.116%

@@ -31,6 +31,22 @@ rdp_160,setup_slack_ns,0.205997
 rdp_160,synth_cells,28028
 rdp_160,timed_endpoints,25167
 rdp_160,wire_length_um,2.09283e+06
+rdp_compact,bench_dwell_cycles,16967
+rdp_compact,bench_lags,8
+rdp_compact,cell_area_um2,563534
+rdp_compact,core_area_um2,1.96975e+06
+rdp_compact,die_area_um2,2.1e+06
+rdp_compact,dwell_overhead_cycles,583
+rdp_compact,excepted_endpoints,2670
+rdp_compact,exceptions,6
+rdp_compact,hold_slack_ns,0.073612
+rdp_compact,max_delays_ns,21.375
+rdp_compact,period_ns,7.5
+rdp_compact,power_mw,47.2742
+rdp_compact,setup_slack_ns,0.818117
+rdp_compact,synth_cells,26834
+rdp_compact,timed_endpoints,25542
+rdp_compact,wire_length_um,2.1862e+06
 rdp_detect,bench_dwell_cycles,16967
 rdp_detect,bench_lags,8
 rdp_detect,cell_area_um2,553301

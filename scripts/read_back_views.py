@@ -153,7 +153,7 @@ class Session:
 # Plan and netlist
 # ============================================================================
 
-def read_plan(root):
+def read_plan(root, plan_tcl=None, die=None):
     south = []
     for line in (root / "flow/south_pins.txt").read_text().splitlines():
         if line.strip() and not line.lstrip().startswith("#"):
@@ -162,6 +162,7 @@ def read_plan(root):
 
     script = ("set core_top 1100.0\n"
               f"source {root / 'flow/floorplan_plan.tcl'}\n"
+              + (f"source {root / plan_tcl}\n" if plan_tcl else "") +
               "puts \"west_first $west_first\"\nputs \"west_pitch $west_pitch\"\n"
               "puts \"south_layer $south_layer\"\nputs \"west_layer $west_layer\"\n"
               "foreach pin $west_pins { puts \"west $pin\" }\n")
@@ -177,6 +178,9 @@ def read_plan(root):
             plan[key] = value
 
     floorplan = (root / "flow/1_floorplan.tcl").read_text()
+    if die:
+        plan["die"] = tuple(die)
+        return plan
     plan["die"] = tuple(float(re.search(rf"set die_{side}\s+([\d.]+)", floorplan).group(1))
                         for side in ("width", "height"))
     return plan
@@ -870,6 +874,10 @@ def main():
     parser.add_argument("--func-sdc", type=Path, default=Path("constraints/rdp_func.sdc"))
     parser.add_argument("--shift-sdc", type=Path, default=Path("constraints/rdp_shift.sdc"))
     parser.add_argument("--budget-section", default="8.1", help="specification section of the port budgets")
+    parser.add_argument("--plan-tcl", type=Path, default=None,
+                        help="a derivative's plan, sourced after the base plan for its west pins")
+    parser.add_argument("--die", type=float, nargs=2, default=None, metavar=("WIDTH", "HEIGHT"),
+                        help="a derivative's die in um, in place of the floorplan stage's")
     parser.add_argument("--clock-section", default="4", help="specification section of the clock uncertainties")
     arguments = parser.parse_args()
 
@@ -886,7 +894,7 @@ def main():
             same = (views / name).read_bytes() == (root / source).read_bytes()
             record.check("files", f"copy_{name}", same, f"equal to {source}", "equal" if same else "differs")
 
-    plan = read_plan(root)
+    plan = read_plan(root, arguments.plan_tcl, arguments.die)
     ports = verilog_ports((views / "rdp.v").read_text()) if "rdp.v" in present else {}
     constraints = read_constraints(root / arguments.func_sdc, (root / "doc/specification.rst").read_text(),
                                    arguments.budget_section, arguments.clock_section)

@@ -7,9 +7,9 @@ under eight Doppler hypotheses and streams out the strongest hypothesis of
 each range bin. The block is one flat level, `rdp`, in IHP SG13G2, with eight
 SRAM macros and 8 parallel lags, closed at 7.5 ns on `core_clk` at the slow
 corner, as a 160 MHz grade at 6.25 ns, as a low-power derivative with
-register groups behind clock gates of their own, and as the derivative's
+register groups behind clock gates of their own, as the derivative's
 spare-cell base, whose spare groups allow a later fix in the metal layers
-alone. The Bourget-RDP specification,
+alone, and as a compact derivative in 2,100 x 1,000 um for a second slot. The Bourget-RDP specification,
 the Bourget-RDP interface (ports and registers), the integration notes and
 the review table of the plan are in `doc/`.
 
@@ -22,12 +22,28 @@ hatched strip in the east is the filler cells of the east corridor, which
 the placer leaves empty (specification, section 9.3). Where each unit was
 placed is drawn in `runs/img/unit_placement.png`, and the routed 160 MHz
 grade and low-power derivative, on the same floorplan, in
-`runs/img/grade160_final.png` and `runs/img/lp_final.png`.
+`runs/img/grade160_final.png` and `runs/img/lp_final.png`. The compact
+derivative of release 1.6, in its smaller outline, is below.
+
+![Routed compact derivative](runs/img/compact_final.png)
 
 ## Status
 
-The block has six signed-off releases. Each is named by its commit; the
+The block has six signed-off releases and a seventh, release 1.6, built
+and signed off in its own configuration. Each is named by its commit; the
 repository carries no release tags.
+
+- **Release 1.6** is the compact derivative of release 1.5 for a second
+  slot: release 1.5's function, from release 1.5's patched RTL, model,
+  cases and bench, which make checks by digest (`compact/sources.sha256`),
+  in a die of 2,100 x 1,000 um (2,100,000 um2, 14.8% below release 1.5),
+  placed at 62.5% and routed anew in `build/compact` with 36 spare groups
+  of 13 cells, each with a delay cell and one clock, two of them on
+  `axi_clk` (6,401 um2; `compact/spare_plan.txt`). The south pins keep
+  release 1.5's places, the 121 west pins their order below the sum SRAMs.
+  It is signed off as `signoff/rdp_compact.toml` (specification, section
+  16; integration notes, section 9; run records `compact_floorplan`,
+  `compact_spares`, `compact_closure` and `release_1_6`).
 
 - **Release 1.5**, commit 8511485, is release 1.4 changed in the metal
   and via layers alone: it adds STATUS.DETECTED (offset 0x04, bit 4, 1 when
@@ -137,6 +153,29 @@ corner, runs from `scan_in[1]` to the scan data pin of
 `u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
 there. The worst functional register-port path is given beside it in each
 table.
+
+### Release 1.6
+
+Figures are from the recorded sign-off run `compact_signoff` and the
+layout's own checks; the release run `release_1_6` repeats them.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | `compact_signoff` |
+| Outline | die at most 2,100,000 um2, about 2:1 | 2,100 x 1,000 um; core 2,059.68 x 956.34 um (253 rows) | `compact_floorplan` |
+| Utilization, placed | 62.5% +/- 1.0 | 62.53% | `compact_floorplan` |
+| Power, workload | at most 51.0 mW | 47.27 mW: clock network 8.78, sequential 19.17, combinational 12.46, SRAMs 6.86 mW | `compact_signoff` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.818, typical +2.191, fast +2.561 ns, TNS 0 | `compact_signoff` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.826, typical +1.518, fast +1.925 ns, TNS 0 | `compact_signoff` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.074, `axi_clk` +0.080 ns (fast), TNS 0 | `compact_signoff` |
+| `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.771, typical +13.105, fast +14.415 ns | `compact_signoff` |
+| `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.340, typical +13.886, fast +14.831 ns | `compact_signoff` |
+| Static IR drop | at most 3% per rail | VDD 0.132% (1.59 mV), VSS 0.116% (1.39 mV) | `compact_signoff` |
+| Global route | at most 40 tracks, only at the pair 0 mouths | 11 tracks, 9 at the mouths and 2 in the sum register channel | `compact_floorplan` |
+| DRC, LVS | clean | 0 router violations, sign-off DRC and LVS pass | `compact_signoff` |
+| Spares | at most 6,500 um2; three coverage rules | 36 groups, 6,401 um2; every cell within 190.1 um of a group and 193.4 um of a delay cell, every flip-flop within 190.0 (`core_clk`) and 186.4 um (`axi_clk`) of its own clock's spare flip-flop | `compact_spares` |
+| Scan chains | eight, every flip-flop | 541, 542, 542, 542, 541, 541, 541 and 536 cells, 4,323 flip-flops, 3 lockup latches; shift passes | `compact_closure` |
+| Sources | release 1.5's patched sources | equal by digest; mutant and coverage figures are release 1.5's | `compact_signoff` |
 
 ### Release 1.5
 
@@ -296,6 +335,22 @@ level.
 
 Open points, for every release unless named:
 
+- Release 1.6: the global route before detailed routing ends with 11
+  tracks of overflow, within the 40 allowed, but 2 of them lie in the sum
+  register channel beside `SUM_A`'s pins, outside the pair 0 mouths to
+  which the gate limits overflow; an earlier attempt had them at the read
+  channel's west end. Six attempts and two withdrawn trials moved them but
+  did not clear them, and detailed routing ended with 0 violations each
+  time (review rows C1 and D6, run record `compact_floorplan`).
+- Release 1.6: two spare flip-flops serve the 155 `axi_clk` flip-flops,
+  with 13.6 um of margin on the own-clock rule on the final DEF; the read
+  channel takes 10 of the 36 groups in pairs, and the budget left no room
+  for a third `axi_clk` group or for sample rows further east (review rows
+  D5 and D8, run record `compact_spares`). The pin places of the west
+  edge, the removed rows and the density setting have no bad-input case in
+  the floorplan check's self-test, and the supply straps' places are not
+  compared with release 1.5's (review rows D2 and D9).
+
 - Mutant 93 (the code generator's step enable stuck at 1) survives, and no
   proof of its equivalence finished (run record `mutants_second`). A
   release counts the design's own bench alone, because the pin checks stand
@@ -365,7 +420,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild the six releases, whole sign-off of each, own checks on each
+    make signoff        # rebuild the seven releases, whole sign-off of each, own checks on each
     make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
     make eco-views      # release 1.1 views in build/eco/detect/views
     make eco-report     # the ECO's new leaves, sink latency and new paths
@@ -387,8 +442,13 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make meco-liberty   # release 1.5's timing models against release 1.4's, arc by arc
     make meco-gate-level  # the change's combined bench run on release 1.5's final netlist, from X
     make density-probe  # the kit's density rules on release 1.5's GDS, a measurement outside sign-off
+    make compact-route  # release 1.6: release 1.5's patched sources, checked by digest, placed and routed in 2,100 x 1,000 um in build/compact
+    make compact-views  # release 1.6 views in build/compact/views
+    make compact-map    # the spare map, rdp_spare_map.txt, beside the release 1.6 views
+    make compact-coverage   # the spare plan's three coverage rules on the derivative's final DEF
+    make compact-channel-demand   # nets leaving the read channel, tracks at its ends, routing use and overflow by region
     make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
-    make release        # from a clean checkout: the six releases, release bars, own checks
+    make release        # from a clean checkout: the seven releases, release bars, own checks
 
 ## Test command
 
@@ -420,11 +480,15 @@ checks, the equivalence of its placed netlist, the floorplan and scan check
 with the spare flip-flops on the chains, the spare coverage and wiring check
 on the placed DEF with its self-test, and `signoff run --early`. For the
 metal-only change it runs the groups lock and design of
-`signoff/rdp_meco.toml` on the patched copy, the change's twelve bench runs
-in lockstep with release 1.4's RTL (each run must also give the bench's
-own pass), and the mapping script's self-test, which refuses a used, a
-missing and a wrong-type cell on release 1.4's placed layout. `.ci/run`
-calls it.
+`signoff/rdp_meco.toml` on the patched copy and the mapping script's
+self-test, which refuses a used, a missing and a wrong-type cell on release
+1.4's placed layout. For the compact derivative it runs the groups lock and
+design of `signoff/rdp_compact.toml`, the digest check of its sources
+against release 1.5's patched ones, the derivative's flow through detailed
+placement, the self-test of its make checks, the equivalence of its placed
+netlist, the floorplan and scan check with its self-test (a core a tenth
+smaller among the faults), the spare plan's coverage rules on the placed
+DEF with their self-test, and `signoff run --early`. `.ci/run` calls it.
 
 The derivative's mutant run (`make check-mutants-lp`, the design's bench
 alone) moved out of CI with release 1.4, to keep CI near 20 minutes, and
@@ -445,7 +509,13 @@ RTL, which CI runs for release 1.1. CI then took 20 min 54 s alone, at the
 landing of commit e5f4047. The reset sweep added to the change's combined
 bench run lengthens that run in the lockstep to 102 s: CI took 21 min 36 s
 alone on commit fecf438, in a clean clone with an empty home, and 24 min
-20 s on 8511485 beside a release run (run record `release_1_5`).
+20 s on 8511485 beside a release run (run record `release_1_5`). The
+compact derivative's checks joined CI with release 1.6, and the lockstep
+runs of releases 1.3 (`make check-lockstep-lp`, with the gate checker) and
+1.5 (`make meco-lockstep`) moved out of it to keep CI near 20 minutes. They
+run in `make signoff` and `make release`, with the own checks of those
+layouts, and release 1.5's patched sources, which are release 1.6's, stay
+held in CI by the derivative's digest check.
 
 ## Layout of the repository
 
@@ -455,7 +525,7 @@ alone on commit fecf438, in a clean clone with an empty home, and 24 min
 | `tb/` | self-checking testbench with its own reference, scan and four-state benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
-| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative, of the spare-cell base and of the metal-only change |
+| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative, of the spare-cell base, of the metal-only change and of the compact derivative |
 | `flow/` | layout stages, ECO stages, the spare step and spare map, pin order, floorplan and scan check |
 | `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep; the spare coverage and wiring check and the spare groups' picture |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
@@ -463,6 +533,7 @@ alone on commit fecf438, in a clean clone with an empty home, and 24 min
 | `lp/` | the low-power derivative's power patch, design file, gate checker and lockstep bench, and the digests of release 1.2's final layout and netlist |
 | `spare/` | the digests of release 1.3's synthesized netlist and final layout, which the spare-cell base starts from |
 | `meco/` | the metal-only change's patch, mapping, design file, lockstep bench and its faults, and the digest of release 1.4's final layout |
+| `compact/` | the compact derivative's spare plan, the digests of its sources and of release 1.5's final layout and netlist, and the region files of the channel measurement |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
