@@ -3173,7 +3173,8 @@ The layout runs release 1.4's stages in a build folder of its own (section
 16.8). A stage script shared with the released builds takes the
 derivative's settings only as parameters that those builds do not set
 (``FLOW_DIE_SIZE``, ``FLOW_PLAN_TCL``, ``FLOW_PLACE_DENSITY``,
-``FLOW_SPARE_SETTINGS`` and ``FLOW_SPARE_PLAN``). ``make signoff`` and
+``FLOW_SPARE_SETTINGS`` and ``FLOW_SPARE_PLAN``), besides
+``FLOW_RESET_CROSSING``, which the 160 MHz grade sets too. ``make signoff`` and
 ``make release`` rebuild release 1.5, which checks releases 1.0 to 1.4 on
 the way, and check release 1.5's final DEF and netlist against their
 recorded digests. The derivative is signed off under its own configuration,

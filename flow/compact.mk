@@ -35,13 +35,14 @@ COMPACT_LAYOUT := $(MAKE) --no-print-directory $(COMPACT_FLOW_VARS)
 
 # The derivative is built from release 1.5's patched RTL, model, cases and
 # bench as make builds them, and their digests must equal the recorded ones.
-COMPACT_SOURCE_FILES = $(sort $(filter-out %.log %/applied,$(shell find $(MECO_SRC) -type f 2>/dev/null)))
+# The model's bytecode, which Python writes beside it, is not a source.
+COMPACT_SOURCE_FILES = $(sort $(filter-out %.log %/applied %.pyc,$(shell find $(MECO_SRC) -type f 2>/dev/null)))
 
 # $(call compact_same_sources,DIGESTS)
 define compact_same_sources
 	@sha256sum --check --quiet --strict $(1) \
 	    || { echo "compact: the sources differ from release 1.5's in $(1)"; exit 1; }
-	@test "$$(grep -c ' $(MECO_SRC)/' $(1))" = "$$(find $(MECO_SRC) -type f ! -name '*.log' ! -name applied | wc -l)" \
+	@test "$$(grep -c ' $(MECO_SRC)/' $(1))" = "$$(find $(MECO_SRC) -type f ! -name '*.log' ! -name applied ! -name '*.pyc' | wc -l)" \
 	    || { echo "compact: $(MECO_SRC) holds files that $(1) does not list"; exit 1; }
 endef
 

@@ -164,10 +164,13 @@ end. The east corridor's Metal4 use beside the rows, 44.6%, is release
 5 Placement density
 ===================
 
-The free rows, the rows less macros and halos, total 1,111,212 um2
-against release 1.5's 1,472,067. The band holds 940,455 um2 of them, the
-read channel 110,674, the east corridor 41,183 and the sum register
-channel 18,900. On the layout the band holds 476,441 um2 of cells at
+The free rows, the rows less the placement blockages of the halos and
+closed gaps, total 1,111,212 um2 against release 1.5's 1,472,067. Each
+free row segment is counted in the part that holds its centre: the band
+(y 22 to 505 um) 940,455 um2, the read channel (x 390 to 1,960 um, y 770
+to 861 um) 110,674, the east corridor (x from 1,960 um, y 505 to 980 um)
+41,183 and the sum register channel (x 158 to 220 um, y from 360 um)
+18,900. On the layout the band holds 476,441 um2 of cells at
 placement (50.7%), 501,375 after the tree and repair (53.3%) and 506,648
 routed (53.9%). The placer's target of 0.65 keeps about 12 points above the
 band's average after repair for the lag array and the repair buffers.
