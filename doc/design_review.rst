@@ -1218,7 +1218,8 @@ Bourget-RDP specification.
      - minor
      - Both are in CI. The lockstep runs of releases 1.3 and 1.5 moved to
        ``make signoff`` and ``make release`` (section 16.9).
-     - CI's time measured alone on the release commit (run record
+     - CI alone on the release commit 7e12313: 20 checks passed in
+       19 min 13 s, against 21 min 36 s on release 1.5 (run record
        ``release_1_6``).
      - fixed
    * - C4

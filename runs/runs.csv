@@ -79,3 +79,5 @@ compact_gr5,2026-12-25,4075317,detail_route,8,,,,0.814,0,0.073,15,0,attempt 5: r
 compact_trial_sum_shift,2026-12-25,4075317,global_route,8,,,,0.579,0,0.080,25,,withdrawn: sum SRAMs 5 um west; west end clear but 17 tracks in the sum register channel after the repair; 8 mouths
 compact_signoff_first,2026-12-25,4075317,signoff,8,34080,,566305,0.853,0,0.077,15,0,make signoff-run-compact on attempt 5: every check passed but record (no row yet); core reset arcs -0.551 ns by the class report with sign-off's extraction; 47.39 mW
 compact_signoff,2026-12-25,7db83ac,signoff,8,33927,,563534,0.818,0,0.074,11,0,make signoff-run-compact SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed; reset arcs timed in repair (core reset arcs +1.149 ns); overflow 9 mouths 2 sum channel; 47.27 mW; IR VDD 0.132% VSS 0.116%
+release_1_6,2026-12-25,7e12313,signoff,8,33927,,563534,0.818,0,0.074,11,0,make release in a clean clone with empty home: SIGNOFF PASS on rdp rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco rdp_compact; own checks and read-back of seven layouts; 114 min 42 s; same final DEF and netlist digests as compact_signoff
+ci_1_6,2026-12-25,7e12313,placement,8,,,,,,,,,.ci/run in a clean clone with empty home: check 20 passed 0 failed in 19 min 13 s alone; 17 min 3 s beside the release run; df51ca8 failed after 834 s on the source digest count (model bytecode)

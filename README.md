@@ -29,11 +29,10 @@ derivative of release 1.6, in its smaller outline, is below.
 
 ## Status
 
-The block has six signed-off releases and a seventh, release 1.6, built
-and signed off in its own configuration. Each is named by its commit; the
+The block has seven signed-off releases. Each is named by its commit; the
 repository carries no release tags.
 
-- **Release 1.6** is the compact derivative of release 1.5 for a second
+- **Release 1.6**, commit 7e12313, is the compact derivative of release 1.5 for a second
   slot: release 1.5's function, from release 1.5's patched RTL, model,
   cases and bench, which make checks by digest (`compact/sources.sha256`),
   in a die of 2,100 x 1,000 um (2,100,000 um2, 14.8% below release 1.5),
@@ -97,6 +96,17 @@ repository carries no release tags.
   removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
+
+`make release` from a clean checkout of 7e12313, with an empty build folder
+and an empty home, rebuilt releases 1.0 to 1.5 and checked them against
+their digests, release 1.5's final DEF and netlist against
+`compact/release_1_5.sha256`, checked the derivative's sources against
+`compact/sources.sha256`, built release 1.6, and gave SIGNOFF PASS at the
+release bars on the seven configurations (`rdp` 30 passed, `rdp_detect`
+31, `rdp_160` 31, `rdp_lp` 31, `rdp_spare` 31, `rdp_meco` 31,
+`rdp_compact` 31), with the project's own checks on the seven layouts and
+the seven sets of views read back, in 114 min 42 s (run record
+`release_1_6`).
 
 `make release` from a clean checkout of 8511485, with an empty build folder
 and an empty home, rebuilt releases 1.0 to 1.4 and checked them against
@@ -515,7 +525,9 @@ runs of releases 1.3 (`make check-lockstep-lp`, with the gate checker) and
 1.5 (`make meco-lockstep`) moved out of it to keep CI near 20 minutes. They
 run in `make signoff` and `make release`, with the own checks of those
 layouts, and release 1.5's patched sources, which are release 1.6's, stay
-held in CI by the derivative's digest check.
+held in CI by the derivative's digest check. CI took 19 min 13 s alone on
+7e12313, in a clean clone with an empty home, and 17 min 3 s beside the
+release run (run record `release_1_6`).
 
 ## Layout of the repository
 
