@@ -3662,7 +3662,7 @@ the run record ``release_1_6``, which compares release 1.6 with release
 The table below gives the derivative's figures from its recorded sign-off
 run, with release 1.5's from its release run (run records
 ``compact_closure`` and ``release_1_5``). The release run of release 1.6
-repeats them (run record ``release_1_6``). TNS is 0 everywhere.
+on commit 7e12313 repeats them (run record ``release_1_6``). TNS is 0 everywhere.
 
 ==========================================  ======================  ======================
 Figure                                      Release 1.5             Release 1.6
