@@ -69,6 +69,9 @@ include tools/equivalence.mk
 -include tools/meco_synthesis.mk
 -include flow/compact.mk
 -include tools/compact.mk
+-include flow/mem.mk
+-include tools/mem.mk
+-include tools/mem_bench.mk
 -include tools/lockstep.mk
 -include tools/checks.mk
 -include scripts/checks.mk

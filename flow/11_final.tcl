@@ -83,7 +83,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out
 # Lag loop and SRAM read path
 set lag_ends [get_pins -hierarchical {u_correlator.lag*.u_lag.accumulator*/D}]
 set srams    [get_cells {u_sample_store.pair?*?.u_*.u_macro u_sum_store.buffer?*?.u_macro.u_macro}]
-if {[llength $lag_ends] == 0 || [llength $srams] != 8} { flow_fail "lag accumulators or SRAMs not found" }
+set macro_count [llength [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] isBlock }] 1]]
+if {[llength $lag_ends] == 0 || [llength $srams] != $macro_count} { flow_fail "lag accumulators or SRAMs not found" }
 report_checks -path_delay max -corner func_slow -to $lag_ends -group_path_count 3 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $flow_out/reports/11_final.lag_loop.rpt
 report_checks -path_delay max -corner func_slow -from $srams -group_path_count 3 -fields {slew capacitance fanout} \

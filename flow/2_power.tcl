@@ -38,6 +38,13 @@ set row_height 3.78
 set m5_pitch   [expr {20 * $row_height}]
 set m5_width   2.0
 set m5_offset  $row_height
+# A derivative may start the straps an odd number of rows up instead of
+# one, where a strap would otherwise meet the core's top edge or the end
+# of a macro grid's TopMetal1 straps, whose via stacks then overlap.
+if {[info exists ::env(FLOW_M5_OFFSET_ROWS)] && $::env(FLOW_M5_OFFSET_ROWS) ne ""} {
+    if {$::env(FLOW_M5_OFFSET_ROWS) % 2 != 1} { flow_fail "FLOW_M5_OFFSET_ROWS must be odd, for straps over VDD rails" }
+    set m5_offset [expr {$::env(FLOW_M5_OFFSET_ROWS) * $row_height}]
+}
 set m5_spacing [expr {9 * $row_height - $m5_width}]
 
 define_pdn_grid -name core_metal5 -starts_with POWER
@@ -50,7 +57,11 @@ add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 # Sample SRAMs
 # Metal5 straps 10 um apart cross the upright Metal4 pins. VDD straps fall
 # on both the periphery VDD! band and the VDDARRAY! band in R0 and MX.
-define_pdn_grid -name sample_sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist} -starts_with POWER
+# The kit's 64x64, 256x64 and 512x64 macros share the pin pattern: the
+# VDD! band runs from the pin edge to 38.8 um and VDDARRAY! from 45.5 um
+# to the far edge, so the same straps serve every sample macro type.
+set sample_cells [lsearch -all -inline -not -exact $sram_cells RM_IHPSG13_1P_256x48_c2_bm_bist]
+define_pdn_grid -name sample_sram -macro -cells $sample_cells -starts_with POWER
 add_pdn_stripe -grid sample_sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 9.0 -spacing 8.0
 add_pdn_connect -grid sample_sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sample_sram -layers {Metal5 TopMetal1}

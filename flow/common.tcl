@@ -14,6 +14,8 @@ set_thread_count $::env(FLOW_THREADS)
 set tech_lef   $platform/lef/sg13g2_tech.lef
 set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+# A derivative with other macros names them all in FLOW_SRAMS.
+if {[info exists ::env(FLOW_SRAMS)] && $::env(FLOW_SRAMS) ne ""} { set sram_cells $::env(FLOW_SRAMS) }
 set slow_libs  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_lefs  {}

@@ -41,8 +41,15 @@ export OMP_NUM_THREADS := $(FLOW_THREADS)
 # The layout reads the views of flow/libraries.mk, which sign-off reads
 # too. The kit's own technology LEF names its via rules differently, so a
 # DEF written from it does not load there.
-FLOW_SRAMS := $(LIB_SRAMS)
+# A derivative with other macros names them all in FLOW_SRAMS.
+FLOW_SRAMS ?= $(LIB_SRAMS)
 FLOW_VIEWS := $(LEF_ALL) $(LIB_SLOW) $(LIB_FAST)
+ifneq ($(strip $(FLOW_SRAMS)),$(strip $(LIB_SRAMS)))
+FLOW_VIEWS := $(LEF_TECH) $(LEF_CELLS) $(LIB_CELLS_SLOW) $(LIB_CELLS_FAST) \
+              $(foreach cell,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(cell).lef \
+                  $(LIBERTY_DIR)/$(cell)_slow_1p08V_125C.lib $(LIBERTY_DIR)/$(cell)_fast_1p32V_m55C.lib)
+endif
+export FLOW_SRAMS
 
 FLOW_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
                7_clock_tree 8_cts_repair 9_global_route 10_detail_route 11_final
@@ -75,7 +82,7 @@ stamp_inputs_11_final        := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $(stamp_inputs_$*) > $@.new 2>/dev/null || { echo "flow: missing input of $*"; rm -f $@.new; exit 1; }
-	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))$(if $(FLOW_DIE_SIZE), FLOW_DIE_SIZE=$(FLOW_DIE_SIZE))$(if $(FLOW_PLACE_DENSITY), FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY))$(if $(FLOW_RESET_CROSSING), FLOW_RESET_CROSSING=$(FLOW_RESET_CROSSING))" >> $@.new
+	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))$(if $(FLOW_DIE_SIZE), FLOW_DIE_SIZE=$(FLOW_DIE_SIZE))$(if $(FLOW_PLACE_DENSITY), FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY))$(if $(FLOW_RESET_CROSSING), FLOW_RESET_CROSSING=$(FLOW_RESET_CROSSING))$(if $(FLOW_M5_OFFSET_ROWS), FLOW_M5_OFFSET_ROWS=$(FLOW_M5_OFFSET_ROWS))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_OUT)/stamps/$(stage).sum: $(stamp_inputs_$(stage))))

@@ -5,7 +5,9 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach cell {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+set sram_cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(FLOW_SRAMS)] && $::env(FLOW_SRAMS) ne ""} { set sram_cells $::env(FLOW_SRAMS) }
+foreach cell $sram_cells {
     read_lef $platform/lef/$cell.lef
 }
 read_def $::env(CHECK_DEF)
@@ -30,7 +32,7 @@ switch $::env(FAULT) {
     flip_macro {
         # A sample SRAM of row 1 is mirrored in place, its pins then north.
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+            if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
                 set box [$inst getBBox]
                 if {[$box yMax] == [[$block getCoreArea] yMax]} {
                     set x0 [$box xMin]
@@ -55,7 +57,7 @@ switch $::env(FAULT) {
                 set row_one 0
                 foreach macro [$block getInsts] {
                     if {[[$macro getMaster] isBlock] && [[$macro getBBox] yMax] == [[$block getCoreArea] yMax]
-                        && [[$macro getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+                        && [[$macro getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
                         set row_one [[$macro getBBox] yMin]
                     }
                 }

@@ -16,7 +16,8 @@ puts "critical extraction $spef"
 
 set lag_ends [get_pins -hierarchical {u_correlator.lag*.u_lag.accumulator*/D}]
 set srams    [get_cells {u_sample_store.pair?*?.u_*.u_macro u_sum_store.buffer?*?.u_macro.u_macro}]
-if {[llength $lag_ends] == 0 || [llength $srams] != 8} { flow_fail "lag accumulators or SRAMs not found" }
+set macro_count [llength [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] isBlock }] 1]]
+if {[llength $lag_ends] == 0 || [llength $srams] != $macro_count} { flow_fail "lag accumulators or SRAMs not found" }
 
 set fields {slew capacitance fanout input_pins}
 report_checks -path_delay max -to $lag_ends -format full_clock_expanded -fields $fields -digits 3 \

@@ -575,6 +575,49 @@ def print_counts(title, counts, clocks):
     print(f"  {'total':<44} {sum(counts.values()):6d}")
 
 
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate|dlyb)")
+
+
+def print_groups(specs, layout, nets, classes):
+    groups = []
+    for spec in specs:
+        name, _, pattern = spec.partition("=")
+        if not name or not pattern:
+            fail(f"cannot read group '{spec}'")
+        groups.append((name, re.compile(pattern)))
+    by_instance = defaultdict(list)
+    for name, connections in layout.nets.items():
+        for instance, _ in connections:
+            if instance != "PIN":
+                by_instance[instance].append(name)
+    table = defaultdict(int)
+    labels = sorted(set(classes.values()), key=lambda label: (label.startswith("otherwise"), label))
+    for net in nets:
+        # Through buffers, inverters and delay cells to the cells that the
+        # signal joins, in both directions
+        seen, found, queue = {net}, set(), [net]
+        while queue:
+            for instance, _ in layout.nets[queue.pop()]:
+                if instance == "PIN":
+                    found.add("PIN")
+                elif BUFFER.match(layout.components[instance][0]["name"]):
+                    for other in by_instance[instance]:
+                        if other not in seen:
+                            seen.add(other)
+                            queue.append(other)
+                else:
+                    found.add(instance.replace("\\", ""))
+        group = next((name for name, pattern in groups if any(pattern.search(i) for i in found)), "other")
+        table[(group, classes[net])] += 1
+    names = [name for name, _ in groups] + ["other"]
+    print("\nLeaving nets by group and end (guides; a net belongs to the first group that one of the")
+    print("cells it reaches through buffers, inverters and delay cells matches)")
+    print(f"  {'group':<12}" + "".join(f" {label[:22]:>22}" for label in labels) + f" {'total':>7}")
+    for name in names:
+        row = [table[(name, label)] for label in labels]
+        print(f"  {name:<12}" + "".join(f" {count:22d}" for count in row) + f" {sum(row):7d}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("regions", help="region file")
@@ -585,6 +628,9 @@ def main():
     parser.add_argument("--log", help="global-route log, for the final overflow")
     parser.add_argument("--congestion", help="global-route congestion report")
     parser.add_argument("--nets", help="file for each leaving net and its class")
+    parser.add_argument("--group", action="append", default=[], metavar="NAME=REGEX",
+                        help="count leaving nets by the first group whose pattern matches one of their"
+                             " instances, in the order given")
     args = parser.parse_args()
     if bool(args.log) != bool(args.congestion):
         fail("--log and --congestion go together")
@@ -610,6 +656,8 @@ def main():
     print(f"channel {regions['channel'][0][0]} {channel}, ends "
           + ", ".join(f"{name} x {box[0]}" for name, box, _ in ends))
     print_counts(f"Leaving nets by guides ({args.guide})", guide_counts, guide_clocks)
+    if args.group:
+        print_groups(args.group, placed, leaving, guide_classes)
 
     tracks_layout = placed
     if args.routed_def:
