@@ -26,4 +26,4 @@ MEM_EQ_NETLIST ?= $(MEM_FLOW)/6_detail_place.v
 
 mem-equivalence: mem-source
 	$(MAKE) --no-print-directory equivalence NETLIST=$(MEM_EQ_NETLIST) EQ_HINTS=$(MEM_SYNTH_DIR)/stages \
-	    EQ_REF=$(EQ_DIR)/reference_mem EQ_RTL_FILES="$(MEM_RTL_FILES)"
+	    EQ_REF=$(EQ_DIR)/reference_mem EQ_RTL_FILES="$(MEM_RTL_FILES)" EQ_LIBS="$(MEM_LIB_SLOW)" EQ_JOB=tools/equivalence_mem.yaml
