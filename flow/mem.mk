@@ -163,6 +163,57 @@ mem-channel-demand:
 mem-do-%:
 	$(MEM_LAYOUT) $*
 
+# Reports on the derivative's layout, which never rebuild it
+MEM_SPEF_slow ?= $(MEM_FLOW)/final_slow.spef
+MEM_SPEF_fast ?= $(MEM_FLOW)/final_fast.spef
+
+MEM_CLASSES_STAGE ?= final
+
+mem-classes:
+	$(MEM_LAYOUT) classes CLASSES_STAGE=$(MEM_CLASSES_STAGE) CLASSES_OUT=$(MEM_REPORTS)/classes_$(MEM_CLASSES_STAGE) \
+	    $(if $(filter final,$(MEM_CLASSES_STAGE)),CLASSES_SPEF_slow=$(MEM_SPEF_slow) CLASSES_SPEF_fast=$(MEM_SPEF_fast))
+
+mem-paths:
+	$(MEM_LAYOUT) critical-paths CRITICAL_OUT=$(MEM_REPORTS)/critical CRITICAL_SPEF=$(MEM_SPEF_slow)
+	$(MEM_LAYOUT) port-paths PORT_PATHS_OUT=$(MEM_REPORTS)/port_paths PORT_PATHS_SPEF=$(MEM_SPEF_slow)
+
+# ---------------------------------------------------------------------------
+# Spare coverage and map
+# ---------------------------------------------------------------------------
+
+# Release 1.6's rules, a spare flip-flop of its own clock near every
+# flip-flop, and a delay cell in every group of the plan, on the placed
+# design in CI and on the final layout at sign-off.
+MEM_COVERAGE_DEF ?= $(MEM_FLOW)/final.def
+
+.PHONY: mem-spare-coverage mem-spare-coverage-selftest mem-map mem-picture
+mem-spare-coverage:
+	@mkdir -p $(MEM_REPORTS)
+	$(PYTHON) scripts/spare_coverage.py $(MEM_COVERAGE_DEF) --plan $(MEM_SPARE_PLAN) \
+	    --report $(MEM_REPORTS)/spare_coverage.rpt
+
+mem-spare-coverage-selftest:
+	@mkdir -p $(MEM_REPORTS)
+	$(PYTHON) scripts/spare_coverage.py --selftest $(MEM_COVERAGE_DEF) --plan $(MEM_SPARE_PLAN) \
+	    --report $(MEM_REPORTS)/spare_coverage_selftest.rpt
+
+mem-map: $(MEM_VIEWS)/rdp_spare_map.txt
+
+$(MEM_VIEWS)/rdp_spare_map.txt: $(MEM_FLOW)/final.odb flow/write_spare_map.tcl
+	@mkdir -p $(@D)
+	FLOW_OUT=$(MEM_FLOW) FLOW_SRAMS="$(MEM_SRAMS)" SPARE_MAP=$@ \
+	    $(PNR) -log $(MEM_FLOW)/logs/spare_map.log flow/write_spare_map.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(MEM_FLOW)/logs/spare_map.log; rm -f $@; exit 1; }
+	@grep -h "^spare map: " $(MEM_FLOW)/logs/spare_map.log
+
+mem-picture: $(MEM_DIR)/img/spare_groups.png
+
+$(MEM_DIR)/img/spare_groups.png: $(MEM_FLOW)/final.def scripts/draw_spare_groups.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/draw_spare_groups.py $< $@
+
+all: mem-views
+
 # ---------------------------------------------------------------------------
 # Released databases
 # ---------------------------------------------------------------------------
@@ -229,3 +280,30 @@ mem-check-sources:
 
 mem-check-constraints:
 	$(call spare_same_constraints,$(MEM_CHECK_SDC),$(COMPACT_SDC))
+
+# ---------------------------------------------------------------------------
+# Memory choice
+# ---------------------------------------------------------------------------
+
+# The kit's Liberty and LEF figures of the sample and sum SRAMs, then the
+# reader's own self-test on a Liberty without the read arc and a LEF
+# without SIZE.
+.PHONY: mem-memories
+mem-memories:
+	@mkdir -p $(MEM_REPORTS)
+	$(PYTHON) scripts/sram_figures.py --platform $(PLATFORM_DIR) > $(MEM_REPORTS)/memories.txt
+	@cat $(MEM_REPORTS)/memories.txt
+	$(PYTHON) scripts/sram_figures.py --platform $(PLATFORM_DIR) --selftest --scratch $(MEM_REPORTS)/memories_selftest
+
+# Free rows and placed cells of the band under row 2's halo, on the placed,
+# repaired and routed layouts
+MEM_BAND_TOP := 517.36
+
+.PHONY: mem-band
+mem-band:
+	@mkdir -p $(MEM_REPORTS)
+	@for stage in 6_detail_place 8_cts_repair final; do \
+	    env FLOW_OUT=$(MEM_FLOW) FLOW_THREADS=4 FLOW_SRAMS="$(MEM_SRAMS)" BAND_DEF=$(MEM_FLOW)/$$stage.def BAND_TOP=$(MEM_BAND_TOP) \
+	        $(OPENROAD) flow/report_band.tcl > $(MEM_REPORTS)/band_$$stage.log 2>&1 \
+	        || { tail -5 $(MEM_REPORTS)/band_$$stage.log; exit 1; }; \
+	    grep -h "^band " $(MEM_REPORTS)/band_$$stage.log; done
