@@ -37,6 +37,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Release 1.6's sample macro, which the derivative places nowhere, is
+# named so that the comparison with release 1.6's final layout can read it.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # =============================================================================
 # Modes
 # =============================================================================
@@ -61,10 +66,11 @@ sdc  = ["constraints/rdp_mem_shift.sdc"]
 # tables: two pairs split at beat 512, the two new macro types, two
 # landing gates and four sample macros. Not every run uses every FIFO
 # entry, so each run lists its idle gates, and the gate checker requires
-# every gate to pulse in one of its runs.
+# every gate to pulse in one of its runs. A checker of the new wrappers'
+# tie-offs stands beside them, since the kit's SRAM model ignores A_DLY.
 [[extra_bench]]
 top       = "rdp_tb"
-files     = ["build/mem/src/tb/rdp_reference.sv", "build/mem/src/tb/rdp_pins.sv", "mem/bench/rdp_watch.sv", "mem/bench/rdp_lp_gates.sv", "mem/bench/rdp_tb.sv"]
+files     = ["build/mem/src/tb/rdp_reference.sv", "build/mem/src/tb/rdp_pins.sv", "mem/bench/rdp_watch.sv", "mem/bench/rdp_lp_gates.sv", "mem/bench/rdp_mem_ties.sv", "mem/bench/rdp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=1 +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=random +seed=2 +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=extreme +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=stalls +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=tlast +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_core +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_axi +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=reset_both +seed=1 +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=registers +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=start_reset +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=threshold +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_dwells +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_stall +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_continuous +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_core +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_axi +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_read_edge +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_held_read +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok", "+test=detected_reset_sweep +cases=build/mem/src/tests/cases/ +lp_gates_idle_ok"]
 
