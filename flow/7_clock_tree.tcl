@@ -83,9 +83,13 @@ check_placement -verbose
 # Liberty limits every net to a fanout of 8, clock nets too, so no cluster
 # of sinks may be larger. The skew bound stops the tree builder from
 # spending skew on timing, because port registers must stay near the mean.
+# A derivative may give the tree builder its own buffer list as
+# FLOW_CTS_BUFFERS.
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists ::env(FLOW_CTS_BUFFERS)] && $::env(FLOW_CTS_BUFFERS) ne ""} { set cts_buffers $::env(FLOW_CTS_BUFFERS) }
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.10 \
-    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
+    -root_buf sg13g2_buf_16 -buf_list $cts_buffers
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC) 7_clock_tree.propagated

@@ -82,7 +82,7 @@ stamp_inputs_11_final        := flow/11_final.tcl flow/common.tcl $(FLOW_SDC) $(
 $(FLOW_OUT)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $(stamp_inputs_$*) > $@.new 2>/dev/null || { echo "flow: missing input of $*"; rm -f $@.new; exit 1; }
-	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))$(if $(FLOW_DIE_SIZE), FLOW_DIE_SIZE=$(FLOW_DIE_SIZE))$(if $(FLOW_PLACE_DENSITY), FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY))$(if $(FLOW_RESET_CROSSING), FLOW_RESET_CROSSING=$(FLOW_RESET_CROSSING))$(if $(FLOW_M5_OFFSET_ROWS), FLOW_M5_OFFSET_ROWS=$(FLOW_M5_OFFSET_ROWS))" >> $@.new
+	@echo "PNR=$(PNR) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_CLOCK_LAYERS=$(FLOW_CLOCK_LAYERS)$(if $(FLOW_KEEP_TIES), FLOW_KEEP_TIES=$(FLOW_KEEP_TIES))$(if $(FLOW_DIE_SIZE), FLOW_DIE_SIZE=$(FLOW_DIE_SIZE))$(if $(FLOW_PLACE_DENSITY), FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY))$(if $(FLOW_RESET_CROSSING), FLOW_RESET_CROSSING=$(FLOW_RESET_CROSSING))$(if $(FLOW_M5_OFFSET_ROWS), FLOW_M5_OFFSET_ROWS=$(FLOW_M5_OFFSET_ROWS))$(if $(FLOW_CTS_BUFFERS), FLOW_CTS_BUFFERS=$(FLOW_CTS_BUFFERS))" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_OUT)/stamps/$(stage).sum: $(stamp_inputs_$(stage))))

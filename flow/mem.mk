@@ -9,7 +9,7 @@
 # in a build folder of its own.
 MEM_DIR        := $(BUILD)/mem
 MEM_SRC        := $(MEM_DIR)/src
-MEM_FLOW       := $(MEM_DIR)/flow
+MEM_FLOW       ?= $(MEM_DIR)/flow
 MEM_VIEWS      := $(MEM_DIR)/views
 MEM_PATCH      := mem/store.patch
 MEM_DESIGN     := mem/design.json
@@ -36,6 +36,7 @@ MEM_FLOW_VARS := FLOW_OUT=$(MEM_FLOW) FLOW_NETLIST=$(MEM_NETLIST) FLOW_SDC=$(MEM
                  FLOW_SPARE_TCL=flow/spare_place.tcl FLOW_KEEP_TIES="spare_*_tie_*" \
                  FLOW_DIE_SIZE="2100 880" FLOW_PLAN_TCL=flow/mem_plan.tcl FLOW_PLACE_DENSITY=0.65 \
                  FLOW_SPARE_SETTINGS=flow/mem_spare.tcl FLOW_SPARE_PLAN=$(MEM_SPARE_PLAN) FLOW_RESET_CROSSING=1 FLOW_M5_OFFSET_ROWS=5 \
+                 FLOW_CTS_BUFFERS="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
                  CHECK_FAULTS="swap_pins:south_order flip_macro:macros cell_in_halo:keep_outs bypass_latch:scan_chains shrink_core:utilization"
 
 MEM_LAYOUT := $(MAKE) --no-print-directory $(MEM_FLOW_VARS)

@@ -40,9 +40,9 @@ set spare_plan_file $::env(FLOW_SPARE_PLAN)
 # group's centre, so places are held 6 um inside the reach, not 2. Each
 # step pair keeps a staggered grid's farthest place within 194 um. Of the
 # pairs 360 x 200, 420 x 170, 400 x 180, 340 x 210 and 300 x 230 um, the
-# first needed 32 grid places on this floorplan and the others 28, of
-# which 420 x 170 um, release 1.6's, came first (floorplan record); it
-# alone is searched.
+# first needed 32 grid places on this floorplan and the second,
+# release 1.6's, 28, which none of the others bettered (floorplan
+# record); it alone is searched.
 set spare_margin [expr {round(6.0 * $dbu)}]
 set spare_steps {}
 foreach {point_step row_step} {420 170} {
