@@ -118,16 +118,20 @@ endef
 .PHONY: check-function-spare check-placed-spare check-early-spare
 .PHONY: check-function-meco check-mapping-meco
 .PHONY: check-function-compact check-placed-compact check-early-compact
+.PHONY: check-function-mem check-placed-mem check-early-mem
 
 # The derivative's mutant run moved to make signoff and make release when
-# the spare-cell base joined, and the lockstep runs of releases 1.3 and 1.5
-# when the compact derivative joined, so that CI stays near 20 minutes.
+# the spare-cell base joined, the lockstep runs of releases 1.3 and 1.5
+# when the compact derivative joined, and release 1.6's flow through
+# placement, placed equivalence and early sign-off when the memory
+# derivative joined, so that CI stays near 20 minutes.
 check: check-model check-function check-function-detect check-placed check-early \
        check-function-grade check-placed-grade check-early-grade \
        check-function-lp check-placed-lp check-early-lp \
        check-function-spare check-placed-spare check-early-spare \
        check-function-meco check-mapping-meco \
-       check-function-compact check-placed-compact check-early-compact
+       check-function-compact \
+       check-function-mem check-placed-mem check-early-mem
 	@echo "check: 20 passed, 0 failed"
 
 check-model:
@@ -255,9 +259,11 @@ check-mapping-meco: spare-place
 	$(MAKE) --no-print-directory meco-selftest-mapping MECO_SELFTEST_BASE=$(SPARE_PLACED).def
 
 # The compact derivative. Its sources must equal release 1.5's patched ones
-# by digest, and its flow runs through placement with the floorplan and
-# spare coverage checks. Its bench is release 1.5's, which the sign-off's
-# bench group runs in make signoff.
+# by digest, which CI checks with its lock and design groups. Its flow
+# through placement with the floorplan and spare coverage checks, the
+# equivalence of its placed netlist and its early sign-off run in make
+# signoff and make release. Its bench is release 1.5's, which the
+# sign-off's bench group runs in make signoff.
 SIGNOFF_COMPACT := signoff/rdp_compact.toml
 COMPACT_PLACED  := $(COMPACT_FLOW)/6_detail_place
 
@@ -279,6 +285,40 @@ check-early-compact: compact-place
 	    2>&1 | tee $(BUILD)/ci/early-compact.log
 	$(call signoff_verdict,$(BUILD)/ci/early-compact.log)
 
+# The memory derivative. Its sources must equal release 1.5's patched ones
+# with its own patch by digest. Its bench with its own checker copies and
+# their pinned differences, the mutants of the changed RTL and their
+# coverage run here, and its flow through placement with the floorplan and
+# spare coverage checks and their self-tests. The lockstep against release
+# 1.5's RTL and the locked checkers' run are in its own checks of make
+# signoff and make release.
+SIGNOFF_MEM := signoff/rdp_mem.toml
+MEM_PLACED  := $(MEM_FLOW)/6_detail_place
+
+# CI runs alone, so the mutant benches build with more jobs than beside
+# other runs.
+MEM_CI_JOBS ?= 12
+
+check-function-mem: mem-design mem-selftest
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_MEM) --only lock,design,bench --out $(BUILD)/ci/function-mem \
+	    2>&1 | tee $(BUILD)/ci/function-mem.log
+	$(call signoff_verdict,$(BUILD)/ci/function-mem.log)
+	$(MAKE) --no-print-directory mem-bench-diff mem-bench-diff-selftest
+	$(MAKE) --no-print-directory mem-mutants mem-coverage MEM_SIM_JOBS=$(MEM_CI_JOBS)
+
+check-placed-mem: mem-place
+	$(MAKE) --no-print-directory mem-equivalence MEM_EQ_NETLIST=$(MEM_PLACED).v
+	$(MEM_LAYOUT) check-floorplan check-floorplan-selftest CHECK_DEF=$(MEM_PLACED).def
+	$(MAKE) --no-print-directory mem-spare-coverage mem-spare-coverage-selftest MEM_COVERAGE_DEF=$(MEM_PLACED).def \
+	    MEM_REPORTS=$(BUILD)/ci/mem
+
+check-early-mem: mem-place
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run $(SIGNOFF_MEM) --early $(MEM_PLACED).def --out $(BUILD)/ci/early-mem \
+	    2>&1 | tee $(BUILD)/ci/early-mem.log
+	$(call signoff_verdict,$(BUILD)/ci/early-mem.log)
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -293,6 +333,7 @@ SIGNOFF_LP_OUT     := $(BUILD)/signoff/rdp_lp
 SIGNOFF_SPARE_OUT  := $(BUILD)/signoff/rdp_spare
 SIGNOFF_MECO_OUT   := $(BUILD)/signoff/rdp_meco
 SIGNOFF_COMPACT_OUT := $(BUILD)/signoff/rdp_compact
+SIGNOFF_MEM_OUT    := $(BUILD)/signoff/rdp_mem
 
 # The project's own checks on the ECO's layout, netlists and chains
 ECO_CHECKS := CHECKS_OUT=$(BUILD)/checks-detect SCAN_NETLIST=$(ECO_FLOW)/final.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt \
@@ -355,10 +396,25 @@ COMPACT_READ_BACK := VIEWS_DIR=$(COMPACT_VIEWS) CHECKS_OUT=$(BUILD)/checks-compa
                      READ_BACK_FLAGS="--func-sdc $(COMPACT_SDC) --shift-sdc $(COMPACT_SHIFT_SDC) \
                      --plan-tcl flow/compact_plan.tcl --die 2100 1000"
 
+# The same for the memory derivative's layout, with its own macros, bench
+# copies and utilization figure
+MEM_CHECKS := CHECKS_OUT=$(BUILD)/checks-mem SCAN_NETLIST=$(MEM_FLOW)/final.v SCAN_CHAINS=$(MEM_FLOW)/scan_chains.txt \
+              XSTATE_NETLIST=$(MEM_FLOW)/final.v TARGETS_DEF=$(MEM_FLOW)/final.def \
+              TARGETS_PLACED_DEF=$(MEM_FLOW)/6_detail_place.def TARGETS_SDC=$(MEM_SDC) \
+              TARGETS_SPEF_slow=$(MEM_FLOW)/final_slow.spef TARGETS_SPEF_fast=$(MEM_FLOW)/final_fast.spef \
+              TARGETS_UTILIZATION=61.7 TARGETS_ASPECT="2.3 2.5" RTL_FILES="$(MEM_RTL_FILES)" XSTATE_BENCH=$(MEM_XSTATE_BENCH) \
+              XSTATE_EXTRA="mem/bench/rdp_lp_gates.sv" XSTATE_PLUSARGS=+lp_gates_idle_ok \
+              CHECKS_MODELS="$(MEM_SIM_MODELS)" CHECKS_SRAMS="$(MEM_SRAMS)" CHECKS_SRAM_COUNT=6
+MEM_READ_BACK := VIEWS_DIR=$(MEM_VIEWS) CHECKS_OUT=$(BUILD)/checks-mem CHECKS_SRAMS="$(MEM_SRAMS)" \
+                 READ_BACK_FLAGS="--func-sdc $(MEM_SDC) --shift-sdc $(MEM_SHIFT_SDC) \
+                 --plan-tcl flow/mem_plan.tcl --die 2100 880"
+
 .PHONY: signoff signoff-run signoff-run-detect signoff-run-grade signoff-run-lp
 .PHONY: check-own-detect check-own-grade check-own-lp check-own-spare grade-build lp-build spare-build signoff-run-spare
 .PHONY: check-own-meco meco-build signoff-run-meco check-own-compact compact-build signoff-run-compact
-signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build compact-build
+.PHONY: check-own-mem mem-build signoff-run-mem
+signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build compact-build \
+         mem-build
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory signoff-run-detect
 	$(MAKE) --no-print-directory signoff-run-grade
@@ -366,6 +422,7 @@ signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-buil
 	$(MAKE) --no-print-directory signoff-run-spare
 	$(MAKE) --no-print-directory signoff-run-meco
 	$(MAKE) --no-print-directory signoff-run-compact
+	$(MAKE) --no-print-directory signoff-run-mem
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
@@ -373,6 +430,7 @@ signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-buil
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-meco
 	$(MAKE) --no-print-directory check-own-compact
+	$(MAKE) --no-print-directory check-own-mem
 	$(MAKE) --no-print-directory check-mutants-lp
 
 check-own-detect:
@@ -422,6 +480,20 @@ check-own-compact:
 	$(MAKE) --no-print-directory meco-gate-level MECO_GATE_NETLIST=$(COMPACT_FLOW)/final.v MECO_GATE_DIR=$(COMPACT_DIR)/gate_level \
 	    MECO_GATE_FLOPS="u_result.detected u_result.detect_running"
 
+# The derivative's own checks add the utilization self-test, the south
+# pins' shapes against release 1.6's abstract, the spare plan's coverage
+# rules, the change's combined run on the final netlist from X, and the
+# locked checkers of release 1.5 on the derivative, whose failures are
+# expected and counted by cause.
+check-own-mem:
+	$(MAKE) --no-print-directory check-own check-own-selftest check-targets-utilization-selftest $(MEM_CHECKS)
+	$(MAKE) --no-print-directory check-slot check-slot-selftest $(MEM_CHECKS) SLOT_FLAGS="--edge south" \
+	    SLOT_LEF=$(COMPACT_VIEWS)/rdp.lef SLOT_BLOCK_LEF=$(MEM_VIEWS)/rdp.lef SLOT_MOVED_PIN="m_axis_tdata[0]"
+	$(MAKE) --no-print-directory mem-spare-coverage mem-spare-coverage-selftest
+	$(MAKE) --no-print-directory mem-gate-level MEM_GATE_NETLIST=$(MEM_FLOW)/final.v
+	$(MAKE) --no-print-directory mem-lockstep mem-lockstep-selftest
+	$(MAKE) --no-print-directory mem-locked-checkers mem-locked-checkers-selftest
+
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
@@ -451,6 +523,15 @@ compact-build: compact-design compact-views
 	$(MAKE) --no-print-directory compact-map compact-selftest
 	$(MAKE) --no-print-directory compact-equivalence COMPACT_EQ_NETLIST=$(COMPACT_FLOW)/final.v
 	$(MAKE) --no-print-directory compact-released compact-selftest-1-5
+	$(MAKE) --no-print-directory check-placed-compact check-early-compact
+
+# The memory derivative's layout, views and spare map, the equivalence of
+# its final netlist, the self-tests of its checks, and the check that
+# release 1.6 still rebuilds to its digests
+mem-build: mem-design mem-views
+	$(MAKE) --no-print-directory mem-map mem-selftest
+	$(MAKE) --no-print-directory mem-equivalence MEM_EQ_NETLIST=$(MEM_FLOW)/final.v
+	$(MAKE) --no-print-directory mem-released mem-selftest-1-6
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
@@ -484,6 +565,12 @@ signoff-run-compact:
 	$(SIGNOFF) run $(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_compact.log
 	@tail -n 1 $(BUILD)/signoff/rdp_compact.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_compact.log)"; exit 1; }
+
+signoff-run-mem:
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_MEM) $(SIGNOFF_FLAGS) --out $(SIGNOFF_MEM_OUT) 2>&1 | tee $(BUILD)/signoff/rdp_mem.log
+	@tail -n 1 $(BUILD)/signoff/rdp_mem.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff: $$(tail -n 1 $(BUILD)/signoff/rdp_mem.log)"; exit 1; }
 
 signoff-run-meco:
 	@mkdir -p $(BUILD)/signoff
@@ -532,14 +619,15 @@ RELEASE_LP_OUT     := $(BUILD)/release/rdp_lp
 RELEASE_SPARE_OUT  := $(BUILD)/release/rdp_spare
 RELEASE_MECO_OUT   := $(BUILD)/release/rdp_meco
 RELEASE_COMPACT_OUT := $(BUILD)/release/rdp_compact
+RELEASE_MEM_OUT     := $(BUILD)/release/rdp_mem
 
 .PHONY: release release-run release-run-detect release-run-grade release-run-lp release-run-spare release-run-meco
-.PHONY: release-run-compact
+.PHONY: release-run-compact release-run-mem
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
 	    echo "release: the checkout has changes, and a release is built from its commit alone"; exit 1; fi
 	$(MAKE) --no-print-directory flow-route views eco-flow eco-views eco-equivalence grade-build lp-build spare-build meco-build \
-	    compact-build
+	    compact-build mem-build
 	$(MAKE) --no-print-directory release-run
 	$(MAKE) --no-print-directory release-run-detect
 	$(MAKE) --no-print-directory release-run-grade
@@ -547,6 +635,7 @@ release:
 	$(MAKE) --no-print-directory release-run-spare
 	$(MAKE) --no-print-directory release-run-meco
 	$(MAKE) --no-print-directory release-run-compact
+	$(MAKE) --no-print-directory release-run-mem
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
@@ -554,6 +643,7 @@ release:
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-meco
 	$(MAKE) --no-print-directory check-own-compact
+	$(MAKE) --no-print-directory check-own-mem
 	$(MAKE) --no-print-directory check-mutants-lp
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
@@ -573,6 +663,9 @@ release:
 	$(MAKE) --no-print-directory compact-paths COMPACT_SPEF_slow=$(RELEASE_COMPACT_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory compact-classes COMPACT_SPEF_slow=$(RELEASE_COMPACT_OUT)/parasitics/slow_1p08V_125C.spef \
 	    COMPACT_SPEF_fast=$(RELEASE_COMPACT_OUT)/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) --no-print-directory mem-paths MEM_SPEF_slow=$(RELEASE_MEM_OUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory mem-classes MEM_SPEF_slow=$(RELEASE_MEM_OUT)/parasitics/slow_1p08V_125C.spef \
+	    MEM_SPEF_fast=$(RELEASE_MEM_OUT)/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory eco-report
 	$(MAKE) --no-print-directory read-back-views
 	$(MAKE) --no-print-directory read-back-views $(ECO_READ_BACK)
@@ -581,7 +674,8 @@ release:
 	$(MAKE) --no-print-directory read-back-views $(SPARE_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(MECO_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(COMPACT_READ_BACK)
-	@echo "release: SIGNOFF PASS on the seven configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory read-back-views $(MEM_READ_BACK)
+	@echo "release: SIGNOFF PASS on the eight configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:
 	@mkdir -p $(BUILD)/release
@@ -618,6 +712,12 @@ release-run-compact:
 	$(SIGNOFF) run $(SIGNOFF_COMPACT) --release --out $(RELEASE_COMPACT_OUT) 2>&1 | tee $(BUILD)/release/rdp_compact.log
 	@tail -n 1 $(BUILD)/release/rdp_compact.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_compact.log)"; exit 1; }
+
+release-run-mem:
+	@mkdir -p $(BUILD)/release
+	$(SIGNOFF) run $(SIGNOFF_MEM) --release --out $(RELEASE_MEM_OUT) 2>&1 | tee $(BUILD)/release/rdp_mem.log
+	@tail -n 1 $(BUILD)/release/rdp_mem.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "release: $$(tail -n 1 $(BUILD)/release/rdp_mem.log)"; exit 1; }
 
 release-run-spare:
 	@mkdir -p $(BUILD)/release

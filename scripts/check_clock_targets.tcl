@@ -8,6 +8,7 @@ set def      $::env(CHECK_DEF)
 set sdc      $::env(CHECK_SDC)
 set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set srams    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(CHECK_SRAMS)] && $::env(CHECK_SRAMS) ne ""} { set srams $::env(CHECK_SRAMS) }
 
 proc fail {message} {
     puts "CLOCK TARGETS FAIL ($::corner): $message"
@@ -109,7 +110,9 @@ puts "corner $corner: $def, parasitics $parasitics"
 # Hold is taken as the constraints time it, with uncertainty and derates.
 set groups {A_DIN A_ADDR A_WEN A_MEN A_REN}
 set sram_cells [get_cells * -filter "ref_name =~ RM_IHPSG13_*"]
-if {[llength $sram_cells] != 8} { fail "[llength $sram_cells] SRAMs found, 8 expected" }
+# A derivative with other macros gives their count as CHECK_SRAM_COUNT.
+set sram_count [expr {[info exists ::env(CHECK_SRAM_COUNT)] && $::env(CHECK_SRAM_COUNT) ne "" ? $::env(CHECK_SRAM_COUNT) : 8}]
+if {[llength $sram_cells] != $sram_count} { fail "[llength $sram_cells] SRAMs found, $sram_count expected" }
 
 # The unused top bits of the sum words are tied and have no path.
 set hold {}

@@ -4,6 +4,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set srams    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(CHECK_SRAMS)] && $::env(CHECK_SRAMS) ne ""} { set srams $::env(CHECK_SRAMS) }
 set frozen   [expr {[info exists ::env(CHECK_RTL_FROZEN)] && $::env(CHECK_RTL_FROZEN) eq "yes"}]
 
 proc fail {message} {
@@ -89,7 +90,12 @@ set height [expr {[$die dy] / double($dbu)}]
 set aspect [expr {$width / $height}]
 set core_aspect [expr {[$core dx] / double([$core dy])}]
 set detail [format "%.3f (die %.2f x %.2f um, core %.3f)" $aspect $width $height $core_aspect]
-result aspect [expr {$aspect >= 1.8 && $aspect <= 2.2 ? "pass" : "FAIL"}] $detail "1.8 to 2.2, wider than tall"
+# A derivative whose plan sets another outline gives its band as
+# CHECK_ASPECT, low and high.
+set aspect_band {1.8 2.2}
+if {[info exists ::env(CHECK_ASPECT)] && $::env(CHECK_ASPECT) ne ""} { set aspect_band $::env(CHECK_ASPECT) }
+lassign $aspect_band aspect_low aspect_high
+result aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high ? "pass" : "FAIL"}] $detail "$aspect_low to $aspect_high, wider than tall"
 
 # ============================================================================
 # South pins

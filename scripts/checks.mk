@@ -16,6 +16,7 @@ TARGETS_SPEF_slow  ?= build/flow/final_slow.spef
 TARGETS_SPEF_fast  ?= build/flow/final_fast.spef
 RTL_FROZEN         ?= yes
 TARGETS_UTILIZATION ?=
+TARGETS_ASPECT      ?=
 
 PYTHON          ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit
@@ -94,7 +95,13 @@ check-four-state-netlist:
 # Layout and clock targets
 # ============================================================================
 
-TARGETS_LIBERTY := $(foreach cell,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
+# A derivative with other macros names them all in CHECKS_SRAMS.
+CHECKS_SRAMS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export CHECK_SRAMS := $(CHECKS_SRAMS)
+CHECKS_SRAM_COUNT ?= 8
+export CHECK_SRAM_COUNT := $(CHECKS_SRAM_COUNT)
+
+TARGETS_LIBERTY := $(foreach cell,$(CHECKS_SRAMS), \
                        $(CHECKS_LIBERTY)/$(cell)_slow_1p08V_125C.lib $(CHECKS_LIBERTY)/$(cell)_fast_1p32V_m55C.lib)
 
 # Runs one part into its report and prints the report's tables. A part
@@ -115,7 +122,7 @@ check-targets: $(TARGETS_LIBERTY)
 	@mkdir -p $(CHECKS_OUT)/targets
 	@failed=""; \
 	$(call targets_part,$(CHECKS_OUT)/targets/layout.rpt,target, \
-	    CHECK_DEF=$(TARGETS_DEF) CHECK_PLACED_DEF=$(TARGETS_PLACED_DEF) CHECK_RTL_FROZEN=$(RTL_FROZEN) CHECK_UTILIZATION=$(TARGETS_UTILIZATION) \
+	    CHECK_DEF=$(TARGETS_DEF) CHECK_PLACED_DEF=$(TARGETS_PLACED_DEF) CHECK_RTL_FROZEN=$(RTL_FROZEN) CHECK_UTILIZATION=$(TARGETS_UTILIZATION) CHECK_ASPECT="$(TARGETS_ASPECT)" \
 	    CHECK_SOUTH_PINS=$(TARGETS_SOUTH_PINS) PLATFORM_DIR=$(CHECKS_PLATFORM),scripts/check_layout_targets.tcl); \
 	$(call targets_part,$(CHECKS_OUT)/targets/clocks_slow.rpt,corner, \
 	    CHECK_CORNER=slow CHECK_DEF=$(TARGETS_DEF) CHECK_SDC=$(TARGETS_SDC) CHECK_SPEF=$(TARGETS_SPEF_slow) \
@@ -164,7 +171,7 @@ check-four-state-selftest:
 check-targets-selftest:
 	@mkdir -p $(CHECKS_OUT)/selftest
 	@CHECK_DEF=$(TARGETS_PLACED_DEF) BAD_DEF=$(CHECKS_OUT)/selftest/swap_pins.def FAULT=swap_pins PLATFORM_DIR=$(CHECKS_PLATFORM) \
-	    $(CHECKS_OPENROAD) flow/make_bad_floorplan.tcl > $(CHECKS_OUT)/selftest/swap_pins.make.log 2>&1 \
+	    FLOW_SRAMS="$(CHECKS_SRAMS)" $(CHECKS_OPENROAD) flow/make_bad_floorplan.tcl > $(CHECKS_OUT)/selftest/swap_pins.make.log 2>&1 \
 	    || { echo "$@: could not make swap_pins.def"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets TARGETS_DEF=$(CHECKS_OUT)/selftest/swap_pins.def TARGETS_SPEF_slow= TARGETS_SPEF_fast= \
 	    CHECKS_OUT=$(CHECKS_OUT)/selftest > $(CHECKS_OUT)/selftest/targets.log 2>&1; then \
@@ -183,7 +190,7 @@ check-targets-selftest:
 check-targets-utilization-selftest:
 	@mkdir -p $(CHECKS_OUT)/selftest
 	@CHECK_DEF=$(TARGETS_PLACED_DEF) BAD_DEF=$(CHECKS_OUT)/selftest/shrink_core.def FAULT=shrink_core PLATFORM_DIR=$(CHECKS_PLATFORM) \
-	    $(CHECKS_OPENROAD) flow/make_bad_floorplan.tcl > $(CHECKS_OUT)/selftest/shrink_core.make.log 2>&1 \
+	    FLOW_SRAMS="$(CHECKS_SRAMS)" $(CHECKS_OPENROAD) flow/make_bad_floorplan.tcl > $(CHECKS_OUT)/selftest/shrink_core.make.log 2>&1 \
 	    || { echo "$@: could not make shrink_core.def"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets TARGETS_PLACED_DEF=$(CHECKS_OUT)/selftest/shrink_core.def \
 	    CHECKS_OUT=$(CHECKS_OUT)/selftest/utilization > $(CHECKS_OUT)/selftest/utilization.log 2>&1; then \
@@ -198,7 +205,7 @@ check-targets-utilization-selftest:
 
 UNIT_PLACEMENT_DEF  ?= build/flow/6_detail_place.def
 UNIT_PLACEMENT_LEFS := $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
-                       $(foreach cell,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(CHECKS_PLATFORM)/lef/$(cell).lef)
+                       $(foreach cell,$(CHECKS_SRAMS),$(CHECKS_PLATFORM)/lef/$(cell).lef)
 
 .PHONY: unit-placement
 

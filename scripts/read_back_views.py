@@ -17,7 +17,8 @@ VIEWS = ["rdp.gds", "rdp.lef", "rdp.v", "rdp_pg.v", "rdp_slow.lib", "rdp_fast.li
 CORNERS = ["slow", "fast"]
 CELL_LIBERTY = {"slow": "sg13g2_stdcell_slow_1p08V_125C", "fast": "sg13g2_stdcell_fast_1p32V_m40C"}
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
-SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+SRAMS = os.environ.get("CHECK_SRAMS", "").split() or [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 RESERVED_LAYERS = ["TopVia2", "TopMetal2"]

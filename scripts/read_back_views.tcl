@@ -19,6 +19,7 @@ set part     $::env(READ_BACK_PART)
 set views    $::env(READ_BACK_VIEWS)
 set platform $::env(PLATFORM_DIR)
 set srams    {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(CHECK_SRAMS)] && $::env(CHECK_SRAMS) ne ""} { set srams $::env(CHECK_SRAMS) }
 
 if {$part ni {lef netlist_pg model sdc spef}} {
     say error part "unknown part $part"

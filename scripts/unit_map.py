@@ -87,7 +87,8 @@ SKIPPED_CLASSES = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP")
 SKIPPED_MASTERS = re.compile(r"fill|decap|tap|antenna", re.I)
 
 DEFAULT_PLATFORM = "/opt/orfs/flow/platforms/ihp-sg13g2"
-SRAM_CELLS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")
+SRAM_CELLS = tuple(os.environ.get("CHECK_SRAMS", "").split()) or (
+    "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")
 
 
 class PlacementError(Exception):
