@@ -422,7 +422,8 @@ signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-buil
 	$(MAKE) --no-print-directory signoff-run-spare
 	$(MAKE) --no-print-directory signoff-run-meco
 	$(MAKE) --no-print-directory signoff-run-compact
-	$(MAKE) --no-print-directory signoff-run-mem
+	@rm -f $(BUILD)/signoff/missed.txt
+	$(MAKE) --no-print-directory signoff-run-mem || echo "signoff-run-mem" >> $(BUILD)/signoff/missed.txt
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
@@ -430,8 +431,10 @@ signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-buil
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-meco
 	$(MAKE) --no-print-directory check-own-compact
-	$(MAKE) --no-print-directory check-own-mem
+	$(MAKE) --no-print-directory check-own-mem || echo "check-own-mem" >> $(BUILD)/signoff/missed.txt
 	$(MAKE) --no-print-directory check-mutants-lp
+	@if [ -s $(BUILD)/signoff/missed.txt ]; then \
+	    echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/missed.txt)"; exit 1; fi
 
 check-own-detect:
 	$(MAKE) --no-print-directory check-own check-own-selftest $(ECO_CHECKS)
@@ -611,7 +614,9 @@ signoff-run-spare:
 # at its release bars (every check, nothing pending, the figures against
 # runs/signoff.csv), and the project's own checks run on the same layout.
 # The critical paths are printed with sign-off's extraction and the views
-# are read back for the release record. Any failure fails the target.
+# are read back for the release record. Any failure fails the target; a
+# failure of the memory derivative's release run or own checks, which
+# carry an open item, fails it at the end, after every other step has run.
 RELEASE_OUT        := $(BUILD)/release/rdp
 RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
 RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
@@ -635,7 +640,8 @@ release:
 	$(MAKE) --no-print-directory release-run-spare
 	$(MAKE) --no-print-directory release-run-meco
 	$(MAKE) --no-print-directory release-run-compact
-	$(MAKE) --no-print-directory release-run-mem
+	@rm -f $(BUILD)/release/missed.txt
+	$(MAKE) --no-print-directory release-run-mem || echo "release-run-mem" >> $(BUILD)/release/missed.txt
 	$(MAKE) --no-print-directory check-own check-own-selftest
 	$(MAKE) --no-print-directory check-own-detect
 	$(MAKE) --no-print-directory check-own-grade
@@ -643,7 +649,7 @@ release:
 	$(MAKE) --no-print-directory check-own-spare
 	$(MAKE) --no-print-directory check-own-meco
 	$(MAKE) --no-print-directory check-own-compact
-	$(MAKE) --no-print-directory check-own-mem
+	$(MAKE) --no-print-directory check-own-mem || echo "check-own-mem" >> $(BUILD)/release/missed.txt
 	$(MAKE) --no-print-directory check-mutants-lp
 	$(MAKE) --no-print-directory critical-paths CRITICAL_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
 	$(MAKE) --no-print-directory port-paths PORT_PATHS_SPEF=$(RELEASE_OUT)/parasitics/slow_1p08V_125C.spef
@@ -675,6 +681,8 @@ release:
 	$(MAKE) --no-print-directory read-back-views $(MECO_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(COMPACT_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(MEM_READ_BACK)
+	@if [ -s $(BUILD)/release/missed.txt ]; then \
+	    echo "release: not released, failed: $$(tr '\n' ' ' < $(BUILD)/release/missed.txt)on $$(git rev-parse --short HEAD)"; exit 1; fi
 	@echo "release: SIGNOFF PASS on the eight configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"
 
 release-run:

@@ -95,6 +95,22 @@ rdp_meco,setup_slack_ns,0.434637
 rdp_meco,synth_cells,26834
 rdp_meco,timed_endpoints,25534
 rdp_meco,wire_length_um,2.22297e+06
+rdp_mem,bench_dwell_cycles,16967
+rdp_mem,bench_lags,8
+rdp_mem,cell_area_um2,541978
+rdp_mem,core_area_um2,1.72062e+06
+rdp_mem,die_area_um2,1.848e+06
+rdp_mem,dwell_overhead_cycles,583
+rdp_mem,excepted_endpoints,2630
+rdp_mem,exceptions,6
+rdp_mem,hold_slack_ns,0.082709
+rdp_mem,max_delays_ns,21.375
+rdp_mem,period_ns,7.5
+rdp_mem,power_mw,53.2651
+rdp_mem,setup_slack_ns,0.437369
+rdp_mem,synth_cells,26542
+rdp_mem,timed_endpoints,24466
+rdp_mem,wire_length_um,1.79975e+06
 rdp_spare,bench_dwell_cycles,16967
 rdp_spare,bench_lags,8
 rdp_spare,cell_area_um2,564362
