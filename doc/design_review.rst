@@ -1362,3 +1362,211 @@ Bourget-RDP specification.
      - Corrected in sections 16.4, 16.7 and 16.8.
      - -
      - fixed
+
+8. Release 1.7, memory derivative
+=================================
+
+Rows M1 to M5 come from a review of the plan of release 1.7 before the
+derivative was built. The reviewer had the requirements, the plans of
+releases 1.6 and 1.7, the locked testbench, the kit's SRAM views and the
+project as built, and the plan was corrected for each finding. Rows N1 to
+N17 come from a review of section 17 of the specification, section 10 of
+the integration notes, the derivative's bench copies and their
+differences, by a reviewer who had only the requirements, the
+specification, the integration notes and those files. Layout figures are
+in the run records ``mem_floorplan``, ``mem_spares``, ``mem_read_path``
+and ``mem_closure``, the bench's in ``mem_bench``, and sign-off's in
+``release_1_7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 24 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The locked checkers encode release 1.5's sample store: the design
+       bench's activity rule expects beat w in pair w/256, the bench
+       expects 3 clock-gate and 8 SRAM checkers, the four-state bench 11
+       watched cells and the gate checker three landing gates, so the
+       derivative could not pass sign-off's extra bench.
+     - serious
+     - The design file's runs run unchanged; the derivative has its own
+       copies of exactly the four structure-dependent files, each held to
+       its committed difference; the locked checkers run once on the
+       derivative with their failures counted by cause (section 17.10).
+     - ``make mem-bench-diff`` and its self-test; sign-off's bench group
+       (CI and ``make signoff``); ``make mem-locked-checkers``: every run
+       fails, 1,729 failures of the locked design bench in ``workload``.
+     - fixed
+   * - M2
+     - A fallback store of six macros does not fit the outline: it needs
+       three sample rows and a die near 2,100 x 950 um.
+     - serious
+     - No fallback store; a read path missed after three attempts would
+       stay pending (section 17.7).
+     - Run record ``mem_read_path``: the read met on every layout kept,
+       +0.459 ns with the flow's extraction.
+     - fixed
+   * - M3
+     - Pair 0's read, at about +0.42 ns, is the block's tightest path,
+       not its second.
+     - minor
+     - The plan and section 17.7 name it the tightest planned path and
+       read it on every layout.
+     - Run record ``mem_read_path``. On the layout the products (+0.378
+       ns) came out below it (+0.459 ns); section 17.7 says so.
+     - fixed
+   * - M4
+     - CI had no room for the derivative's bench, mutants and coverage.
+     - minor
+     - Release 1.6's flow through placement, placed equivalence and early
+       run moved to ``make signoff`` and ``make release``; the lockstep
+       and the locked checkers' run are among the derivative's own checks.
+     - CI's time alone on the release commit (run record ``release_1_7``).
+     - fixed
+   * - M5
+     - The pre-route gate had lost release 1.6's condition on where the
+       overflow may lie.
+     - minor
+     - At most 40 tracks, at most 2 of them outside pair 0's
+       landing-register mouths, each place named.
+     - ``make mem-channel-demand``: 3 tracks, all at the west mouth.
+     - fixed
+   * - N1
+     - In the form of section 8.3 pair 0's read misses by 0.089 ns with
+       aligned clocks, so it closes only through the SRAM clock lead,
+       which section 17.7 did not say.
+     - serious
+     - Section 17.7 gives both forms and the lead that the path needs; the
+       read path is read on every layout with its clock arrivals.
+     - Run record ``mem_read_path``: net lead 0.207 ns, +0.459 ns;
+       sign-off's slow-corner setup.
+     - fixed
+   * - N2
+     - The power goal is missed, 54.71 mW against at most 51.0 mW, and the
+       section named no way to reach it.
+     - serious
+     - Three attempts (run record ``mem_closure``) brought it to 53.27
+       mW; the miss stays in ``signoff/pending`` with its figure and cause,
+       and sections 17.12 and integration 10 say so.
+     - Sign-off's power on each attempt and in the recorded run.
+     - open: release 1.7 is not signed off
+   * - N3
+     - The section departs from the requirements (six 256x64 SRAMs,
+       eight macros, the lag loop setting the frequency) without saying
+       so.
+     - serious
+     - Section 17.1 lists each departure with the plan that sets it.
+     - Review of section 17.1.
+     - fixed
+   * - N4
+     - The south pins alone do not fix the width of 2,100 um (a die of
+       2,030 x 910 um keeps them), and the aspect band of the layout
+       check was widened to 2.3 to 2.5.
+     - serious
+     - Section 17.3 gives the width's reasons (the sample rows and the
+       east corridor of release 1.6) and that a die nearer 2:1 was not
+       tried; the plan sets the outline, and the band is the derivative's
+       alone.
+     - The layout check's aspect item; no narrower outline was placed.
+     - open: deviation from the requirements' 2:1 kept as planned
+   * - N5
+     - The self-test's 16 cases were said to be section 16.7's, whose
+       groups and clocks are release 1.6's.
+     - serious
+     - The self-test builds its cases from the derivative's DEF and plan;
+       section 17.8 lists them, among them group 31, the only
+       ``axi_clk`` spare, moved to ``core_clk``.
+     - ``make mem-spare-coverage-selftest``: 16 of 16 refused.
+     - fixed
+   * - N6
+     - "25 grid points fall on macros" cannot be true of 25 points in
+       the core of which 17 are used.
+     - minor
+     - The figure is the stage's count of dropped points, outside the
+       core included, and is quoted as such.
+     - The spare stage's log (run record ``mem_spares``).
+     - fixed
+   * - N7
+     - Group 10 stands in the sum register channel, not in the band.
+     - minor
+     - Relabelled.
+     - -
+     - fixed
+   * - N8
+     - One ``axi_clk`` group covers only this placement: the register
+       block's far corner is 258 um from its flip-flop.
+     - minor
+     - The 44 um margin is stated as a placement figure, and rule 2 runs
+       on every final DEF; no second group was added.
+     - ``make mem-spare-coverage`` on each layout.
+     - open: listed as a weakness
+   * - N9
+     - The west mouth's box ended at y 545 um, inside the overflowing
+       gcells.
+     - minor
+     - The mouth boxes end on gcell boundaries, at y 550.8 um, and a
+       gcell counts where its centre lies.
+     - ``make mem-channel-demand``. No case outside the box was built.
+     - fixed, untested edge
+   * - N10
+     - The removed rows were said to start at x 336.56 um, inside
+       ``SUM_B``.
+     - minor
+     - The cut box starts 1 um inside ``SUM_B``'s east edge so that a row
+       beginning there is caught, as in release 1.6; section 17.4 says so.
+     - The floorplan check, which has no case for the removed rows.
+     - open: no bad-input case
+   * - N11
+     - The delay cell's area (17.2 against 16.3 um2), the spare area and
+       the spare count of the utilization derivation disagreed.
+     - minor
+     - Corrected; the derivation gives 61.7%.
+     - The layout check: 61.26%.
+     - fixed
+   * - N12
+     - "Each enabled about 46%" is wrong for release 1.6's pair 2 (3%).
+     - minor
+     - Section 17.2 gives each pair's enable.
+     - The power run's activity (run record ``mem_closure``).
+     - fixed
+   * - N13
+     - Not every changed line of the copies is a table: a report width,
+       the last-address widths, the loop over pairs and a comment.
+     - minor
+     - Section 17.10 lists every changed line by kind.
+     - ``make mem-bench-diff``.
+     - fixed
+   * - N14
+     - The gate checker keeps an 8-bit address port bound to 9-bit and
+       6-bit ``A_ADDR``.
+     - minor
+     - Kept: the port is read for the sum SRAMs alone; section 17.10 says
+       why.
+     - ``make mem-bench``.
+     - fixed, kept as is
+   * - N15
+     - The run counts (20 and 21) disagreed.
+     - minor
+     - Section 17.10 names the runs of each.
+     - Run record ``mem_bench``.
+     - fixed
+   * - N16
+     - The section did not say which checkers the lockstep compiles; the
+       copies would fail their counts there.
+     - minor
+     - The lockstep uses the design file's bench, which binds none.
+     - ``make mem-lockstep``.
+     - fixed
+   * - N17
+     - CI time was at risk with the lockstep, mutants, coverage and bench.
+     - minor
+     - The lockstep and the locked checkers run in ``make signoff``; CI
+       builds the mutant benches with 12 jobs.
+     - CI's time alone on the release commit.
+     - see run record ``release_1_7``

@@ -579,3 +579,150 @@ and every flip-flop within 200 um of a spare flip-flop of its own clock
 (Bourget-RDP specification, section 16.7). A metal-only change keeps the
 rules of section 14.8 of the specification, and the lint and equivalence
 notes of section 7 apply to the spares as before, the delay cells included.
+
+10. Release 1.7 (memory derivative)
+===================================
+
+Release 1.7 has the function of release 1.6 with its sample store on four
+SRAM macros instead of six, in a smaller outline: a die of 2,100 x 880 um
+in place of 2,100 x 1,000 um, with the long edges north and south. It is
+implemented anew from synthesis to GDS, with a spare-cell base of its own
+(Bourget-RDP specification, section 17). ``make mem-views`` writes its
+views into ``build/mem/views`` under the names of section 2, and ``make
+mem-map`` writes the spare map ``rdp_spare_map.txt`` beside them from the
+final database. Releases 1.0 to 1.6 do not change.
+
+The function, register map, clocks, port budgets, resets, modes and the
+eight scan chains of release 1.6 do not change. The sample store is
+internal, every output port carries release 1.5's values at every edge, and
+no register tells releases 1.6 and 1.7 apart. The requirements on the top
+of sections 3.1 to 3.4 hold, with the block's own insertion delays and IR
+drop taken from release 1.7's sign-off figures. The table below gives what
+changes for the top.
+
+========================  ====================================================
+View or rule              Release 1.7 against release 1.6
+========================  ====================================================
+Outline                   die 2,100 x 880 um, core from (20.16, 22.68) to
+                          (2,079.84, 858.06) um, 221 rows. The core's
+                          lower-left corner is release 1.6's. The aspect is
+                          2.39, where the requirements ask for about 2:1
+South pins                unchanged: the 166 pins in the same order, at the
+                          same x places (x 100 to 440 um and 700 to
+                          2,000 um, 10 um pitch) and on Metal2, so the
+                          channel below and the neighbour's pins do not
+                          change
+West pins                 moved: the 121 pins keep their order on Metal3,
+                          from y 29.82 to 231.42 um at a 1.68 um pitch in
+                          place of y 40 to 340 um at 2.5 um, below the sum
+                          SRAMs' halo. ``core_clk`` is at y 128.94 um and
+                          ``axi_clk`` at y 130.62 um, mid-span
+North and east edges      no pins, as before
+``rdp.lef``               a new footprint of 2,100 x 880 um, pins and
+                          obstructions, with 289 pins: 166 on Metal2, 121 on
+                          Metal3, and VDD and VSS on TopMetal1. The
+                          TopMetal1 supply straps keep release 1.6's x
+                          places (VDD at x = 150 + 75.6k um, VSS 37.8 um
+                          east of each) within the lower outline
+SRAM macros               two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and two
+                          ``RM_IHPSG13_1P_64x64_c2_bm_bist`` in place of six
+                          ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The two
+                          256x48 sum SRAMs stay. The top's LVS must read the
+                          kit's netlists of the two new types
+``rdp.v``, ``rdp_pg.v``   a new netlist: release 1.5's patched RTL with the
+                          derivative's sample store, synthesized with release
+                          1.3's settings (26,542 cells), placed and routed
+                          anew with 32 spare groups of 13 cells (416 cells).
+                          No cell is kept from release 1.6
+``rdp.gds``               a new layout in the new outline, with the kit's
+                          layouts of the new macros merged. TopMetal2 stays
+                          free for the top. The block has no fill, as in
+                          every release, so the top's fill must cover its
+                          area (section 8)
+Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` for the
+                          same 287 pins and 522 arcs, made as in section 2,
+                          with values from the new layout
+``rdp_*.spef``            extraction of the new layout
+SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
+                          1.6's content
+Power                     at most 51.0 mW on the workload at the typical
+                          corner, as for release 1.6. The SRAMs' share is
+                          counted differently (see below). The timing models
+                          carry no power
+Clock insertion           new, and included in the timing models' output
+                          delays
+``rdp_spare_map.txt``     new: 32 groups, each with a delay cell, 31 spare
+                          flip-flops on ``core_clk`` and 1 on ``axi_clk``
+Scan chains               the same eight chains and ports, stitched anew
+                          with the 32 spare flip-flops: 522, 523, 521, 522,
+                          522, 522, 522 and 521 flip-flops, 4,175 in all,
+                          and 4 lockup latches. Test
+                          patterns must be generated from the 1.7 netlist
+Test coverage             as in release 1.4, the stuck-at faults of the
+                          spare gates and delay cells are listed as
+                          untestable
+Software                  unchanged
+========================  ====================================================
+
+The table below gives the figures that the top takes from the block, from
+release 1.7's recorded sign-off run and the read-back of its views, with
+release 1.6's (run records ``release_1_7`` and ``release_1_6``).
+
+==========================================  ====================  ====================
+Figure                                      Release 1.6           Release 1.7
+==========================================  ====================  ====================
+Power, workload (mW)                        47.27                 53.27
+Of it, clock network / sequential (mW)      8.78 / 19.17          6.83 / 17.96
+Of it, combinational / SRAMs (mW)           12.46 / 6.86          11.57 / 16.91
+Static IR drop, VDD                         0.132% (1.59 mV)      0.090% (1.08 mV)
+Static IR drop, VSS                         0.116% (1.39 mV)      0.097% (1.16 mV)
+Clock arrival, slow, ``core_clk``           1.79 ns               1.76 ns
+Clock arrival, slow, ``axi_clk``            1.82 ns               1.85 ns
+Result stream, slow, from the pin           +0.645 ns             +1.031 ns
+Result stream, slow, from the registers     +1.911 ns             +2.278 ns
+``scan_out``, slow, from the pin            -0.106 ns             -0.047 ns
+``scan_out``, slow, from the registers      +1.160 ns             +1.201 ns
+==========================================  ====================  ====================
+
+Sign-off's power analysis takes each SRAM's enable, read and write
+probabilities as independent. It therefore counts the reads of release
+1.6's sample pairs 0 and 1, enabled in 45.7% and 48.5% of the workload,
+at about half their probability, and those of release 1.7's pair 0,
+enabled in 94.2% of it, at nearly theirs; release 1.7's pair 1 is enabled
+in 3.2% of it. The SRAM figures of the two releases do not compare
+directly, and the top should take release 1.7's own figure for the block.
+The first sign-off run of release 1.7 measured 54.71 mW, and the layout
+53.27 mW, of which 16.91 mW in the SRAMs, above the goal of 51.0 mW. The
+goal is open, and release 1.7 is not signed off (Bourget-RDP
+specification, sections 17.2 and 17.12).
+
+The block's own static drop in the table above is its share of the 3%
+limit of section 3.4, and the top's grid may take the rest.
+The port budgets of section 3.3 count from the mean clock arrival at the
+registers, as for every release.
+
+The west pins keep release 1.5's order from south to north. Pin k, from
+``scan_in[0]`` at k = 0 to ``irq`` at k = 120, lies at 30 + 1.68k um
+snapped to the nearest 0.42 um track, which is 29.82 + 1.68k um, so
+``core_clk`` is pin 59 at y 128.94 um and ``axi_clk`` pin 60 at
+y 130.62 um. The pins are four Metal3 tracks apart over a span of
+201.6 um, against 300.3 um in release 1.6, and the top's routes from the
+register interconnect must reach this shorter span. The south pins'
+shapes equal release 1.6's, as the project's slot check on the abstracts
+shows, so the capture path and the baseband interconnect in the channel
+below need no change.
+
+The top must time and check its side again with the new views, as for
+release 1.3 (section 6), and check the new slot: the outline, the west pin
+span, the supply straps and antennas with the new abstract, and the two
+new macro types in its LVS.
+
+The spare map has the columns of section 7, and each group holds release
+1.6's 13 cells with its delay cell ``spare_<n>_dly_0`` (section 9). Each
+group has one clock, which the map gives with its flip-flop. Group 31 is on
+``axi_clk``, at the register block, and the other 31 on ``core_clk``. Every
+standard cell lies within 200 um of a complete and unused group that holds
+its delay cell, and every flip-flop within 200 um of a spare flip-flop of
+its own clock (Bourget-RDP specification, section 17.8). A metal-only
+change keeps the rules of section 14.8 of the specification, and the lint
+and equivalence notes of section 7 apply to the spares as before.

@@ -3664,21 +3664,21 @@ run, with release 1.5's from its release run (run records
 ``compact_closure`` and ``release_1_5``). The release run of release 1.6
 on commit 7e12313 repeats them (run record ``release_1_6``). TNS is 0 everywhere.
 
-==========================================  ======================  ======================
-Figure                                      Release 1.5             Release 1.6
-==========================================  ======================  ======================
-Die, core area (um2)                        2,464,000, 2,326,451    2,100,000, 1,969,754
-Utilization, placed (layout check)          52.86%                  62.53%
-Power, workload (mW)                        47.31                   47.27
-``core_clk`` setup, ``func``, slow/typ/fast +0.435/+1.711/+2.371    +0.818/+2.191/+2.561
-``axi_clk`` setup, ``func``, slow/typ/fast  +0.765/+1.498/+1.935    +0.826/+1.518/+1.925
-``core_clk`` hold, slow/typ/fast            +0.221/+0.121/+0.064    +0.276/+0.153/+0.074
-``axi_clk`` hold, slow/typ/fast             +0.270/+0.138/+0.073    +0.281/+0.147/+0.080
-Lag loop, slow corner                       +0.619 (release 1.4)    +0.847
-Static IR drop, VDD / VSS                   0.108% / 0.131%         0.132% / 0.116%
-Placed cells, cell area (um2)               33,974, 564,362         33,927, 563,534
-Dwell overhead (cycles)                     583                     583
-==========================================  ======================  ======================
+============================================  ======================  ======================
+Figure                                        Release 1.5             Release 1.6
+============================================  ======================  ======================
+Die, core area (um2)                          2,464,000, 2,326,451    2,100,000, 1,969,754
+Utilization, placed (layout check)            52.86%                  62.53%
+Power, workload (mW)                          47.31                   47.27
+``core_clk`` setup, ``func``, slow/typ/fast   +0.435/+1.711/+2.371    +0.818/+2.191/+2.561
+``axi_clk`` setup, ``func``, slow/typ/fast    +0.765/+1.498/+1.935    +0.826/+1.518/+1.925
+``core_clk`` hold, slow/typ/fast              +0.221/+0.121/+0.064    +0.276/+0.153/+0.074
+``axi_clk`` hold, slow/typ/fast               +0.270/+0.138/+0.073    +0.281/+0.147/+0.080
+Lag loop, slow corner                         +0.619 (release 1.4)    +0.847
+Static IR drop, VDD / VSS                     0.108% / 0.131%         0.132% / 0.116%
+Placed cells, cell area (um2)                 33,974, 564,362         33,927, 563,534
+Dwell overhead (cycles)                       583                     583
+============================================  ======================  ======================
 
 Sign-off passed every check of ``rdp_compact``: DRC, LVS, antenna,
 equivalence with the patched RTL, the bench and coverage of release 1.5's
@@ -3687,3 +3687,843 @@ the frozen ports and pin order against release 1.5's final DEF, and the
 die of 2,100 x 1,000 um. The spare coverage on the final DEF is given in
 section 16.7 and its run record.
 
+17. Memory derivative (release 1.7)
+===================================
+
+17.1 Release
+------------
+
+Release 1.7 is release 1.6 with its sample store on four SRAM macros
+instead of six, in a smaller outline. Release 1.6's three pairs of 256x64
+macros become two: pair 0 on two 512x64 macros for beats 0 to 511 and
+pair 1 on two 64x64 macros for beats 512 to 543. The die is 2,100 x 880 um
+in place of 2,100 x 1,000 um. The derivative is
+implemented anew from synthesis to GDS with a spare-cell base of its own,
+and it is signed off under its own configuration, ``rdp_mem``
+(section 17.10).
+
+The ports, register map, clocks (``core_clk`` at 7.5 ns, ``axi_clk`` at
+15 ns, 40 ns in ``shift``), uncertainties, port budgets in ns, modes, scan
+on eight chains through every flip-flop, layers, static IR drop limit of 3%
+per rail, power goal of at most 51.0 mW on the workload, dwell overhead of
+at most 700 cycles and the places of the 166 south pins are release 1.6's.
+The function is release 1.5's, STATUS.DETECTED included, and every output
+port carries release 1.5's values at every edge. Releases 1.0 to 1.6 do
+not change.
+
+The derivative departs from the requirements where its plan (Bourget-RDP
+Memory Derivative: Release 1.7, sections 2 to 4) sets otherwise, and these
+departures hold for release 1.7 alone:
+
+- The requirements' sample store of six 256x64 SRAMs, eight macros in
+  all, becomes four sample macros of two other types, six macros in all
+  (section 17.2).
+- The requirements have the lag loop set the frequency with the 256-word
+  SRAM reads just behind it. In release 1.7 pair 0's 512-word read has
+  less margin than the lag loop, and its budget closes only through the
+  SRAM clock lead (section 17.7).
+- The requirements' outline of about 2:1 becomes 2.39:1 (section 17.3).
+- The workload power of the layout, 53.27 mW, is above the goal of at
+  most 51.0 mW, which stays open (sections 17.2 and 17.12).
+
+The derivative's RTL is release 1.5's patched sources (section 15.1) with
+one patch of its own. The patch rewrites the sample store, adds the
+wrappers ``rdp_sram_512x64`` and ``rdp_sram_64x64`` and removes
+``rdp_sram_256x64``, which nothing instantiates any more. Make copies
+release 1.5's patched RTL, reference model, cases and testbench into the
+derivative's build folder and applies the patch there. Before the first
+stage make checks every file of the copy and the patch against the
+recorded digests, and fails on a changed file or on a file that the list
+does not hold. ``make mem-selftest`` sees the check fail on a copy with the
+sample store changed and on one with the model changed, and sees the
+constraint check fail on a functional constraint file with another
+period. The derivative's constraint files are release 1.6's below their
+banner, and make holds them equal. Synthesis with release 1.3's settings
+(``make mem-synth``) gives 26,542 cells, 626 of them buffers, with
+417,802 um2 of cell area, 8,319 um2 less than release 1.5's patched RTL.
+
+The layout runs release 1.4's stages in a build folder of its own
+(section 17.9). A stage or check script shared with the released builds
+takes the derivative's settings only as parameters that those builds do
+not set. Release 1.6's parameters (section 16.1) are used again, and the
+table below gives those that the derivative adds. The settings used in the
+attempts on power are given in the run record ``mem_closure``.
+
+=========================  ======================================================
+Parameter                  Use
+=========================  ======================================================
+``FLOW_SRAMS``             macro types of the layout, whose LEF and Liberty the
+                           stages read in place of the released ones
+``FLOW_M5_OFFSET_ROWS``    rows from the core bottom to the first core Metal5
+                           strap, an odd number, 5 in the derivative
+                           (section 17.6)
+``FLOW_CTS_BUFFERS``       buffer list of the clock tree builder,
+                           ``sg13g2_buf_4``, ``_8`` and ``_16`` in the
+                           derivative (section 17.9)
+``CHECKS_SRAMS``           macro types that the project's own checks read
+``CHECKS_SRAM_COUNT``      number of macros that the own checks expect, 6 in the
+                           derivative
+``TARGETS_ASPECT``         die aspect band of the layout target check, 2.3 to
+                           2.5 in the derivative (section 17.3)
+=========================  ======================================================
+
+``make signoff`` and ``make release`` rebuild release 1.6 as make builds
+it, which rebuilds and checks releases 1.0 to 1.5 on the way. ``make
+mem-released`` then checks release 1.6's final DEF and netlist against the
+digests recorded in ``mem/release_1_6.sha256``, and ``make
+mem-selftest-1-6`` sees a wrong digest on either line fail.
+
+17.2 Memories
+-------------
+
+A dwell is 544 beats of 128 bits. Release 1.6 stores them in three pairs of
+256x64 macros, 768 words. The kit's single-port macros of 64, 256, 512 and
+1,024 words of 64 bits are all 784.48 um wide. The table below gives the
+figures that decided the choice, from the kit's LEF and slow-corner
+Liberty (run record ``mem_memories``). The delay is the first
+point of the rise table from ``A_CLK`` to ``A_DOUT`` (0.008 ns clock slew,
+0.8 fF). The read adds the 5% derate and the 0.342 ns setup of the landing
+flip-flop ``sg13g2_sdfrbpq_1``, and the margin is taken against the
+7.275 ns that the period leaves after uncertainty, with no wire and no
+clock lead.
+
+=========  ================  ==========  ==========  =========  ===========
+Macro      Size (um)         Area (um2)  Delay (ns)  Read (ns)  Margin (ns)
+=========  ================  ==========  ==========  =========  ===========
+64x64      784.48 x 64.36    50,489      5.152       5.752      +1.523
+256x64     784.48 x 118.78   93,181      5.151       5.751      +1.524
+512x64     784.48 x 191.34   150,102     6.417       7.080      +0.195
+1024x64    784.48 x 336.46   263,946     7.274       7.980      -0.705
+=========  ================  ==========  ==========  =========  ===========
+
+One pair of 1024x64 macros would hold the dwell in two macros, but its read
+misses the period by 0.705 ns before any wire, more than the SRAM clock lead
+of about 0.4 ns (section 8.4) can cover. Two pairs of 512x64 take
+600,410 um2, 41,326 um2 more than release 1.6's six macros. The derivative
+therefore puts pair 0 on two 512x64 macros and pair 1 on two 64x64 macros.
+Its sample macros take 401,183 um2, 157,900 um2 (28.2%) less than release
+1.6's 559,083 um2, and with the two 256x48 sum SRAMs all macros take
+542,883 um2 against 700,783 um2.
+
+The sample macro types have the same setup and hold at ``A_ADDR``,
+``A_MEN``, ``A_WEN`` and ``A_REN`` at both corners, and at ``A_DIN`` and
+``A_BM`` they differ by at most 1.3 ps. The hold of the 256x48 sum SRAM
+stays the largest (``A_DIN`` 1.079 ns slow and 0.421 ns fast at the first
+point), so the hold needs of sections 8.4 and 12.2.3 do not change, and
+the delay cells at the SRAM inputs and the early SRAM clock carry over.
+
+The table below gives the map of beats to pairs. The low macro of a pair
+holds samples 0 to 3 of a beat and the high macro samples 4 to 7, as
+before.
+
+======  ===================================  =====  ==========  ============  ==========
+Pair    Macro                                Count  Beats w     Address       Words used
+======  ===================================  =====  ==========  ============  ==========
+0       ``RM_IHPSG13_1P_512x64_c2_bm_bist``  2      0 to 511    w, 9 bits     0 to 511
+1       ``RM_IHPSG13_1P_64x64_c2_bm_bist``   2      512 to 543  w - 512,      0 to 31
+                                                                6 bits
+======  ===================================  =====  ==========  ============  ==========
+
+Pair 0 is selected when bit 9 of the beat or word index is 0, and pair 1
+when bits 9 to 5 are 10000. Pair 1's addresses 32 to 63 would belong to
+beats 544 to 575, which the capture never writes and the correlator never
+reads, and these addresses are never enabled. The wrappers are built as
+the existing ones: BIST inputs low, ``A_DLY`` high and the bit masks high.
+
+The sample store keeps release 1.5's registers, with two pairs where there
+were three. The table below lists them. Each pair's landing gate is enabled
+by its ``landed`` register.
+
+==========================  =========  ===================  =============================
+Register                    Bits       Clock and reset      Loads
+==========================  =========  ===================  =============================
+``din``                     128        ``u_din_gate``,      the beat, at each edge with a
+                                       no reset             write. It drives ``A_DIN`` of
+                                                            all four macros
+Request of each pair        3          ``core_clk``,        ``enable``, ``write`` and
+                                       reset to 0           ``read``, the pair's request,
+                                                            at every edge
+``address`` of each pair    9 (pair    ``core_clk``,        the low bits of the write
+                            0), 6      reset to 0           beat or, without a write, of
+                            (pair 1)                        the read word, when the pair
+                                                            is selected. It holds while
+                                                            the pair is idle
+``landed`` of each pair     1          ``core_clk``,        the pair's ``read`` register
+                                       reset to 0
+``landing`` of each pair    128        ``u_landing_gate``   the macros' ``A_DOUT``, at
+                                       of the pair, no      the edge after the read
+                                       reset
+``read_pair``               3          ``core_clk``,        bit 9 of the read word,
+                                       reset to 0           shifted on at every edge
+``read_data``               128        ``core_clk``, no     pair 1's landing register
+                                       reset                when the third stage of
+                                                            ``read_pair`` is 1, else pair
+                                                            0's, at every edge
+==========================  =========  ===================  =============================
+
+A read request taken by the pin registers at edge n reads the macros at
+edge n+1, lands at edge n+2 and reaches ``read_data`` at edge n+3, as in
+release 1.5. The pair select changes where a word is stored, not when it
+is written or read, so the dwell takes release 1.6's cycles. Each pair's
+landing register stands beside its macros' pins, and the register after
+the select carries the word to the correlator. Idle macros have ``A_MEN``
+low.
+
+One landing register and its clock gate go with pair 2, so the derivative
+keeps 45 of the 46 clock gates of release 1.3's power patch (section 13.3),
+and 48 clock gates in all with the three unit gates.
+
+The first sign-off run of ``rdp_mem``, on the first layout, measured
+54.71 mW on the workload against the goal of at most 51.0 mW. The SRAMs
+took 16.91 mW, of which 8.04 mW in each of pair 0's two 512x64 macros,
+enabled in 94.2% of the workload and reading in 91.2% of it; pair 1's
+macros are enabled in 3.2% of it. The clock network took 8.32 mW, the
+sequential cells 17.98 mW and the combinational cells 11.50 mW. Of release
+1.6's 47.27 mW its sample SRAMs took 6.1 mW, with pairs 0 and 1 enabled in
+45.7% and 48.5% of the workload and pair 2 in 3.2%. The power analysis
+takes each macro's enable, read and write probabilities as independent.
+For release 1.6's pairs 0 and 1 the product of the three is about half the
+probability of a read, while for the derivative's pair 0 it is close to
+it, so that part of the rise against release 1.6 lies in how the analysis
+counts release 1.6's reads. Three attempts on the layout lowered the
+figure to 53.27 mW (clock network 6.83 mW), which stays above the goal
+(run record ``mem_closure``, section 17.12).
+
+17.3 Outline and core
+---------------------
+
+The derivative's die is at most 1,848,000 um2, 12.0% below release 1.6's
+2,100,000 um2 (Bourget-RDP Memory Derivative: Release 1.7, section 4). The
+die is 2,100 x 880 um, as the plan sets it. The width is release 1.6's:
+the core keeps its lower-left corner, so the south pins keep release 1.5's
+x places, and the sample rows run from x 390 to 1,958.96 um with the
+east corridor of 100.9 um beside them, which carries the read channel's
+east end (139 nets) down to the band. The south pins alone would fit a
+narrower die, up to x 2,000 um; a narrower corridor and a die nearer to 2:1
+within the area goal were not tried. The height is what the smaller
+sample store frees.
+
+The requirements ask for an outline of about 2:1. The derivative's aspect
+is 2.39, a deviation that the derivative's plan sets.
+The layout target check holds the die's aspect to 2.3 to 2.5 for the
+derivative, where it holds 1.8 to 2.2 for the released builds.
+
+With the margins of section 9.2 the core snaps to the rows and sites from
+(20.16, 22.68) to (2,079.84, 858.06) um. It is 2,059.68 x 835.38 um, 221
+rows of 3.78 um, with an area of 1,720,615 um2. The core keeps release
+1.6's lower-left corner, so the south pins, the sum SRAMs and the supply
+straps keep their x places.
+
+Utilization is taken as in section 9.2. The figure that the checks hold was
+derived before the first placement from release 1.6's placed standard-cell
+area, 530,993 um2 with 36 spare groups. The derivative's synthesis has
+8,319 um2 less cell area (one 128-bit landing register, its clock gate and
+a narrower select), two macros fewer remove about 150 delay cells of
+16.3 um2 at the SRAM inputs, about 2,450 um2, and the spare count, 32
+groups of 177.8 um2 as measured later, four groups or 711 um2 fewer. This
+leaves about 519,500 um2 of standard cells and 542,883 um2 of macros, and
+(519,500 + 542,883) / 1,720,615 = 61.7%. The floorplan check and the
+project's layout check hold the placed design to 61.7% +/- 1.0 point. The
+first placement came in at 61.2%, with 510,418 um2 of standard cells and
+31 spare groups, and the layout at 61.26%, with 511,124 um2 and 32 groups
+(run record ``mem_floorplan``; ``make check-own-mem``).
+
+The table below compares the outline with release 1.6's.
+
+===========================  =======================  =======================
+Figure                       Release 1.6              Release 1.7
+===========================  =======================  =======================
+Die (um)                     2,100 x 1,000            2,100 x 880
+Die area (um2)               2,100,000                1,848,000
+Aspect                       2.10                     2.39
+Core (um)                    2,059.68 x 956.34        2,059.68 x 835.38
+Rows                         253                      221
+Core area (um2)              1,969,754                1,720,615
+Macro area (um2)             700,783                  542,883
+Utilization, held            62.5% +/- 1.0            61.7% +/- 1.0
+Utilization, placed          62.53%                   61.26%
+Band under the lowest row    480 um tall              494.7 um tall
+===========================  =======================  =======================
+
+17.4 Floorplan
+--------------
+
+The floorplan keeps the arrangement of sections 9.3 and 16.3 with two
+sample rows instead of three. The sum SRAMs stand turned in the north-west
+with their 60 um register channel, flush with the core top. Row 1, pair 1's
+64x64 macros, sits flush with the core top with its pins south into the
+read channel. Row 2, pair 0's 512x64 macros, stands below the channel with
+its pins south onto the lag array, so the slower read has the shortest
+wires and the read channel holds the registers of one pair instead of two.
+Pair 0's landing registers stand at its pins, and the select and its
+register go with them. The table below gives the lower-left corners of the
+macros, the low and high macro of each pair side by side (run record
+``mem_floorplan``).
+
+=======  =============  ================  ======  ======  =====  ==================
+Macro    Type           x (um)            y (um)  Orient  Pins   Halo S/N/W/E (um)
+=======  =============  ================  ======  ======  =====  ==================
+Pair 1   64x64          390.00, 1,174.48  793.70  R0      south  10/0/20/20
+Pair 0   512x64         390.00, 1,174.48  537.36  R0      south  20/10/20/20
+SUM_A    256x48         40.00             261.58  R90     east   20/0/20/10
+SUM_B    256x48         218.78            261.58  R270    west   20/0/10/20
+=======  =============  ================  ======  ======  =====  ==================
+
+The read channel runs from pair 0's top at y 728.70 um to pair 1's bottom at
+y 793.70 um. Its height of 65 um was derived from the nets that leave
+release 1.6's 90 um channel, counted on release 1.6's global route by the
+cells that they reach (run record ``mem_floorplan``). Of those 451 nets,
+pair 0's landing data (101) and the select's output (148) do not enter the
+derivative's channel, pair 2's 7 go with pair 2, and pair 1's 128 landing
+outputs join it, because the select now stands at pair 0's pins. That gives
+about 451 - 101 - 148 - 7 + 128 = 323 nets, 72% of release 1.6's, and at
+release 1.6's use of the channel's horizontal tracks a channel of
+0.72 x 90 = 65 um. On the layout's global route 280 nets leave the
+channel, 139 at the east end and 141 at the west end, and its horizontal
+layers are 29% to 30% used, against 48% and 43% in release 1.6.
+
+The band under pair 0's south halo runs from y 22.68 to 517.36 um, 494.7 um
+tall (release 1.6: 480 um). The sum SRAMs' south halo ends at y 241.58 um,
+and the east corridor from the sample rows' east halo at x 1,978.96 um to
+the core edge is 100.9 um wide, as in release 1.6. Gaps of less than 25 um
+between halos are closed, which closes two gaps. Row pieces that lie
+wholly in the west column between ``SUM_B`` and the sample rows above the
+band are removed, as in release 1.6: the cut box runs from x 336.56 um,
+1 um inside ``SUM_B``'s east edge at 337.56 um so that a row piece that
+begins at the edge is caught, to 391 um, from y 517.36 um up, so that no
+Metal1 rail or supply via stack stands where the read channel's west end
+turns down beside row 2. The read channel's own rows
+run on into the column to x 339.84 um.
+
+The table below gives the regions, with coordinates from the die's
+south-west corner. As in sections 9.3 and 16.3 the units are placed by the
+timing-driven placer without fences, and only the landing registers are
+placed by script, at their SRAM pins. The regions are the bins for the
+routing use recorded per region.
+
+==========================  =============================================  =====================
+Region                      Contents                                       Place (um)
+==========================  =============================================  =====================
+Read channel                landing and write registers of pair 1          x 390 to 1,958.96,
+                                                                           y 728.70 to 793.70
+Lag array                   window, lags, chip and clear copies, pair 0    x 700 to 1,700,
+                            landing registers and the select               y 340 to 517.36
+Code generator and control  code generator, correlator control, sum        x 390 to 700,
+                            write path                                     y 340 to 517.36
+Combiner and peak           lanes, phasor tables, peak unit                x 340 to 1,100,
+                                                                           y 120 to 340
+Register block              registers, reset synchronizers, clock entry    x 20 to 180,
+                                                                           y 20 to 238
+Result FIFO                 FIFO and stream registers over the result      x 180 to 700,
+                            pins                                           y 20 to 120
+Capture registers           capture and stream registers over the          x 700 to 2,010,
+                            sample pins                                    y 20 to 120
+Open area                   capture write path, repair buffers             x 1,100 to 1,979,
+                                                                           y 120 to 340
+East corridor               routes from the read channel and to row 1      x 1,979 to 2,080,
+                                                                           y 120 to 858.06
+==========================  =============================================  =====================
+
+The register block now lies under the sum SRAMs' halo, and its place sets
+the clock of the spare group near it (section 17.8).
+
+Pair 0's landing-register mouths are the corners where the registers under
+row 2's pins meet the band, x 338.4 to 420 um at the west end and x 1,930
+to 2,000 um at the east end, both from y 500 to 550.8 um, on gcell
+boundaries; a congested gcell counts where its centre lies. The global
+route of the layout in run record ``mem_floorplan`` ended with 3 tracks of
+overflow on 3 gcell edges, all at the west mouth (x 360 to 396 um, y 532.8
+to 540 um), where pair 1's landing data come down the west column past
+pair 0's landing registers; the first full layout had 5 there. No
+overflow lay outside the mouths, and detailed routing ended with 0
+violations.
+
+17.5 Pins
+---------
+
+The south edge keeps release 1.5's 166 pins in the order and at the x
+places of section 9.4, on Metal2 at a 10 um pitch, so the channel below the
+block and the neighbour's pins do not change. The west edge keeps its 121
+pins in release 1.5's order on Metal3. The sum SRAMs' halo ends at
+y 241.58 um, so the west pins lie below it at a 1.68 um pitch, four tracks
+of 0.42 um. Pin k from the south, from ``scan_in[0]`` at k = 0 to ``irq``
+at k = 120, lies at 30 + 1.68k um snapped to the nearest track, which is
+29.82 + 1.68k um, from y 29.82 to 231.42 um. ``core_clk`` is pin 59 at
+y 128.94 um and ``axi_clk`` pin 60 at y 130.62 um, mid-span (129.12 and
+130.80 um before snapping). The north and east edges carry no pins.
+
+The floorplan check holds the placed design to these sides, to the south
+pins' x places within 0.5 um, and to the west pins' order, span and clock
+places, and it fails a copy with two south pins swapped. The project's slot
+check compares the south pins of the final abstract with release 1.6's,
+shape by shape, and fails a copy with ``m_axis_tdata[0]`` moved 2 um. The
+frozen comparison of sign-off keeps release 1.6's ports and pin order
+(section 17.10).
+
+17.6 Power grid
+---------------
+
+The grid is that of sections 9.5 and 16.5, with release 1.6's layers,
+widths and pitches laid from the core's lower-left corner: Metal1 rails on
+every row boundary, core Metal5 straps of 2.0 um every 20 rows with VSS 9
+rows above VDD, TopMetal1 straps of 2.2 um at a 75.6 um pitch as the
+block's supply pins, and the grids of the sample and sum SRAMs. TopMetal2 is
+left to the top. The TopMetal1 straps keep their x places (VDD at
+x = 150 + 75.6k um and VSS 37.8 um east of each).
+
+The core Metal5 straps start five rows up from the core bottom, at
+y 41.58 um, instead of one row up as in release 1.6. With one row, the
+first route of the 880 um die had a VDD strap at y 253.26 um, where the
+sum SRAMs' grid ends its TopMetal1 straps, and another on the core's top
+edge at y 858.06 um, and the router left 8 cut shorts on TopVia1 between
+the via stacks of the two grids. Five rows move every strap 15.12 um
+north, clear of both, and the count must be odd so that the VDD straps stay
+over VDD rails. The route of the layout then had no violation (run record
+``mem_floorplan``).
+
+The kit's 64x64, 256x64 and 512x64 macros share their supply pin pattern on
+vertical Metal4, with the ``VDD!`` band from the pin edge to 38.8 um and the
+``VDDARRAY!`` band from 45.5 um to the far edge. Release 1.6's sample-macro
+grid of Metal5 straps 2 um wide, the first 9 um from the macro's pin edge
+and one every 10 um after, VDD and VSS in turn, therefore serves both new
+types, and its straps cross the supply pins of the 64.36 um tall macros as
+they cross the others'. The table below gives the straps over each row, in
+um above the macro's pin edge, read from the DEF of the power stage.
+
+================  ==========================================  ====================
+Row               VDD straps                                  VSS straps
+================  ==========================================  ====================
+Row 1, 64x64      9 and 29 over ``VDD!``, 49 over             19, 39, 59
+                  ``VDDARRAY!``
+Row 2, 512x64     9 and 29 over ``VDD!``, 49 to 189 every     19 to 179 every 20
+                  20 over ``VDDARRAY!``
+================  ==========================================  ====================
+
+Static IR drop must stay within 3% on VDD and on VSS. The measured drop is
+given in section 17.11.
+
+17.7 Read path
+--------------
+
+Pair 0's read was planned as the tightest path of the block. The table
+below gives its budget at the slow corner twice: from the kit's first table
+point, as in run record ``mem_memories``, and in the form of section 8.3,
+which adds 0.149 ns for the slower clock edge at the macro, 0.10 ns of
+wire and the setup of 0.37 ns at the slower data slew.
+
+==================================================  ===========  ===========
+Step (ns)                                           First point  Section 8.3
+==================================================  ===========  ===========
+``A_CLK`` to ``A_DOUT``, 512x64                     6.417        6.566
+Same, with 5% derate                                6.738        6.894
+Wire                                                0            0.10
+Landing flip-flop setup                             0.342        0.37
+Sum                                                 7.080        7.364
+Available, 7.5 ns less 0.225 ns uncertainty         7.275        7.275
+Margin with aligned clocks                          +0.195       -0.089
+SRAM clock lead, target                             0.40         0.40
+Margin with the lead                                +0.595       +0.311
+==================================================  ===========  ===========
+
+In the form of section 8.3 the path misses with aligned clocks, so it
+closes only through the SRAM clock lead: the clock tree must tap pair 0's
+macros at least about 0.09 ns, plus the wire, ahead of their landing
+registers. On the layout the landing flip-flops sit at the pins with no
+wire, the net lead is 0.207 ns, and the path keeps +0.459 ns with the
+flow's extraction (run record ``mem_read_path``); sign-off's figure is in
+section 17.11.
+
+The same sum for release 1.6's 256x64 macro leaves +1.524 ns. Release 1.6's
+worst SRAM read path kept +1.756 ns on its first layout and +1.744 ns on
+the final one (run record ``compact_closure``), so the placed path gained
+about 0.23 ns from the lead, net of wire, slew and load. Pair 0's macro is
+1.266 ns slower, 1.329 ns with the derate, which leaves about +0.42 ns if
+the landing registers, their wires and the lead stay as in release 1.6.
+That is below the combiner products (+0.818 ns) and the lag loop
+(+0.847 ns) of release 1.6. On the layout the products, whose worst
+startpoints are release 1.6's, came out at +0.378 ns, below pair 0's read,
+and the lag loop at +0.623 ns. Pair 1's 64x64 macro reads within 5 ps of the
+256x64 in every figure, so pair 1's read, its landing-to-select path and
+the write paths keep release 1.6's timing classes, as do all other paths.
+
+The path is read on the first placement and on every layout after it. A
+shortfall is fixed at its cause, in this order: the landing registers'
+places at the pins, one landing flip-flop on each ``A_DOUT`` pin with no
+buffer between, and the SRAM clock lead. If three different attempts leave
+it short, it stays in the pending list with its best figure and what limits
+it. A store of six macros (two pairs of 256x64 and pair 1 on 64x64) is no
+fallback in this outline, since it needs three sample rows and a die near
+2,100 x 950 um, above the area goal.
+
+17.8 Spare cells
+----------------
+
+The spare-cell scheme is release 1.6's (section 16.7). A group is 13 cells
+on three rows of at most 16.8 um, 177.8 um2, with a
+``sg13g2_dlygate4sd3_1`` delay cell, one flip-flop and one clock. The
+spares may take at most 6,500 um2, which allows 36 groups. Each group's
+clock is listed in the spare plan, and its spare flip-flop takes that
+clock's port net and the synchronized reset of that clock's domain.
+
+The group count was measured on the derivative's floorplan before the plan
+was fixed (run record ``mem_spares``). With places held 6 um inside the
+200 um reach and judged on cell places 24 um apart, the staggered grid of
+360 x 200 um needed 32 grid places and release 1.6's 420 x 170 um 28,
+which none of 400 x 180, 340 x 210 and 300 x 230 um bettered. 420 x 170 um
+is kept, and the stage searches it alone. On places 3 um apart it gives 31
+groups on ``core_clk``: 17 at grid points and 14 added for places out of
+their reach (the stage's count of dropped points, 25, includes points
+outside the core).
+
+The 155 ``axi_clk`` flip-flops of the placed design lie in the register
+block, x 28.6 to 174.5 um and y 62.4 to 236.3 um, under the sum SRAMs'
+halo. One ``axi_clk`` group is added at the place that minimizes the
+distance to the farthest of them, (82, 182) um, and the stage puts it at
+the nearest free place, with its centre at (81.84, 183.33) um. On the
+layout it reaches the farthest ``axi_clk`` flip-flop with 44 um of margin,
+where release 1.6 needed two groups for a block 120 um taller. That margin
+is a figure of this placement: the register block reaches to (180, 20) um,
+258 um from the spare flip-flop, so a later placement that put an
+``axi_clk`` flip-flop in the block's far corner would fail rule 2, which
+the coverage check runs on every final DEF. The base has 32 groups, 416 cells and
+5,690.0 um2 against the budget of 6,500 um2, with 31 spare flip-flops on
+``core_clk`` and one on ``axi_clk``, and every group holds its delay cell.
+
+The table below is the spare plan, with each group's centre, clock and
+part of the floorplan. The committed plan file lists the same groups with
+their delay cell and origin. The spare stage fails if the groups that it
+places differ from the plan, and the coverage check compares each spare
+flip-flop's clock and reset with it.
+
+=====  ========  ======  ============  ==============================
+Group  x (um)    y (um)  Clock         Part
+=====  ========  ======  ============  ==============================
+0      177.84    28.35   ``core_clk``  band
+1      597.84    28.35   ``core_clk``  band
+2      1,017.84  28.35   ``core_clk``  band
+3      1,437.84  28.35   ``core_clk``  band
+4      1,857.84  28.35   ``core_clk``  band
+5      387.60    190.89  ``core_clk``  band
+6      807.60    190.89  ``core_clk``  band
+7      1,227.60  190.89  ``core_clk``  band
+8      1,647.60  190.89  ``core_clk``  band
+9      2,067.60  190.89  ``core_clk``  band
+10     195.12    360.99  ``core_clk``  sum register channel
+11     597.84    360.99  ``core_clk``  band
+12     1,017.84  360.99  ``core_clk``  band
+13     1,437.84  360.99  ``core_clk``  band
+14     1,857.84  360.99  ``core_clk``  band
+15     2,067.60  531.09  ``core_clk``  east corridor
+16     177.84    701.19  ``core_clk``  sum register channel
+17     28.56     145.53  ``core_clk``  band, register block
+18     366.00    508.41  ``core_clk``  band, foot of the west column
+19     547.44    746.55  ``core_clk``  read channel
+20     366.00    765.45  ``core_clk``  read channel, west end
+21     802.80    497.07  ``core_clk``  band, under row 2
+22     880.56    765.45  ``core_clk``  read channel
+23     1,243.44  746.55  ``core_clk``  read channel
+24     1,059.60  765.45  ``core_clk``  read channel
+25     1,222.80  497.07  ``core_clk``  band, under row 2
+26     1,564.56  765.45  ``core_clk``  read channel
+27     1,642.80  497.07  ``core_clk``  band, under row 2
+28     1,927.44  746.55  ``core_clk``  read channel
+29     1,743.60  765.45  ``core_clk``  read channel
+30     2,011.92  852.39  ``core_clk``  east corridor, top
+31     81.84     183.33  ``axi_clk``   band, register block
+=====  ========  ======  ============  ==============================
+
+The coverage check (``make mem-spare-coverage``) runs on the placed DEF in
+CI and on the final DEF at sign-off. It keeps the wiring rules of section
+14.5, fails unless every group stands as planned with the planned clock and
+reset on its spare flip-flop, and holds the three rules of section 16.7:
+every standard cell but fill within 200 um of a complete and unused group,
+every flip-flop within 200 um of a spare flip-flop of its own clock, and
+every standard cell but fill within 200 um of a delay cell. The table below
+gives the figures on the placed and final DEF of the layout in run record
+``mem_spares``.
+
+==========================================  ==========  ==========  ========
+Figure                                      Placed      Final       Margin
+==========================================  ==========  ==========  ========
+Rule 1, worst distance to a group           191.0 um    191.0 um    9.0 um
+Rule 2, ``core_clk`` flip-flops             194.8 um    194.8 um    5.2 um
+Rule 2, ``axi_clk`` flip-flops              156.0 um    156.0 um    44.0 um
+Rule 3, worst distance to a delay cell      193.6 um    193.6 um    6.4 um
+Groups as planned, complete and unused      32 of 32    32 of 32
+==========================================  ==========  ==========  ========
+
+The worst ``core_clk`` flip-flop is ``u_sample_store.landing[14]``, a
+landing register of pair 0 fixed under the low macro's pins, which no later
+stage moves. The self-test (``make mem-spare-coverage-selftest``) builds its
+16 bad inputs from the derivative's own DEF and plan, refused all of them
+and passed the good DEF. Among them: interior group 8 removed (3,143 cells
+left with no group in reach), the spare flip-flop of group 31, the only
+``axi_clk`` spare, moved to ``core_clk`` in the DEF and in the plan, group
+8's delay cell removed (3,147 cells left without one in reach), a
+``core_clk`` flip-flop moved to 199.0 um of group 10's centre and
+202.8 um of its spare flip-flop, and a cell moved to 199.0 um of group
+16's centre and 201.3 um of its delay cell.
+
+17.9 Implementation and closure
+-------------------------------
+
+The derivative runs release 1.4's stages in a build folder of its own, with
+the floorplan, pins, grid and spares of sections 17.4 to 17.8. After the
+scan swap the landing registers are placed at their SRAM pins and fixed,
+the spare stage places the groups, and the placer places the rest at
+release 1.6's target density of 0.65. The band under row 2's halo has
+930,062 um2 of free rows (release 1.6: 940,455 um2). It holds 488,233 um2
+of cells at placement (52.5%), 510,596 um2 after the clock tree and repair
+(54.9%) and 516,759 um2 routed (55.6%), so the target leaves about 10
+points above the band's average after repair (run record
+``mem_floorplan``).
+
+The scan chains are stitched by location into eight chains that hold every
+flip-flop, the spare flip-flops included, with a lockup latch where a chain
+passes from ``axi_clk`` to ``core_clk`` flip-flops. The clock tree puts
+each clock gate at the root of its subtree (section 13.8) and builds its
+leaves from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``,
+where the released builds list the last two only, which saves 1.49 mW of
+clock power (run record ``mem_closure``); the repair keeps
+the spare tie cells (section 14.7), and the repair after the clock tree
+times the reset arcs, as in release 1.6 (section 16.8). Global and detailed
+routing, filler cells, extraction, GDS, the views and the spare map follow.
+
+Global route must end with at most 40 tracks of overflow, of which at most
+2 may lie outside pair 0's landing-register mouths, and routing use is
+recorded per region. After detailed routing the layout must have zero
+violations.
+
+Timing is closed by class, and each violation is fixed at its cause. Pair
+0's read path is read on the first placement and on every layout after
+(section 17.7). The run record ``mem_closure`` gives the classes and their
+slacks on each layout, the clock tree, and each attempt on the power goal
+with its settings. The figures of the signed-off layout are in section
+17.11.
+
+17.10 Verification and sign-off
+-------------------------------
+
+The derivative's sources are checked by digest before its first stage
+(section 17.1). The design file's bench is release 1.5's, and its runs,
+in which nothing structural is judged, run on the derivative unchanged and
+must pass. Four files of sign-off's extra bench encode release 1.5's sample
+store, so the derivative's bench has its own copies of exactly these files,
+in which only their tables change. The table below lists them.
+
+======================  ==================================  ==================================
+Copy                    Locked file                         Lines changed
+======================  ==================================  ==================================
+``rdp_tb.sv``           release 1.5's design bench          beat w written into pair w/512,
+                                                            3 clock gate and 6 SRAM checkers,
+                                                            one comment
+``rdp_watch.sv``        release 1.5's pin checkers          binds on the two new macro types,
+                                                            6 SRAM checkers, 9-bit address
+                                                            and the widths of the last read
+                                                            and write addresses
+``rdp_xstate_tb.sv``    release 1.5's four-state bench      binds on the two new macro types,
+                                                            9 watched cells, 9-bit address
+                                                            and the width of its report
+                                                            function's value, 11 to 12 bits
+``rdp_lp_gates.sv``     release 1.3's gate checker          two landing gates, four sample
+                                                            macros, binds on the new types,
+                                                            the loop over two pairs
+======================  ==================================  ==================================
+
+Besides the tables, the watcher and the four-state bench watch a 9-bit
+address, because the 512x64 macro's ``A_ADDR`` has 9 bits and an 8-bit
+watcher would read address 256 as 0, and the widths that follow from it
+change with it. The gate checker keeps its 8-bit address port, bound to
+the 9-bit and 6-bit ``A_ADDR`` of the new macros: it reads the address
+of the sum SRAMs alone, whose address has 8 bits, and the sample macros'
+address only widens or narrows into a port that nothing reads. ``make mem-bench-diff`` prints each copy's difference
+from its locked file line by line, and fails when it is not the difference
+committed beside the copy. Its self-test changes one more line of a copy
+and sees the comparison fail. The derivative adds a tie-off checker, which
+checks ``A_DLY`` high, ``A_BM`` all ones and ``A_BIST_EN`` low at every
+sample macro clock edge, because the kit's behavioural SRAM model ignores
+``A_DLY``; sign-off's extra bench runs it beside the copies. The
+derivative's bench (``make mem-bench``) runs the extra bench's 20 runs
+with the copies and the tie-off checker, and all 20 pass with 45 of 45
+clock gates attached (run record ``mem_bench``).
+
+The locked checkers run once more on the derivative in its own checks
+(``make mem-locked-checkers``), and every run must fail for the recorded
+causes: beats 256 to 543 expected in the pairs of release 1.5, binds that
+name the 256x64 type, which the derivative lacks, a third landing gate, and
+counts of 8 SRAM checkers, 11 watched cells and 46 gates. With the locked
+design bench alone every dwell gives two failures for each of beats 256 to
+543 and one more for the checker count, 1,729 in the run ``workload``.
+
+The remaining checks are listed below.
+
+- Lockstep. Release 1.5's RTL, renamed, runs beside the derivative's in the
+  design file's bench, which binds no cell checker, on its 12 runs and on
+  the 9 runs of the extra bench that the design file does not hold (the
+  extra bench's other 11 are the design file's with the idle-gate
+  argument), 21 runs in all. Every output port but ``scan_out`` (13 ports) is compared at every
+  rising edge of ``core_clk`` and ``axi_clk`` once both resets have acted,
+  with no allowance. No port differed at any edge of the 21 runs. The
+  self-test builds a copy with two faults, the pair select one edge early
+  and pair 1 writing beat 512 + k at address k + 1, and each fault stops
+  the lockstep at the first result word that it changes.
+- Mutants. ``make mem-mutants`` makes 30 mutants of
+  ``rdp_sample_store.sv`` and the two new wrappers, one edit each, and runs
+  the derivative's bench on each until a run fails. Of these, 28 are
+  killed. The other two remove the guard of pair 1's addresses 32 to 63 and decode
+  pair 1 from bit 9 alone, and they are listed misses. The capture writes
+  beats 0 to 543 and the correlator reads words 0 to 543, so bits 8 to 5
+  are 0 whenever bit 9 is set, and no input at the ports reaches an address
+  above 31.
+- Coverage. ``make mem-coverage`` measures line, branch and toggle coverage
+  of the three changed files over the 20 runs, as the table after this
+  list gives.
+- Equivalence. The equivalence check proves the placed netlist, in CI, and
+  the final netlist equal to the derivative's RTL.
+- Four-state runs. The four-state bench copy runs from X on the RTL and on
+  the final netlist, with 9 cells watched and no unknown gate or SRAM
+  control pin. The change's combined run (``detected``, section 15.8) runs
+  on the final netlist from X, and fails on copies whose DETECTED register
+  or running flag loses its reset.
+- Scan. The scan shift simulation runs through every chain, the spare
+  flip-flops included.
+- Layout. The layout target check holds utilization to 61.7% +/- 1.0 point
+  and the die's aspect to 2.3 to 2.5 with six macros, and its utilization
+  self-test fails a placed DEF whose core has lost a tenth of its rows. The
+  floorplan check runs on the placed DEF with its self-test, which fails
+  copies with two south pins swapped, a sample SRAM mirrored, a flip-flop
+  in a halo, a chain without its lockup latch and a core a tenth smaller.
+  The slot check (section 17.5) and the spare coverage check (section 17.8)
+  run with their self-tests.
+
+The table below gives the coverage of the changed files (run record
+``mem_bench``). The wrappers hold only port connections, so their figures
+are the toggles of their ports.
+
+========================  ==========  ==========  ====================
+File                      Line        Branch      Toggle
+========================  ==========  ==========  ====================
+``rdp_sample_store.sv``   6/6         8/8         1,904/1,908 (99.8%)
+``rdp_sram_512x64.sv``    none        none        282/282 (100%)
+``rdp_sram_64x64.sv``     none        none        274/276 (99.3%)
+========================  ==========  ==========  ====================
+
+The points never hit are bit 5 of pair 1's address in the store and in the
+64x64 wrapper, which only addresses 32 to 63 would set, and the store's
+``scan_en``, which the functional bench holds low.
+
+The sign-off configuration ``rdp_mem`` includes locked limits that are
+release 1.6's with the outline goal replaced by a die of at most
+1,848,000 um2, and its own goals hold the die at 2,100 x 880 um. It names
+the two new macro types and the sum SRAMs with the kit's Liberty, LEF, GDS
+and CDL, and release 1.6's 256x64 type as well, so that the frozen
+comparison can read release 1.6's layout. It runs the derivative's design
+file, whose bench is release 1.5's, and an extra bench with the
+derivative's copies, and times ``func`` and ``shift`` at the slow, typical
+and fast corners with release 1.6's crossings, scan, power workload and
+structure allowances. Its frozen comparison with release 1.6's final DEF
+keeps the ports and the pin order, since the outline, pin places and
+placement are new.
+
+In CI the derivative runs sign-off's lock, design and bench groups, the
+self-tests of its source and constraint checks, the comparison of the
+bench copies with its self-test, the mutants and coverage of the changed
+RTL, its flow through placement with the floorplan and spare coverage
+checks and their self-tests, the equivalence of its placed netlist and the
+early sign-off run on its placed DEF. The lockstep and the locked
+checkers' run are among its own checks in ``make signoff`` and ``make
+release``. Release 1.6's CI took 19 min 13 s
+alone (run record ``release_1_6``), so release 1.6's flow through
+placement, its placed equivalence and its early sign-off run left CI for
+``make signoff`` and ``make release``. Release 1.6's lock and design
+groups, which hold its sources by digest, stay in CI. CI's time alone on
+the release commit is in run record ``release_1_7``.
+
+Release 1.7 is signed off when one whole sign-off from a clean checkout
+gives a pass on all eight configurations (``rdp``, ``rdp_detect``,
+``rdp_160``, ``rdp_lp``, ``rdp_spare``, ``rdp_meco``, ``rdp_compact`` and
+``rdp_mem``) and the project's own checks pass on all eight layouts.
+``make signoff`` and ``make release`` build and sign off all eight.
+
+17.11 Results
+-------------
+
+The table below gives release 1.7's figures from the recorded sign-off run
+of its layout, ``signoff run signoff/rdp_mem.toml --record`` (SIGNOFF
+OPEN: 29 checks passed, the power goal open), and the project's own checks
+on it (run record ``release_1_7``), with release 1.6's from its release run
+(run record ``release_1_6``). Release 1.6's macro area is the kit's
+(section 9.1), and its SRAM read path is from run record
+``compact_closure``. Hold is the same in both modes.
+
+==============================================  ======================  ======================
+Figure                                          Release 1.6             Release 1.7
+==============================================  ======================  ======================
+Die (um), area (um2)                            2,100 x 1,000,          2,100 x 880,
+                                                2,100,000               1,848,000
+Core (um), area (um2)                           2,059.68 x 956.34,      2,059.68 x 835.38,
+                                                1,969,754               1,720,615
+Macro area (um2)                                700,783                 542,883
+Utilization, placed (layout check)              62.53%                  61.26%
+Power, workload (mW)                            47.27                   53.27 (goal 51.0)
+Of it, clock network (mW)                       8.78                    6.83
+Of it, sequential (mW)                          19.17                   17.96
+Of it, combinational (mW)                       12.46                   11.57
+Of it, SRAMs (mW)                               6.86                    16.91
+``core_clk`` setup, ``func``, slow/typ/fast     +0.818/+2.191/+2.561    +0.437/+1.941/+2.494
+``axi_clk`` setup, ``func``, slow/typ/fast      +0.826/+1.518/+1.925    +0.864/+1.548/+1.957
+``core_clk`` setup, ``shift``                   +10.771/+13.105/        +7.571/+10.959/
+                                                +14.415                 +12.965
+``axi_clk`` setup, ``shift``                    +12.340/+13.886/        +12.137/+13.749/
+                                                +14.831                 +14.698
+``core_clk`` hold, slow/typ/fast                +0.276/+0.153/+0.074    +0.275/+0.171/+0.089
+``axi_clk`` hold, slow/typ/fast                 +0.281/+0.147/+0.080    +0.285/+0.151/+0.083
+SRAM read path, slow (ns)                       +1.744                  +0.452 (pair 0)
+Lag loop, slow (ns)                             +0.847                  +0.685
+Placed cells (spares)                           33,927 (468)            32,868 (416)
+Cell area (um2)                                 563,534                 541,978
+Wire (m)                                        2.186                   1.800
+Vias                                            242,775                 232,594
+Clock tree: gates, buffers, wire                49, 887, 138.9 mm       48, 859, 137.5 mm
+Static IR drop, VDD / VSS                       0.132% / 0.116%         0.090% / 0.097%
+Scan chains                                     541, 542, 542, 542,     522, 523, 521, 522,
+                                                541, 541, 541, 536      522, 522, 522, 521
+Spare groups, cells, area                       36, 468, 6,401 um2      32, 416, 5,690 um2
+Dwell overhead (cycles)                         583                     583
+==============================================  ======================  ======================
+
+The worst ``core_clk`` setup path at the slow corner, +0.437 ns, runs from
+a hypothesis register of the combiner's lane 1 into the peak unit's
+magnitude register; pair 0's read
+follows at +0.452 ns and the combiner products at +0.475 ns, all with
+sign-off's extraction. The scan chains hold 4,175 flip-flops and 4
+lockup latches. Sign-off's coverage of the derivative's RTL is 99.66% of
+lines and 99.57% of branches, and its mutants 29 of 30 and 19 of 20 in
+control logic, each survivor proved equivalent.
+
+17.12 Open points
+-----------------
+
+- Power. The workload power of the layout is 53.27 mW against the goal of
+  at most 51.0 mW, after three attempts that brought it from 54.71 mW
+  (section 17.2, run record ``mem_closure``). Pair 0's two macros take
+  16.08 mW of it. The goal stays open in ``signoff/pending``, and release
+  1.7 is not signed off. The analysis counts the reads of release 1.6's
+  pairs at about half their probability, so the SRAM figures of the two
+  releases do not compare directly, and release 1.6's own figure holds its
+  sample SRAMs low in the same way.
+- Read channel. The channel was not made narrower than 65 um, although its
+  horizontal layers are 29% used. The band would gain at most a few rows.
+- West pins. The pitch of 1.68 um was judged at global route only, where
+  the west edge had no overflow. It has no bad-input case of its own beyond
+  the west order item of the floorplan check.
+- Spare reach. The own-clock rule keeps 5.2 um of margin on ``core_clk``,
+  set by a landing register fixed at pair 0's pins, and one ``axi_clk``
+  group serves the register block with a margin that holds for this
+  placement (section 17.8).
+- Outline. The aspect of 2.39 departs from the requirements' 2:1, and no
+  narrower die was placed (section 17.3).
+- Pre-route gate. The mouth boxes end on gcell boundaries, and no case of
+  an overflow just outside them was built.
+- Fill. The block carries no fill, as in every release, so the top must
+  fill over it.

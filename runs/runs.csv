@@ -81,3 +81,15 @@ compact_signoff_first,2026-12-25,4075317,signoff,8,34080,,566305,0.853,0,0.077,1
 compact_signoff,2026-12-25,7db83ac,signoff,8,33927,,563534,0.818,0,0.074,11,0,make signoff-run-compact SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed; reset arcs timed in repair (core reset arcs +1.149 ns); overflow 9 mouths 2 sum channel; 47.27 mW; IR VDD 0.132% VSS 0.116%
 release_1_6,2026-12-25,7e12313,signoff,8,33927,,563534,0.818,0,0.074,11,0,make release in a clean clone with empty home: SIGNOFF PASS on rdp rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco rdp_compact; own checks and read-back of seven layouts; 114 min 42 s; same final DEF and netlist digests as compact_signoff
 ci_1_6,2026-12-25,7e12313,placement,8,,,,,,,,,.ci/run in a clean clone with empty home: check 20 passed 0 failed in 19 min 13 s alone; 17 min 3 s beside the release run; df51ca8 failed after 834 s on the source digest count (model bytecode)
+mem_channel_1_6,2026-12-25,bbb9580,global_route,8,,,,,,,11,,make mem-channel-exits-1-6 on release 1.6's global route: 451 nets leave the read channel (240 east 210 west 1 neither); by group write data 140 select output 148 pair 0 landing data 101 pairs 1 and 2 14 ports 14 others 34; about 323 expected for the derivative's channel
+mem_synth,2026-12-25,182ffd6,synthesis,8,26542,25916,417802,-0.747,-72.658,,,,make mem-synth with release 1.3's settings: 4143 registers (144 fewer than release 1.5); six macros 542883 um2; slack by the synthesis estimate
+mem_place_first,2026-12-25,bbb9580,placement,8,,,510418,0.177,0,,,,first placement (31 spare groups): utilization 61.2%; pair 0's read +0.177 ns with ideal clocks; floorplan check pass
+mem_route_l0,2026-12-25,bbb9580,detail_route,8,,,,,,,1,8,L0: Metal5 core straps one row up; 8 TopVia1 cut shorts between the core grid's and the sum SRAMs' grid's via stacks at y 253.26 and the core top; uncommitted
+mem_route_l1,2026-12-25,bbb9580,detail_route,8,,,,0.455,0,0.053,5,0,L1: straps five rows up; overflow 5 at pair 0's west mouth; flow extraction; pair 0's read +0.455 ns
+mem_signoff_l1,2026-12-25,bbb9580,signoff,8,32790,,543525,0.450,0,0.061,5,0,signoff run on L1 without bench coverage mutants: 25 passed; power 54.71 mW (SRAMs 16.91 clock 8.32) over 51.0; frozen could not read release 1.6's DEF until the 256x64 macro was named; IR VDD 0.10% VSS 0.09%
+mem_trial_t1,2026-12-25,bbb9580,detail_route,8,,,,0.352,0,0.086,,0,tree buffers sg13g2_buf_4/8/16: clock power 6.83 mW; workload 53.27 mW; pair 0's read +0.459 ns; kept
+mem_trial_t2,2026-12-25,bbb9580,detail_route,8,,,,0.246,0,0.064,,0,tree buffers sg13g2_buf_4/8: workload 53.26 mW; pair 0's read +0.412 ns
+mem_trial_t3,2026-12-25,bbb9580,detail_route,8,,,,0.111,0,0.057,,0,tree buffers sg13g2_buf_2/4/8/16: workload 53.26 mW; pair 0's read +0.111 ns
+mem_trial_t4,2026-12-25,bbb9580,detail_route,8,,,,0.263,0,0.043,,0,T2 with repair_timing -recover_power 100 after setup repair: workload 53.23 mW; uncommitted parameter
+mem_trial_t5,2026-12-25,bbb9580,detail_route,8,,,,0.236,0,0.084,,0,T1 with power recovery: workload 53.23 mW; pair 0's read +0.451 ns; uncommitted parameter
+mem_signoff,2026-12-25,36447ec,signoff,8,32868,,541978,0.437,0,0.083,3,0,signoff run signoff/rdp_mem.toml --record on the layout (T1's tree buffers): SIGNOFF OPEN 29 passed; power 53.27 mW over 51.0 (SRAMs 16.91 clock 6.83 sequential 17.96 combinational 11.57) in signoff/pending; pair 0's read +0.452 ns; IR VDD 0.090% VSS 0.097%; coverage 99.66% lines; mutants 29/30 19/20
