@@ -158,13 +158,21 @@ memories no lever of the layout reaches it; the goal stays open in
 5 Sign-off figures
 ==================
 
-Sign-off's timing, IR drop and checks of the layout are those of the run
-recorded with ``--record`` (run record ``release_1_7``). On L1 sign-off
-gave setup +0.450/+1.578/+1.976 ns and hold +0.215/+0.119/+0.061 ns at
-the slow, typical and fast corners, IR drop 0.10% (VDD) and 0.09% (VSS),
-DRC and LVS clean, and failed only the power goal and its first
-``[frozen]`` comparison, which could not read release 1.6's layout until
-the configuration named release 1.6's sample macro.
+The recorded sign-off run of the layout (run ``mem_signoff``,
+``signoff run signoff/rdp_mem.toml --record``) gave SIGNOFF OPEN with 29
+checks passed and the power goal open: setup ``core_clk``
++0.437/+1.941/+2.494 ns and ``axi_clk`` +0.864/+1.548/+1.957 ns at the
+slow, typical and fast corners in ``func``, hold +0.275/+0.171/+0.089 and
++0.285/+0.151/+0.083 ns, IR drop 0.090% on VDD (1.08 mV) and 0.097% on
+VSS (1.16 mV) over the grid of section 4 of run record ``mem_floorplan``,
+DRC and LVS clean. The class report with sign-off's extraction gives pair
+0's read +0.452 ns, the products +0.475 ns and the lag loop +0.685 ns; the
+worst ``core_clk`` path, +0.437 ns, runs from the combiner's lane 1 into
+the peak unit. On L1 sign-off had given setup +0.450/+1.578/+1.976 ns and
+hold +0.215/+0.119/+0.061 ns, IR drop 0.10% (VDD) and 0.09% (VSS), and
+failed only the power goal and its first ``[frozen]`` comparison, which
+could not read release 1.6's layout until the configuration named release
+1.6's sample macro.
 
 6 Not done
 ==========
