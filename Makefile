@@ -122,17 +122,16 @@ endef
 
 # The derivative's mutant run moved to make signoff and make release when
 # the spare-cell base joined, the lockstep runs of releases 1.3 and 1.5
-# when the compact derivative joined, and release 1.6's flow through
-# placement, placed equivalence and early sign-off when the memory
-# derivative joined, so that CI stays near 20 minutes.
+# when the compact derivative joined. When the memory derivative joined,
+# the flows through placement, placed equivalence and early sign-off of
+# releases 1.2, 1.3, 1.4 and 1.6, release 1.3's bench and coverage groups
+# and the mapping self-test of release 1.5 moved there too, where each
+# build target runs them; the lock and design groups of every release stay.
 check: check-model check-function check-function-detect check-placed check-early \
-       check-function-grade check-placed-grade check-early-grade \
-       check-function-lp check-placed-lp check-early-lp \
-       check-function-spare check-placed-spare check-early-spare \
-       check-function-meco check-mapping-meco \
+       check-function-grade check-function-lp check-function-spare check-function-meco \
        check-function-compact \
        check-function-mem check-placed-mem check-early-mem
-	@echo "check: 20 passed, 0 failed"
+	@echo "check: 13 passed, 0 failed"
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -193,7 +192,7 @@ LP_PLACED        := $(LP_FLOW)/6_detail_place
 
 check-function-lp: lp-design
 	@mkdir -p $(BUILD)/ci
-	$(SIGNOFF) run $(SIGNOFF_LP) --only lock,design,bench,coverage --out $(BUILD)/ci/function-lp \
+	$(SIGNOFF) run $(SIGNOFF_LP) --only lock,design --out $(BUILD)/ci/function-lp \
 	    2>&1 | tee $(BUILD)/ci/function-lp.log
 	$(call signoff_verdict,$(BUILD)/ci/function-lp.log)
 
@@ -286,26 +285,27 @@ check-early-compact: compact-place
 	$(call signoff_verdict,$(BUILD)/ci/early-compact.log)
 
 # The memory derivative. Its sources must equal release 1.5's patched ones
-# with its own patch by digest. Its bench with its own checker copies and
-# their pinned differences, the mutants of the changed RTL and their
-# coverage run here, and its flow through placement with the floorplan and
-# spare coverage checks and their self-tests. The lockstep against release
-# 1.5's RTL and the locked checkers' run are in its own checks of make
-# signoff and make release.
+# with its own patch by digest. Its bench with its own checker copies on
+# every run of sign-off's extra bench, built side by side, and the copies'
+# pinned differences, the mutants of the changed RTL and their coverage run
+# here, and its flow through placement with the floorplan and spare
+# coverage checks and their self-tests. Sign-off's bench group, which
+# builds the same runs one by one, and the lockstep against release 1.5's
+# RTL and the locked checkers' run are in make signoff and make release.
 SIGNOFF_MEM := signoff/rdp_mem.toml
 MEM_PLACED  := $(MEM_FLOW)/6_detail_place
 
-# CI runs alone, so the mutant benches build with more jobs than beside
-# other runs.
-MEM_CI_JOBS ?= 12
+# CI runs alone, so the benches build with more jobs than beside other
+# runs.
+MEM_CI_JOBS ?= 14
 
 check-function-mem: mem-design mem-selftest
 	@mkdir -p $(BUILD)/ci
-	$(SIGNOFF) run $(SIGNOFF_MEM) --only lock,design,bench --out $(BUILD)/ci/function-mem \
+	$(SIGNOFF) run $(SIGNOFF_MEM) --only lock,design --out $(BUILD)/ci/function-mem \
 	    2>&1 | tee $(BUILD)/ci/function-mem.log
 	$(call signoff_verdict,$(BUILD)/ci/function-mem.log)
 	$(MAKE) --no-print-directory mem-bench-diff mem-bench-diff-selftest
-	$(MAKE) --no-print-directory mem-mutants mem-coverage MEM_SIM_JOBS=$(MEM_CI_JOBS)
+	$(MAKE) --no-print-directory mem-bench mem-mutants mem-coverage MEM_SIM_JOBS=$(MEM_CI_JOBS)
 
 check-placed-mem: mem-place
 	$(MAKE) --no-print-directory mem-equivalence MEM_EQ_NETLIST=$(MEM_PLACED).v
@@ -500,18 +500,21 @@ check-own-mem:
 # The grade's layout, views and the equivalence of its final netlist
 grade-build: grade-design grade-views
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_FLOW)/final.v
+	$(MAKE) --no-print-directory check-placed-grade check-early-grade
 
 # The derivative's layout, views, the equivalence of its final netlist, and
 # the check that release 1.2 still rebuilds to its digests
 lp-build: lp-design lp-views
 	$(MAKE) --no-print-directory lp-equivalence LP_EQ_NETLIST=$(LP_FLOW)/final.v
 	$(MAKE) --no-print-directory lp-released-1-2 lp-selftest-1-2
+	$(MAKE) --no-print-directory check-placed-lp check-early-lp
 
 # The base's layout, views and spare map, the equivalence of its final
 # netlist, and the self-tests of its digest and constraint checks
 spare-build: spare-design spare-views
 	$(MAKE) --no-print-directory spare-map spare-selftest
 	$(MAKE) --no-print-directory spare-equivalence SPARE_EQ_NETLIST=$(SPARE_FLOW)/final.v
+	$(MAKE) --no-print-directory check-placed-spare check-early-spare check-mapping-meco
 
 # The change's layout, views and spare map, its reference synthesis, the
 # equivalence of its final netlist, and the self-tests of its checks
