@@ -1427,6 +1427,10 @@ and ``mem_closure``, the bench's in ``mem_bench``, and sign-off's in
      - Release 1.6's flow through placement, placed equivalence and early
        run moved to ``make signoff`` and ``make release``; the lockstep
        and the locked checkers' run are among the derivative's own checks.
+       CI still took 36 min 3 s alone, so sign-off's bench group on
+       ``rdp_mem`` and the flows through placement of releases 1.2 to 1.4
+       moved there too, and CI runs the derivative's bench as ``make
+       mem-bench`` (section 17.10).
      - CI's time alone on the release commit (run record ``release_1_7``).
      - fixed
    * - M5
@@ -1566,7 +1570,9 @@ and ``mem_closure``, the bench's in ``mem_bench``, and sign-off's in
    * - N17
      - CI time was at risk with the lockstep, mutants, coverage and bench.
      - minor
-     - The lockstep and the locked checkers run in ``make signoff``; CI
-       builds the mutant benches with 12 jobs.
-     - CI's time alone on the release commit.
-     - see run record ``release_1_7``
+     - As row M4: the lockstep, the locked checkers, sign-off's bench group
+       on ``rdp_mem`` and the flows through placement of releases 1.2 to
+       1.4 and 1.6 run in ``make signoff``; CI builds the derivative's
+       benches side by side with 14 jobs.
+     - CI's time alone on the release commit (run record ``release_1_7``).
+     - fixed

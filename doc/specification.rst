@@ -4425,19 +4425,26 @@ structure allowances. Its frozen comparison with release 1.6's final DEF
 keeps the ports and the pin order, since the outline, pin places and
 placement are new.
 
-In CI the derivative runs sign-off's lock, design and bench groups, the
+In CI the derivative runs sign-off's lock and design groups, the
 self-tests of its source and constraint checks, the comparison of the
-bench copies with its self-test, the mutants and coverage of the changed
-RTL, its flow through placement with the floorplan and spare coverage
-checks and their self-tests, the equivalence of its placed netlist and the
-early sign-off run on its placed DEF. The lockstep and the locked
-checkers' run are among its own checks in ``make signoff`` and ``make
-release``. Release 1.6's CI took 19 min 13 s
-alone (run record ``release_1_6``), so release 1.6's flow through
-placement, its placed equivalence and its early sign-off run left CI for
-``make signoff`` and ``make release``. Release 1.6's lock and design
-groups, which hold its sources by digest, stay in CI. CI's time alone on
-the release commit is in run record ``release_1_7``.
+bench copies with its self-test, its bench with the copies on the 20 runs
+of the extra bench (``make mem-bench``, built side by side), the mutants
+and coverage of the changed RTL, its flow through placement with the
+floorplan and spare coverage checks and their self-tests, the
+equivalence of its placed netlist and the early sign-off run on its placed
+DEF. Sign-off's bench group on ``rdp_mem``, which builds the same runs and
+the design file's one by one, the lockstep and the locked checkers' run
+are in ``make signoff`` and ``make release``. With the derivative's bench
+group, mutants and coverage added and release 1.6's flow moved out, CI
+took 36 min 3 s alone (commit ca5adf3). Release 1.6's flow through
+placement, its placed equivalence and its early sign-off run therefore
+left CI for ``make signoff`` and ``make release``, as the plan set, and so
+did those of releases 1.2, 1.3 and 1.4 (sections 12, 13 and 14 name them
+as CI's), release 1.3's bench and coverage groups, and release 1.5's
+mapping self-test; each runs in its release's build target there. Every
+release's lock and design groups, which hold its sources by digest, stay
+in CI. CI's time alone on the release commit is in run record
+``release_1_7``.
 
 Release 1.7 is signed off when one whole sign-off from a clean checkout
 gives a pass on all eight configurations (``rdp``, ``rdp_detect``,
