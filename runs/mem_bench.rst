@@ -386,15 +386,16 @@ layout run in the working build (written at 12:46), with the same verdicts:
     u_result.detect_running unreset: BENCH FAIL read of 0x04 accepted at cycle 294896 returned 00000010, expected 00000000
     mem-gate-level: PASS, run detected on build/mem/flow/final.v from X, and each copy with a listed flip-flop unreset fails it
 
-Not run
-=======
+Not run here, and where it ran since
+====================================
 
-The sign-off command was not run on the derivative here, so its own bench
-check of the copies, and its coverage and mutant groups, are not part of
-this record. The extra bench of ``signoff/rdp_mem.toml`` names the copies
-but not ``mem/bench/rdp_mem_ties.sv``, without which the two ``A_DLY``
-mutants survive and no run checks the sample macros' ties. The final netlist is that of a layout still in
-progress, so the two runs on it must be repeated on the released layout.
-``mem-mutants`` takes about 8 minutes to build its 31 benches with four
-jobs and about 3.5 minutes to run, and ``mem-coverage`` 2 minutes, which CI
-time must allow for.
+This record's runs were made before the sign-off command ran on the
+derivative. Since then the extra bench of ``signoff/rdp_mem.toml`` names
+``mem/bench/rdp_mem_ties.sv`` beside the copies, and the recorded
+sign-off run of the layout (run ``mem_signoff``) passed its bench group on
+the design file's 12 runs and the extra bench's 20, with coverage 99.66%
+of lines and 99.57% of branches and mutants 29 of 30 and 19 of 20 (run
+record ``release_1_7``). The two runs on the final netlist above used the
+first layout's netlist; ``make check-own-mem`` repeats them on each
+layout that it checks, among them the released one. In CI ``mem-mutants``
+and ``mem-coverage`` build at 14 jobs (run record ``release_1_7``).

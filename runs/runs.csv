@@ -93,3 +93,6 @@ mem_trial_t3,2026-12-25,bbb9580,detail_route,8,,,,0.111,0,0.057,,0,tree buffers 
 mem_trial_t4,2026-12-25,bbb9580,detail_route,8,,,,0.263,0,0.043,,0,T2 with repair_timing -recover_power 100 after setup repair: workload 53.23 mW; uncommitted parameter
 mem_trial_t5,2026-12-25,bbb9580,detail_route,8,,,,0.236,0,0.084,,0,T1 with power recovery: workload 53.23 mW; pair 0's read +0.451 ns; uncommitted parameter
 mem_signoff,2026-12-25,36447ec,signoff,8,32868,,541978,0.437,0,0.083,3,0,signoff run signoff/rdp_mem.toml --record on the layout (T1's tree buffers): SIGNOFF OPEN 29 passed; power 53.27 mW over 51.0 (SRAMs 16.91 clock 6.83 sequential 17.96 combinational 11.57) in signoff/pending; pair 0's read +0.452 ns; IR VDD 0.090% VSS 0.097%; coverage 99.66% lines; mutants 29/30 19/20
+ci_1_7_first,2026-12-25,ca5adf3,ci,8,,,,,,,,,.ci/run in a clean clone with empty home alone: check 20 passed 0 failed in 36 min 3 s; rdp_mem's sign-off bench group 10 min 14 s; mem mutants 6 min at 12 jobs
+ci_1_7,2026-12-25,dc071fb,ci,8,,,,,,,,,.ci/run in a clean clone with empty home alone: check 13 passed 0 failed in 16 min 42 s; placement flows of releases 1.2 1.3 1.4 1.6 and rdp_mem's sign-off bench group moved to make signoff and make release
+release_1_7,2026-12-25,d1f6e43,signoff,8,32868,,541978,0.437,0,0.083,3,0,make release in a clean clone with empty home: SIGNOFF PASS on rdp rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco rdp_compact; SIGNOFF FAIL rdp_mem 30 passed failed goals (power 53.27 mW over 51.0); own checks and read-back of eight layouts pass; not released; 168 min 28 s; same final DEF and netlist digests as mem_signoff

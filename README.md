@@ -9,7 +9,9 @@ SRAM macros and 8 parallel lags, closed at 7.5 ns on `core_clk` at the slow
 corner, as a 160 MHz grade at 6.25 ns, as a low-power derivative with
 register groups behind clock gates of their own, as the derivative's
 spare-cell base, whose spare groups allow a later fix in the metal layers
-alone, and as a compact derivative in 2,100 x 1,000 um for a second slot. The Bourget-RDP specification,
+alone, as a compact derivative in 2,100 x 1,000 um for a second slot, and
+as a memory derivative on four sample SRAMs in 2,100 x 880 um, whose
+workload power is still above its goal. The Bourget-RDP specification,
 the Bourget-RDP interface (ports and registers), the integration notes and
 the review table of the plan are in `doc/`.
 
@@ -23,14 +25,34 @@ the placer leaves empty (specification, section 9.3). Where each unit was
 placed is drawn in `runs/img/unit_placement.png`, and the routed 160 MHz
 grade and low-power derivative, on the same floorplan, in
 `runs/img/grade160_final.png` and `runs/img/lp_final.png`. The compact
-derivative of release 1.6, in its smaller outline, is below.
+derivative of release 1.6, in its smaller outline, and the memory
+derivative of release 1.7, with two sample rows, are below.
 
 ![Routed compact derivative](runs/img/compact_final.png)
 
+![Routed memory derivative](runs/img/mem_final.png)
+
 ## Status
 
-The block has seven signed-off releases. Each is named by its commit; the
+The block has seven signed-off releases and one, release 1.7, that is
+built and checked but not signed off. Each is named by its commit; the
 repository carries no release tags.
+
+- **Release 1.7**, commit d1f6e43, is the memory derivative of release
+  1.6: release 1.6's function (release 1.5's patched sources with one patch
+  of its own, `mem/store.patch`, checked by digest in `mem/sources.sha256`)
+  with the sample store on four macros, pair 0 on two 512x64 for beats 0 to
+  511 and pair 1 on two 64x64 for beats 512 to 543 (401,183 um2 of sample
+  macros, 28% less), synthesized and routed anew in `build/mem` in a die of
+  2,100 x 880 um (1,848,000 um2, 12.0% below release 1.6), placed at
+  61.26%, with 32 spare groups, one of them on `axi_clk` (5,690 um2;
+  `mem/spare_plan.txt`). Its sign-off, `signoff/rdp_mem.toml`, passes
+  every check but the power goal: the workload takes 53.27 mW against at
+  most 51.0 mW, 16.91 mW of it in the SRAMs, and the goal stays open in
+  `signoff/pending` after three attempts, so **release 1.7 is not signed
+  off** (specification, section 17; integration notes, section 10; run
+  records `mem_memories`, `mem_floorplan`, `mem_spares`, `mem_read_path`,
+  `mem_closure`, `mem_bench` and `release_1_7`).
 
 - **Release 1.6**, commit 7e12313, is the compact derivative of release 1.5 for a second
   slot: release 1.5's function, from release 1.5's patched RTL, model,
@@ -96,6 +118,19 @@ repository carries no release tags.
   removed, none moved, 1,395 nets rerouted (run record `eco_detect`).
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
+
+`make release` from a clean checkout of d1f6e43, with an empty build folder
+and an empty home, rebuilt releases 1.0 to 1.6 and checked them against
+their digests, release 1.6's final DEF and netlist against
+`mem/release_1_6.sha256`, checked the memory derivative's sources against
+`mem/sources.sha256`, built release 1.7, and gave SIGNOFF PASS at the
+release bars on the seven released configurations (`rdp` 30 passed,
+`rdp_detect` 31, `rdp_160` 31, `rdp_lp` 31, `rdp_spare` 31, `rdp_meco`
+31, `rdp_compact` 31) and SIGNOFF FAIL on `rdp_mem` (30 passed; failed:
+goals, the power goal), with the project's own checks passing on all eight
+layouts and the eight sets of views read back, in 168 min 28 s, and ended
+"release: not released, failed: release-run-mem on d1f6e43" (run record
+`release_1_7`). Release 1.7 is therefore not released.
 
 `make release` from a clean checkout of 7e12313, with an empty build folder
 and an empty home, rebuilt releases 1.0 to 1.5 and checked them against
@@ -163,6 +198,30 @@ corner, runs from `scan_in[1]` to the scan data pin of
 `u_regs.s_axil_rdata[21]`: `func` times it although `scan_en` is held low
 there. The worst functional register-port path is given beside it in each
 table.
+
+### Release 1.7
+
+Figures are from the recorded sign-off run `mem_signoff` of the layout and
+its own checks (run record `release_1_7`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; the power goal open) | `mem_signoff` |
+| Outline | die at most 1,848,000 um2 | 2,100 x 880 um (aspect 2.39, against the requirements' 2:1); core 2,059.68 x 835.38 um (221 rows) | `mem_floorplan` |
+| Utilization, placed | 61.7% +/- 1.0 | 61.26% | `mem_floorplan` |
+| Power, workload | at most 51.0 mW | **53.27 mW, missed**: clock network 6.83, sequential 17.96, combinational 11.57, SRAMs 16.91 mW | `mem_closure`, `mem_signoff` |
+| `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.437, typical +1.941, fast +2.494 ns, TNS 0 | `mem_signoff` |
+| `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.864, typical +1.548, fast +1.957 ns, TNS 0 | `mem_signoff` |
+| Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.089, `axi_clk` +0.083 ns (fast), TNS 0 | `mem_signoff` |
+| `core_clk` / `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +7.571 / +12.137 ns | `mem_signoff` |
+| Pair 0's read, slow | positive | +0.452 ns with sign-off's extraction | `mem_read_path` |
+| Static IR drop | at most 3% per rail | VDD 0.090% (1.08 mV), VSS 0.097% (1.16 mV) | `mem_signoff` |
+| Global route | at most 40 tracks, at most 2 outside pair 0's mouths | 3 tracks, all at pair 0's west mouth | `mem_floorplan` |
+| DRC, LVS | clean | 0 router violations, sign-off DRC and LVS pass | `mem_signoff` |
+| Spares | at most 6,500 um2; three coverage rules | 32 groups, 5,690 um2; every cell within 191.0 um of a group and 193.6 um of a delay cell, every flip-flop within 194.8 (`core_clk`) and 156.0 um (`axi_clk`) of its own clock's spare flip-flop | `mem_spares` |
+| Scan chains | eight, every flip-flop | 521 to 523 flip-flops, 4,175, and 4 lockup latches; shift passes | `release_1_7` |
+| Bench | locked bench passes; own copies; lockstep | design file's runs and the 20 runs with the copies pass; release 1.5 in lockstep, 13 ports equal at every edge; locked checkers fail as recorded | `mem_bench` |
+| Mutants, changed RTL | killed | 28 of 30; the two survivors (the 32-63 guard) unreachable from the ports; sign-off's 29 of 30 and 19 of 20 | `mem_bench`, `mem_signoff` |
 
 ### Release 1.6
 
@@ -345,6 +404,26 @@ level.
 
 Open points, for every release unless named:
 
+- Release 1.7: the workload power is 53.27 mW against the goal of at most
+  51.0 mW. Pair 0's two 512x64 macros, enabled in 94% of the workload at
+  68.9 pJ a read, take 16.08 mW; smaller clock-tree leaves saved 1.49 mW,
+  and power recovery and still smaller leaves nothing more (run record
+  `mem_closure`). The goal is open in `signoff/pending`, `make signoff` and
+  `make release` fail on it, and release 1.7 is not signed off.
+- Release 1.6 and earlier: sign-off's power analysis takes each SRAM's
+  enable, read and write probabilities as independent, which counts the
+  reads of release 1.6's sample pairs, each enabled in under half of the
+  workload, at about half their probability. Release 1.6's 47.27 mW thus
+  holds its sample SRAMs at about half their read power (run record
+  `mem_closure`); no own check stands in for the analysis.
+- Release 1.7: the outline's aspect of 2.39 departs from the requirements'
+  2:1, as the derivative's plan sets it, and no narrower die was placed;
+  the layout check holds the derivative to 2.3 to 2.5. One `axi_clk` spare
+  group serves the register block with a margin that holds for this
+  placement alone, and the `core_clk` own-clock margin is 5.2 um. The west
+  pin pitch of 1.68 um, the removed rows and the mouth boxes have no
+  bad-input case (review rows N4, N8, N9 and N10).
+
 - Release 1.6: the global route before detailed routing ends with 11
   tracks of overflow, within the 40 allowed, but 2 of them lie in the sum
   register channel beside `SUM_A`'s pins, outside the pair 0 mouths to
@@ -430,7 +509,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
     make                # netlist, layout to GDS and the hand-off views
     make views          # GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC in build/views
-    make signoff        # rebuild the seven releases, whole sign-off of each, own checks on each
+    make signoff        # rebuild the eight releases, whole sign-off of each, own checks on each
     make eco-flow       # release 1.1: patch, ECO stages on the 1.0 database, GDS
     make eco-views      # release 1.1 views in build/eco/detect/views
     make eco-report     # the ECO's new leaves, sink latency and new paths
@@ -457,8 +536,17 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make compact-map    # the spare map, rdp_spare_map.txt, beside the release 1.6 views
     make compact-coverage   # the spare plan's three coverage rules on the derivative's final DEF
     make compact-channel-demand   # nets leaving the read channel, tracks at its ends, routing use and overflow by region
+    make mem-route      # release 1.7: the memory derivative from synthesis to GDS in 2,100 x 880 um in build/mem
+    make mem-views      # release 1.7 views in build/mem/views
+    make mem-map        # the spare map, rdp_spare_map.txt, beside the release 1.7 views
+    make mem-memories   # the kit's SRAM figures that decided the memories
+    make mem-channel-exits-1-6    # nets leaving release 1.6's read channel, by pair
+    make mem-bench      # the derivative's bench with its checker copies on every run of the extra bench
+    make mem-lockstep   # release 1.5's RTL beside the derivative on every run, every port at every edge
+    make mem-mutants    # mutants of the changed RTL against the derivative's bench
+    make mem-locked-checkers  # release 1.5's locked checkers on the derivative, failures counted by cause
     make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
-    make release        # from a clean checkout: the seven releases, release bars, own checks
+    make release        # from a clean checkout: the eight releases, release bars, own checks
 
 ## Test command
 
@@ -472,33 +560,17 @@ stages fail on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence check
 of the placed netlist against the RTL, the floorplan and scan check with
 its self-test on faulty layouts, and `signoff run --early` on the placed
-DEF. For the 160 MHz grade it runs the groups lock, design and bench of
-`signoff/rdp_160.toml`, the grade's flow through detailed placement after
-the digest checks of releases 1.0 and 1.1, the self-test of the grade's
-make checks, the equivalence of its placed netlist, the floorplan check and
-`signoff run --early`. For the low-power derivative it runs the groups
-lock, design, bench and coverage of `signoff/rdp_lp.toml`, the lockstep of
-release 1.1's RTL beside the derivative on every run of the bench and the
-gate checker, each with its self-test, the derivative's flow through
-detailed placement after the digest checks, the self-test of its make
-checks, the equivalence of its placed netlist, the floorplan check and
-`signoff run --early`. For the spare-cell base it runs the groups lock and
-design of `signoff/rdp_spare.toml`, release 1.3 routed and checked against
-the digests of its synthesized netlist and final DEF, the base's flow
-through detailed placement with the spare step, the self-test of its make
-checks, the equivalence of its placed netlist, the floorplan and scan check
-with the spare flip-flops on the chains, the spare coverage and wiring check
-on the placed DEF with its self-test, and `signoff run --early`. For the
-metal-only change it runs the groups lock and design of
-`signoff/rdp_meco.toml` on the patched copy and the mapping script's
-self-test, which refuses a used, a missing and a wrong-type cell on release
-1.4's placed layout. For the compact derivative it runs the groups lock and
-design of `signoff/rdp_compact.toml`, the digest check of its sources
-against release 1.5's patched ones, the derivative's flow through detailed
-placement, the self-test of its make checks, the equivalence of its placed
-netlist, the floorplan and scan check with its self-test (a core a tenth
-smaller among the faults), the spare plan's coverage rules on the placed
-DEF with their self-test, and `signoff run --early`. `.ci/run` calls it.
+DEF. For releases 1.2 to 1.6 it runs the groups lock and design of each
+configuration, with the digest checks of the sources each starts from.
+For the memory derivative it runs the groups lock and design of
+`signoff/rdp_mem.toml`, the digest checks of its sources and constraints
+with their self-tests, the copies' pinned differences with their
+self-test, its bench with the checker copies on the 20 runs of the extra
+bench (`make mem-bench`), the mutants of the changed RTL and their
+coverage, the derivative's synthesis and flow through detailed placement,
+the equivalence of its placed netlist, the floorplan and scan check with
+its self-test, the spare plan's coverage rules on the placed DEF with
+their self-test, and `signoff run --early`. `.ci/run` calls it.
 
 The derivative's mutant run (`make check-mutants-lp`, the design's bench
 alone) moved out of CI with release 1.4, to keep CI near 20 minutes, and
@@ -527,7 +599,22 @@ run in `make signoff` and `make release`, with the own checks of those
 layouts, and release 1.5's patched sources, which are release 1.6's, stay
 held in CI by the derivative's digest check. CI took 19 min 13 s alone on
 7e12313, in a clean clone with an empty home, and 17 min 3 s beside the
-release run (run record `release_1_6`).
+release run (run record `release_1_6`). The memory derivative's checks
+joined CI with release 1.7, and release 1.6's flow through placement, its
+placed equivalence and its early sign-off run moved out of it, as did the
+memory derivative's lockstep and locked-checker runs; CI then took 36 min
+3 s alone on ca5adf3, 10 min of it sign-off's bench group on `rdp_mem`,
+which builds its 32 runs one by one, and 6 min the mutants. Sign-off's
+bench group on `rdp_mem` moved to `make signoff` and `make release`, and
+CI runs the same 20 extra-bench runs as `make mem-bench`, built side by
+side. The flows through placement, placed equivalence and early sign-off
+runs of releases 1.2, 1.3 and 1.4, release 1.3's bench and coverage
+groups, and release 1.5's mapping self-test moved to the build targets of
+`make signoff` and `make release` (`grade-build`, `lp-build`,
+`spare-build`, `compact-build`), where they run as before; every release's
+lock and design groups, which hold its sources by digest, stay in CI. CI
+took 16 min 42 s alone on dc071fb, in a clean clone with an empty home
+("check: 13 passed, 0 failed"; run record `release_1_7`).
 
 ## Layout of the repository
 
@@ -537,7 +624,7 @@ release run (run record `release_1_6`).
 | `tb/` | self-checking testbench with its own reference, scan and four-state benches |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
-| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative, of the spare-cell base, of the metal-only change and of the compact derivative |
+| `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative, of the spare-cell base, of the metal-only change, of the compact derivative and of the memory derivative |
 | `flow/` | layout stages, ECO stages, the spare step and spare map, pin order, floorplan and scan check |
 | `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep; the spare coverage and wiring check and the spare groups' picture |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
@@ -546,6 +633,7 @@ release run (run record `release_1_6`).
 | `spare/` | the digests of release 1.3's synthesized netlist and final layout, which the spare-cell base starts from |
 | `meco/` | the metal-only change's patch, mapping, design file, lockstep bench and its faults, and the digest of release 1.4's final layout |
 | `compact/` | the compact derivative's spare plan, the digests of its sources and of release 1.5's final layout and netlist, and the region files of the channel measurement |
+| `mem/` | the memory derivative's patch, design file, spare plan, region file, bench copies with their pinned differences, lockstep bench and its faults, tie-off checker, and the digests of its sources and of release 1.6's final layout and netlist |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, review table |
