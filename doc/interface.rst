@@ -217,6 +217,8 @@ Field                 Behaviour
 CTRL.START            Writing 1 sets PENDING. Writing 0 has no effect. Reads 0.
 CTRL.CONTINUOUS       When 1, the core arms again by itself after each dwell (section 5.2).
 STATUS.BUSY           1 while a dwell is armed, capturing, correlating, combining or sending.
+                      A read accepted up to two core edges after the last of these ends
+                      can still return 1.
 STATUS.ARMED          1 from the arming edge to the edge that accepts the capture's last beat.
 STATUS.CORE_RESET     1 while the core is in reset.
 STATUS.PENDING        1 while a START is waiting for the core to arm.
@@ -269,15 +271,15 @@ after it until a status bit is set and enabled.
 ---------------------
 
 A write of 1 to CTRL.START sets PENDING at the edge at which the write
-commits. The core takes PENDING when it arms and answers with an acknowledge,
+commits. An arm that takes PENDING (section 5.2) answers with an acknowledge,
 which clears PENDING at the first axi edge after the arming edge. PENDING is
 also cleared at the first axi edge that sees STATUS.CORE_RESET at 1 after it
 was 0. When a START commits at the same edge as either clear, PENDING stays
 set, because that START is a new request. A START written while the block is
-busy stays pending until the next arm, and one arm consumes every START
-that commits before the axi edge that sees its acknowledge. The rules behind this, and the reset
-case that they cover, are derived in the Bourget-RDP specification, section
-6.4.
+busy stays pending until an arm takes it, and one arm consumes every START
+that commits before the axi edge that sees its acknowledge. The rules behind
+this, and the reset case that they cover, are derived in the Bourget-RDP
+specification, section 6.4.
 
 5.2 Arming
 ----------
@@ -286,21 +288,27 @@ The core arms at the first core edge at which all of the following hold:
 
 - the core is not in reset, and no capture is armed or under way,
 - the correlator has finished the last pass of every earlier dwell,
-- no acknowledge is high, and at least three core edges have passed since the
-  last acknowledge fell,
-- PENDING is 1, or an automatic re-arm is due.
+- PENDING is 1 and this edge is at least the sixth core edge after the last
+  arming edge that sent an acknowledge, or an automatic re-arm is due.
+
+With no automatic re-arm due, the core first returns to idle at the core edge
+after an early TLAST or after the correlator's last pass, so an arm from
+PENDING then comes one core edge after the first two conditions begin to
+hold, or at the first edge at which the third holds if that is later.
 
 An automatic re-arm is due when CONTINUOUS was 1 at the edge at which the
 correlator finished the last pass of a dwell, or at the edge that accepted an
 early TLAST. It stays due until the core arms, and a core reset cancels it.
 After a core reset the core therefore waits for START even if CONTINUOUS is 1.
+An automatic re-arm does not wait for the six edges of the third condition.
+It takes PENDING, and sends the acknowledge, only where they have passed, and
+otherwise leaves PENDING for a later arm.
 
 At the arming edge the core copies CODE_TAPS, CODE_SEED and, from release
 1.1, THRESHOLD into its own copies, raises ``s_axis_tready`` and STATUS.ARMED
-and BUSY after that edge,
-and sends the acknowledge if PENDING is 1. An automatic re-arm with PENDING
-at 1 thus clears it too. A change of CONTINUOUS, CODE_TAPS, CODE_SEED or
-THRESHOLD that commits at the arming edge is not seen by that arm.
+and BUSY after that edge, and sends the acknowledge if it takes PENDING. A
+change of CONTINUOUS, CODE_TAPS, CODE_SEED or THRESHOLD that commits at the
+arming edge is not seen by that arm.
 
 The next capture can start while the last pass of the previous dwell is still
 being combined and sent, so in continuous mode dwells follow each other at the
@@ -321,7 +329,7 @@ Event            Core edge at which it occurs
 ===============  ===================================================================
 DONE             the edge that accepts the result word of bin 255
 FRAME_ERROR      the edge that accepts a beat w < 543 with TLAST, or beat 543 without
-Acknowledge      the arming edge, when PENDING was 1
+Acknowledge      the arming edge, when the arm takes PENDING (section 5.2)
 ===============  ===================================================================
 
 An event is lost if its axi edge falls in an AXI reset, that is at or after
@@ -343,7 +351,9 @@ in reset from the second edge of that clock that samples the pin low to the
 second edge that samples it high. Both clocks must run throughout. Each pin
 must be held low for at least the minimum length given in the Bourget-RDP
 specification, section 6.3, whether it is asserted alone or with the other.
-In test mode each domain follows its pin directly.
+In test mode the flip-flops of each domain follow its pin directly. The
+AXI4-Lite readies and STATUS.CORE_RESET still follow the synchronizers, and no
+register request may be presented in test mode while ``axi_rst_n`` is low.
 
 In the first cycle after a domain leaves reset its ports are ready as their
 rules allow. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
@@ -460,9 +470,10 @@ core edge that accepts the word of bin 255
 STATUS response held by ``s_axil_rready`` low  the read data hold their value, including
 while a dwell finishes (1.5)                   DETECTED, until the response is accepted
 Write to DWELL_COUNT, STATUS or CONFIG         ignored, response OKAY
-START while busy                               stays pending, taken at the next arm
+START while busy                               stays pending until an arm takes it
+                                               (section 5.2)
 START while PENDING is already 1               no further effect, one arm takes both
-START committing at the acknowledge's edge     PENDING stays set for the next arm
+START committing at the acknowledge's edge     PENDING stays set for a later arm
 START during a core reset                      stays pending, the core arms after the reset
 START committing at or after the first axi     stays pending
 edge that sees the core reset
@@ -481,7 +492,9 @@ THRESHOLD read at the edge at which a write    the read returns the old value
 commits (1.1)
 Early TLAST with CONTINUOUS 1                  FRAME_ERROR, dwell aborted, core arms again
 Early TLAST with CONTINUOUS 0                  FRAME_ERROR, dwell aborted, core idle until
-                                               START, or arms if PENDING is 1
+                                               START. If PENDING is 1 the core arms at the
+                                               second core edge after it, or later if the
+                                               six edges of section 5.2 have not passed
 Missing TLAST on beat 543                      FRAME_ERROR, dwell processed, beats
                                                discarded up to and including the next TLAST
 Late TLAST                                     as missing TLAST, the late TLAST beat is
@@ -498,10 +511,9 @@ Core reset between the edge that accepts the   the word stays delivered and DONE
 word of bin 255 and DONE's axi edge (1.5)      (section 5.3). DETECTED reads the dwell's
                                                value until the first axi edge that sees
                                                the core in reset, and 0 from that edge.
-                                               A reset that enters at the accepting edge,
-                                               or at the core edge after it where that
-                                               edge is an axi edge, leaves no read that
-                                               returns the dwell's value
+                                               A reset that enters at the accepting edge
+                                               leaves no read that returns the dwell's
+                                               value
 Core reset after a dwell finished (1.5)        DETECTED reads 0 from the first axi edge
                                                that sees the core in reset until the next
                                                dwell finishes

@@ -433,7 +433,10 @@ the domain. The domain's flip-flops may use the cell's asynchronous reset pin,
 driven by the synchronized signal. An asynchronous assertion would clear the
 crossing registers at an arbitrary phase of the other clock, which the
 single-cycle crossings cannot tolerate. The clocks must therefore run during
-reset. In test mode the internal reset follows the pin directly.
+reset. In test mode a multiplexer in the synchronizer passes the pin straight
+to the domain's flip-flops, so they follow the pin directly. The AXI4-Lite
+readies and STATUS.CORE_RESET, with the PENDING clear that it drives, still
+follow the second synchronizer stages in test mode.
 
 6.2 Each reset alone
 --------------------
@@ -502,9 +505,9 @@ taken whole.
 -----------------
 
 A write of 1 to CTRL.START sets the PENDING bit in the register block. The
-core clears it with an acknowledge when it arms. A START written while the core
-is in reset therefore stays pending and takes effect when the core leaves
-reset.
+core clears it with an acknowledge when an arm takes it. A START written while
+the core is in reset therefore stays pending and takes effect when the core
+leaves reset.
 
 A core reset can cut off the acknowledge, however. Let the axi edges fall on
 even ``core_clk`` edges, let PENDING be set, and let the core arm at edge 10.
@@ -524,8 +527,8 @@ starts a dwell around a core reset should write START after STATUS.CORE_RESET
 reads 1 or after the reset has ended. The same set-wins rule applies when a
 START commits at the edge at which an acknowledge clears PENDING.
 
-After an acknowledge, the core does not take PENDING again before the third
-core edge after the acknowledge falls. The acknowledge is seen at the first
+After an acknowledge, the core does not take PENDING again before the sixth
+core edge after the arm that sent it. The acknowledge is seen at the first
 axi edge after the arming edge, one or two ``core_clk`` cycles later, and the
 cleared PENDING reaches the core one cycle after that. The gap makes sure that
 every PENDING that the core takes has been updated by the register block after
@@ -609,8 +612,10 @@ of the block, where it has any, and passes one lockup latch into the
 The block has two modes. In ``func`` ``test_mode`` and ``scan_en`` are held low.
 In ``shift`` both clock ports run at 25 MHz (40 ns), ``test_mode`` is held high,
 and ``scan_en`` is a live input, timed with its 22 ns budget through a buffer
-tree to every scan flip-flop. In test mode each internal reset follows its pin
-directly and the clock gates pass the clock while ``scan_en`` is high.
+tree to every scan flip-flop. In test mode the flip-flops of each domain follow
+its reset pin directly, and the clock gates pass the clock while ``scan_en`` is
+high. The AXI4-Lite readies and STATUS.CORE_RESET still follow the second
+stages of the reset synchronizers (section 6.1).
 
 The scan ports carry no function in ``func``, but their paths start or end at
 ``core_clk`` registers. They are therefore timed against ``core_clk`` with the
@@ -3069,8 +3074,14 @@ six points from before the edge to after DONE's axi edge, and checks the
 first read after each reset, DONE and DWELL_COUNT. The AXI points start
 from DETECTED at 0, so those whose reset ends before the edge cannot see a
 design that clears DETECTED on an AXI reset. ``detected_reset_axi`` covers
-that with an AXI reset while DETECTED is 1. BUSY and ARMED are not checked
-around the edge, since no rule gives the edge at which BUSY falls. The
+that with an AXI reset while DETECTED is 1. By the Bourget-RDP interface,
+section 4.3, a read accepted up to two core edges after the dwell's last
+activity ends can still return BUSY at 1. A read at the core edge after the
+word of bin 255 is accepted returns 1, and so do reads at the two core edges
+after an early TLAST with nothing else under way. The sweep's reads before the reset compare DETECTED
+and CORE_RESET alone, and elsewhere the bench compares BUSY only where at
+least eight core edges have passed since its model last saw a change of
+dwell activity, an accepted result word, a discard or a core reset. The
 sweep fails on a copy whose DETECTED register lacks the core reset, on one
 that updates DETECTED a core cycle late, and on one that clears it a cycle
 after the reset enters, which the seven other cases pass.
