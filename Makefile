@@ -70,11 +70,14 @@ include tools/equivalence.mk
 -include flow/compact.mk
 -include tools/compact.mk
 -include flow/mem.mk
+-include flow/released.mk
 -include tools/mem.mk
 -include tools/mem_bench.mk
+-include tools/sram_power.mk
 -include tools/lockstep.mk
 -include tools/checks.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
@@ -176,7 +179,7 @@ check-function-grade: grade-design
 
 check-placed-grade: grade-place grade-selftest
 	$(MAKE) --no-print-directory grade-equivalence GRADE_EQ_NETLIST=$(GRADE_PLACED).v
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest FLOW_OUT=$(GRADE_FLOW) CHECK_DEF=$(GRADE_PLACED).def
+	$(GRADE_LAYOUT) check-floorplan check-floorplan-selftest CHECK_DEF=$(GRADE_PLACED).def
 
 check-early-grade: grade-place
 	@mkdir -p $(BUILD)/ci
@@ -207,7 +210,7 @@ check-lockstep-lp: lp-design
 
 check-placed-lp: lp-place lp-selftest
 	$(MAKE) --no-print-directory lp-equivalence LP_EQ_NETLIST=$(LP_PLACED).v
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest FLOW_OUT=$(LP_FLOW) CHECK_DEF=$(LP_PLACED).def
+	$(LP_LAYOUT) check-floorplan check-floorplan-selftest CHECK_DEF=$(LP_PLACED).def
 
 check-early-lp: lp-place
 	@mkdir -p $(BUILD)/ci
@@ -324,8 +327,10 @@ check-early-mem: mem-place
 # ----------------------------------------------------------------------------
 
 # One whole run of the sign-off command in both modes at every corner, then
-# the project's own checks on the same layout. A verdict other than PASS
-# leaves the target failed, with each miss listed in signoff/pending.
+# the project's own checks on the same layout, the resets through set and
+# clear arcs and the workload power with joint SRAM states of every release
+# with the run's extraction and figures. A verdict other than PASS leaves
+# the target failed, with each miss listed in signoff/pending.
 SIGNOFF_OUT        := $(BUILD)/signoff/rdp
 SIGNOFF_DETECT_OUT := $(BUILD)/signoff/rdp_detect
 SIGNOFF_GRADE_OUT  := $(BUILD)/signoff/rdp_160
@@ -433,6 +438,10 @@ signoff: flow-route views eco-flow eco-views eco-equivalence grade-build lp-buil
 	$(MAKE) --no-print-directory check-own-compact
 	$(MAKE) --no-print-directory check-own-mem || echo "check-own-mem" >> $(BUILD)/signoff/missed.txt
 	$(MAKE) --no-print-directory check-mutants-lp
+	$(MAKE) --no-print-directory reset-arcs-released RESET_ARCS_RUNS=$(BUILD)/signoff \
+	    || echo "reset-arcs-released" >> $(BUILD)/signoff/missed.txt
+	$(MAKE) --no-print-directory sram-power-selftest sram-power SRAM_POWER_RUNS=$(BUILD)/signoff \
+	    || echo "sram-power" >> $(BUILD)/signoff/missed.txt
 	@if [ -s $(BUILD)/signoff/missed.txt ]; then \
 	    echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff/missed.txt)"; exit 1; fi
 
@@ -617,9 +626,12 @@ signoff-run-spare:
 # at its release bars (every check, nothing pending, the figures against
 # runs/signoff.csv), and the project's own checks run on the same layout.
 # The critical paths are printed with sign-off's extraction and the views
-# are read back for the release record. Any failure fails the target; a
-# failure of the memory derivative's release run or own checks, which
-# carry an open item, fails it at the end, after every other step has run.
+# are read back for the release record. The resets through set and clear
+# arcs and the workload power with joint SRAM states run on every release
+# with the release runs' extraction and figures. Any failure fails the
+# target; a failure of the memory derivative's release run or own checks,
+# of the reset arcs or of the power, each of which can carry an open item,
+# fails it at the end, after every other step has run.
 RELEASE_OUT        := $(BUILD)/release/rdp
 RELEASE_DETECT_OUT := $(BUILD)/release/rdp_detect
 RELEASE_GRADE_OUT  := $(BUILD)/release/rdp_160
@@ -684,6 +696,10 @@ release:
 	$(MAKE) --no-print-directory read-back-views $(MECO_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(COMPACT_READ_BACK)
 	$(MAKE) --no-print-directory read-back-views $(MEM_READ_BACK)
+	$(MAKE) --no-print-directory reset-arcs-released RESET_ARCS_RUNS=$(BUILD)/release \
+	    || echo "reset-arcs-released" >> $(BUILD)/release/missed.txt
+	$(MAKE) --no-print-directory sram-power-selftest sram-power SRAM_POWER_RUNS=$(BUILD)/release \
+	    || echo "sram-power" >> $(BUILD)/release/missed.txt
 	@if [ -s $(BUILD)/release/missed.txt ]; then \
 	    echo "release: not released, failed: $$(tr '\n' ' ' < $(BUILD)/release/missed.txt)on $$(git rev-parse --short HEAD)"; exit 1; fi
 	@echo "release: SIGNOFF PASS on the eight configurations, own checks, critical paths and views read back on $$(git rev-parse --short HEAD)"

@@ -339,3 +339,59 @@ classes: flow/report_classes.tcl
 	        || { tail -20 $(CLASSES_OUT)/classes_$$corner.log; exit 1; }; \
 	done
 	@cat $(CLASSES_OUT)/classes_slow.rpt $(CLASSES_OUT)/classes_fast.rpt
+
+# ---------------------------------------------------------------------------
+# Resets through set and clear arcs
+# ---------------------------------------------------------------------------
+
+# Setup and hold of both reset classes at the slow and fast corners, on a
+# routed layout with the extraction of each corner. Both corners run, and
+# a negative slack at either fails the target.
+RESET_ARCS_STAGE     ?= final
+RESET_ARCS_OUT       ?= $(FLOW_OUT)/reports/reset_arcs
+RESET_ARCS_SPEF_slow ?=
+RESET_ARCS_SPEF_fast ?=
+
+.PHONY: reset-arcs reset-arcs-selftest
+reset-arcs: flow/report_reset_arcs.tcl
+	@test -r $(FLOW_OUT)/$(RESET_ARCS_STAGE).odb || { echo "reset-arcs: no layout $(FLOW_OUT)/$(RESET_ARCS_STAGE).odb"; exit 1; }
+	@test -n "$(RESET_ARCS_SPEF_slow)" -a -n "$(RESET_ARCS_SPEF_fast)" \
+	    || { echo "reset-arcs: FAIL, the extraction of each corner must be given"; exit 1; }
+	@mkdir -p $(RESET_ARCS_OUT)
+	@status=0; for corner in slow fast; do \
+	    spef=$$( [ $$corner = slow ] && echo "$(RESET_ARCS_SPEF_slow)" || echo "$(RESET_ARCS_SPEF_fast)" ); \
+	    env RESET_ARCS_CORNER=$$corner RESET_ARCS_STAGE=$(RESET_ARCS_STAGE) RESET_ARCS_OUT=$(RESET_ARCS_OUT) \
+	        RESET_ARCS_SPEF=$$spef $(PNR) -log $(RESET_ARCS_OUT)/reset_arcs_$$corner.log flow/report_reset_arcs.tcl \
+	        > /dev/null 2>&1 || status=1; \
+	    grep -h "^reset_arcs\|FLOW-ERROR" $(RESET_ARCS_OUT)/reset_arcs_$$corner.log \
+	        || { echo "reset-arcs: no report in $(RESET_ARCS_OUT)/reset_arcs_$$corner.log"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "reset-arcs: FAIL on $(FLOW_OUT)"; exit 1; fi
+	@echo "reset-arcs: pass on $(FLOW_OUT)"
+
+# Bad inputs: a copy of the SDC that takes 20 ns from every path of one
+# direction, setup and hold alike, must fail that direction's class and
+# no other at both corners.
+RESET_ARCS_SELFTEST := $(RESET_ARCS_OUT)/selftest
+
+reset-arcs-selftest: flow/report_reset_arcs.tcl
+	@rm -rf $(RESET_ARCS_SELFTEST); mkdir -p $(RESET_ARCS_SELFTEST)
+	@for entry in axi_reset_arcs:axi_clk:core_clk core_reset_arcs:core_clk:axi_clk; do \
+	    class=$${entry%%:*}; clocks=$${entry#*:}; launch=$${clocks%%:*}; capture=$${clocks#*:}; other=$$( \
+	        [ $$class = axi_reset_arcs ] && echo core_reset_arcs || echo axi_reset_arcs ); \
+	    sdc=$(RESET_ARCS_SELFTEST)/$$class.sdc; \
+	    { cat $(FLOW_SDC); \
+	      echo "set_clock_uncertainty -from [get_clocks $$launch] -to [get_clocks $$capture] -setup 20.0"; \
+	      echo "set_clock_uncertainty -from [get_clocks $$launch] -to [get_clocks $$capture] -hold 20.0"; } > $$sdc; \
+	    if $(MAKE) --no-print-directory reset-arcs FLOW_SDC=$$sdc RESET_ARCS_OUT=$(RESET_ARCS_SELFTEST)/$$class \
+	        RESET_ARCS_SPEF_slow=$(RESET_ARCS_SPEF_slow) RESET_ARCS_SPEF_fast=$(RESET_ARCS_SPEF_fast) \
+	        > $(RESET_ARCS_SELFTEST)/$$class.log 2>&1; then \
+	        echo "reset-arcs-selftest: FAIL, $$sdc passed the check"; exit 1; fi; \
+	    for corner in slow fast; do for check in setup hold; do \
+	        grep -q "^reset_arcs: FAIL $$class $$check $$corner -" $(RESET_ARCS_SELFTEST)/$$class.log \
+	            || { echo "reset-arcs-selftest: FAIL, $$sdc did not fail $$class $$check at $$corner"; exit 1; }; \
+	    done; done; \
+	    if grep -q "^reset_arcs: FAIL $$other \|FLOW-ERROR" $(RESET_ARCS_SELFTEST)/$$class.log; then \
+	        echo "reset-arcs-selftest: FAIL, $$sdc failed more than $$class"; exit 1; fi; \
+	    echo "reset-arcs-selftest: $$class fails setup and hold at both corners on $$sdc"; \
+	done

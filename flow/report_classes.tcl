@@ -58,21 +58,5 @@ foreach {name ends} $classes {
         -digits 3 > $out_dir/${name}_$corner.rpt
 }
 
-# A reset that clears or sets registers of its own domain reaches the other
-# domain's data pins through the set and clear arcs of those registers, as
-# the AXI reset does through THRESHOLD into the arm copy. The timer leaves
-# these arcs out unless told, so they are a class of their own.
-set ::sta_preset_clear_arcs_enabled 1
-foreach {name launch capture} [list axi_reset_arcs u_axi_reset.second_stage* $core_data \
-                                    core_reset_arcs u_core_reset.second_stage* $axi_data] {
-    set ends [list -from [get_cells $launch] -to $capture]
-    set worst [lindex [find_timing_paths -path_delay $delay {*}$ends -group_path_count 1 -sort_by_slack] 0]
-    if {$worst eq ""} { flow_fail "no $check path for $name" }
-    set line [format "%-14s %9.3f %9s  %-48s %s" $name [get_property $worst slack] - \
-                  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
-    puts $report $line
-    puts "classes $corner $line"
-    report_checks -path_delay $delay {*}$ends -format full_clock_expanded -digits 3 > $out_dir/${name}_$corner.rpt
-}
 puts $report "# endpoints: endpoints of the class with less than 0.2 ns of slack"
 close $report
