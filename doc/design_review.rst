@@ -446,8 +446,11 @@ specification.
        the first routed layout. Setup and hold repair now time these paths
        (section 12.2.7).
      - Classes ``core_reset_arcs`` and ``axi_reset_arcs`` of
-       ``grade_closure`` at both corners. A gate-level run with delays and
-       the AXI reset at the arming edge was not made.
+       ``grade_closure`` at both corners, and ``make
+       reset-arcs-released``, which fails on negative setup or hold slack
+       of both classes on every release (run record ``reset_arcs``). A
+       gate-level run with delays and the AXI reset at the arming edge was
+       not made.
    * - G9
      - Section 12.2.1 both said that the RTL describes a prefix adder and
        that synthesis must build one, and nothing held the loop's margin.
@@ -576,7 +579,10 @@ specification.
      - One gate per hypothesis in each lane and one per FIFO entry, with the
        gates' own cost counted (section 13.6).
      - Sign-off's power check of ``rdp_lp`` (46.49 mW) and the register
-       group table of ``lp_power``.
+       group table of ``lp_power``. With the SRAMs' joint pin states
+       (``make sram-power``, run record ``sram_power``) the saving is
+       13.64 mW, from 69.29 to 55.65 mW, and the goal of 51.0 mW is missed
+       (specification, section 13.9).
    * - P3
      - A release counts mutants with the design's bench alone, and release
        1.1 caught 15 of 20 control mutants against a bar of 14; an enable

@@ -92,7 +92,10 @@ hierarchy, because their drops add. The block's own drop, fed over all of its
 TopMetal1 pin shapes, is 0.133% (1.59 mV) on VDD and 0.118% (1.41 mV) on
 VSS at 59.5 mW on the functional workload (release run
 ``release_1_0``), so the top's grid may take the rest of
-the 3%.
+the 3%. That power is sign-off's, which counts the SRAMs' accesses at a
+fraction of their rate. With their joint pin states the workload takes
+68.66 mW (Bourget-RDP specification, section 13.9). No drop analysis was
+run at that figure; in proportion the drop would be about 0.15%.
 
 3.5 Pins
 --------
@@ -237,10 +240,14 @@ Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
 Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` with the
                           same port arcs, made as in section 2, with values
                           from the new layout
-Power                     at most 51.0 mW on the workload at the typical
-                          corner, in place of 60.12 mW. The timing models
-                          carry no power, so the top takes the sign-off
-                          figure from the run record of release 1.3.
+Power                     55.65 mW on the workload at the typical corner
+                          with the SRAMs' joint pin states, against the
+                          goal of at most 51.0 mW, which is missed
+                          (Bourget-RDP specification, section 13.9).
+                          Sign-off's own 46.49 mW counts the SRAMs'
+                          accesses at a fraction of their rate. The timing
+                          models carry no power, so the top takes the
+                          corrected figure
 ``rdp_*.spef``            extraction of the new layout
 SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
                           1.1's content
@@ -304,12 +311,14 @@ Ports, pins, outline      unchanged: the same ports, pin shapes, pin order and
 Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` with the
                           same port arcs, made as in section 2, with values
                           from the new layout
-Power                     at most 51.0 mW on the workload at the typical
-                          corner, as for release 1.3. The spare flip-flops
-                          take 0.217 mW and the clock network 0.50 mW more
-                          than in release 1.3 (run record
-                          ``spare_clock_tree``). The run record of release
-                          1.4 gives the block's power.
+Power                     56.49 mW on the workload at the typical corner
+                          with the SRAMs' joint pin states, against the
+                          goal of at most 51.0 mW, which is missed
+                          (sign-off's own figure 47.33 mW; Bourget-RDP
+                          specification, section 13.9). The spare
+                          flip-flops take 0.217 mW and the clock network
+                          0.50 mW more than in release 1.3 (run record
+                          ``spare_clock_tree``)
 ``rdp_*.spef``            extraction of the new layout
 SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
                           1.3's content
@@ -423,9 +432,11 @@ SDC                       unchanged, ``rdp_func.sdc`` and ``rdp_shift.sdc``
 ``rdp_spare_map.txt``     changed. Every spare cell as for release 1.4, and a
                           used cell ends with ``used``, its function and the
                           nets of its pins, as the change's mapping gives them
-Power                     at most 51.0 mW on the workload at the typical
-                          corner, as for release 1.4. The run record
-                          ``release_1_5`` gives the block's power.
+Power                     56.48 mW on the workload at the typical corner
+                          with the SRAMs' joint pin states, against the
+                          goal of at most 51.0 mW, which is missed
+                          (sign-off's own figure 47.31 mW; Bourget-RDP
+                          specification, section 13.9)
 Clock insertion           unchanged, the clock tree is release 1.4's
 Port timing, resets       unchanged
 Scan chains               release 1.4's chains, order and ports. The two used
@@ -511,8 +522,11 @@ Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` for the
 ``rdp_*.spef``            extraction of the new layout
 SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
                           1.5's content
-Power                     at most 51.0 mW on the workload at the typical
-                          corner, as for release 1.5. The timing models
+Power                     56.44 mW on the workload at the typical corner
+                          with the SRAMs' joint pin states, against the
+                          goal of at most 51.0 mW, which is missed
+                          (sign-off's own figure 47.27 mW; Bourget-RDP
+                          specification, section 13.9). The timing models
                           carry no power
 Clock insertion           new, and included in the timing models' output
                           delays
@@ -536,7 +550,8 @@ release 1.5's (run records ``compact_closure`` and ``release_1_6``).
 ==========================================  ====================  ====================
 Figure                                      Release 1.5           Release 1.6
 ==========================================  ====================  ====================
-Power, workload (mW)                        47.31                 47.27
+Power, workload, joint SRAM states (mW)     56.48                 56.44
+Power, workload, sign-off (mW)              47.31                 47.27
 Of it, clock network / sequential (mW)      8.66 / 19.19          8.78 / 19.17
 Of it, combinational / SRAMs (mW)           12.60 / 6.87          12.46 / 6.86
 Static IR drop, VDD                         0.108% (1.30 mV)      0.132% (1.59 mV)
@@ -645,10 +660,11 @@ Timing models             new ``rdp_slow.lib`` and ``rdp_fast.lib`` for the
 ``rdp_*.spef``            extraction of the new layout
 SDC                       ``rdp_func.sdc`` and ``rdp_shift.sdc`` with release
                           1.6's content
-Power                     at most 51.0 mW on the workload at the typical
-                          corner, as for release 1.6. The SRAMs' share is
-                          counted differently (see below). The timing models
-                          carry no power
+Power                     57.06 mW on the workload at the typical corner
+                          with the SRAMs' joint pin states, against the
+                          goal of at most 51.0 mW, which is missed
+                          (sign-off's own figure 53.27 mW; see below). The
+                          timing models carry no power
 Clock insertion           new, and included in the timing models' output
                           delays
 ``rdp_spare_map.txt``     new: 32 groups, each with a delay cell, 31 spare
@@ -671,7 +687,8 @@ release 1.6's (run records ``release_1_7`` and ``release_1_6``).
 ==========================================  ====================  ====================
 Figure                                      Release 1.6           Release 1.7
 ==========================================  ====================  ====================
-Power, workload (mW)                        47.27                 53.27
+Power, workload, joint SRAM states (mW)     56.44                 57.06
+Power, workload, sign-off (mW)              47.27                 53.27
 Of it, clock network / sequential (mW)      8.78 / 19.17          6.83 / 17.96
 Of it, combinational / SRAMs (mW)           12.46 / 6.86          11.57 / 16.91
 Static IR drop, VDD                         0.132% (1.59 mV)      0.090% (1.08 mV)
@@ -687,14 +704,12 @@ Result stream, slow, from the registers     +1.911 ns             +2.278 ns
 Sign-off's power analysis takes each SRAM's enable, read and write
 probabilities as independent. It therefore counts the reads of release
 1.6's sample pairs 0 and 1, enabled in 45.7% and 48.5% of the workload,
-at about half their probability, and those of release 1.7's pair 0,
-enabled in 94.2% of it, at nearly theirs; release 1.7's pair 1 is enabled
-in 3.2% of it. The SRAM figures of the two releases do not compare
-directly, and the top should take release 1.7's own figure for the block.
-The first sign-off run of release 1.7 measured 54.71 mW, and the layout
-53.27 mW, of which 16.91 mW in the SRAMs, above the goal of 51.0 mW. The
-goal is open, and release 1.7 is not signed off (Bourget-RDP
-specification, sections 17.2 and 17.12).
+at about half their rate, and those of release 1.7's pair 0, enabled in
+94.2% of it, at nearly theirs. The first row of the table takes the
+macros' joint pin states instead (Bourget-RDP specification, section
+13.9), and the top should take it for its power budget. By either figure
+release 1.7 is above the goal of 51.0 mW, and it is not signed off
+(Bourget-RDP specification, sections 17.2 and 17.12).
 
 The block's own static drop in the table above is its share of the 3%
 limit of section 3.4, and the top's grid may take the rest.

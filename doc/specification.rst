@@ -1612,9 +1612,14 @@ second synchronizer stage through the reset tree and the set or clear arc
 of the register into the other domain, and must meet the crossing's setup
 and hold like any other crossing. Timers leave set and clear arcs out unless
 told, so sign-off does not see these paths. The layout times them in its
-repairs and the run records report them. In the grade they keep +1.035 ns
-(core reset) and +0.445 ns (AXI reset) of setup at the slow corner, and
-+0.232 and +0.697 ns of hold at the fast corner.
+repairs, and the project's reset-arc check times them on every released
+layout (``make reset-arcs-released``, run by ``make signoff`` and ``make
+release``). The check takes the paths from each domain's second
+synchronizer stage through the reset or set pins of that domain's
+flip-flops to the data pins of the other domain's, reads the layout with
+the sign-off run's extraction at the slow and at the fast corner, and
+fails on negative setup or hold slack at either. The README's tables give
+each release's figures (run record ``reset_arcs``).
 
 12.2.8 Resets
 ~~~~~~~~~~~~~
@@ -1718,7 +1723,10 @@ release 1.1, and test patterns are made from the derivative's netlist.
 The workload power must be at most 51.0 mW, 15% below the 60.12 mW of
 release 1.1. Both figures are sign-off's power check on the testbench's
 ``workload`` run (section 10), simulated on the final netlist with extracted
-parasitics in ``func`` at the typical corner (typ_1p20V_25C). The saving
+parasitics in ``func`` at the typical corner (typ_1p20V_25C). That check
+counts the SRAMs' accesses at a fraction of their rate, and section 13.9
+gives the figures with their joint pin states, by which the goal is
+missed. The saving
 comes from clock gates on the register groups that hold or move data that
 nothing needs, and from writing the combiner's accumulators and the result
 FIFO in place behind such gates. The lag loop, with the window and the lag
@@ -2225,6 +2233,46 @@ Release 1.3 is signed off when one whole sign-off from a clean checkout
 gives a pass on all four configurations (``rdp``, ``rdp_detect``,
 ``rdp_160`` and ``rdp_lp``) and the project's own checks pass on all four
 layouts.
+
+13.9 Workload power with joint SRAM states
+------------------------------------------
+
+The kit's SRAM views give the energy of a rising ``A_CLK`` edge for each
+state of ``A_MEN``, ``A_WEN`` and ``A_REN``. At the typical corner a
+256x64 read takes 49.63 pJ and a write 63.44 pJ, and an edge with
+``A_MEN`` low almost nothing. Sign-off's power check weighs each state by
+the product of the three pins' duties, as if they were independent, while
+a macro of this design reads or writes only while enabled. For a sample
+pair enabled in 45.7% of the workload's cycles and reading in 44.2% the
+product gives 0.199 reads an edge, and for the sum SRAMs about a fifth of
+their accesses. Sign-off's figures therefore hold the SRAMs at a half to a
+fifth of their access power.
+
+The project's own check, ``make sram-power``, takes each macro's joint
+states at every clock edge from the same workload, simulated on the RTL,
+and fails unless the edges and duties equal those of sign-off's activity.
+It replaces the clock pin's share of each macro in sign-off's figure by
+the joint one and holds the corrected total to the goal of at most
+51.0 mW. ``make signoff`` and ``make release`` run it on every release.
+The table below gives the figures of the run record ``sram_power``.
+
+=======================  ==============  ==============  ==============
+Release                  Sign-off (mW)   SRAMs, joint    Corrected (mW)
+                                         states (mW)
+=======================  ==============  ==============  ==============
+1.1, baseline            60.12           16.03           69.29
+1.3                      46.49           16.03           55.65
+1.4                      47.33           16.03           56.49
+1.5                      47.31           16.03           56.48
+1.6                      47.27           16.03           56.44
+1.7                      53.27           20.71           57.06
+=======================  ==============  ==============  ==============
+
+Releases 1.3 to 1.7 miss the goal of at most 51.0 mW, and are not signed
+off on power. Against release 1.1's corrected 69.29 mW release 1.3 saves
+19.7%, more than the 15% from which the goal was derived, but the goal is
+the absolute figure. The miss stands in ``signoff/pending`` as a fault of
+sign-off's analysis.
 
 14. Spare cells (release 1.4)
 =============================
@@ -3895,10 +3943,11 @@ sequential cells 17.98 mW and the combinational cells 11.50 mW. Of release
 takes each macro's enable, read and write probabilities as independent.
 For release 1.6's pairs 0 and 1 the product of the three is about half the
 probability of a read, while for the derivative's pair 0 it is close to
-it, so that part of the rise against release 1.6 lies in how the analysis
+it, so most of the rise against release 1.6 lies in how the analysis
 counts release 1.6's reads. Three attempts on the layout lowered the
 figure to 53.27 mW (clock network 6.83 mW), which stays above the goal
-(run record ``mem_closure``, section 17.12).
+(run record ``mem_closure``, section 17.12). With the joint states of
+section 13.9 the derivative takes 57.06 mW, and release 1.6 56.44 mW.
 
 17.3 Outline and core
 ---------------------
@@ -4526,10 +4575,9 @@ control logic, each survivor proved equivalent.
   at most 51.0 mW, after three attempts that brought it from 54.71 mW
   (section 17.2, run record ``mem_closure``). Pair 0's two macros take
   16.08 mW of it. The goal stays open in ``signoff/pending``, and release
-  1.7 is not signed off. The analysis counts the reads of release 1.6's
-  pairs at about half their probability, so the SRAM figures of the two
-  releases do not compare directly, and release 1.6's own figure holds its
-  sample SRAMs low in the same way.
+  1.7 is not signed off. With the joint SRAM states of section 13.9 the
+  derivative takes 57.06 mW and release 1.6 56.44 mW, so both miss the
+  goal.
 - Read channel. The channel was not made narrower than 65 um, although its
   horizontal layers are 29% used. The band would gain at most a few rows.
 - West pins. The pitch of 1.68 um was judged at global route only, where

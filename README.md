@@ -10,8 +10,9 @@ corner, as a 160 MHz grade at 6.25 ns, as a low-power derivative with
 register groups behind clock gates of their own, as the derivative's
 spare-cell base, whose spare groups allow a later fix in the metal layers
 alone, as a compact derivative in 2,100 x 1,000 um for a second slot, and
-as a memory derivative on four sample SRAMs in 2,100 x 880 um, whose
-workload power is still above its goal. The Bourget-RDP specification,
+as a memory derivative on four sample SRAMs in 2,100 x 880 um. From
+release 1.3 on, the workload power is above its goal once the SRAMs'
+accesses are counted with their joint pin states. The Bourget-RDP specification,
 the Bourget-RDP interface (ports and registers), the integration notes and
 the review table of the plan are in `doc/`.
 
@@ -34,9 +35,19 @@ derivative of release 1.7, with two sample rows, are below.
 
 ## Status
 
-The block has seven signed-off releases and one, release 1.7, that is
-built and checked but not signed off. Each is named by its commit; the
-repository carries no release tags.
+Releases 1.0 to 1.2 are signed off. Releases 1.3 to 1.7 are built and
+checked but **not signed off on power**. Sign-off's power check passes
+releases 1.3 to 1.6, but it weighs each SRAM clock edge by the product of
+the enable, write and read duties, as if they were independent, and so
+counts the SRAMs' accesses at a half to a fifth of their rate. With the
+macros' joint pin states (`make sram-power`, the project's own check that
+stands in for that part of the analysis) the workload of releases 1.3 to
+1.7 takes 55.65 to 57.06 mW against the goal of at most 51.0 mW, and
+release 1.1's baseline 69.29 mW (specification, section 13.9; run record
+`sram_power`). The miss stands in `signoff/pending` as a `tool:` row
+under `sram_power`, and `make signoff` and `make release` fail on it.
+Each release is named by its commit; the repository carries no release
+tags.
 
 - **Release 1.7**, commit d1f6e43, is the memory derivative of release
   1.6: release 1.6's function (release 1.5's patched sources with one patch
@@ -48,9 +59,10 @@ repository carries no release tags.
   61.26%, with 32 spare groups, one of them on `axi_clk` (5,690 um2;
   `mem/spare_plan.txt`). Its sign-off, `signoff/rdp_mem.toml`, passes
   every check but the power goal: the workload takes 53.27 mW against at
-  most 51.0 mW, 16.91 mW of it in the SRAMs, and the goal stays open in
-  `signoff/pending` after three attempts, so **release 1.7 is not signed
-  off** (specification, section 17; integration notes, section 10; run
+  most 51.0 mW, 16.91 mW of it in the SRAMs (57.06 mW and 20.71 mW with
+  the joint SRAM states), and the goal stays open in `signoff/pending`
+  after three attempts, so **release 1.7 is not signed off**
+  (specification, section 17; integration notes, section 10; run
   records `mem_memories`, `mem_floorplan`, `mem_spares`, `mem_read_path`,
   `mem_closure`, `mem_bench` and `release_1_7`).
 
@@ -62,9 +74,11 @@ repository carries no release tags.
   of 13 cells, each with a delay cell and one clock, two of them on
   `axi_clk` (6,401 um2; `compact/spare_plan.txt`). The south pins keep
   release 1.5's places, the 121 west pins their order below the sum SRAMs.
-  It is signed off as `signoff/rdp_compact.toml` (specification, section
-  16; integration notes, section 9; run records `compact_floorplan`,
-  `compact_spares`, `compact_closure` and `release_1_6`).
+  It passes its sign-off, `signoff/rdp_compact.toml`, but takes 56.44 mW
+  with the joint SRAM states, so **release 1.6 is not signed off on
+  power** (specification, sections 13.9 and 16; integration notes, section
+  9; run records `compact_floorplan`, `compact_spares`, `compact_closure`,
+  `release_1_6` and `sram_power`).
 
 - **Release 1.5**, commit 8511485, is release 1.4 changed in the metal
   and via layers alone: it adds STATUS.DETECTED (offset 0x04, bit 4, 1 when
@@ -73,9 +87,11 @@ repository carries no release tags.
   Every cell of release 1.4 keeps its master, place and orientation, and
   only the Metal1 to Metal4 and Via1 to Via3 masks change. The change's
   RTL, model and bench are one patch, `meco/detected.patch`, on release
-  1.3's, and it is signed off as `signoff/rdp_meco.toml` (specification,
-  section 15; interface, section 4.3; integration notes, section 8; run
-  records `meco_change`, `meco_paths`, `meco_review` and `release_1_5`).
+  1.3's. It passes its sign-off, `signoff/rdp_meco.toml`, but takes
+  56.48 mW with the joint SRAM states, so **release 1.5 is not signed off
+  on power** (specification, sections 13.9 and 15; interface, section 4.3;
+  integration notes, section 8; run records `meco_change`, `meco_paths`,
+  `meco_review`, `release_1_5` and `sram_power`).
   Its layout is the one first built and signed off on commit f4b9f6c;
   8511485 adds checks for the review findings, and builds the same final
   DEF, netlist and masks.
@@ -87,21 +103,26 @@ repository carries no release tags.
   `build/spare` with 36 spare groups of 12 cells (432 cells, 5,813 um2),
   so that a later fix can be made in the metal layers alone. Every cell
   lies within 200 um of a complete, unused group, and a spare map is
-  written with the views. It is signed off as `signoff/rdp_spare.toml`
-  (specification, section 14; integration notes, section 7; run records
-  `spare_placement`, `spare_clock_tree`, `spare_closure` and
-  `release_1_4`).
+  written with the views. It passes its sign-off,
+  `signoff/rdp_spare.toml`, but takes 56.49 mW with the joint SRAM
+  states, so **release 1.4 is not signed off on power** (specification,
+  sections 13.9 and 14; integration notes, section 7; run records
+  `spare_placement`, `spare_clock_tree`, `spare_closure`, `release_1_4`
+  and `sram_power`).
 
 - **Release 1.3**, commit 26f132e, is the low-power derivative of release
   1.1: the same function, ports, pins, pin order, outline, clocks and
-  constraints, with a workload power of 46.49 mW against release 1.1's
-  60.12 mW (goal: at most 51.0 mW). A power patch in `lp/` gates the
-  register groups that hold or move unneeded data with 46 clock gates of
-  their own, and writes the combiner's accumulators and the result FIFO in
-  place; it is implemented anew from synthesis to GDS in `build/lp` and
-  signed off as `signoff/rdp_lp.toml` (specification, section 13;
-  integration notes, section 6; run records `power_split_1_1`, `lp_power`,
-  `lp_clock_tree` and `lp_closure`).
+  constraints, with a workload power by sign-off's check of 46.49 mW
+  against release 1.1's 60.12 mW (goal: at most 51.0 mW). A power patch in
+  `lp/` gates the register groups that hold or move unneeded data with 46
+  clock gates of their own, and writes the combiner's accumulators and the
+  result FIFO in place; it is implemented anew from synthesis to GDS in
+  `build/lp` and passes its sign-off, `signoff/rdp_lp.toml`. With the
+  joint SRAM states it takes 55.65 mW against release 1.1's 69.29 mW, 19.7%
+  less but above the goal, so **release 1.3 is not signed off on power**
+  (specification, section 13; integration notes, section 6; run records
+  `power_split_1_1`, `lp_power`, `lp_clock_tree`, `lp_closure` and
+  `sram_power`).
 
 - **Release 1.2**, commit a1976cd, is the 160 MHz grade of release 1.1: the
   same function, ports, pins, pin order and outline, with `core_clk` at
@@ -209,12 +230,13 @@ its own checks (run record `release_1_7`).
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; the power goal open) | `mem_signoff` |
 | Outline | die at most 1,848,000 um2 | 2,100 x 880 um (aspect 2.39, against the requirements' 2:1); core 2,059.68 x 835.38 um (221 rows) | `mem_floorplan` |
 | Utilization, placed | 61.7% +/- 1.0 | 61.26% | `mem_floorplan` |
-| Power, workload | at most 51.0 mW | **53.27 mW, missed**: clock network 6.83, sequential 17.96, combinational 11.57, SRAMs 16.91 mW | `mem_closure`, `mem_signoff` |
+| Power, workload | at most 51.0 mW | **57.06 mW with the joint SRAM states, missed**; sign-off 53.27 mW, also missed: clock network 6.83, sequential 17.96, combinational 11.57, SRAMs 16.91 mW (20.71 mW joint) | `sram_power`, `mem_closure`, `mem_signoff` |
 | `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.437, typical +1.941, fast +2.494 ns, TNS 0 | `mem_signoff` |
 | `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.864, typical +1.548, fast +1.957 ns, TNS 0 | `mem_signoff` |
 | Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.089, `axi_clk` +0.083 ns (fast), TNS 0 | `mem_signoff` |
 | `core_clk` / `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +7.571 / +12.137 ns | `mem_signoff` |
 | Pair 0's read, slow | positive | +0.452 ns with sign-off's extraction | `mem_read_path` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +0.864 (AXI), +1.298 ns (core) at the slow corner; hold +0.786, +0.715 ns at the fast corner | `reset_arcs` |
 | Static IR drop | at most 3% per rail | VDD 0.090% (1.08 mV), VSS 0.097% (1.16 mV) | `mem_signoff` |
 | Global route | at most 40 tracks, at most 2 outside pair 0's mouths | 3 tracks, all at pair 0's west mouth | `mem_floorplan` |
 | DRC, LVS | clean | 0 router violations, sign-off DRC and LVS pass | `mem_signoff` |
@@ -233,13 +255,14 @@ layout's own checks; the release run `release_1_6` repeats them.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | `compact_signoff` |
 | Outline | die at most 2,100,000 um2, about 2:1 | 2,100 x 1,000 um; core 2,059.68 x 956.34 um (253 rows) | `compact_floorplan` |
 | Utilization, placed | 62.5% +/- 1.0 | 62.53% | `compact_floorplan` |
-| Power, workload | at most 51.0 mW | 47.27 mW: clock network 8.78, sequential 19.17, combinational 12.46, SRAMs 6.86 mW | `compact_signoff` |
+| Power, workload | at most 51.0 mW | **56.44 mW with the joint SRAM states, missed**; sign-off 47.27 mW: clock network 8.78, sequential 19.17, combinational 12.46, SRAMs 6.86 mW (16.03 mW joint) | `sram_power`, `compact_signoff` |
 | `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.818, typical +2.191, fast +2.561 ns, TNS 0 | `compact_signoff` |
 | `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.826, typical +1.518, fast +1.925 ns, TNS 0 | `compact_signoff` |
 | Hold, `func` and `shift` | WNS >= 0 | `core_clk` +0.074, `axi_clk` +0.080 ns (fast), TNS 0 | `compact_signoff` |
 | `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.771, typical +13.105, fast +14.415 ns | `compact_signoff` |
 | `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.340, typical +13.886, fast +14.831 ns | `compact_signoff` |
 | Static IR drop | at most 3% per rail | VDD 0.132% (1.59 mV), VSS 0.116% (1.39 mV) | `compact_signoff` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +1.305 (AXI), +1.149 ns (core) at the slow corner; hold +0.723, +0.686 ns at the fast corner | `reset_arcs` |
 | Global route | at most 40 tracks, only at the pair 0 mouths | 11 tracks, 9 at the mouths and 2 in the sum register channel | `compact_floorplan` |
 | DRC, LVS | clean | 0 router violations, sign-off DRC and LVS pass | `compact_signoff` |
 | Spares | at most 6,500 um2; three coverage rules | 36 groups, 6,401 um2; every cell within 190.1 um of a group and 193.4 um of a delay cell, every flip-flop within 190.0 (`core_clk`) and 186.4 um (`axi_clk`) of its own clock's spare flip-flop | `compact_spares` |
@@ -255,7 +278,7 @@ Sign-off figures are from the release run `release_1_5`; the change's own checks
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars (31 passed) | `release_1_5` |
 | Metal-only | every cell of release 1.4 kept; Metal5, Via4, TopVia1, TopMetal1 kept | cells added, removed, moved, resized 0; GDS differs from release 1.4's on Metal1 to Metal4 and Via1 to Via3 alone | `meco_checks`, `meco_change` |
 | Spare cells used | from complete groups near the result FIFO head and at the register block | 14 cells of groups 1, 14 (`core_clk`) and 13 (`axi_clk`); 27 nets changed (12 new, 8 routed anew, 7 with a branch spliced on) | `meco_change` |
-| Power, workload | at most 51.0 mW | 47.31 mW: clock network 8.66, sequential 19.19, combinational 12.60, SRAMs 6.87 mW (release 1.4: 47.33 mW) | `release_1_5` |
+| Power, workload | at most 51.0 mW | **56.48 mW with the joint SRAM states, missed**; sign-off 47.31 mW: clock network 8.66, sequential 19.19, combinational 12.60, SRAMs 6.87 mW (16.03 mW joint) | `sram_power`, `release_1_5` |
 | Equivalence | final netlist equal to the patched RTL | EQUIVALENT; sign-off equiv and rtl PASS | `release_1_5`, `meco_checks` |
 | `core_clk` setup, `func` | 7.5 ns, WNS >= 0 | slow +0.435, typical +1.711, fast +2.371 ns, TNS 0 | `release_1_5`, `meco_paths` |
 | `axi_clk` setup, `func` | 15 ns, WNS >= 0 | slow +0.765, typical +1.498, fast +1.935 ns, TNS 0 | `release_1_5` |
@@ -263,6 +286,7 @@ Sign-off figures are from the release run `release_1_5`; the change's own checks
 | `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +10.913, typical +12.999, fast +14.222 ns, TNS 0 | `release_1_5` |
 | `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.751, typical +14.157, fast +14.982 ns, TNS 0 | `release_1_5` |
 | Static IR drop | at most 3% per rail | VDD 0.108% (1.30 mV), VSS 0.131% (1.57 mV) | `release_1_5` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +0.432 (AXI), +0.403 ns (core) at the slow corner; hold +0.707, +0.813 ns at the fast corner; STATUS.DETECTED's flip-flop into `s_axil_rdata[4]` +3.317 and +0.823 ns | `reset_arcs` |
 | Cells | at most 60,000 | 33,974 placed (432 spare, 14 of them used), 26,834 synthesized in the reference of the patched RTL | `release_1_5` |
 | DRC, LVS | clean | 0 markers, LVS match | `release_1_5` |
 | Bench, coverage, mutants | 90%; 85% and 70% | 12 runs pass; 99.66% lines, 99.57% branches; 29 of 30, 16 of 20 with the design's bench; mutants of the changed RTL 14 of 14 killed | `release_1_5`, `meco_checks` |
@@ -277,7 +301,7 @@ Sign-off figures are from the release run `release_1_4`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | `release_1_4` |
-| Power, workload | at most 51.0 mW | 47.33 mW: clock network 8.66, sequential 19.21, combinational 12.60, SRAMs 6.87 mW (release 1.3: 46.49 mW) | `release_1_4`, `spare_clock_tree` |
+| Power, workload | at most 51.0 mW | **56.49 mW with the joint SRAM states, missed**; sign-off 47.33 mW: clock network 8.66, sequential 19.21, combinational 12.60, SRAMs 6.87 mW (16.03 mW joint) | `sram_power`, `release_1_4`, `spare_clock_tree` |
 | Spare groups | every cell within 200 um of a complete group; at most 6,000 um2 | 36 groups of 12 cells, 5,813 um2; 0 of 33,975 cells beyond 200 um, worst 194.4 um; 36 of 36 groups complete and unused | `release_1_4`, `spare_placement` |
 | Utilization, placed | 52% +/- 1.0 | 52.86% (release 1.3: 52.62%) | `release_1_4`, `spare_placement` |
 | Slot of releases 1.1 and 1.3 | same ports, pins, pin order, outline | frozen table against release 1.3: 0 changes; abstract against release 1.3: 289 pins and 346 shapes equal | `release_1_4` |
@@ -290,6 +314,7 @@ Sign-off figures are from the release run `release_1_4`.
 | Clock tree | spare flip-flops at leaf level | 49 gates, 868 buffers, 140.2 mm of clock wire (release 1.3: 847, 134.8 mm) | `spare_clock_tree` |
 | Dwell overhead | at most 700 cycles | 583 | `release_1_4` |
 | Static IR drop | at most 3% per rail | VDD 0.108% (1.30 mV), VSS 0.131% (1.57 mV) | `release_1_4` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +0.433 (AXI), +0.403 ns (core) at the slow corner; hold +0.706, +0.811 ns at the fast corner | `reset_arcs` |
 | Cells | at most 60,000 | 33,974 placed (432 spare), 26,769 synthesized (release 1.3's netlist) | `release_1_4` |
 | DRC, LVS | clean | 0 markers, LVS match | `release_1_4` |
 | Coverage, mutants | 90%; 85% and 70% | release 1.3's RTL and bench: 99.65% lines, 99.56% branches; 29 of 30, 16 of 20 with the design's bench | `release_1_4` |
@@ -302,7 +327,7 @@ Sign-off figures are from the release run `release_1_3`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | `release_1_3` |
-| Power, workload | at most 51.0 mW (release 1.1: 60.12 mW) | 46.49 mW: clock network 8.15, sequential 18.90, combinational 12.57, SRAMs 6.87 mW | `release_1_3`, `lp_power` |
+| Power, workload | at most 51.0 mW (release 1.1: 60.12 mW, 69.29 mW with the joint SRAM states) | **55.65 mW with the joint SRAM states, missed**; sign-off 46.49 mW: clock network 8.15, sequential 18.90, combinational 12.57, SRAMs 6.87 mW (16.03 mW joint) | `sram_power`, `release_1_3`, `lp_power` |
 | Slot of release 1.1 | same ports, pins, pin order, outline | frozen table: 0 changes; abstract: 289 pins and 346 shapes equal | `release_1_3` |
 | Ports against release 1.1 | every output port but `scan_out` equal at every edge | lockstep on the 12 runs of the bench: no difference | `release_1_3` |
 | Equivalence | placed and final netlists equal to the RTL | EQUIVALENT (final in the release run, placed in CI) | `release_1_3` |
@@ -314,6 +339,7 @@ Sign-off figures are from the release run `release_1_3`.
 | Clock tree | gates at the roots of their subtrees | 49 gates (46 new), 847 buffers, 134.8 mm of clock wire (release 1.1: 3, 724, 97.8 mm) | `lp_clock_tree` |
 | Dwell overhead | at most 700 cycles | 583 | `release_1_3` |
 | Static IR drop | at most 3% per rail | VDD 0.120% (1.44 mV), VSS 0.147% (1.77 mV) | `release_1_3` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +1.034 (AXI), +0.341 ns (core) at the slow corner; hold +0.737, +0.778 ns at the fast corner | `reset_arcs` |
 | Cells | at most 60,000 | 33,591 placed, 26,769 synthesized (27,512 for release 1.1) | `release_1_3`, `lp_synth` |
 | DRC, LVS | clean | 0 markers, LVS match | `release_1_3` |
 | Coverage | 90% lines and branches | 99.65% lines, 99.56% branches | `release_1_3` |
@@ -335,10 +361,10 @@ Sign-off figures are from the release run `release_1_2`.
 | `core_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +12.710, typical +14.192, fast +15.060 ns, TNS 0 | `release_1_2` |
 | `axi_clk` setup, `shift` | 40 ns, WNS >= 0 | slow +14.045, typical +14.940, fast +15.460 ns, TNS 0 | `release_1_2` |
 | Lag loop, SRAM read, slow corner | positive slack | +0.205 ns and +0.482 ns with sign-off's extraction | `release_1_2`, `grade_closure` |
-| Resets through set and clear arcs | positive slack | setup +1.035 (core), +0.445 ns (AXI); hold +0.232, +0.697 ns | `release_1_2`, `grade_closure` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +0.445 (AXI), +1.035 ns (core) at the slow corner; hold +0.697, +0.691 ns at the fast corner | `reset_arcs` |
 | Dwell overhead | at most 700 cycles | 583 (106 us at 160 MHz) | `release_1_2` |
 | Static IR drop | at most 3% per rail | VDD 0.141% (1.69 mV), VSS 0.157% (1.89 mV) | `release_1_2` |
-| Power, workload | no limit | 72.16 mW | `release_1_2` |
+| Power, workload | no limit | 72.16 mW; 83.16 mW with the joint SRAM states | `release_1_2`, `sram_power` |
 | Cells | at most 60,000 | 34,246 placed, 28,028 synthesized (27,512 for release 1.1) | `release_1_2`, `grade_synth` |
 | DRC, LVS | clean | 0 markers, LVS match | `release_1_2` |
 | Coverage, mutants | 90%; 85% and 70% | release 1.1's RTL and bench: 99.64% lines, 99.56% branches; 29 of 30 (96.7%), 15 of 20 in control logic (75%) | `release_1_2` |
@@ -361,7 +387,8 @@ Sign-off figures are from the release run `release_1_1`.
 | New paths, slow corner | positive slack | into the new registers +0.998 ns, out of them +2.335 ns, `m_axis_tdata[25]` +2.485 ns; crossing +4.538 ns | `release_1_1`, `eco_detect` |
 | Dwell overhead | at most 700 cycles | 583 | `release_1_1` |
 | Static IR drop | at most 3% per rail | VDD 0.133% (1.59 mV), VSS 0.118% (1.41 mV) | `release_1_1` |
-| Power, workload | no limit | 60.12 mW | `release_1_1` |
+| Power, workload | no limit | 60.12 mW; 69.29 mW with the joint SRAM states | `release_1_1`, `sram_power` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +0.547 (AXI), +0.796 ns (core) at the slow corner; hold +0.802, +0.739 ns at the fast corner | `reset_arcs` |
 | Cells | at most 60,000 | 33,599 placed, 27,512 in a fresh synthesis of the patch | `release_1_1` |
 | DRC, LVS | clean | 0 markers, LVS match | `release_1_1` |
 | Coverage | 90% lines and branches | 99.64% lines, 99.56% branches | `release_1_1` |
@@ -387,7 +414,8 @@ Sign-off figures are from the release run `release_1_0`.
 | Placed WNS on `core_clk` | no worse than -0.375 ns | +1.141 ns (TNS 0), `axi_clk` +1.654 ns | `placement_units` |
 | Dwell overhead | at most 700 cycles | 583 (N = 16,967 at L = 8) | `release_1_0` |
 | Static IR drop | at most 3% per rail | VDD 0.133% (1.59 mV), VSS 0.118% (1.41 mV) | `release_1_0` |
-| Power, workload | no limit | 59.49 mW | `release_1_0` |
+| Power, workload | no limit | 59.49 mW; 68.66 mW with the joint SRAM states | `release_1_0`, `sram_power` |
+| Resets through set and clear arcs | positive slack, setup and hold | setup +1.166 (AXI), +1.386 ns (core) at the slow corner; hold +0.760, +0.746 ns at the fast corner | `reset_arcs` |
 | Utilization at freeze | 52% | 52.43% at freeze, 52.2% on the netlist signed off | `rtl_freeze`, `placement_units` |
 | Outline | about 2:1, long edges north and south | 2,200 x 1,120 um (1.96) | `rtl_freeze` |
 | South pin order | as the order file | 166 pins in order | `release_1_0`, `views_read_back` |
@@ -404,18 +432,19 @@ level.
 
 Open points, for every release unless named:
 
-- Release 1.7: the workload power is 53.27 mW against the goal of at most
-  51.0 mW. Pair 0's two 512x64 macros, enabled in 94% of the workload at
-  68.9 pJ a read, take 16.08 mW; smaller clock-tree leaves saved 1.49 mW,
-  and power recovery and still smaller leaves nothing more (run record
-  `mem_closure`). The goal is open in `signoff/pending`, `make signoff` and
-  `make release` fail on it, and release 1.7 is not signed off.
-- Release 1.6 and earlier: sign-off's power analysis takes each SRAM's
-  enable, read and write probabilities as independent, which counts the
-  reads of release 1.6's sample pairs, each enabled in under half of the
-  workload, at about half their probability. Release 1.6's 47.27 mW thus
-  holds its sample SRAMs at about half their read power (run record
-  `mem_closure`); no own check stands in for the analysis.
+- Releases 1.3 to 1.7: the workload power with the joint SRAM states is
+  55.65, 56.49, 56.48, 56.44 and 57.06 mW against the goal of at most
+  51.0 mW, where sign-off's own analysis gives 46.49 to 53.27 mW. The SRAMs'
+  accesses follow from the function, and no layout of releases 1.3 to 1.6
+  was changed for it; smaller clock-tree leaves, the largest layout saving
+  found on release 1.7, gave 1.49 mW (run records `sram_power` and
+  `mem_closure`). The miss is open in `signoff/pending` (`sram_power`,
+  a `tool:` row), and release 1.7's sign-off goal
+  (`rdp_mem:goals:power_mw`, 53.27 mW) as well. `make signoff` and `make
+  release` fail on both. The check corrects the SRAM clock pins' share
+  alone; the other SRAM pins' internal power, 0.02 to 0.07 mW a macro,
+  keeps sign-off's weighting. The static drop was not analysed at the
+  corrected power.
 - Release 1.7: the outline's aspect of 2.39 departs from the requirements'
   2:1, as the derivative's plan sets it, and no narrower die was placed;
   the layout check holds the derivative to 2.3 to 2.5. One `axi_clk` spare
@@ -495,13 +524,19 @@ Open points, for every release unless named:
 - Release 1.2: no gate-level run with delays of a reset at the arming edge,
   and no sweep of the skew between the two reset pins, was made (review
   rows G8 and G16). The resets' paths through set and clear arcs are timed
-  by the project's class report, since sign-off leaves those arcs out.
+  by the project's reset-arc check on every release, since sign-off leaves
+  those arcs out.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed in
-`tools/`, with their versions and the step that each runs. It also uses
+`tools/`, with their versions and the step that each runs. Where sign-off
+cannot judge a target, a small check of the project's own stands in and
+`signoff/pending` says so: the resets' paths through set and clear arcs,
+which sign-off's timing leaves out (`make reset-arcs-released`), and the
+SRAMs' share of the workload power, which its analysis weighs by
+independent pin duties (`make sram-power`, a `tool:` row). It also uses
 OpenROAD for pictures, KLayout for the GDS merge, Verilator, Python 3.11 and
 the IHP SG13G2 kit under `$PDK_ROOT`.
 
@@ -546,6 +581,8 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
     make mem-mutants    # mutants of the changed RTL against the derivative's bench
     make mem-locked-checkers  # release 1.5's locked checkers on the derivative, failures counted by cause
     make clock-tree-report FLOW_OUT=build/lp/flow   # gates, buffers and clock wire of a layout
+    make reset-arcs-released  # resets through set and clear arcs on every release, with the sign-off runs' extraction
+    make sram-power     # workload power of every release with the SRAMs' joint pin states, against its goal
     make release        # from a clean checkout: the eight releases, release bars, own checks
 
 ## Test command
@@ -625,8 +662,9 @@ took 16 min 42 s alone on dc071fb, in a clean clone with an empty home
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases: beats, code settings and result words |
 | `constraints/` | SDC of the `func` and `shift` modes, of the 160 MHz grade, of the low-power derivative, of the spare-cell base, of the metal-only change, of the compact derivative and of the memory derivative |
-| `flow/` | layout stages, ECO stages, the spare step and spare map, pin order, floorplan and scan check |
-| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the module renaming of the lockstep; the spare coverage and wiring check and the spare groups' picture |
+| `flow/` | layout stages, ECO stages, the spare step and spare map, pin order, floorplan and scan check, the reset-arc check on every release |
+| `scripts/` | the project's own checks: scan shift, four-state, layout and clock targets; unit placement report and picture; read-back of the views; the slot comparison; the ECO's netlist change and its picture; the power split by group and register group; the workload power with joint SRAM states; the module renaming of the lockstep; the spare coverage and wiring check and the spare groups' picture |
+| `power/` | the counter of SRAM pin states that the workload power check binds to every macro |
 | `eco/` | the patch of release 1.1, its design file, removed cells and the digest of the 1.0 layout |
 | `grade/` | the 160 MHz grade's design file and the digests of release 1.1's final layout and netlist |
 | `lp/` | the low-power derivative's power patch, design file, gate checker and lockstep bench, and the digests of release 1.2's final layout and netlist |
