@@ -985,9 +985,9 @@ The testbench of release 1.1 adds the runs ``threshold_register``,
 ``threshold_edges``, ``threshold_arm``, ``threshold_continuous`` and
 ``threshold_reset``, which the sign-off runs together as ``threshold``, and
 checks bit 25 of every word of every run against the threshold that its
-dwell armed with. A START arms on a core edge that is not an axi edge, where
-no write can commit, so the arming-edge cases use the re-arm after an early
-TLAST, placed by the bench on an axi edge.
+dwell armed with. A START written to an idle core arms on a core edge that
+is not an axi edge, where no write can commit, so the arming-edge cases use
+the re-arm after an early TLAST, placed by the bench on an axi edge.
 
 The sign-off level is ``rdp``, with the modes ``func`` and ``shift``. The
 testbench's workload run streams back-to-back dwells in continuous mode and
