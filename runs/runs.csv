@@ -98,3 +98,5 @@ ci_1_7,2026-12-25,dc071fb,ci,8,,,,,,,,,.ci/run in a clean clone with empty home 
 release_1_7,2026-12-25,d1f6e43,signoff,8,32868,,541978,0.437,0,0.083,3,0,make release in a clean clone with empty home: SIGNOFF PASS on rdp rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco rdp_compact; SIGNOFF FAIL rdp_mem 30 passed failed goals (power 53.27 mW over 51.0); own checks and read-back of eight layouts pass; not released; 168 min 28 s; same final DEF and netlist digests as mem_signoff
 reset_arcs,2026-12-26,48b9414,signoff,8,,,,,,,,,make reset-arcs-released on releases 1.0 to 1.7 with sign-off extraction from signoff run --only power slack: every class met; worst setup +0.341 ns (1.3 core reset slow) and hold +0.686 ns (1.6 core reset fast); self-test fails both classes on bad SDC copies
 sram_power,2026-12-26,48b9414,signoff,8,,,,,,,,,make sram-power on releases 1.0 to 1.7: corrected workload power 68.66 69.29 83.16 55.65 56.49 56.48 56.44 57.06 mW; releases 1.3 to 1.7 miss at most 51.0; sign-off counts SRAM accesses with independent duties; self-test fails five bad inputs
+release_checks,2026-12-26,e006766,signoff,8,,,,,,,,,make release in a clean clone with empty home: SIGNOFF PASS on rdp rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco rdp_compact; SIGNOFF FAIL rdp_mem goals; own checks and read-back of eight layouts pass; reset arcs met on every release; sram-power misses on releases 1.3 to 1.7; not released; 220 min 43 s
+ci_checks,2026-12-26,e006766,ci,8,,,,,,,,,.ci/run in a clean clone with empty home beside the release run: check 13 passed 0 failed in 20 min 15 s

@@ -140,6 +140,17 @@ tags.
 - **Release 1.0**, commit 3cbeed2, the block without the flag (run record
   `release_1_0`).
 
+`make release` from a clean checkout of e006766, with an empty build folder
+and an empty home, rebuilt and checked releases 1.0 to 1.7 as before and
+gave the same sign-off verdicts: SIGNOFF PASS at the release bars on the
+seven configurations of releases 1.0 to 1.6 and SIGNOFF FAIL on `rdp_mem`
+(goals, the power goal). The own checks passed on all eight layouts, the
+eight sets of views were read back, the resets through set and clear arcs
+met setup and hold at both corners on every release, and the workload
+power with joint SRAM states missed the goal on releases 1.3 to 1.7. The
+run took 220 min 43 s and ended "release: not released, failed:
+release-run-mem sram-power on e006766" (run record `release_checks`).
+
 `make release` from a clean checkout of d1f6e43, with an empty build folder
 and an empty home, rebuilt releases 1.0 to 1.6 and checked them against
 their digests, release 1.6's final DEF and netlist against
