@@ -100,3 +100,4 @@ reset_arcs,2026-12-26,48b9414,signoff,8,,,,,,,,,make reset-arcs-released on rele
 sram_power,2026-12-26,48b9414,signoff,8,,,,,,,,,make sram-power on releases 1.0 to 1.7: corrected workload power 68.66 69.29 83.16 55.65 56.49 56.48 56.44 57.06 mW; releases 1.3 to 1.7 miss at most 51.0; sign-off counts SRAM accesses with independent duties; self-test fails five bad inputs
 release_checks,2026-12-26,e006766,signoff,8,,,,,,,,,make release in a clean clone with empty home: SIGNOFF PASS on rdp rdp_detect rdp_160 rdp_lp rdp_spare rdp_meco rdp_compact; SIGNOFF FAIL rdp_mem goals; own checks and read-back of eight layouts pass; reset arcs met on every release; sram-power misses on releases 1.3 to 1.7; not released; 220 min 43 s
 ci_checks,2026-12-26,e006766,ci,8,,,,,,,,,.ci/run in a clean clone with empty home beside the release run: check 13 passed 0 failed in 20 min 15 s
+ci_checks_alone,2026-12-26,35e0c39,ci,8,,,,,,,,,.ci/run in a clean clone with empty home alone: check 13 passed 0 failed in 22 min 36 s (16 min 42 s on dc071fb with the same CI targets; not investigated)
